@@ -123,5 +123,8 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(f"merge_gds: {errors} faults, no GDS written")
 
-merged.write(out)
+# No write time in the header, so that the same layout gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out, options)
 print(f"merge_gds: wrote {out} with {merged.cells()} cells")

@@ -64,5 +64,8 @@ for cell in out.each_cell():
 if errors:
     sys.exit(1)
 
-out.write(gds_file)
+# No write time in the header, so that the same layout gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+out.write(gds_file, options)
 print(f"gds: wrote {gds_file}, {out.cells()} cells")

@@ -16,10 +16,11 @@ include tools/tools.mk
 -include murphi/model.mk
 
 # Landing check, run by .ci/run: function checks of both levels, the slice's flow through
-# placement with its equivalence proof, and the early sign-off of both levels
+# placement with its equivalence proof, the early sign-off of both levels, and the IR feed points
+# against the top's grid as built
 CI_OUT := $(BUILD)/ci
 
-ci: ci-function ci-flow engine-early-synth
+ci: ci-function ci-flow engine-early-synth check-sources check-sources-fails
 
 ci-function:
 	signoff run signoff/rpm_engine.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/engine_function

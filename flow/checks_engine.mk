@@ -1,6 +1,6 @@
 # Floorplan check of the top: SLVT share, channels, pin sides, orientation, routing layers and die
 
-.PHONY: check-engine check-engine-fails
+.PHONY: check-engine check-engine-fails check-sources check-sources-fails
 
 check-engine: $(BUILD)/rpm_engine/final.def
 	$(PYTHON) scripts/check_engine.py $(BUILD)/rpm_engine/final.def --slice-def $(BUILD)/rpm_slice/final.def \
@@ -16,3 +16,19 @@ check-engine-fails:
 	@grep -q "FAIL layers: 2 signal shapes above M7" $(BUILD)/check_engine_bad.out
 	@grep -q "FAIL m6_over_slices: 2 top signal shapes on M6" $(BUILD)/check_engine_bad.out
 	@echo "check_engine fails on tests/cases/check_engine_bad.def as it should"
+
+# The IR feed points that sign-off reads must be those of the grid as built.
+check-sources: $(BUILD)/rpm_engine/bumps/bump_map.csv
+	$(PYTHON) scripts/check_sources.py signoff/rpm_engine.toml $(BUILD)/rpm_engine/bumps/power_sources.toml
+
+# A copy whose first VSS point stands 100 um further right must fail on VSS alone.
+check-sources-fails: $(BUILD)/rpm_engine/bumps/bump_map.csv
+	@mkdir -p $(BUILD)/check_sources_bad
+	@$(PYTHON) -c 'import sys; t = open(sys.argv[1]).read(); i = t.index("[", t.index("sources.VSS") + 15) + 7; \
+	  print(t[:i] + str(int(t[i:t.index(".", i)]) + 100) + t[t.index(".", i):], end="")' \
+	  $(BUILD)/rpm_engine/bumps/power_sources.toml > $(BUILD)/check_sources_bad/power_sources.toml
+	@! $(PYTHON) scripts/check_sources.py signoff/rpm_engine.toml $(BUILD)/check_sources_bad/power_sources.toml \
+	  > $(BUILD)/check_sources_bad/out.txt
+	@grep -q "^FAIL VSS" $(BUILD)/check_sources_bad/out.txt
+	@grep -q "^pass VDD" $(BUILD)/check_sources_bad/out.txt
+	@echo "check_sources fails on a moved VSS point as it should"

@@ -88,213 +88,237 @@ stage = "layout"
 reason = "the top's flops and the slices' chains are stitched into eight chains after global placement; the RTL ties scan_out and the slices' scan_in low, and functional mode never reads them"
 
 # Bumps on a 50 um grid from (25, 25) um, VDD and VSS as a checkerboard. Each 16 um pad feeds
-# the M9 straps of its net under it at three points, as the bump map lists them.
+# the M9 straps of its net under it at three points each, as the bump map lists them. The two
+# lists are generated: copied from build/rpm_engine/bumps/power_sources.toml, which the flow's
+# bump stage (flow/rpm_engine/bumps.tcl, make engine-bumps) writes from the grid as built.
 [power]
 sources.VDD = [
-  ["M9", 30.000, 21.000],
-  ["M9", 30.000, 25.000],
-  ["M9", 30.000, 29.000],
-  ["M9", 22.000, 21.000],
-  ["M9", 22.000, 25.000],
-  ["M9", 22.000, 29.000],
-  ["M9", 126.000, 21.000],
-  ["M9", 126.000, 25.000],
-  ["M9", 126.000, 29.000],
-  ["M9", 118.000, 21.000],
-  ["M9", 118.000, 25.000],
-  ["M9", 118.000, 29.000],
-  ["M9", 230.000, 21.000],
-  ["M9", 230.000, 25.000],
-  ["M9", 230.000, 29.000],
-  ["M9", 222.000, 21.000],
-  ["M9", 222.000, 25.000],
-  ["M9", 222.000, 29.000],
-  ["M9", 326.000, 21.000],
-  ["M9", 326.000, 25.000],
-  ["M9", 326.000, 29.000],
-  ["M9", 318.000, 21.000],
-  ["M9", 318.000, 25.000],
-  ["M9", 318.000, 29.000],
-  ["M9", 78.000, 71.000],
-  ["M9", 78.000, 75.000],
-  ["M9", 78.000, 79.000],
-  ["M9", 70.000, 71.000],
-  ["M9", 70.000, 75.000],
-  ["M9", 70.000, 79.000],
-  ["M9", 182.000, 71.000],
-  ["M9", 182.000, 75.000],
-  ["M9", 182.000, 79.000],
-  ["M9", 174.000, 71.000],
-  ["M9", 174.000, 75.000],
-  ["M9", 174.000, 79.000],
-  ["M9", 278.000, 71.000],
-  ["M9", 278.000, 75.000],
-  ["M9", 278.000, 79.000],
-  ["M9", 270.000, 71.000],
-  ["M9", 270.000, 75.000],
-  ["M9", 270.000, 79.000],
-  ["M9", 30.000, 121.000],
-  ["M9", 30.000, 125.000],
-  ["M9", 30.000, 129.000],
-  ["M9", 22.000, 121.000],
-  ["M9", 22.000, 125.000],
-  ["M9", 22.000, 129.000],
-  ["M9", 126.000, 121.000],
-  ["M9", 126.000, 125.000],
-  ["M9", 126.000, 129.000],
-  ["M9", 118.000, 121.000],
-  ["M9", 118.000, 125.000],
-  ["M9", 118.000, 129.000],
-  ["M9", 230.000, 121.000],
-  ["M9", 230.000, 125.000],
-  ["M9", 230.000, 129.000],
-  ["M9", 222.000, 121.000],
-  ["M9", 222.000, 125.000],
-  ["M9", 222.000, 129.000],
-  ["M9", 326.000, 121.000],
-  ["M9", 326.000, 125.000],
-  ["M9", 326.000, 129.000],
-  ["M9", 318.000, 121.000],
-  ["M9", 318.000, 125.000],
-  ["M9", 318.000, 129.000],
-  ["M9", 78.000, 171.000],
-  ["M9", 78.000, 175.000],
-  ["M9", 78.000, 179.000],
-  ["M9", 70.000, 171.000],
-  ["M9", 70.000, 175.000],
-  ["M9", 70.000, 179.000],
-  ["M9", 182.000, 171.000],
-  ["M9", 182.000, 175.000],
-  ["M9", 182.000, 179.000],
-  ["M9", 174.000, 171.000],
-  ["M9", 174.000, 175.000],
-  ["M9", 174.000, 179.000],
-  ["M9", 278.000, 171.000],
-  ["M9", 278.000, 175.000],
-  ["M9", 278.000, 179.000],
-  ["M9", 270.000, 171.000],
-  ["M9", 270.000, 175.000],
-  ["M9", 270.000, 179.000],
-  ["M9", 30.000, 221.000],
-  ["M9", 30.000, 225.000],
-  ["M9", 30.000, 229.000],
-  ["M9", 22.000, 221.000],
-  ["M9", 22.000, 225.000],
-  ["M9", 22.000, 229.000],
-  ["M9", 126.000, 221.000],
-  ["M9", 126.000, 225.000],
-  ["M9", 126.000, 229.000],
-  ["M9", 118.000, 221.000],
-  ["M9", 118.000, 225.000],
-  ["M9", 118.000, 229.000],
-  ["M9", 230.000, 221.000],
-  ["M9", 230.000, 225.000],
-  ["M9", 230.000, 229.000],
-  ["M9", 222.000, 221.000],
-  ["M9", 222.000, 225.000],
-  ["M9", 222.000, 229.000],
-  ["M9", 326.000, 221.000],
-  ["M9", 326.000, 225.000],
-  ["M9", 326.000, 229.000],
-  ["M9", 318.000, 221.000],
-  ["M9", 318.000, 225.000],
-  ["M9", 318.000, 229.000],
+  ["M9", 29.300, 21.000],
+  ["M9", 29.300, 25.000],
+  ["M9", 29.300, 29.000],
+  ["M9", 21.300, 21.000],
+  ["M9", 21.300, 25.000],
+  ["M9", 21.300, 29.000],
+  ["M9", 133.300, 21.000],
+  ["M9", 133.300, 25.000],
+  ["M9", 133.300, 29.000],
+  ["M9", 125.300, 21.000],
+  ["M9", 125.300, 25.000],
+  ["M9", 125.300, 29.000],
+  ["M9", 117.300, 21.000],
+  ["M9", 117.300, 25.000],
+  ["M9", 117.300, 29.000],
+  ["M9", 229.300, 21.000],
+  ["M9", 229.300, 25.000],
+  ["M9", 229.300, 29.000],
+  ["M9", 221.300, 21.000],
+  ["M9", 221.300, 25.000],
+  ["M9", 221.300, 29.000],
+  ["M9", 325.300, 21.000],
+  ["M9", 325.300, 25.000],
+  ["M9", 325.300, 29.000],
+  ["M9", 317.300, 21.000],
+  ["M9", 317.300, 25.000],
+  ["M9", 317.300, 29.000],
+  ["M9", 77.300, 71.000],
+  ["M9", 77.300, 75.000],
+  ["M9", 77.300, 79.000],
+  ["M9", 69.300, 71.000],
+  ["M9", 69.300, 75.000],
+  ["M9", 69.300, 79.000],
+  ["M9", 181.300, 71.000],
+  ["M9", 181.300, 75.000],
+  ["M9", 181.300, 79.000],
+  ["M9", 173.300, 71.000],
+  ["M9", 173.300, 75.000],
+  ["M9", 173.300, 79.000],
+  ["M9", 277.300, 71.000],
+  ["M9", 277.300, 75.000],
+  ["M9", 277.300, 79.000],
+  ["M9", 269.300, 71.000],
+  ["M9", 269.300, 75.000],
+  ["M9", 269.300, 79.000],
+  ["M9", 29.300, 121.000],
+  ["M9", 29.300, 125.000],
+  ["M9", 29.300, 129.000],
+  ["M9", 21.300, 121.000],
+  ["M9", 21.300, 125.000],
+  ["M9", 21.300, 129.000],
+  ["M9", 133.300, 121.000],
+  ["M9", 133.300, 125.000],
+  ["M9", 133.300, 129.000],
+  ["M9", 125.300, 121.000],
+  ["M9", 125.300, 125.000],
+  ["M9", 125.300, 129.000],
+  ["M9", 117.300, 121.000],
+  ["M9", 117.300, 125.000],
+  ["M9", 117.300, 129.000],
+  ["M9", 229.300, 121.000],
+  ["M9", 229.300, 125.000],
+  ["M9", 229.300, 129.000],
+  ["M9", 221.300, 121.000],
+  ["M9", 221.300, 125.000],
+  ["M9", 221.300, 129.000],
+  ["M9", 325.300, 121.000],
+  ["M9", 325.300, 125.000],
+  ["M9", 325.300, 129.000],
+  ["M9", 317.300, 121.000],
+  ["M9", 317.300, 125.000],
+  ["M9", 317.300, 129.000],
+  ["M9", 77.300, 171.000],
+  ["M9", 77.300, 175.000],
+  ["M9", 77.300, 179.000],
+  ["M9", 69.300, 171.000],
+  ["M9", 69.300, 175.000],
+  ["M9", 69.300, 179.000],
+  ["M9", 181.300, 171.000],
+  ["M9", 181.300, 175.000],
+  ["M9", 181.300, 179.000],
+  ["M9", 173.300, 171.000],
+  ["M9", 173.300, 175.000],
+  ["M9", 173.300, 179.000],
+  ["M9", 277.300, 171.000],
+  ["M9", 277.300, 175.000],
+  ["M9", 277.300, 179.000],
+  ["M9", 269.300, 171.000],
+  ["M9", 269.300, 175.000],
+  ["M9", 269.300, 179.000],
+  ["M9", 29.300, 221.000],
+  ["M9", 29.300, 225.000],
+  ["M9", 29.300, 229.000],
+  ["M9", 21.300, 221.000],
+  ["M9", 21.300, 225.000],
+  ["M9", 21.300, 229.000],
+  ["M9", 133.300, 221.000],
+  ["M9", 133.300, 225.000],
+  ["M9", 133.300, 229.000],
+  ["M9", 125.300, 221.000],
+  ["M9", 125.300, 225.000],
+  ["M9", 125.300, 229.000],
+  ["M9", 117.300, 221.000],
+  ["M9", 117.300, 225.000],
+  ["M9", 117.300, 229.000],
+  ["M9", 229.300, 221.000],
+  ["M9", 229.300, 225.000],
+  ["M9", 229.300, 229.000],
+  ["M9", 221.300, 221.000],
+  ["M9", 221.300, 225.000],
+  ["M9", 221.300, 229.000],
+  ["M9", 325.300, 221.000],
+  ["M9", 325.300, 225.000],
+  ["M9", 325.300, 229.000],
+  ["M9", 317.300, 221.000],
+  ["M9", 317.300, 225.000],
+  ["M9", 317.300, 229.000],
 ]
 sources.VSS = [
-  ["M9", 82.000, 21.000],
-  ["M9", 82.000, 25.000],
-  ["M9", 82.000, 29.000],
-  ["M9", 74.000, 21.000],
-  ["M9", 74.000, 25.000],
-  ["M9", 74.000, 29.000],
-  ["M9", 178.000, 21.000],
-  ["M9", 178.000, 25.000],
-  ["M9", 178.000, 29.000],
-  ["M9", 170.000, 21.000],
-  ["M9", 170.000, 25.000],
-  ["M9", 170.000, 29.000],
-  ["M9", 282.000, 21.000],
-  ["M9", 282.000, 25.000],
-  ["M9", 282.000, 29.000],
-  ["M9", 274.000, 21.000],
-  ["M9", 274.000, 25.000],
-  ["M9", 274.000, 29.000],
-  ["M9", 26.000, 71.000],
-  ["M9", 26.000, 75.000],
-  ["M9", 26.000, 79.000],
-  ["M9", 18.000, 71.000],
-  ["M9", 18.000, 75.000],
-  ["M9", 18.000, 79.000],
-  ["M9", 130.000, 71.000],
-  ["M9", 130.000, 75.000],
-  ["M9", 130.000, 79.000],
-  ["M9", 122.000, 71.000],
-  ["M9", 122.000, 75.000],
-  ["M9", 122.000, 79.000],
-  ["M9", 226.000, 71.000],
-  ["M9", 226.000, 75.000],
-  ["M9", 226.000, 79.000],
-  ["M9", 218.000, 71.000],
-  ["M9", 218.000, 75.000],
-  ["M9", 218.000, 79.000],
-  ["M9", 322.000, 71.000],
-  ["M9", 322.000, 75.000],
-  ["M9", 322.000, 79.000],
-  ["M9", 82.000, 121.000],
-  ["M9", 82.000, 125.000],
-  ["M9", 82.000, 129.000],
-  ["M9", 74.000, 121.000],
-  ["M9", 74.000, 125.000],
-  ["M9", 74.000, 129.000],
-  ["M9", 178.000, 121.000],
-  ["M9", 178.000, 125.000],
-  ["M9", 178.000, 129.000],
-  ["M9", 170.000, 121.000],
-  ["M9", 170.000, 125.000],
-  ["M9", 170.000, 129.000],
-  ["M9", 282.000, 121.000],
-  ["M9", 282.000, 125.000],
-  ["M9", 282.000, 129.000],
-  ["M9", 274.000, 121.000],
-  ["M9", 274.000, 125.000],
-  ["M9", 274.000, 129.000],
-  ["M9", 26.000, 171.000],
-  ["M9", 26.000, 175.000],
-  ["M9", 26.000, 179.000],
-  ["M9", 18.000, 171.000],
-  ["M9", 18.000, 175.000],
-  ["M9", 18.000, 179.000],
-  ["M9", 130.000, 171.000],
-  ["M9", 130.000, 175.000],
-  ["M9", 130.000, 179.000],
-  ["M9", 122.000, 171.000],
-  ["M9", 122.000, 175.000],
-  ["M9", 122.000, 179.000],
-  ["M9", 226.000, 171.000],
-  ["M9", 226.000, 175.000],
-  ["M9", 226.000, 179.000],
-  ["M9", 218.000, 171.000],
-  ["M9", 218.000, 175.000],
-  ["M9", 218.000, 179.000],
-  ["M9", 322.000, 171.000],
-  ["M9", 322.000, 175.000],
-  ["M9", 322.000, 179.000],
-  ["M9", 82.000, 221.000],
-  ["M9", 82.000, 225.000],
-  ["M9", 82.000, 229.000],
-  ["M9", 74.000, 221.000],
-  ["M9", 74.000, 225.000],
-  ["M9", 74.000, 229.000],
-  ["M9", 178.000, 221.000],
-  ["M9", 178.000, 225.000],
-  ["M9", 178.000, 229.000],
-  ["M9", 170.000, 221.000],
-  ["M9", 170.000, 225.000],
-  ["M9", 170.000, 229.000],
-  ["M9", 282.000, 221.000],
-  ["M9", 282.000, 225.000],
-  ["M9", 282.000, 229.000],
-  ["M9", 274.000, 221.000],
-  ["M9", 274.000, 225.000],
-  ["M9", 274.000, 229.000],
+  ["M9", 81.300, 21.000],
+  ["M9", 81.300, 25.000],
+  ["M9", 81.300, 29.000],
+  ["M9", 73.300, 21.000],
+  ["M9", 73.300, 25.000],
+  ["M9", 73.300, 29.000],
+  ["M9", 177.300, 21.000],
+  ["M9", 177.300, 25.000],
+  ["M9", 177.300, 29.000],
+  ["M9", 169.300, 21.000],
+  ["M9", 169.300, 25.000],
+  ["M9", 169.300, 29.000],
+  ["M9", 281.300, 21.000],
+  ["M9", 281.300, 25.000],
+  ["M9", 281.300, 29.000],
+  ["M9", 273.300, 21.000],
+  ["M9", 273.300, 25.000],
+  ["M9", 273.300, 29.000],
+  ["M9", 33.300, 71.000],
+  ["M9", 33.300, 75.000],
+  ["M9", 33.300, 79.000],
+  ["M9", 25.300, 71.000],
+  ["M9", 25.300, 75.000],
+  ["M9", 25.300, 79.000],
+  ["M9", 17.300, 71.000],
+  ["M9", 17.300, 75.000],
+  ["M9", 17.300, 79.000],
+  ["M9", 129.300, 71.000],
+  ["M9", 129.300, 75.000],
+  ["M9", 129.300, 79.000],
+  ["M9", 121.300, 71.000],
+  ["M9", 121.300, 75.000],
+  ["M9", 121.300, 79.000],
+  ["M9", 233.300, 71.000],
+  ["M9", 233.300, 75.000],
+  ["M9", 233.300, 79.000],
+  ["M9", 225.300, 71.000],
+  ["M9", 225.300, 75.000],
+  ["M9", 225.300, 79.000],
+  ["M9", 217.300, 71.000],
+  ["M9", 217.300, 75.000],
+  ["M9", 217.300, 79.000],
+  ["M9", 321.300, 71.000],
+  ["M9", 321.300, 75.000],
+  ["M9", 321.300, 79.000],
+  ["M9", 81.300, 121.000],
+  ["M9", 81.300, 125.000],
+  ["M9", 81.300, 129.000],
+  ["M9", 73.300, 121.000],
+  ["M9", 73.300, 125.000],
+  ["M9", 73.300, 129.000],
+  ["M9", 177.300, 121.000],
+  ["M9", 177.300, 125.000],
+  ["M9", 177.300, 129.000],
+  ["M9", 169.300, 121.000],
+  ["M9", 169.300, 125.000],
+  ["M9", 169.300, 129.000],
+  ["M9", 281.300, 121.000],
+  ["M9", 281.300, 125.000],
+  ["M9", 281.300, 129.000],
+  ["M9", 273.300, 121.000],
+  ["M9", 273.300, 125.000],
+  ["M9", 273.300, 129.000],
+  ["M9", 33.300, 171.000],
+  ["M9", 33.300, 175.000],
+  ["M9", 33.300, 179.000],
+  ["M9", 25.300, 171.000],
+  ["M9", 25.300, 175.000],
+  ["M9", 25.300, 179.000],
+  ["M9", 17.300, 171.000],
+  ["M9", 17.300, 175.000],
+  ["M9", 17.300, 179.000],
+  ["M9", 129.300, 171.000],
+  ["M9", 129.300, 175.000],
+  ["M9", 129.300, 179.000],
+  ["M9", 121.300, 171.000],
+  ["M9", 121.300, 175.000],
+  ["M9", 121.300, 179.000],
+  ["M9", 233.300, 171.000],
+  ["M9", 233.300, 175.000],
+  ["M9", 233.300, 179.000],
+  ["M9", 225.300, 171.000],
+  ["M9", 225.300, 175.000],
+  ["M9", 225.300, 179.000],
+  ["M9", 217.300, 171.000],
+  ["M9", 217.300, 175.000],
+  ["M9", 217.300, 179.000],
+  ["M9", 321.300, 171.000],
+  ["M9", 321.300, 175.000],
+  ["M9", 321.300, 179.000],
+  ["M9", 81.300, 221.000],
+  ["M9", 81.300, 225.000],
+  ["M9", 81.300, 229.000],
+  ["M9", 73.300, 221.000],
+  ["M9", 73.300, 225.000],
+  ["M9", 73.300, 229.000],
+  ["M9", 177.300, 221.000],
+  ["M9", 177.300, 225.000],
+  ["M9", 177.300, 229.000],
+  ["M9", 169.300, 221.000],
+  ["M9", 169.300, 225.000],
+  ["M9", 169.300, 229.000],
+  ["M9", 281.300, 221.000],
+  ["M9", 281.300, 225.000],
+  ["M9", 281.300, 229.000],
+  ["M9", 273.300, 221.000],
+  ["M9", 273.300, 225.000],
+  ["M9", 273.300, 229.000],
 ]
+

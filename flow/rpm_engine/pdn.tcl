@@ -11,15 +11,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # M1 to M6 follow the slice's own grid, so the spine's cells see the same rails. M7 runs
 # upright at 5.4 um a net and crosses every M6 strap of the slices. M8 and M9 carry power
-# alone, 1.6 um wide at 8 um a net, so that every 16 um bump pad covers two straps of its net.
+# alone. With both 1.6 um wide at 8 um a net, the drop from the bumps out to the spine's centre
+# was most of the top's share (run e4), so M9 is 3.0 um wide at 8 um, which keeps every 16 um pad
+# on two or three straps of its net, and M8 takes its widest allowed wire, 2.0 um, at 6 um.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.8
+add_pdn_stripe -grid core -layer M9 -width 3.0 -spacing 1.0 -pitch 8.0 -offset 1.3
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -39,12 +41,13 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 # SRAMs
 # The core's M5 pitch leaves one strap a net over a regfile, and its 18 M4 supply stripes then
 # fed 7.5 mW through one via each. The macro grid puts a strap pair every 2.16 um over each
-# SRAM and lands them on the core's M6 straps. The first pair stands clear of the signal pins
-# on the left edge. A halo of 1 um took away the core straps just outside it, which feed the ends
+# SRAM and lands them on the core's M6 straps. The straps are 0.312 um wide, since the regfiles'
+# supply nodes stood about 4 mV below the cells beside them with 0.12 um. The first pair stands
+# clear of the signal pins on the left edge. A halo of 1 um took away the core straps just outside it, which feed the ends
 # of the rails beside the macros, so it is 0.3 um.
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_64x64} -voltage_domains CORE \
   -halo {0.3 0.3 0.3 0.3}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

@@ -48,7 +48,7 @@ engine_stage = @echo "rpm_engine $(1)" && mkdir -p $(ENGINE_OUT)/logs && \
   { tail -20 $(ENGINE_OUT)/logs/$(1).log; exit 1; }
 
 .PHONY: engine-synth engine-floorplan engine-pdn engine-scan engine-place engine-route engine-bumps \
-  engine-ir engine-ir-instances engine-pictures engine-early engine-early-synth slice-views engine \
+  engine-ir engine-ir-instances engine-ir-instances-fails engine-pictures engine-early engine-early-synth slice-views engine \
   engine-cts engine-grt engine-final
 
 engine: engine-route engine-ir engine-ir-instances engine-pictures
@@ -98,13 +98,37 @@ $(ENGINE_OUT)/bumps/bump_map.csv: $(ENGINE_OUT)/3_pdn.odb $(ENGINE_SCRIPTS)/bump
 engine-ir: $(ENGINE_OUT)/final.odb $(ENGINE_OUT)/bumps/bump_map.csv
 	$(call engine_stage,ir,ENGINE_LIBS="$(ENGINE_LIBS_TT)")
 
-# Each slice instance at 1.25 times storm power, with its own offset to the bumps, and the slice's
-# own drop from its sign-off run. The reports in ir/instances are a hand-off view.
+# Each slice instance at 1.25 times storm power, with its own offset to the bumps. The workload is
+# the storm, so the top's part is the drop that the top's sign-off run finds at each instance's
+# supply pins at the workload's power, times 1.25 (static drop follows the current), and the
+# slice's own part its sign-off drop times 1.25. The reports in ir/instances are a hand-off view.
 SLICE_SIGNOFF_REPORT ?= $(BUILD)/signoff/rpm_slice/report.json
-engine-ir-instances: $(ENGINE_OUT)/final.odb $(ENGINE_OUT)/bumps/bump_map.csv
-	$(call engine_stage,ir,ENGINE_LIBS="$(ENGINE_LIBS_TT)" IR_SCALE=1.25 IR_OUT=storm_125)
-	$(PYTHON) scripts/ir_instances.py --ir $(ENGINE_OUT)/ir/storm_125 --def $(ENGINE_OUT)/final.def \
+ENGINE_SIGNOFF_IR ?= $(BUILD)/signoff/rpm_engine/ir
+engine-ir-instances: $(ENGINE_OUT)/final.def
+	$(PYTHON) scripts/ir_instances.py --ir $(ENGINE_SIGNOFF_IR) --top-scale 1.25 --def $(ENGINE_OUT)/final.def \
 	  --slice-report $(SLICE_SIGNOFF_REPORT) --out $(ENGINE_OUT)/ir/instances
+
+# The same script on a top drop of 20 mV at u_slice2's VSS pins must fail, and on a run without
+# u_slice3's nodes must stop.
+IR_BAD := $(BUILD)/ir_instances_bad
+engine-ir-instances-fails: $(ENGINE_OUT)/final.def
+	@rm -rf $(IR_BAD) && mkdir -p $(IR_BAD)/high $(IR_BAD)/missing
+	@for net in VDD VSS; do \
+	  volts=$$( [ $$net = VDD ] && echo 0.699 || echo 0.001 ); \
+	  { echo "Instance,Terminal,Layer,X location,Y location,Voltage"; \
+	    for i in 0 1 2 3; do echo "u_slice$$i,$$net,M7,1.0,1.0,$$volts"; done; } > $(IR_BAD)/high/$$net.voltage.csv; \
+	  grep -v u_slice3 $(IR_BAD)/high/$$net.voltage.csv > $(IR_BAD)/missing/$$net.voltage.csv; \
+	done
+	@sed -i 's/^u_slice2,VSS,M7,1.0,1.0,0.001$$/u_slice2,VSS,M7,1.0,1.0,0.020/' $(IR_BAD)/high/VSS.voltage.csv
+	@if $(PYTHON) scripts/ir_instances.py --ir $(IR_BAD)/high --top-scale 1.25 --def $(ENGINE_OUT)/final.def \
+	  --slice-report $(SLICE_SIGNOFF_REPORT) --out $(IR_BAD)/high/out > $(IR_BAD)/high.log 2>&1; then \
+	  echo "FAIL: a 20 mV drop at u_slice2 passed"; exit 1; fi
+	@grep -q "u_slice2 .* VSS .* FAIL" $(IR_BAD)/high.log || { echo "FAIL: the high drop was not the reason"; cat $(IR_BAD)/high.log; exit 1; }
+	@if $(PYTHON) scripts/ir_instances.py --ir $(IR_BAD)/missing --top-scale 1.25 --def $(ENGINE_OUT)/final.def \
+	  --slice-report $(SLICE_SIGNOFF_REPORT) --out $(IR_BAD)/missing/out > $(IR_BAD)/missing.log 2>&1; then \
+	  echo "FAIL: a run without u_slice3 passed"; exit 1; fi
+	@grep -q "no VDD node of u_slice3" $(IR_BAD)/missing.log || { echo "FAIL: the missing instance was not named"; cat $(IR_BAD)/missing.log; exit 1; }
+	@echo "ir_instances: fails on a high drop and on a missing instance, as it should"
 
 # Pictures, drawn by OpenROAD from the DEF
 engine-pictures: $(ENGINE_OUT)/6_place.odb

@@ -52,7 +52,11 @@ def slice_drops(report_path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--ir", required=True, help="folder of the top's IR run at 1.25 times storm power")
+    parser.add_argument("--ir", required=True,
+                        help="folder with VDD.voltage.csv and VSS.voltage.csv of the top's static IR run")
+    parser.add_argument("--top-scale", type=float, default=1.0,
+                        help="factor from that run's power to 1.25 times storm power: 1.25 for the "
+                             "sign-off's run at the workload's power, which is the storm")
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF of the top")
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--limit-pct", type=float, default=3.0)
@@ -78,6 +82,7 @@ def main():
             if top is None:
                 print(f"FAIL: no {net} node of {name} in the IR results")
                 return 1
+            top = args.top_scale * top
             top_pct = 100.0 * top / args.supply
             slice_pct = 1.25 * slice_storm[net]
             total = top_pct + slice_pct
@@ -93,7 +98,7 @@ def main():
         writer = csv.writer(handle)
         writer.writerow(header)
         writer.writerows(rows)
-    print("top: estimate, activity 0.2 on every net; slice: its sign-off run's drop "
+    print(f"top: the drop at each instance's supply pins in {args.ir} times {args.top_scale:g}; slice: its sign-off run's drop "
           f"(VDD {slice_storm['VDD']:.2f}%, VSS {slice_storm['VSS']:.2f}%, check {slice_status}) times 1.25")
     print("  ".join(f"{h:>10}" for h in header))
     for row in rows:

@@ -26,5 +26,13 @@ ci-function:
 	signoff run signoff/rpm_engine.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/engine_function
 	signoff run signoff/rpm_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slice_function
 
+# Sign-off from the committed files: both levels to GDS and views, the whole sign-off of the slice,
+# then of the top, which reads the slice's run, then the project's own checks
+signoff: engine-final engine-bumps
+	signoff run signoff/rpm_slice.toml -j $(THREADS)
+	signoff run signoff/rpm_engine.toml -j $(THREADS)
+	$(MAKE) check-floorplan-final check-engine check-sources engine-ir-instances flat-timing \
+	  scan-sim-slice scan-sim-engine reset-xcheck
+
 clean:
 	rm -rf $(BUILD)/*

@@ -48,7 +48,7 @@ engine_stage = @echo "rpm_engine $(1)" && mkdir -p $(ENGINE_OUT)/logs && \
   { tail -20 $(ENGINE_OUT)/logs/$(1).log; exit 1; }
 
 .PHONY: engine-synth engine-floorplan engine-pdn engine-scan engine-place engine-route engine-bumps \
-  engine-ir engine-ir-instances engine-ir-instances-fails engine-pictures engine-early engine-early-synth slice-views engine \
+  engine-ir engine-ir-instances engine-ir-instances-fails engine-views engine-pictures engine-early engine-early-synth slice-views engine \
   engine-cts engine-grt engine-final
 
 engine: engine-route engine-ir engine-ir-instances engine-pictures
@@ -191,6 +191,20 @@ $(ENGINE_OUT)/final.gds: $(ENGINE_OUT)/final.odb scripts/merge_gds.py $(SLICE_GD
 $(ENGINE_OUT)/pictures/final.png: $(ENGINE_OUT)/final.odb $(ENGINE_SCRIPTS)/pictures.tcl
 	$(ENGINE_ENV) PICTURE_DEF=$(ENGINE_OUT)/final.def QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) \
 	  $(ENGINE_SCRIPTS)/pictures.tcl > $(ENGINE_OUT)/logs/pictures.log 2>&1 || { tail -20 $(ENGINE_OUT)/logs/pictures.log; exit 1; }
+
+# Hand-off views of the top for the chip, one corner a session, since with several corners loaded
+# the fast model takes the slow clock-to-output
+ENGINE_VIEWS_OUT := $(ENGINE_OUT)/views
+engine_view = echo "rpm_engine views $(1)" && $(ENGINE_ENV) ENGINE_LIBS="$(ENGINE_LIBS_$(1))" VIEW_CORNER=$(1) \
+  VIEW_DIR=$(ENGINE_VIEWS_OUT) $(PNR_RUN) $(ENGINE_SCRIPTS)/views.tcl > $(ENGINE_OUT)/logs/views_$(1).log 2>&1 \
+  || { tail -20 $(ENGINE_OUT)/logs/views_$(1).log; exit 1; }
+$(ENGINE_VIEWS_OUT)/rpm_engine_FF.lib: $(ENGINE_OUT)/final.odb $(ENGINE_SCRIPTS)/views.tcl $(ENGINE_FUNC_SDC)
+	@mkdir -p $(ENGINE_VIEWS_OUT)
+	@$(call engine_view,SS)
+	@$(call engine_view,TT)
+	@$(call engine_view,FF)
+
+engine-views: $(ENGINE_VIEWS_OUT)/rpm_engine_FF.lib
 
 engine-final: $(ENGINE_OUT)/final.odb $(ENGINE_OUT)/reports/final_shift_summary.txt $(ENGINE_OUT)/final.gds \
   $(ENGINE_OUT)/pictures/final.png

@@ -2,10 +2,8 @@ Bajada-RPM integration notes
 ============================
 
 The engine is delivered as one hard block, rpm_engine, that contains four placed instances of the
-hard partition rpm_slice. The first placement of the top has a die of 330.7 x 290.2 um, and the
-die will shrink with the slice outline, which is resized at RTL freeze to the synthesized cell
-count. The gateway uses eight engines, one per 800G
-port group. Inside the block, signals route on M1 to M7 and M8 and M9 carry power only. The chip
+hard partition rpm_slice. The die is 330.6 x 271.9 um. The gateway uses eight engines, one per
+800G port group. Inside the block, signals route on M1 to M7 and M8 and M9 carry power only. The chip
 connects to the block through its pins, its bumps and the reserved M6 tracks described below.
 
 Pins
@@ -19,10 +17,10 @@ Pins
      - Place
    * - west
      - fwd_in_*, rev_out_* (692 pins)
-     - along the spine, y 105 to 185 um, on M4 and M6
+     - along the spine, y 95.9 to 176.0 um, on M4 and M6
    * - east
      - rev_in_*, fwd_out_* (558 pins)
-     - along the spine, y 105 to 185 um, on M4 and M6
+     - along the spine, y 95.9 to 176.0 um, on M4 and M6
    * - north
      - ahb_* (113 pins), core_clk, fab_clk, core_rst_n, fab_rst_n
      - in the channel between the slices, x 160 to 170 um, on M5 and M7
@@ -51,7 +49,8 @@ Hand-off views
      - outline, pins on the port edge, obstructions, the reserved M6 stripes left open
    * - Liberty
      - rpm_slice
-     - timing abstract at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF)
+     - timing abstract at the slow (SS, 0.63 V, 100 C), typical (TT) and fast (FF) corners, each
+       written in a session with only its own corner loaded
    * - GDS
      - rpm_engine
      - the routed top with the four partition instances merged in
@@ -74,12 +73,12 @@ Bus of the neighbouring engines
 
 A third of the M6 tracks over every slice belongs to the chip, for a bus between the two engines
 on either side of this one. M6 runs east to west, so the bus crosses the block over the north
-slice row (y 185 to 290 um) and the south slice row (y 0 to 105 um), through the 10 um channels
+slice row (y 176.0 to 271.9 um) and the south slice row (y 0 to 95.9 um), through the 10 um channels
 between the slices. It does not cross the spine, whose M6 the engine uses for its own wires.
 
-The reserved tracks come in groups of 8 in every 24 M6 tracks (64 nm pitch, a period of
-1.536 um), with one group centred on each slice row's horizontal mid-line. That gives about 547
-tracks per row and about 1,090 over the block. The block's LEF leaves exactly these tracks free
+The reserved tracks come in groups of 32 in every 96 M6 tracks (64 nm pitch, a period of
+6.144 um), with one group centred on each slice row's horizontal mid-line. That gives 15 groups,
+or 480 tracks, per row and 960 over the block. The block's LEF leaves exactly these tracks free
 of obstruction over the slice rows, and the engine routes nothing on them, neither in the slices
 nor in the channels. The chip router must keep the neighbours' bus on them and must add no vias
 down into the block there. The bus needs its own repeaters outside the block, since the block has
@@ -118,7 +117,7 @@ Power
 
 The block has no power pins for the chip to route. It takes its supply from the die's bump array,
 VDD and VSS alternating as a checkerboard at a 50 um pitch. In the block's frame the bumps sit at
-(25 + 50i, 25 + 50j) um for i = 0 to 6 and j = 0 to 5, 42 bumps, with VDD where i + j is even.
+(25 + 50i, 25 + 50j) um for i = 0 to 6 and j = 0 to 4, 35 bumps, with VDD where i + j is even.
 The block must therefore be placed with its origin 25 um to the lower left of a VDD bump, in its
 R0 orientation. Each bump feeds the M9 straps of its rail under its pad, the M9, M8 and M7 grid
 carries the current down to the slices' M6 straps, and the bump-to-grid map gives each
@@ -128,18 +127,10 @@ shared as 0.6% inside a slice and 1.8% in the top's grid at storm power.
 Open items
 ----------
 
-So far the slice has been placed (runs s1 and s2) and the top taken to a first global route with
-a trial static IR (run e1). These remain open:
+Both levels are routed and streamed to GDS, and the sign-off state of each stands in the
+repository's README with its runs. These remain open for the chip:
 
-* The partition outline, which is resized to the synthesized cell count at RTL freeze, and with
-  it the die size and the pin positions.
-* The clock tree, routing and hold repair of both levels, timing at both corners in both modes
-  with extracted parasitics, and flat timing across the hierarchy.
-* Static IR of each instance at 1.25 times storm power with its own bump offset. The trial IR of
-  run e1 (an estimate) shows 2.73% on VSS at storm power beside the chain map, above the top's
-  share of 1.8%.
-* DRC and LVS of both levels, and antenna checks.
-* Clock-domain crossing check of the register handshake.
-* Scan chain lengths of the top and the shift simulation through every chain.
-* The insertion delay of the core tree at the pin, which the chip's clock plan needs.
+* The insertion delay of the core tree at the pin, which the chip's clock plan needs. The block's
+  timing views give it.
 * Agreement on the reserved M6 track pattern with the neighbouring engines.
+* Software must program EPOCH_LENGTH to 32 or more. The engine does not check it.

@@ -871,47 +871,35 @@ ch2 to ch1, where the learn decision and the ager use them. The key and set reac
 M3 inside the channels and on M5 over the macros.
 
 The outline of the first placements was sized for the planned 21,000 cells. The synthesized
-count is far lower, so the outline is being resized to keep the 54% target. These figures are
-estimates until the resized outline is placed:
+count is far lower, so the outline was resized at RTL freeze to keep the 54% target:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Derivation
      - Value
-   * - cell area
-     - placed standard-cell area of run s2 (13,842 instances)
-     - 2,290 um2
-   * - row area at 54%
-     - 2,290 / 0.54
-     - about 4,240 um2
+   * - outline
+     - 160.33 x 95.85 um (1.67:1)
    * - macros
-     - 4 x 16.72 x 84.0 + 4 x 16.72 x 42.0
-     - 8,430 um2
-   * - halos
-     - 2 um on the inner sides of the six macro columns
-     - about 2,000 um2
-   * - outline placed so far
-     - six columns of 16.72, channels of 8, 24 and 8, five gaps of two halos (4 um), and 84 macro,
-       2 halo and 19 front strip in height
-     - 160.3 x 105.0 um
-   * - rows in that outline
-     - 40 x 84 in the channels plus 160 x 19 in the strip
-     - about 6,400 um2, 35.3% full in run s2
+     - 4 x 16.72 x 84.0 + 4 x 16.72 x 42.0 = 8,430 um2
+   * - standard-cell area, fill excluded (run s4)
+     - 2,772 um2
+   * - utilization of the rows left by macros and halos (run s4)
+     - 55.4%
 
-The channels beside the macros alone hold 3,360 um2 of rows, so the resized outline needs
-narrower channels or a lower strip as well as a smaller front strip. The outline is fixed at RTL
-freeze from the synthesized count at 54%, and this table is then replaced by its figures. The
-outer macros stand against the west and east edges and all six against the north edge, which
-need no halo inside the partition. The 4 um gaps between neighbouring halos get no rows. Every
-row segment in a channel has a tap cell at each end, and the 8 um channels hold only short
-segments beside their macros.
+The outline is wider than the plan's "about 2:3", because the six macro columns and the three
+channels set its width, and the 54% target then sets its height. The outer macros stand against
+the west and east edges and all six against the north edge, which need no halo inside the
+partition. The 4 um gaps between neighbouring halos get no rows. ch0 and ch2 are narrower than
+14 um, so their short rows get no tap cells of their own and are covered by the end caps. The
+placement check passes on them.
 
 The partition routes on M1 to M6. A third of its M6 tracks belongs to the top, for the bus
 between the two neighbouring engines. We take that third as interleaved stripes over the whole
-height, groups of 8 M6 tracks in every 24 (a period of 1.536 um), with one group centred on the
-horizontal mid-line so that the mirrored instances line up with the others. A single band would
+height, groups of 32 M6 tracks in every 96 (a period of 6.144 um), with one group centred on the
+horizontal mid-line so that the mirrored instances line up with the others. Groups of 8 in every 24
+would leave 1.02 um between them, less than the 1.58 um that a pair of the slice's M6 supply
+straps needs (two 0.288 um straps 1.0 um apart). A single band would
 leave the upper third of every macro without M6 straps or M7 vias, and a worked case gave 2.8%
 of drop in that band alone. The partition's M5 and M6 straps and its signal wires stay out of the
 reserved stripes.
@@ -926,8 +914,8 @@ Top
    y 105  | u_slice2 MX | ch | u_slice3 MX |
    y 0    x 0       160  170            330      south edge: test ports at the channel
 
-With the outline placed so far the engine is 160 + 10 + 160 = 330 um wide and 105 + 80 + 105 =
-290 um tall (330.7 x 290.2 um in run e1). The die follows the slice outline when it is resized. The north row faces
+With the final slice outline the engine is 330.6 x 271.9 um: 160.3 + 10.0 + 160.3 um wide and
+95.85 + 80.2 + 95.85 um tall. The north row faces
 south and the mirrored south row faces north, so all four port edges face the spine. The slice
 origins snap to the row and M6 track grid and are set by the floorplan script. The channels
 between slices are 10 um wide and plain. They carry the AHB-Lite bundle (113 wires) and the test
@@ -985,9 +973,9 @@ Power
 -----
 
 The bumps sit on a 50 um grid from (25, 25) um in the engine's frame. Bump (i, j) at
-(25 + 50i, 25 + 50j) is VDD when i + j is even and VSS otherwise. The 330 x 290 um engine holds
-7 x 6 = 42 bumps, 14 of them over the spine. Each slice instance lands at a different offset to
-the grid:
+(25 + 50i, 25 + 50j) is VDD when i + j is even and VSS otherwise. The 330.6 x 271.9 um engine
+holds 7 x 5 = 35 bumps (18 VDD, 17 VSS), 14 of them over the spine. Each slice instance lands at a
+different offset to the grid:
 
 .. list-table::
    :header-rows: 1
@@ -998,20 +986,20 @@ the grid:
      - Bump positions in the slice's own frame (um)
    * - u_slice0
      - R0
-     - 6
-     - x 25, 75, 125 and y 40, 90
+     - 3
+     - x 25, 75, 125 and y 49.0
    * - u_slice1
      - R0
-     - 8
-     - x 5, 55, 105, 155 and y 40, 90
+     - 4
+     - x 4.7, 54.7, 104.7, 154.7 and y 49.0
    * - u_slice2
      - MX
      - 6
-     - x 25, 75, 125 and y 30, 80
+     - x 25, 75, 125 and y 20.9, 70.9
    * - u_slice3
      - MX
      - 8
-     - x 5, 55, 105, 155 and y 30, 80
+     - x 4.7, 54.7, 104.7, 154.7 and y 20.9, 70.9
 
 The top's grid runs M7, M8 and M9 straps to the bumps, and the slices' M6 straps join the top's M7
 wherever they cross. Each bump feeds the M9 straps of its rail under its pad, which is modelled as
@@ -1023,47 +1011,62 @@ inside of a slice and 1.8% to the top's grid (about 4 and 13 mV of 0.7 V), and s
 each level to its share at the workload's power. A script of the project runs each of the four
 instances at 1.25 times storm power with its own bump offset and reports each rail against 3%.
 
-SRAM power comes from the specification, because the models carry none:
+The requirement's SRAM figures (3.0 mW per 256x128, 1.8 per 256x64 and 1.2 per 64x64 at full
+rate) are estimates. Sign-off's power check takes the kit's Liberty views instead, which charge
+1.345 pJ at each edge of every clock pin, enabled or not. That gives 3.0 mW for each single-port
+SRAM and 6.0 mW for a 64x64 regfile, whose two ports each have a clock pin. Sign-off's figures are
+therefore above the requirement's for the 256x64 and the regfiles, and the drop below is taken at
+them. The storm run (test=workload) gives the activity:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Count
-     - mW each
-     - mW
-   * - fakeram_256x128
-     - 16
-     - 3.0
-     - 48.0
-   * - fakeram_256x64
-     - 17
-     - 1.8
-     - 30.6
-   * - fakeregfile_64x64
-     - 4
-     - 1.2
-     - 4.8
-   * - cells, about 68,000 at 1 uW each
-     -
-     -
-     - about 70
-   * - engine at storm power
-     -
-     -
-     - about 153
+     - Power at the workload (mW)
+   * - one slice, from the slice's sign-off run
+     - 52.5
+   * - the top's own cells and five macros
+     - 48.6
+   * - one buffer regfile
+     - 6.25
+   * - engine
+     - about 258, or 2.9 W/mm2 on the die
 
-All of these are estimates, since the SRAM models are typical only and carry no power and the
-cell figure assumes an activity of 0.2. On the 93,600 um2 of the four slices and the spine that
-is about 1.6 W/mm2. A slice alone draws about 33 mW (19.2 mW of macros and about 14 mW of cells),
-which is about 2.0 W/mm2 on the outline placed so far and about 2.3 W/mm2 on an outline resized
-to 54%. We use a dense M7 to M9 grid and M6 straps over the whole slice for that density.
+That is well above the 1.6 W/mm2 at which a plain grid on 50 um bumps drops 1.3%, so the top's
+grid is denser than the slice's. M7 straps of 0.544 um stand 5.4 um apart a net and land on
+every M6 strap of the slices. M8 straps are 2.0 um wide at 6 um a net (the widest M8 wire), M9
+straps 3.0 um wide at 8 um a net, so each 16 um pad covers two or three straps of its net. Over
+every SRAM a macro grid adds 0.312 um M5 straps, a pair every 2.16 um, down to the macro's M4
+supply stripes.
 
-The trial static IR of run e1, on the placed top with the real bumps and the same estimated
-power, gives 1.76% on VDD and 2.73% on VSS at storm power against the top's share of 1.8%. The VSS
-figure comes from a few rows beside the chain map's east edge, which the grid is being changed
-for. Every slice instance stays under 2.2% of 3% at 1.25 times storm power in that run. If the
-split between the levels proves wrong, it is recut with the same total of 2.4%.
+Run e4, with 1.6 um M8 and M9 at 8 um and 0.12 um SRAM straps, dropped 2.68% (VDD) and 2.36%
+(VSS) against the top's 1.8%, with the worst points at the buffer regfiles and at u_slice1's
+supply pins. In run e5, with the grid above, sign-off finds 1.52% on VDD (at regfile
+g_window[2]) and 1.61% on VSS (at u_slice1's pins). The project's script for each instance adds
+1.25 times the top's drop at that instance's supply pins in that run to 1.25 times the slice's
+own drop (VDD 0.49%, VSS 0.38%). The worst rail is u_slice1's VSS at 2.49% of the 3% limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - VDD (%)
+     - VSS (%)
+   * - u_slice0
+     - 2.09
+     - 2.19
+   * - u_slice1
+     - 2.19
+     - 2.49
+   * - u_slice2
+     - 1.97
+     - 1.96
+   * - u_slice3
+     - 2.03
+     - 2.26
+
+These figures rest on the SRAMs' typical-only views and on sign-off's power for them, so they are
+estimates as far as the macros go.
 
 
 Timing budgets
@@ -1316,25 +1319,36 @@ The project's own checks cover what sign-off does not measure:
      - every chain of the slice's stitched netlist and of the top's scan-stage netlist with real
        slice chains, each bit out exactly L shift clocks after it went in, known and with the
        chain's polarity
-     - first scan and reset run: every chain passes at both levels (four of 705 cells in the
-       slice, eight of 104 to 2,719 at the top)
+     - second scan and reset run, on the layouts of run e5: every chain passes (four of 705
+       cells in the slice, eight of 104 to 2,552 at the top)
    * - four-state reset check
      - every control output of the top and the slice is 0 or 1 for 500 cycles after reset
-     - first scan and reset run (commit 1265c47): the slice passes, the top fails with 7 of 24
-       bits unknown, all from the output skid buffers. Those fields are now cleared in reset,
-       and a run on the fixed RTL has not been recorded
-   * - floorplan check, in CI
+     - second scan and reset run: the top's RTL, the slice's RTL and the slice's stitched
+       netlist pass. The first run had failed the top on 7 bits of the output skid buffers,
+       which now have a reset value
+   * - floorplan check of the slice, in CI
      - the placed slice and the flow's settings against utilization, halos and keep-outs, pin
        sides, macro orientation, the reserved M6 stripes, scan chains and routing layers
-     - on every landing, on the placed slice. The outline is still sized for 21,000 cells
-       (35.3% full in run s2)
+     - on every landing, on the placed slice, and on the final layout (55.4% in run s4)
+   * - floorplan check of the top
+     - SLVT share of the top and the engine, channel widths, pin sides, slice orientation,
+       signal layers and the reserved M6 over the slices
+     - passes on the final layout: engine 3.5% SLVT, channels 9.978 um
+   * - IR feed points, in CI
+     - the feed points in the top's sign-off configuration against those that the bump stage
+       writes from the grid as built
+     - on every landing
    * - IR per instance
      - each slice instance at 1.25 times storm power with its own bump offset, against 3%
-     - run e2: worst 2.82% (u_slice0, VSS), an estimate on typical-only SRAM models
+     - run e5: worst 2.49% (u_slice1, VSS), an estimate as far as the SRAMs go
+   * - flat timing
+     - both levels' sign-off netlists and parasitics, each slice instance with its own, at SS
+       for setup and at SS and FF for hold, in both modes
+     - see the runs table
 
-These have not been run: the bench on the netlists of either level, the netlist runs from random
-and all-ones chain map contents that the design review calls for, flat timing across the hierarchy,
-and sign-off of a routed level. The slice has been taken through placement only (runs s1 and s2).
-The top has reached its clock tree with repair at SS and FF (run e2), and its detailed routing
-stops because the slice's clock pin stands off its M5 track, so no level has a routed database,
-DRC, LVS or sign-off IR yet.
+Sign-off's gatesim runs the bench on both levels' netlists from three random starts and from all
+ones, with the memories filled the same way, which covers the netlist runs from random and
+all-ones chain map contents that the design review calls for. Each check of the project's own
+has been seen to fail on a bad input (``make scan-sim-fails reset-xcheck-fails
+check-floorplan-fails check-engine-fails check-sources-fails engine-ir-instances-fails
+flat-timing-fails``).

@@ -28,7 +28,7 @@ ci-function:
 
 # Sign-off from the committed files: both levels to GDS and views, the whole sign-off of the slice,
 # then of the top, which reads the slice's run, then the project's own checks
-signoff: engine-final engine-bumps
+signoff: engine-final engine-bumps engine-views
 	signoff run signoff/rpm_slice.toml -j $(THREADS)
 	signoff run signoff/rpm_engine.toml -j $(THREADS)
 	$(MAKE) check-floorplan-final check-engine check-sources engine-ir-instances flat-timing \

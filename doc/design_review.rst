@@ -67,7 +67,7 @@ First review
      - Channels of unequal width (8, 24 and 8 um) with the pending table in the middle one, and
        an outline of about 160 x 105 um at 54%.
      - runs s1 and s2, floorplan check in CI
-     - handled by the plan. Open: the outline was sized for 21,000 cells and is 35.3% full, so it is being resized to 54%
+     - handled by the plan. The outline was resized at RTL freeze to 160.33 x 95.85 um, 55.4% full in run s4
    * - R7
      - One reserved M6 band over the macros' upper third allows no M6 strap or M7 via there,
        which gives about 2.8% of drop in that band alone.
@@ -106,14 +106,14 @@ First review
      - The power density is about 2.0 W/mm2, not 1.9, and the top's IR share is unproved.
      - minor
      - Figures corrected, and a trial static IR with the real bumps at the first placed top.
-     - trial IR of run e1
-     - figures now from the synthesized counts (about 1.6 W/mm2, estimate). Open: VSS drops 2.73% at storm power against the top's 1.8%
+     - trial IR of run e1, sign-off IR of run e5
+     - fixed. Sign-off's power at the workload is about 2.9 W/mm2, and the denser top grid of run e5 drops 1.52% (VDD) and 1.61% (VSS) against the top's 1.8%
    * - R13
      - The chain map keeps its power-up contents, so random or all-ones entries look mapped.
      - minor
      - SI 0 is written into all 256 entries during the table clear.
      - test=core_reset, test=chain_map, netlist runs from random and all-ones starts
-     - fixed in the RTL, runs pass. The netlist runs have not been made
+     - fixed in the RTL, runs pass. Sign-off's gatesim runs every bench run on both levels' netlists from three random starts and from all ones, memories included
    * - R14
      - 32-bit writes tear a 64-bit chain map entry that traffic is using.
      - minor

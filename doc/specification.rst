@@ -1026,11 +1026,11 @@ them. The storm run (test=workload) gives the activity:
    * - one slice, from the slice's sign-off run
      - 52.5
    * - the top's own cells and five macros
-     - 48.6
+     - 48.7
    * - one buffer regfile
      - 6.25
-   * - engine
-     - about 258, or 2.9 W/mm2 on the die
+   * - engine, sign-off's total in run e5
+     - 265.1, or 2.9 W/mm2 on the die
 
 That is well above the 1.6 W/mm2 at which a plain grid on 50 um bumps drops 1.3%, so the top's
 grid is denser than the slice's. M7 straps of 0.544 um stand 5.4 um apart a net and land on

@@ -19,6 +19,7 @@ e1    06a317a  global route  +143.9    0        n/a       67       n/a   3,830 (
 e2    (3)      clock tree    +23.6     0        +9.3      9        n/a   n/a
 e3    (6)      route         +32.7     0        +5.1      11 (7)   0     4,546 (2)
 e4    (8)      route, ECO    +39.4     0        +4.3      18       0     n/a
+e5    (9)      route, ECO    +47.1     0        +4.9      22       0     4,379 (2)
 ===== ======== ============= ========= ======== ========= ======== ===== ==========
 
 Runs s1 and s2 are recorded in ``rpm_slice_s1.rst``.
@@ -50,3 +51,11 @@ tracks left.
 The top's run e4 is recorded in ``rpm_engine_4.rst``.
 
 (8) The commit that adds ``rpm_engine_4.rst``.
+
+The top's run e5 is recorded in ``rpm_engine_5.rst``, and its whole sign-off in
+``rpm_engine_signoff.rst``. Its WNS and hold come from that sign-off.
+
+(9) The commit that adds ``rpm_engine_5.rst``.
+
+``signoff.csv`` is written by the sign-off command's ``--record`` option: the slice's row by its
+whole run at commit a41f063, the top's by the whole run of e5.

@@ -7,6 +7,10 @@ commit f16c011) was run again at commit d5290f1 with ``signoff run signoff/rpm_s
 slice's own directed testbench as a second bench, every check passes and the verdict is SIGNOFF
 PASS. The recorded figures in ``signoff.csv`` did not move.
 
+Once the GDS writer left the write time out of the header, the slice's GDS changed in its bytes
+only. The whole run was repeated on it at commit a41f063 with ``--record``, so that the top's run
+reads a slice run on the same GDS. It passed again with the same figures.
+
 Check lines of the report:
 
 .. code-block:: text

@@ -1,4 +1,20 @@
 name,figure,value
+rpm_engine,bench_fwd_per_cycle,1
+rpm_engine,bench_rev_latency_max,10
+rpm_engine,bench_rev_per_cycle,1
+rpm_engine,cell_area_um2,4379.07
+rpm_engine,core_area_um2,89898.3
+rpm_engine,die_area_um2,89898.3
+rpm_engine,excepted_endpoints,328
+rpm_engine,exceptions,17
+rpm_engine,hold_slack_ns,0.004936
+rpm_engine,max_delays_ns,12.889
+rpm_engine,period_ns,0.889
+rpm_engine,power_mw,265.118
+rpm_engine,setup_slack_ns,0.047136
+rpm_engine,synth_cells,16881
+rpm_engine,timed_endpoints,31574
+rpm_engine,wire_length_um,474211
 rpm_slice,bench_fwd_per_cycle,1
 rpm_slice,bench_rev_latency_max,10
 rpm_slice,bench_rev_per_cycle,1

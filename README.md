@@ -18,38 +18,41 @@ verification.
 
 ## Status
 
-The design is **not signed off**. rpm_slice is routed and its whole sign-off run gives SIGNOFF PASS
-(run s4, report excerpt in `runs/rpm_slice_signoff.rst`). rpm_engine is routed with all four slices
-and streamed to GDS, and its whole sign-off run (run e3) fails on the top's static drop against its
-1.8% share, on the missing `--record` row and, before the fixes that followed it, on equivalence and
-the levels check. Each open item stands in `signoff/pending` with its figure and cause. The RTL is
-frozen at commit da31a2e, the last RTL change; from there an RTL change needs a reason from a
-report, a review or a failing test.
+Both levels are routed, streamed to GDS and signed off: the whole sign-off run of each gives
+SIGNOFF PASS, the slice's on its run s4 layout and the top's on run e5 (report excerpts in
+`runs/rpm_slice_signoff.rst` and `runs/rpm_engine_signoff.rst`). The project's own checks pass
+on the same layouts, and `signoff/pending` lists no open item. The RTL is frozen at commit
+da31a2e, the last RTL change; from there an RTL change needs a reason from a report, a review or
+a failing test.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 1.125 GHz (889 ps) at SS, slice | setup slack +51.4 ps, sign-off extraction | s4 sign-off, d5290f1 |
-| Hold at FF, slice | +9.9 ps | s4 sign-off, d5290f1 |
-| Core clock at SS, top | setup slack +36.1 ps (sign-off), +39.4 ps after the grid change | e3 sign-off, a0a69df; e4, 6866ca2 |
-| Hold at FF, top | +3.6 ps (flow's extraction, e4) | e4, 6866ca2 |
-| Flat timing across the hierarchy | func SS +37.3 ps, FF hold +3.8 ps; shift met | e3, a3bebbb |
-| Setup and hold uncertainty 27 ps and 8 ps | in both levels' SDC, held by the sdc check | e3 sign-off |
-| Port budgets: forward 355/400 ps, reverse 445/320 ps, AHB-Lite 1.0 ns | in the top's SDC, sdc and slack checks pass | e3 sign-off |
-| SLVT at most 25% of instances | slice 4.9%, top 0%, engine 3.5% | check-engine, c2c1ee7 |
-| Partition utilization 54% | 55.4% | s4, 64f10de |
-| Plain channels at most 10 um | 9.978 um | check-engine, c2c1ee7 |
-| Reverse latency at most 12 cycles | 10 cycles (FIGURE rev_latency_max) | test=latency |
-| One forward and one reverse descriptor a cycle | 1.000 and 1.000 (storm) | test=workload |
-| Static IR, slice share 0.6% at storm power | 0.49% | s4 sign-off |
-| Static IR, top share 1.8% at storm power | VDD 2.68%, VSS 2.36%: **open** | e4, 6866ca2 |
-| Static IR at most 3% per rail at 1.25 x storm, each instance | own script 2.67% worst (estimate, activity 0.2); with the sign-off's drop at u_slice1 about 3.4%: **not shown met** | e4 |
+| Core clock 1.125 GHz (889 ps) at SS, slice | setup slack +51.4 ps, sign-off extraction | s4 sign-off, a41f063 |
+| Hold at FF, slice | +9.9 ps | s4 sign-off, a41f063 |
+| Core clock at SS, top | setup slack +47.1 ps | e5 sign-off, ceac39a |
+| Hold at FF, top | +4.9 ps | e5 sign-off, ceac39a |
+| Flat timing across the hierarchy | func SS +45.3 ps, hold +20.0 ps at SS and +4.9 ps at FF; shift met | e5, `make flat-timing` |
+| Setup and hold uncertainty 27 ps and 8 ps | in both levels' SDC, held by the sdc check | e5 sign-off |
+| Port budgets: forward 355/400 ps, reverse 445/320 ps, AHB-Lite 1.0 ns | in the top's SDC, sdc and slack checks pass | e5 sign-off |
+| SLVT at most 25% of instances | slice 4.9%, top 0%, engine 3.5% | e5, `make check-engine` |
+| Partition utilization 54% | 55.4% | s4, `make check-floorplan-final` |
+| Plain channels at most 10 um | 9.978 um | e5, `make check-engine` |
+| Reverse latency at most 12 cycles | 10 cycles (FIGURE rev_latency_max) | test=latency, e5 sign-off |
+| One forward and one reverse descriptor a cycle | 1.000 and 1.000 (storm) | test=workload, e5 sign-off |
+| Static IR, slice share 0.6% at storm power | VDD 0.49%, VSS 0.38% | s4 sign-off, a41f063 |
+| Static IR, top share 1.8% at storm power | VDD 1.52%, VSS 1.61% | e5 sign-off, ceac39a |
+| Static IR at most 3% per rail at 1.25 x storm, each instance | worst 2.49% (u_slice1, VSS) | e5, `make engine-ir-instances` |
 | About 101,000 instances and 37 SRAMs | about 68,000 logic cells after synthesis, 37 SRAMs | synthesis, e55163f and 3fcea69 |
+
+Paths through the SRAMs and their power rest on typical-only views, so the figures that involve
+them are estimates. The DRC deck ran on 191 of the top's 952 windows, as the sign-off command
+draws them. The top's mutant check passed with four survivors, listed in its report excerpt.
 
 The partition's outline is 160.33 x 95.85 um (1.67:1 against the plan's "about 2:3"), set by the
 width of the macro row and the 54% target at the synthesized count. The top's die is 330.6 x
 271.9 um.
 
-![Top layout, run e3](runs/rpm_engine_layout.png)
+![Top layout, run e5](runs/rpm_engine_layout.png)
 
 The instance count is below the plan because the function as specified needs about 2,800
 registers a slice. The specification's section on sizing gives the counts and the choice of
@@ -78,9 +81,11 @@ The test command is
 
 which `.ci/run` calls from an empty HOME. It runs the function checks of both levels (lock, design,
 testbench, coverage, mutants), the slice's flow through placement with its equivalence proof and its
-floorplan check, and the early sign-off of both levels. `make` builds every result from the
-committed files, and `make bench`, `make model`, `make scan-sim-slice scan-sim-engine` and
-`make reset-xcheck` run the testbench, the protocol models and the project's own checks.
+floorplan check, the early sign-off of both levels, and the check of the IR feed points against
+the top's grid. `make signoff` builds both levels to GDS and their views from the committed files,
+runs the whole sign-off of the slice and then of the top, and then the project's own checks
+(floorplan checks, per-instance IR, flat timing, scan shift and reset X checks). `make bench` and
+`make model` run the testbench and the protocol models.
 
 The project needs the installed sign-off command `signoff`, which is its sign-off, and the tools
 named in `tools/README.rst` (synthesis, place and route, the simulator and the equivalence

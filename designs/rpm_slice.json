@@ -67,7 +67,8 @@
    "+test=chain_map",
    "+test=core_reset",
    "+test=fab_reset",
-   "+test=pending_full"
+   "+test=pending_full",
+   "+test=ager_pending_fabric"
   ]
  },
  "spec": "doc/specification.rst",

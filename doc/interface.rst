@@ -933,7 +933,7 @@ and then completes it normally with OKAY. The descriptor paths see no change.
 Verification
 ------------
 
-The testbench checks these rules at the engine's ports in each of its eleven runs, which the
+The testbench checks these rules at the engine's ports in each of its twelve runs, which the
 Bajada-RPM engine specification lists in its section Verification. The ready edge after a core
 reset, the readies and valids in reset, the bound of 68 held and ahb_hreadyout (high in fabric
 reset and with no transfer in its data phase) are checked in every run. test=fab_reset drives

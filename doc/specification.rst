@@ -812,7 +812,11 @@ request, so a withdrawn request gets no acknowledge. The two fab_clk synchronize
 and core ready) are not reset by the fabric reset, so they keep showing the core's true state.
 After the reset ends, the slave raises its first request only after three consecutive fab_clk
 cycles with the acknowledge seen low, which covers an acknowledge still on its way. An access
-that arrives in the meantime is held with wait states and then handled normally.
+that arrives in the meantime is held with wait states and then handled normally. The
+synchronized fabric reset is released at the second fab_clk edge after fab_rst_n rises, so the
+quiet cycles end at the fifth and the request rises at the sixth at the earliest. Its
+acknowledge cannot be seen before the eighth, so HREADYOUT of that first access rises at the
+ninth edge at the earliest.
 
 The slave's address-phase flops have no reset either. HREADYOUT comes from a register and is low
 only in the data phase of a transfer to this slave. In reset that register follows the bus, low
@@ -1251,6 +1255,20 @@ feeds the IR analysis.
        ten learns through F4 without a hold once every credit is back, invalidates of keys in
        the table, an older entry sent back by joins while younger learns claim its set, and the
        reverse buffer filled from row 0 with rev_out stopped
+   * - test=ager_pending_fabric
+     - from power-up, lookups on slice 0 from the first ready cycle while its ager waits to clear
+       an aged set, EPOCH_LENGTH of 32 until the stamps equal the epoch again after 128 epochs,
+       then learns of the same bindings, which must rewrite the way that the ager waits to clear
+       and hit. Then EPOCH_LENGTH of 256 and idle slices, keys in scattered sets 31 to 62 of
+       every slice with set 47 two epochs younger, all hitting at epoch 40 and all gone at epoch
+       82, so that a walk out of set order that passes over a set fails. After a core reset, with
+       the chain map, CTRL and EPOCH_LENGTH written again, a fifth key learned into a full set of
+       slice 1 right behind an older learn, so that it takes entry 1, then joined with a new
+       binding every few cycles while lookups of the set hold its write back. A key of the set
+       that has missed once must never hit again, because a restarted entry keeps its claim.
+       Last, fabric resets of one to six cycles, alone and right behind a read, each followed by
+       a read in the first cycle after it, which must end with OKAY and its data and whose
+       HREADYOUT must not rise before the ninth fab_clk edge after fab_rst_n rises
 
 A few checks run in every case. fwd_in_ready and rev_in_ready must rise together at exactly the
 262nd core_clk edge after core_rst_n rises, at power-up and after each core reset, and both
@@ -1259,7 +1277,7 @@ most four cycles while fewer than 64 descriptors are held, and no more than 68 m
 ahb_hreadyout must be high in fabric reset and whenever no transfer is in its data phase, and an
 access may take at most 16 wait states.
 
-All eleven runs pass on the RTL as committed, in both simulators. test=workload gives 1.000
+All twelve runs pass on the RTL as committed, in both simulators. test=workload gives 1.000
 forward and 1.000 reverse descriptors per cycle, and test=latency a largest L of 10.
 
 The slice also has a directed testbench of its own, which drives one rpm_slice at exact cycles

@@ -385,6 +385,7 @@ OP_FAB_RESET_AHB = 0x0E
 OP_WAIT_FAB = 0x10
 OP_MARK = 0x11
 OP_UNTIL = 0x12
+OP_FAB_RESET_FIRST = 0x20
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -415,6 +416,7 @@ class Phase:
         self.ops = []
         self.map_writes = []
         self.aborts = False
+        self.groups = {}
 
 
 class Case:
@@ -571,8 +573,11 @@ class Case:
         ph.fwd.append((flow, data, gap))
         return len(ph.fwd) - 1
 
-    def rev(self, ph, flow, wait=None, gap=0, **packet):
+    def rev(self, ph, flow, wait=None, gap=0, group=0, **packet):
+        """A return packet of flow. Records of one nonzero group must never hit once one has missed."""
         data = self.ipv4(flow, **packet)
+        if group:
+            ph.groups[len(ph.rev)] = group
         ph.rev.append((flow.vrf, data, wait, gap))
 
     def rev_raw(self, ph, vrf, data, wait=None, gap=0):
@@ -681,8 +686,8 @@ class Case:
                 hits = [1 if o is not None else 0 for o in outcomes]
                 model.hit_count[0] += min(hits)
                 model.hit_count[1] += max(hits)
-            record, width = pack([(56, 0), (16, ph.number), (8, gap), (8, flags), (24, wait_field),
-                                  (256, data), (16, vrf),
+            record, width = pack([(40, 0), (16, ph.groups.get(index, 0)), (16, ph.number), (8, gap),
+                                  (8, flags), (24, wait_field), (256, data), (16, vrf),
                                   (256, expected[0]), (16, vrf), (8, expected[1]), (32, expected[2]),
                                   (8, expected[3]), (8, expected[4]),
                                   (256, alternative[0]), (8, alternative[1]), (32, alternative[2]),
@@ -1546,9 +1551,186 @@ def case_pending_full(seed):
     return case
 
 
+def ager_wrap_walk(case):
+    """Slice 0's ager at the stamp wrap, then a walk over scattered sets of every slice."""
+    model = case.model
+    rng = case.rng
+
+    # Lookups of unknown keys on slice 0 from the first ready cycle, so that its ager stops
+    # within the first few sets and gets no macro cycle until they end. Record 3700 comes one
+    # cycle late, at about epoch 75, and in that idle cycle the ager reads its set, finds the
+    # two ways aged and then waits to clear them.
+    candidates = range(8)
+    flood = case.phase()
+    for n in range(6400):
+        case.rev(flood, case.flow(0), gap=1 if n == 3700 else 0)
+    # The flood runs beside the ops that follow, so it leaves the model's clock alone.
+    clock = list(model.time)
+    case.run(flood, drain=False)
+    model.time = clock
+    start(case, 4)
+
+    # A filler in way 0 and a key in way 1 of each candidate set, all at epoch 0. The learns
+    # take only the cycles that lrn_wait frees.
+    fillers = [case.flow(0, set_index) for set_index in candidates]
+    keys = [case.flow(0, set_index) for set_index in candidates]
+    ph = case.phase()
+    for flow in fillers:
+        case.fwd(ph, flow, 1)
+    for flow in keys:
+        case.fwd(ph, flow, 2, gap=4)
+    case.run(ph, drain=False)
+    case.wait(1200)
+
+    # After 128 epochs the stamps equal the epoch again, and the epoch is then held there.
+    # The second write takes effect about half an epoch after its schedule point, midway
+    # between the 128th and the 129th tick.
+    length = 32
+    case.write(REG_EPOCH_LENGTH, length)
+    case.mark()
+    case.until(128 * length)
+    case.write(REG_EPOCH_LENGTH, 0xFFFFFF)
+
+    # Learns with the same bindings. The key in the way that the ager waits to clear must be
+    # rewritten, not refreshed, and all eight must hit once the ager has had its write cycle.
+    ph = case.phase()
+    for flow in keys:
+        case.fwd(ph, flow, 2)
+    case.run(ph, drain=False)
+    ph = case.phase()
+    for n, flow in enumerate(keys):
+        case.rev(ph, flow, gap=32 if n == 0 else 0)
+    case.run(ph, timeout=40000)
+
+    # The walk. Keys in odd sets 31 to 45 and even sets 48 to 62 of every slice, and two epochs
+    # later in set 47. A walk that left the set order at one of the older sets would jump over
+    # set 47, once for each of them.
+    length = 256
+    case.write(REG_EPOCH_LENGTH, length)
+    case.mark()
+    case.read(REG_EPOCH_LENGTH)
+    early = [31 + 2 * n for n in range(8)] + [48 + 2 * n for n in range(8)]
+    groups = []
+    ph = case.phase()
+    for slice_index in range(SLICES):
+        members = [case.flow(slice_index, set_index) for set_index in early]
+        for flow in members:
+            case.fwd(ph, flow, rng.randrange(1, 5))
+        groups.append(members)
+    case.run(ph)
+    case.until(2 * length + 128)
+    ph = case.phase()
+    for slice_index in range(SLICES):
+        flow = case.flow(slice_index, 47)
+        case.fwd(ph, flow, rng.randrange(1, 5))
+        groups[slice_index].append(flow)
+    case.run(ph)
+
+    # Every key hits before it turns 64
+    case.until(40 * length)
+    ph = case.phase()
+    for members in groups:
+        for flow in members:
+            case.rev(ph, flow)
+    case.run(ph)
+
+    # The slices stay idle, so every key is gone a few passes after the last one turns 64
+    case.until(82 * length)
+    ph = case.phase()
+    for members in groups:
+        for flow in members:
+            case.rev(ph, flow)
+    case.run(ph)
+
+
+def held_claim_phases(case):
+    """A fifth key in a full set of slice 1, held in entry 1 with its claim while joins restart it."""
+    rng = case.rng
+    target = 1
+    for attempt, (set_index, gaps) in enumerate(((20, (3, 9)), (60, (2, 6)))):
+        # Four keys in one set, each written before the next
+        members = [case.flow(target, set_index) for _ in range(WAYS)]
+        ph = case.phase()
+        for flow in members:
+            case.fwd(ph, flow, rng.randrange(1, 9), gap=8)
+        case.run(ph)
+        case.wait(200)
+
+        # Lookups of the set hold the slice's learns back. An older learn takes entry 0, so the
+        # fifth key takes entry 1, claims the oldest way and is then joined with a new binding
+        # every few cycles. The evicted key misses from the claim on and must never hit again.
+        ph = case.phase()
+        older = case.flow(target, set_index + 1)
+        fifth = case.flow(target, set_index)
+        case.fwd(ph, older, rng.randrange(1, 9), gap=40)
+        case.fwd(ph, fifth, 1)
+        for n in range(30):
+            case.fwd(ph, fifth, 2 + n % 2, gap=rng.randrange(*gaps))
+        for n in range(600):
+            which = 0 if n % 2 == 0 else rng.randrange(1, WAYS)
+            case.rev(ph, members[which], group=attempt * WAYS + which + 1)
+        case.run(ph, timeout=40000)
+
+        ph = case.phase()
+        for flow in members + [older, fifth]:
+            case.rev(ph, flow)
+        case.run(ph)
+
+
+def fab_quiet_reads(case):
+    """Fabric resets, each followed by a read in the first cycle after it."""
+    case.write(REG_EPOCH_LENGTH, 0x05A5A5)
+    case.write(REG_CTRL, 1)
+
+    # Counted in fab_clk edges after fab_rst_n rises, the first access after a fabric reset sees
+    # two in the reset synchronizer and three quiet cycles, raises its request at the sixth, and
+    # its acknowledge takes two more to be seen, so HREADYOUT can rise at the ninth at the earliest.
+    earliest = 9
+    for behind in (0, 1):
+        for hold in range(1, 7):
+            addr = REG_EPOCH_LENGTH if hold % 2 else REG_CTRL
+            response, data, mask = case.model.register_read(addr)
+            assert response == RESP_OKAY
+            case.op(OP_FAB_RESET_FIRST, hold, addr, data, mask, earliest, behind)
+            case.checked_ahb += 1 + behind
+    case.read(REG_STATUS)
+    case.read(REG_EPOCH_LENGTH)
+
+    # Both descriptor paths still work
+    flows = spread_flows(case, 16)
+    ph = case.phase()
+    for n, flow in enumerate(flows):
+        case.fwd(ph, flow, 1 + n % 2)
+    case.run(ph)
+    ph = case.phase()
+    for flow in flows:
+        case.rev(ph, flow)
+    case.run(ph)
+
+
+# The bench takes twelve runs at most, so the ager, pending table and register crossing checks
+# share one.
+def case_ager_pending_fabric(seed):
+    case = Case("ager_pending_fabric", seed)
+
+    # The ager checks go first, because they count from the first ready cycle after power-up.
+    ager_wrap_walk(case)
+
+    # After the core reset we map the chains and write CTRL and EPOCH_LENGTH again, so that the
+    # checks below never rely on the values that the reset leaves.
+    case.core_reset(20)
+    start(case, 8)
+    case.write(REG_CTRL, 0)
+    case.write(REG_EPOCH_LENGTH, EPOCH_DEFAULT)
+
+    held_claim_phases(case)
+    fab_quiet_reads(case)
+    return case
+
+
 CASES = [case_workload, case_latency, case_backpressure, case_learn_order, case_hot_slice,
          case_headers, case_aging, case_chain_map, case_core_reset, case_fab_reset,
-         case_pending_full]
+         case_pending_full, case_ager_pending_fabric]
 
 
 def main():

@@ -3,7 +3,7 @@
 include tools/sim.mk
 
 BENCH_DIR := $(BUILD)/bench
-BENCH_TESTS := workload latency backpressure learn_order hot_slice headers aging chain_map core_reset fab_reset pending_full
+BENCH_TESTS := workload latency backpressure learn_order hot_slice headers aging chain_map core_reset fab_reset pending_full ager_pending_fabric
 BENCH_PERIOD := 0.889
 BENCH_RTL = rtl/rpm_pkg.sv $(filter-out rtl/rpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := sim/fakeregfile_64x64.v $(wildcard tb/models/*.v)

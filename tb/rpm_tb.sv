@@ -872,6 +872,72 @@ module rpm_tb;
     end
   endtask
 
+  // Pending table and register crossing checks
+  localparam logic [7:0] OP_FAB_RESET_FIRST = 8'h20;
+
+  // A fabric reset, alone or right behind a read, then a read in the first cycle after it that
+  // must end with its data, its HREADYOUT rising no earlier than edge op.e after fab_rst_n rises
+  task automatic fab_reset_first_read(op_t op);
+    logic [31:0] result;
+    bit error;
+    int waits;
+    bit aborted;
+    longint released;
+    longint edges;
+    if (op.f[0]) check_read(op.b, op.c, op.d, 1'b0, 1'b0, 32'h0, 3'd2);
+    else @(negedge fab_clk);
+    #0.3;
+    fab_rst_n = 1'b0;
+    repeat (op.a) @(negedge fab_clk);
+    #0.3;
+    fab_rst_n = 1'b1;
+    released = fab_cycle;
+
+    // The master flags the end at the falling edge after HREADYOUT rises, so sample just after it.
+    @(negedge fab_clk);
+    ahb_start(1'b0, op.b, 32'h0, 3'd2);
+    do begin
+      @(negedge fab_clk);
+      #0.02;
+    end while (!ahb_done);
+    edges = fab_cycle - released;
+    ahb_finish(result, error, waits, aborted);
+    checked_ahb++;
+    $display("fabric reset of %0d cycles (behind a read %0d): HREADYOUT of the first read rose at edge %0d after the release",
+             op.a, op.f[0], edges);
+    if (error || (result & op.d) !== (op.c & op.d)) begin
+      fail($sformatf("AHB read of %h after a fabric reset of %0d cycles: %s, data %h, expected OKAY with %h under mask %h",
+                     op.b, op.a, error ? "ERROR" : "OKAY", result, op.c, op.d));
+    end
+    if (edges < longint'(op.e)) begin
+      fail($sformatf("AHB read of %h after a fabric reset of %0d cycles: HREADYOUT rose at fab_clk edge %0d after the release, expected no earlier than edge %0d",
+                     op.b, op.a, edges, op.e));
+    end
+  endtask
+
+  // Grouped reverse records: once one misses, none of its group may hit again
+  bit     gone_group [int];
+  int     group_watch_ptr = 0;
+
+  always @(negedge core_clk) begin
+    rev_record_t record;
+    int group;
+    #0.03;
+    if (rev_out_ptr == group_watch_ptr + 1 && rev_out_valid === 1'b1 && rev_out_ready) begin
+      record = rev_at(group_watch_ptr);
+      group = int'(record.pad[15:0]);
+      if (group != 0) begin
+        if (rev_out_hit === 1'b0) begin
+          gone_group[group] = 1'b1;
+        end else if (gone_group.exists(group)) begin
+          fail($sformatf("cycle %0d: rev descriptor %0d hits with nhctx %h, but its key (group %0d) has already missed",
+                         cycle, group_watch_ptr, rev_out_nhctx, group));
+        end
+      end
+    end
+    group_watch_ptr = rev_out_ptr;
+  end
+
   // Sequencer
   initial begin
     op_t op;
@@ -962,6 +1028,7 @@ module rpm_tb;
           first_access_after_fab_reset();
         end
         OP_FAB_RESET_AHB: fab_reset_during_access(op);
+        OP_FAB_RESET_FIRST: fab_reset_first_read(op);
         OP_MARK: mark_cycle = cycle;
         OP_UNTIL: begin
           if (cycle - mark_cycle > op.a) begin

@@ -60,4 +60,4 @@ The top's run e5 is recorded in ``rpm_engine_5.rst``, and its whole sign-off in
 ``signoff.csv`` is written by the sign-off command's ``--record`` option: the slice's row by its
 whole run at commit a41f063, the top's by the whole run of e5.
 
-``make signoff`` on a clean checkout is recorded in ``release_1.rst``.
+``make signoff`` on a clean checkout is recorded in ``release_1.rst`` and ``release_2.rst``.

@@ -66,3 +66,6 @@ Mutants that survived the top's bench:
    survivor 93 (control): rtl/rpm_slice_ager.sv:72: bit 4 of 'index + 1'b1' inverted, u_slice3.u_ager.index
    survivor 101 (control): rtl/rpm_slice_pending.sv:214: 'phase_q == IN_FLIGHT' stuck at 1, u_slice1.u_pending.g_entry[1].phase_q
    survivor 106 (control): rtl/rpm_reg_cdc.sv:82: 'quiet == 2'd3' stuck at 1, u_reg_cdc.fab_idle
+
+test=ager_pending_fabric was added to the top bench for these four. The second clean sign-off
+(``release_2.rst``) caught 30 of 30 and 20 of 20.

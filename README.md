@@ -46,7 +46,11 @@ a failing test.
 
 Paths through the SRAMs and their power rest on typical-only views, so the figures that involve
 them are estimates. The DRC deck ran on 191 of the top's 952 windows, as the sign-off command
-draws them. The top's mutant check passed with four survivors, listed in its report excerpt.
+draws them. `make signoff` on clean checkouts repeated both verdicts and every recorded figure
+(`runs/release_1.rst`, `runs/release_2.rst`). The four mutants that survived the top's bench in run
+e5 are caught by a later run of the bench (30 of 30 at the top in the second clean run). At a
+release the slice's mutant score counts only the top's bench, which catches 25 of 30 (83.3%)
+against 85%; no `--release` run has been made.
 
 The partition's outline is 160.33 x 95.85 um (1.67:1 against the plan's "about 2:3"), set by the
 width of the macro row and the 54% target at the synthesized count. The top's die is 330.6 x

@@ -110,3 +110,8 @@ min = 1.0
 [[goal]]
 figure = "bench_rev_latency_max"
 max = 12
+
+# Die area fixed at RTL freeze (89,898 um2 at 330.6 x 271.9 um); it may shrink, never grow
+[[goal]]
+figure = "die_area_um2"
+max = 89900

@@ -34,3 +34,9 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.027]
+
+# Outline area fixed at RTL freeze from the 54% utilization target
+# (15,368 um2 at 160.33 x 95.85 um); the outline may shrink, never grow
+[[goal]]
+figure = "die_area_um2"
+max = 15400

@@ -18,7 +18,7 @@ SLICE_LIB_SS ?= $(SLICE_VIEWS)/rpm_slice_SS.lib
 SLICE_LIB_TT ?= $(SLICE_VIEWS)/rpm_slice_TT.lib
 SLICE_LIB_FF ?= $(SLICE_VIEWS)/rpm_slice_FF.lib
 # The slice's stitch log gives the length of each of its scan chains.
-SLICE_SCAN_LOG ?= $(BUILD)/rpm_slice/logs/6_stitch.log
+SLICE_SCAN_LOG ?= $(BUILD)/rpm_slice/logs/9_cts.log
 
 # Libraries
 ENGINE_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM

@@ -137,19 +137,23 @@ $(SLICE_OUT)/early/report.json: $(SLICE_PLACED) $(SLICE_SDC) signoff/rpm_slice.t
 
 early-slice: $(SLICE_OUT)/early/report.json
 
-# Floorplan and scan targets, and the check seen to fail on a bad layout. The utilization target
+# Floorplan and scan targets, and the check seen to fail on a bad layout and on the first outline
+# (160.33 x 95.85 um). The utilization target
 # holds for the final layout. The placed one lies about eight points below it, before the clock tree
 # and the hold buffers, so CI takes it with a wider margin.
 check-floorplan: $(SLICE_PLACED)
 	$(PYTHON) scripts/check_floorplan.py $(SLICE_PLACED) --tolerance 8 --pending signoff/pending
 
 check-floorplan-final: $(SLICE_OUT)/final.def
-	$(PYTHON) scripts/check_floorplan.py $(SLICE_OUT)/final.def --pending signoff/pending
+	$(PYTHON) scripts/check_floorplan.py $(SLICE_OUT)/final.def --tolerance 1 --pending signoff/pending
 
 check-floorplan-fails:
 	@! $(PYTHON) scripts/check_floorplan.py tests/cases/check_floorplan_bad.def > $(BUILD)/check_floorplan_bad.out
 	@grep -q "FAIL macros: u_way1_key is MY" $(BUILD)/check_floorplan_bad.out
 	@grep -q "FAIL reserved: a M6 strap" $(BUILD)/check_floorplan_bad.out
+	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 160326 95850 ) ;/' tests/cases/check_floorplan_bad.def > $(BUILD)/check_floorplan_wide.def
+	@! $(PYTHON) scripts/check_floorplan.py $(BUILD)/check_floorplan_wide.def > $(BUILD)/check_floorplan_wide.out
+	@grep -q "FAIL outline: width over height 1.673" $(BUILD)/check_floorplan_wide.out
 	@echo "check_floorplan fails on tests/cases/check_floorplan_bad.def as it should"
 
 # CI: the slice through placement, its proof, its early sign-off and its floorplan check

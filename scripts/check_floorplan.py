@@ -9,6 +9,7 @@ import re
 import sys
 
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+ASPECT = (1.45, 1.55)
 
 
 class Unreadable(Exception):
@@ -262,6 +263,12 @@ def check(design, masters, settings, target, tolerance):
     figures["outline_um"] = f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f}"
     if abs(utilization - target) > tolerance:
         failures.append(f"utilization: {utilization:.1f}% of the area left after macros and halos, target {target}% +- {tolerance}")
+
+    # Outline about 2:3, long edge to the south
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    figures["aspect"] = round(aspect, 3)
+    if not ASPECT[0] <= aspect <= ASPECT[1]:
+        failures.append(f"outline: width over height {aspect:.3f}, outside {ASPECT[0]} to {ASPECT[1]}")
 
     # Pins on the south edge
     signal_pins = {n: p for n, p in design["pins"].items() if not p["special"]}

@@ -5,8 +5,8 @@ include tools/check_sim.mk
 CHECK_DIR := $(BUILD)/scan_checks
 CHECK_TIMEOUT := 600
 
-SLICE_STITCHED := $(BUILD)/rpm_slice/6_stitch.v
-SLICE_STITCH_LOG := $(BUILD)/rpm_slice/logs/6_stitch.log
+SLICE_STITCHED := $(BUILD)/rpm_slice/final.v
+SLICE_STITCH_LOG := $(BUILD)/rpm_slice/logs/9_cts.log
 ENGINE_SCAN_DB := $(BUILD)/rpm_engine/5_scan.odb
 ENGINE_SCAN_REPORT := $(BUILD)/rpm_engine/scan_chains.txt
 
@@ -21,7 +21,7 @@ CHECK_CELL_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(CHECK_LIB_DIR)/asap7sc7p5
   AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz OA_$(vt)_TT_nldm_211120.lib.gz \
   SEQ_$(vt)_TT_nldm_220123.lib SIMPLE_$(vt)_TT_nldm_211120.lib.gz))
 CHECK_CELLS := $(CHECK_DIR)/models/cells.v
-CHECK_MODELS := $(CHECK_CELLS) tb/scan/physical_cells.v tb/models/ICGx1_ASAP7_75t_L.v \
+CHECK_MODELS := $(CHECK_CELLS) tb/scan/physical_cells.v tb/models/ICGx1_ASAP7_75t_L.v tb/scan/ICGx1_ASAP7_75t_SL.v \
   tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v sim/fakeregfile_64x64.v
 
 $(CHECK_CELLS):
@@ -60,9 +60,9 @@ scan-sim: scan-sim-slice scan-sim-engine
 SCAN_SLICE_DIR := $(CHECK_DIR)/scan_slice
 scan-sim-slice: $(CHECK_CELLS)
 	@$(call take_slice,$(SCAN_SLICE_DIR))
-	@$(PYTHON) tb/scan/scan_chains.py --slice-log $(SCAN_SLICE_DIR)/6_stitch.log --out $(SCAN_SLICE_DIR)/chains.sv
+	@$(PYTHON) tb/scan/scan_chains.py --slice-log $(SCAN_SLICE_DIR)/9_cts.log --out $(SCAN_SLICE_DIR)/chains.sv
 	@$(call check_sim,$(SCAN_SLICE_DIR),scan_shift_tb,,$(SCAN_SLICE_DIR)/chains.sv $(CHECK_MODELS) \
-	  $(SCAN_SLICE_DIR)/6_stitch.v tb/scan/scan_shift_tb.sv)
+	  $(SCAN_SLICE_DIR)/final.v tb/scan/scan_shift_tb.sv)
 	@$(call check_verdict,$(SCAN_SLICE_DIR),SCAN PASS,scan-sim-slice)
 
 # The top's netlist is written from its scan stage, and each slice instance runs the slice's
@@ -74,10 +74,10 @@ scan-sim-engine: $(CHECK_CELLS)
 	@CHECK_DB=$(ENGINE_SCAN_DB) CHECK_NETLIST=$(SCAN_ENGINE_DIR)/5_scan.v \
 	  $(PNR_RUN) tb/scan/write_netlist.tcl > $(SCAN_ENGINE_DIR)/netlist.log 2>&1 && \
 	  $(call need,$(SCAN_ENGINE_DIR)/5_scan.v) || { tail -n 20 $(SCAN_ENGINE_DIR)/netlist.log; exit 1; }
-	@$(PYTHON) tb/scan/scan_chains.py --slice-log $(SCAN_ENGINE_DIR)/6_stitch.log \
+	@$(PYTHON) tb/scan/scan_chains.py --slice-log $(SCAN_ENGINE_DIR)/9_cts.log \
 	  --engine-report $(ENGINE_SCAN_REPORT) --out $(SCAN_ENGINE_DIR)/chains.sv
 	@$(call check_sim,$(SCAN_ENGINE_DIR),scan_shift_tb,SCAN_ENGINE,$(SCAN_ENGINE_DIR)/chains.sv \
-	  $(CHECK_MODELS) $(SCAN_ENGINE_DIR)/6_stitch.v $(SCAN_ENGINE_DIR)/5_scan.v tb/scan/scan_shift_tb.sv)
+	  $(CHECK_MODELS) $(SCAN_ENGINE_DIR)/final.v $(SCAN_ENGINE_DIR)/5_scan.v tb/scan/scan_shift_tb.sv)
 	@$(call check_verdict,$(SCAN_ENGINE_DIR),SCAN PASS,scan-sim-engine)
 
 # Bad input: the slice netlist with the scan inputs of two cells swapped, which cuts chain 1
@@ -85,8 +85,8 @@ scan-sim-engine: $(CHECK_CELLS)
 SCAN_BAD_DIR := $(CHECK_DIR)/scan_bad
 scan-sim-fails: $(CHECK_CELLS)
 	@$(call take_slice,$(SCAN_BAD_DIR))
-	@$(PYTHON) tb/scan/swap_scan_cells.py $(SCAN_BAD_DIR)/6_stitch.v $(SCAN_BAD_DIR)/swapped.v
-	@$(PYTHON) tb/scan/scan_chains.py --slice-log $(SCAN_BAD_DIR)/6_stitch.log --out $(SCAN_BAD_DIR)/chains.sv
+	@$(PYTHON) tb/scan/swap_scan_cells.py $(SCAN_BAD_DIR)/final.v $(SCAN_BAD_DIR)/swapped.v
+	@$(PYTHON) tb/scan/scan_chains.py --slice-log $(SCAN_BAD_DIR)/9_cts.log --out $(SCAN_BAD_DIR)/chains.sv
 	@$(call check_sim,$(SCAN_BAD_DIR),scan_shift_tb,,$(SCAN_BAD_DIR)/chains.sv $(CHECK_MODELS) \
 	  $(SCAN_BAD_DIR)/swapped.v tb/scan/scan_shift_tb.sv)
 	@grep -v '^ *Time:' $(SCAN_BAD_DIR)/run.log
@@ -110,7 +110,7 @@ reset-xcheck: $(CHECK_CELLS)
 	@mkdir -p $(XCHECK_DIR)/slice_netlist && echo 1 > $(XCHECK_DIR)/slice_netlist/status
 	@if $(call take_slice,$(XCHECK_DIR)/slice_netlist) > $(XCHECK_DIR)/slice_netlist/run.log; then \
 	  $(call check_sim,$(XCHECK_DIR)/slice_netlist,reset_xcheck_tb,XCHECK_SLICE, \
-	  $(CHECK_MODELS) $(XCHECK_DIR)/slice_netlist/6_stitch.v tb/reset_xcheck_tb.sv); fi
+	  $(CHECK_MODELS) $(XCHECK_DIR)/slice_netlist/final.v tb/reset_xcheck_tb.sv); fi
 	@status=0; for run in $(XCHECK_RUNS); do \
 	  ( $(call check_verdict,$(XCHECK_DIR)/$$run,XCHECK PASS,reset-xcheck $$run) ) || status=1; \
 	done; exit $$status

@@ -31,9 +31,9 @@ set bind_height [expr {[$bind_master_obj getHeight] / double($dbu)}]
 set gap [expr {2 * $macro_halo}]
 set x_k0 0.0
 set x_k1 [expr {$x_k0 + $key_width + $gap + $key_channel}]
-set x_b01 [expr {$x_k1 + $key_width + $gap}]
+set x_b01 [expr {$x_k1 + $key_width + $macro_back_gap}]
 set x_b23 [expr {$x_b01 + $bind_width + $gap + $bind_channel}]
-set x_k2 [expr {$x_b23 + $bind_width + $gap}]
+set x_k2 [expr {$x_b23 + $bind_width + $macro_back_gap}]
 set x_k3 [expr {$x_k2 + $key_width + $gap + $key_channel}]
 set site_width 0.054
 set core_width [expr {ceil(($x_k3 + $key_width) / $site_width) * $site_width}]

@@ -2,7 +2,7 @@
 
 # With no corners named, the slow libraries alone are read.
 proc load_design {input {corners {}}} {
-  global tech_lef cell_lefs macro_lefs slow_libs corner_libs dont_use flow_sdc platform
+  global tech_lef cell_lefs macro_lefs slow_libs corner_libs dont_use delay_cells flow_sdc platform
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
   if {$corners eq ""} {
@@ -22,6 +22,7 @@ proc load_design {input {corners {}}} {
   read_constraints
   source $platform/setRC.tcl
   set_dont_use $dont_use
+  unset_dont_use $delay_cells
 }
 
 proc read_constraints {} {

@@ -21,6 +21,9 @@ lappend slow_libs $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fake
 set corner_libs [dict create SS $slow_libs \
   TT [string map {_SS_ _TT_} $slow_libs] FF [string map {_SS_ _FF_} $slow_libs]]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+# The delay cells are taken back from the platform's ban on *xp* cells for hold repair, where one
+# of them stands in for two or three buffers.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set flow_sdc constraints/rpm_slice_func.sdc
 
 # Floorplan
@@ -33,7 +36,10 @@ set macro_halo 2.0
 # buffers of the key macros' pins. Their rows are 7.9 um long and still get taps, because the endcaps
 # at both ends of every row are tap cells.
 set key_channel 8.0
-set bind_channel 24.0
+set bind_channel 18.0
+# K1 and B0/B1, and B2/B3 and K2, stand back to back. Their facing sides carry no pins, and the
+# macros' M4 supply stripes stop 48 nm short of each edge, so they abut with no gap and no halo.
+set macro_back_gap 0.0
 set site asap7sc7p5t
 set row_height 0.27
 
@@ -44,7 +50,7 @@ set row_height 0.27
 # layout: scan flops, taps and placement repair, then clock tree, hold buffers and routing repair.
 set utilization_target 0.54
 set growth_placement 1.27
-set growth_layout 1.15
+set growth_layout 1.05
 
 # Pins
 set pin_layer M5
@@ -77,6 +83,7 @@ set m6_strap_width 0.288
 
 # Scan
 set scan_chains 4
+set scan_leaf_column 10.0
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out

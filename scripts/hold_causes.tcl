@@ -1,0 +1,87 @@
+# Hold buffers by cause: each chain of hold buffers is traced back to its driver and forward to
+# the pins it feeds. Reads the database HOLD_DB and prints one line a cause.
+
+read_db $::env(HOLD_DB)
+set block [ord::get_db_block]
+
+proc is_buffer {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+
+proc hold_buffer {inst} {
+  expr {[string match hold* [$inst getName]] || [string match */hold* [$inst getName]]}
+}
+
+# Driver of a chain: back through buffers to the first cell or port that is not one
+proc chain_source {inst} {
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} { return port }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return none }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} { return [$inst getName]/[[$driver getMTerm] getName] }
+  }
+  return none
+}
+
+# Pins at the end of a chain: forward through buffers
+proc chain_sinks {inst} {
+  set sinks {}
+  set pending [list $inst]
+  set seen 0
+  while {[llength $pending] && $seen < 2000} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    incr seen
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] { lappend sinks [list port [$bterm getName]] }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[is_buffer $load]} {
+        lappend pending $load
+      } else {
+        lappend sinks [list [[$load getMaster] getName] [[$iterm getMTerm] getName] [[$load getMaster] isBlock]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Cause of one buffer, by the first that applies: an SRAM or partition pin, an input port, a scan
+# link, an output port, a register path
+proc cause {inst} {
+  set sinks [chain_sinks $inst]
+  foreach sink $sinks {
+    lassign $sink master pin block
+    if {$master ne "port" && $block} {
+      if {$master eq "rpm_slice"} { return "partition pins" }
+      return "SRAM pins"
+    }
+  }
+  if {[chain_source $inst] eq "port"} { return "input ports" }
+  foreach sink $sinks {
+    lassign $sink master pin
+    if {$pin eq "SI"} { return "scan links" }
+  }
+  foreach sink $sinks {
+    if {[lindex $sink 0] eq "port"} { return "output ports" }
+  }
+  return "register paths"
+}
+
+set counts [dict create]
+set total 0
+foreach inst [$block getInsts] {
+  if {![hold_buffer $inst]} continue
+  dict incr counts [cause $inst]
+  incr total
+}
+foreach name {"scan links" "register paths" "input ports" "output ports" "SRAM pins" "partition pins"} {
+  set count [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
+  puts [format "hold cause: %-15s %6d" $name $count]
+}
+puts [format "hold cause: %-15s %6d" total $total]

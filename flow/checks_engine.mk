@@ -32,3 +32,13 @@ check-sources-fails: $(BUILD)/rpm_engine/bumps/bump_map.csv
 	@grep -q "^FAIL VSS" $(BUILD)/check_sources_bad/out.txt
 	@grep -q "^pass VDD" $(BUILD)/check_sources_bad/out.txt
 	@echo "check_sources fails on a moved VSS point as it should"
+
+# Hold buffers of both final layouts by cause
+.PHONY: hold-causes
+hold-causes: $(BUILD)/rpm_slice/final.odb $(ENGINE_OUT)/final.odb
+	@for level in rpm_slice rpm_engine; do \
+	  HOLD_DB=$(BUILD)/$$level/final.odb $(PNR_RUN) scripts/hold_causes.tcl > $(BUILD)/$$level/hold_causes.log 2>&1 \
+	    || { tail -20 $(BUILD)/$$level/hold_causes.log; exit 1; }; \
+	  grep -q "hold cause: total" $(BUILD)/$$level/hold_causes.log || { echo "$$level: no hold count"; exit 1; }; \
+	  echo "$$level:"; grep "hold cause" $(BUILD)/$$level/hold_causes.log; \
+	done

@@ -21,9 +21,37 @@ proc chain_source {inst} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
     if {$driver eq ""} { return none }
     set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} { return block }
     if {![is_buffer $inst]} { return [$inst getName]/[[$driver getMTerm] getName] }
   }
   return none
+}
+
+# Whether an input of the chain's driving cell comes from a port through buffers alone: a port
+# into a mux ahead of a register counts as a port path.
+proc fed_by_port {inst} {
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} break
+  }
+  if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    for {set depth 0} {$depth < 200} {incr depth} {
+      if {[llength [$net getBTerms]] > 0} { return 1 }
+      set driver ""
+      foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+      if {$driver eq "" || ![is_buffer [$driver getInst]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  return 0
 }
 
 # Pins at the end of a chain: forward through buffers
@@ -51,8 +79,8 @@ proc chain_sinks {inst} {
   return $sinks
 }
 
-# Cause of one buffer, by the first that applies: an SRAM or partition pin, an input port, a scan
-# link, an output port, a register path
+# Cause of one buffer, by the first that applies: an SRAM or partition input, an input port, an
+# SRAM or partition output, a scan link, an output port, a register path
 proc cause {inst} {
   set sinks [chain_sinks $inst]
   foreach sink $sinks {
@@ -62,7 +90,10 @@ proc cause {inst} {
       return "SRAM pins"
     }
   }
-  if {[chain_source $inst] eq "port"} { return "input ports" }
+  set source [chain_source $inst]
+  if {$source eq "port"} { return "input ports" }
+  if {$source eq "block"} { return "partition outputs" }
+  if {$source ne "none" && [fed_by_port $inst]} { return "input ports" }
   foreach sink $sinks {
     lassign $sink master pin
     if {$pin eq "SI"} { return "scan links" }
@@ -80,7 +111,7 @@ foreach inst [$block getInsts] {
   dict incr counts [cause $inst]
   incr total
 }
-foreach name {"scan links" "register paths" "input ports" "output ports" "SRAM pins" "partition pins"} {
+foreach name {"scan links" "register paths" "input ports" "output ports" "SRAM pins" "partition pins" "partition outputs"} {
   set count [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
   puts [format "hold cause: %-15s %6d" $name $count]
 }

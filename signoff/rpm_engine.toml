@@ -114,12 +114,6 @@ sources.VDD = [
   ["M9", 221.300, 21.000],
   ["M9", 221.300, 25.000],
   ["M9", 221.300, 29.000],
-  ["M9", 325.300, 21.000],
-  ["M9", 325.300, 25.000],
-  ["M9", 325.300, 29.000],
-  ["M9", 317.300, 21.000],
-  ["M9", 317.300, 25.000],
-  ["M9", 317.300, 29.000],
   ["M9", 77.300, 71.000],
   ["M9", 77.300, 75.000],
   ["M9", 77.300, 79.000],
@@ -159,12 +153,6 @@ sources.VDD = [
   ["M9", 221.300, 121.000],
   ["M9", 221.300, 125.000],
   ["M9", 221.300, 129.000],
-  ["M9", 325.300, 121.000],
-  ["M9", 325.300, 125.000],
-  ["M9", 325.300, 129.000],
-  ["M9", 317.300, 121.000],
-  ["M9", 317.300, 125.000],
-  ["M9", 317.300, 129.000],
   ["M9", 77.300, 171.000],
   ["M9", 77.300, 175.000],
   ["M9", 77.300, 179.000],
@@ -204,12 +192,24 @@ sources.VDD = [
   ["M9", 221.300, 221.000],
   ["M9", 221.300, 225.000],
   ["M9", 221.300, 229.000],
-  ["M9", 325.300, 221.000],
-  ["M9", 325.300, 225.000],
-  ["M9", 325.300, 229.000],
-  ["M9", 317.300, 221.000],
-  ["M9", 317.300, 225.000],
-  ["M9", 317.300, 229.000],
+  ["M9", 77.300, 271.000],
+  ["M9", 77.300, 275.000],
+  ["M9", 77.300, 279.000],
+  ["M9", 69.300, 271.000],
+  ["M9", 69.300, 275.000],
+  ["M9", 69.300, 279.000],
+  ["M9", 181.300, 271.000],
+  ["M9", 181.300, 275.000],
+  ["M9", 181.300, 279.000],
+  ["M9", 173.300, 271.000],
+  ["M9", 173.300, 275.000],
+  ["M9", 173.300, 279.000],
+  ["M9", 277.300, 271.000],
+  ["M9", 277.300, 275.000],
+  ["M9", 277.300, 279.000],
+  ["M9", 269.300, 271.000],
+  ["M9", 269.300, 275.000],
+  ["M9", 269.300, 279.000],
 ]
 sources.VSS = [
   ["M9", 81.300, 21.000],
@@ -254,9 +254,6 @@ sources.VSS = [
   ["M9", 217.300, 71.000],
   ["M9", 217.300, 75.000],
   ["M9", 217.300, 79.000],
-  ["M9", 321.300, 71.000],
-  ["M9", 321.300, 75.000],
-  ["M9", 321.300, 79.000],
   ["M9", 81.300, 121.000],
   ["M9", 81.300, 125.000],
   ["M9", 81.300, 129.000],
@@ -299,9 +296,6 @@ sources.VSS = [
   ["M9", 217.300, 171.000],
   ["M9", 217.300, 175.000],
   ["M9", 217.300, 179.000],
-  ["M9", 321.300, 171.000],
-  ["M9", 321.300, 175.000],
-  ["M9", 321.300, 179.000],
   ["M9", 81.300, 221.000],
   ["M9", 81.300, 225.000],
   ["M9", 81.300, 229.000],
@@ -320,5 +314,28 @@ sources.VSS = [
   ["M9", 273.300, 221.000],
   ["M9", 273.300, 225.000],
   ["M9", 273.300, 229.000],
+  ["M9", 33.300, 271.000],
+  ["M9", 33.300, 275.000],
+  ["M9", 33.300, 279.000],
+  ["M9", 25.300, 271.000],
+  ["M9", 25.300, 275.000],
+  ["M9", 25.300, 279.000],
+  ["M9", 17.300, 271.000],
+  ["M9", 17.300, 275.000],
+  ["M9", 17.300, 279.000],
+  ["M9", 129.300, 271.000],
+  ["M9", 129.300, 275.000],
+  ["M9", 129.300, 279.000],
+  ["M9", 121.300, 271.000],
+  ["M9", 121.300, 275.000],
+  ["M9", 121.300, 279.000],
+  ["M9", 233.300, 271.000],
+  ["M9", 233.300, 275.000],
+  ["M9", 233.300, 279.000],
+  ["M9", 225.300, 271.000],
+  ["M9", 225.300, 275.000],
+  ["M9", 225.300, 279.000],
+  ["M9", 217.300, 271.000],
+  ["M9", 217.300, 275.000],
+  ["M9", 217.300, 279.000],
 ]
-

@@ -119,6 +119,30 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -max_skew 25 -max_sink_slew 60
 
+# Input banks early
+# The forward and reverse inputs land on the banks of u_fwd_in and u_rev_in. Their hold needs about
+# 50 ps of padding on every bit against the budget's minimum of 0 at the mean arrival, with the
+# derates on the whole latency, while their setup has over 400 ps to spare. So the banks' clock
+# gates are fed from two buffers further up the tree, which makes them that much earlier.
+set early_levels 1
+foreach name {u_fwd_in.u_main_gate.u_icg u_fwd_in.u_skid_gate.u_icg u_rev_in.u_main_gate.u_icg u_rev_in.u_skid_gate.u_icg} {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} { error "no clock gate $name" }
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < $early_levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "$name is only $level buffers below the root"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts "$name: clock from [$net getName]"
+}
+
 # SRAM clock pins onto the register tree
 # Each goes on the ungated leaf net whose driver stands nearest its pin, so it sees the
 # latency of the registers around it.
@@ -257,6 +281,153 @@ for {set round 0} {$round < 30} {incr round} {
 }
 set_dont_touch [get_cells $trunk]
 if {abs($gap) >= $step / 2.0} { error [format "slice trunk still %.1f ps off the registers" $gap] }
+
+# Scan chains along the leaves
+# Placed chains hop between leaves of the tree, and each hop between two leaves needs hold
+# buffers for their skew. The top's flops are handed to the chains again in the order of their
+# leaves, so that neighbours share a leaf driver. Every chain keeps its count of top flops and
+# its slice chains, as scan_chains.txt gives them.
+proc leaf_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+  error "no clock driver for [$inst getName]"
+}
+proc leaf_order {flops} {
+  set leaves [dict create]
+  foreach inst $flops { dict lappend leaves [leaf_driver $inst] $inst }
+  set column 10.0
+  set keyed {}
+  dict for {driver members} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      lassign [centre [$inst findITerm CLK]] fx fy
+      set x [expr {$x + $fx / [llength $members]}]
+      set y [expr {$y + $fy / [llength $members]}]
+    }
+    set band [expr {int($x / $column)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$y : $y}] [lsort -command by_x $members]]
+  }
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lappend order {*}[lindex $entry 2] }
+  return $order
+}
+proc by_x {a b} {
+  set ax [lindex [centre [$a findITerm CLK]] 0]
+  set bx [lindex [centre [$b findITerm CLK]] 0]
+  expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}
+}
+proc drop_dead {net} {
+  if {$net eq "NULL" || $net eq "" || [llength [$net getBTerms]] > 0 || $net in $::head_nets} return
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+    set driver $iterm
+  }
+  if {$driver eq ""} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match scan_out_buffer* [$inst getName]]} return
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  drop_dead $input
+}
+# First scan pin behind a port, through any buffers
+proc head_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set found [head_pin [[$inst findITerm Y] getNet]]
+      if {$found ne ""} { return $found }
+    } elseif {[[$iterm getMTerm] getName] eq "SI" || [string match scan_in* [[$iterm getMTerm] getName]]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set chain_plan {}
+set chain_file [open $results/scan_chains.txt]
+foreach line [split [read $chain_file] "\n"] {
+  if {[regexp {^chain (\d+): (\d+) top flops, slice chains \{([^\}]*)\}} $line -> c count segments]} {
+    dict set chain_plan $c [list $count $segments]
+  }
+}
+close $chain_file
+if {[dict size $chain_plan] != 8} { error "scan_chains.txt gives [dict size $chain_plan] chains, not 8" }
+proc chain_flops {clock} {
+  set flops {}
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+  }
+  return $flops
+}
+set core_order [leaf_order [chain_flops core_clk]]
+set fab_order [leaf_order [chain_flops fab_clk]]
+
+# Chains 0 to 6 take the core flops in the order of their first slice's x, chain 7 the fab flops.
+set by_slice {}
+dict for {c entry} $chain_plan {
+  if {$c == 7} continue
+  set first [lindex [split [lindex [lindex $entry 1] 0] /] 0]
+  lappend by_slice [list [lindex [centre [[$block findInst $first] findITerm core_clk]] 0] $c]
+}
+set taken 0
+set assigned {}
+foreach entry [lsort -real -index 0 $by_slice] {
+  set c [lindex $entry 1]
+  set count [lindex [dict get $chain_plan $c] 0]
+  dict set assigned $c [lrange $core_order $taken [expr {$taken + $count - 1}]]
+  incr taken $count
+}
+dict set assigned 7 $fab_order
+if {$taken != [llength $core_order] || [llength $fab_order] != [lindex [dict get $chain_plan 7] 0]} {
+  error "the chains hold $taken of [llength $core_order] core flops and [lindex [dict get $chain_plan 7] 0] of [llength $fab_order] fab flops"
+}
+
+# Each chain's head net, behind any buffers on its port, is found before any pin moves.
+set head_nets {}
+foreach c [lsort -integer [dict keys $assigned]] {
+  set head [head_pin [[$block findBTerm "scan_in\[$c\]"] getNet]]
+  if {$head eq ""} { error "no scan pin behind scan_in\[$c\]" }
+  lappend head_nets [$head getNet]
+}
+set hops 0
+foreach c [lsort -integer [dict keys $assigned]] {
+  set flops [dict get $assigned $c]
+  set previous [lindex $head_nets $c]
+  set segments [lindex [dict get $chain_plan $c] 1]
+  if {[llength $segments]} {
+    lassign [split [lindex $segments 0] /] slice k
+    set tail [[$block findInst $slice] findITerm "scan_in\[$k\]"]
+  } else {
+    set tail [[$block findInst scan_out_buffer_$c] findITerm A]
+  }
+  set last ""
+  foreach inst [concat $flops [list $tail]] {
+    set pin [expr {$inst eq $tail ? $tail : [$inst findITerm SI]}]
+    set old [$pin getNet]
+    if {$old ne $previous} {
+      $pin disconnect
+      $pin connect $previous
+      drop_dead $old
+    }
+    if {$inst eq $tail} break
+    if {$last ne "" && [leaf_driver $inst] ne [leaf_driver $last]} { incr hops }
+    set last $inst
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL" || $previous eq ""} {
+      set previous [odb::dbNet_create $block [$inst getName]__scan_qn]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+}
+puts "scan restitch: [llength $core_order] core and [llength $fab_order] fab flops, $hops hops between leaves"
 
 # Repair at both corners
 repair_design

@@ -19,11 +19,13 @@ foreach mode {func shift} {
 puts [format "eco: routed, setup %.1f ps, hold %.1f ps" $setup $hold]
 
 # ECO round
-# A round runs where setup misses or hold keeps under 2 ps. Only new and resized cells may
+# A round runs where setup misses or hold keeps under 0.5 ps. Only new and resized cells may
 # move, the rest are locked. Every net that touches a new or moved cell loses its wires, so
 # that the router connects it afresh.
-if {$setup < 0 || $hold < 2.0} {
+if {$setup < 0 || $hold < 0.5} {
   foreach corner {SS FF} { read_spef -corner $corner $results/10_route.spef }
+  # The budgets' reference pin is chosen again on the extracted clock arrivals.
+  read_constraints
   remove_fillers
   set block [ord::get_db_block]
   set before [dict create]
@@ -33,7 +35,7 @@ if {$setup < 0 || $hold < 2.0} {
   }
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 2 -max_buffer_percent 2
+  repair_timing -hold -hold_margin -0.1 -max_buffer_percent 2
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [$inst getMaster]} {

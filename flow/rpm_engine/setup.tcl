@@ -18,6 +18,9 @@ if {[info exists ::env(ENGINE_CORNERS)]} {
 }
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+# The delay cells are taken back from the ban on *xp* cells for hold repair, where one of them
+# stands in for two or three buffers.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
@@ -25,7 +28,12 @@ set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L D
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
-set m5_offset 0.300
+# The straps must fall where both slice columns keep their port edge clear of pins, which is
+# around each slice strap pair (x = 0.3 um + 2.7k in the slice), or the router reaches those pins
+# from M6 over the slice. With the east column at 156.288 um, that leaves offsets of 0.15 to
+# 0.26 um modulo 2.7. The channel's rows run from 147.34 to 155.29 um between the slices' tap
+# halos, and pairs at 148.7 and 154.1 keep both rail ends within 2 um of a via stack.
+set m5_offset 2.900
 
 proc load_stage {name} {
   read_db $::results/$name.odb

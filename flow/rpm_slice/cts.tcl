@@ -121,11 +121,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       $output connect $previous
     }
   }
+  # The last flop's output may also feed logic, so the port gets a buffer of its own.
   set port [$block findBTerm ${scan_out_port}\[$chain\]]
   set old [$port getNet]
   $port disconnect
   drop_dead $old
-  $port connect $previous
+  set drive [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] scan_out_buffer_$chain]
+  [$drive findITerm A] connect $previous
+  set out_net [odb::dbNet_create $block ${scan_out_port}_$chain]
+  [$drive findITerm Y] connect $out_net
+  $port connect $out_net
+  set box [$port getBBox]
+  $drive setLocation [$box xMin] [expr {[$box yMin] + 1000}]
+  $drive setPlacementStatus PLACED
   puts "scan chain $chain: [llength $ordered] flops, last [[lindex $ordered end] getName]"
 }
 set hops 0
@@ -145,6 +153,9 @@ report_clock_skew -digits 1
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
+# Hold repair with delay cells leaves the SLVT cells that setup repair chose, about 30% of the
+# slice against the 25% allowed. Cells with slack to spare go back to LVT.
+repair_timing -recover_power $recover_power_pct -setup_margin $recover_setup_margin
 detailed_placement
 check_placement
 

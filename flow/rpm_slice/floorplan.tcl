@@ -116,8 +116,12 @@ for {set step -$steps} {$step <= $steps} {incr step} {
 # The clock sits at the middle of the edge, the lookup and response pins around it, and the learn
 # pins on either side.
 set middle_x [expr {$core_width / 2.0}]
-# The clock pin goes on an M5 track and inside the die, like those that place_pins sets.
-set clock_x [expr {0.012 + round(($middle_x - 0.012) / 0.048) * 0.048}]
+# The clock pin goes on an M5 track and inside the die, like those that place_pins sets, and midway
+# between two M5 strap pairs, where neither the slice's straps nor the top's come near it.
+set strap_pair [expr {2 * $m5_strap_width + 0.072}]
+set gap_middle [expr {$m5_strap_offset + floor(($middle_x - $m5_strap_offset) / $m5_strap_pitch) * $m5_strap_pitch \
+  + ($m5_strap_pitch + $strap_pair) / 2.0}]
+set clock_x [expr {0.012 + round(($gap_middle - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name core_clk -layer $pin_layer -location [list $clock_x 0.042] -pin_size {0.024 0.084}
 set half [expr {$core_width * $lookup_span}]
 set lookup_names [lmap port [get_ports $lookup_pins] { get_name $port }]
@@ -136,7 +140,6 @@ foreach port [get_ports *] {
 set_io_pin_constraint -pin_names $others -region bottom:*
 # The M5 straps come with the grid, after the pins, and reach the south edge. A pin next to one breaks
 # the end-of-line rule, so each strap pair is kept clear with a quarter micron either side.
-set strap_pair [expr {2 * $m5_strap_width + 0.072}]
 set keep_clear {}
 for {set x $m5_strap_offset} {$x < $core_width} {set x [expr {$x + $m5_strap_pitch}]} {
   lappend keep_clear -exclude bottom:[expr {$x - 0.25}]-[expr {$x + $strap_pair + 0.25}]

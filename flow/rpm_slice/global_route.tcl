@@ -23,6 +23,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -recover_power $recover_power_pct -setup_margin $recover_setup_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $results/reports/10_congestion_repair.rpt

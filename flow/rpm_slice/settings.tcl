@@ -105,6 +105,8 @@ set clock_max_sink_slew 60
 # Hold inside a block reads a few picoseconds worse when it is timed flat with the top, so repair
 # keeps that much in hand.
 set hold_margin 6
+set recover_power_pct 100
+set recover_setup_margin 10
 
 # Routing
 # The reserved M6 stripes are routing obstructions from the floorplan on, so both routers keep out.

@@ -87,6 +87,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops and the slices' chains are stitched into eight chains after global placement; the RTL ties scan_out and the slices' scan_in low, and functional mode never reads them"
 
+# Design review fixes taken out of the top's RTL, each caught by the run named
+[[fault]]
+patch = "tests/faults/r2_no_room.patch"
+fails = "bench:run/test=backpressure"
+
+[[fault]]
+patch = "tests/faults/r4_no_abort.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/faults/second1_tail_bytes.patch"
+fails = "bench:run/test=headers"
+
+[[fault]]
+patch = "tests/faults/second5_payload_reset.patch"
+fails = "bench:run/test=fab_reset"
+
 # Bumps on a 50 um grid from (25, 25) um, VDD and VSS as a checkerboard. Each 16 um pad feeds
 # the M9 straps of its net under it at three points each, as the bump map lists them. The two
 # lists are generated: copied from build/rpm_engine/bumps/power_sources.toml, which the flow's

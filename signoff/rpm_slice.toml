@@ -72,3 +72,29 @@ top = "rpm_slice_tb"
 files = ["tb/rpm_slice_tb.sv"]
 plusargs = ["+test=basic", "+test=ager_learn", "+test=claim_invalidate", "+test=claim_restart",
             "+test=all_claimed", "+test=three_credits", "+test=early_free", "+test=write_join"]
+
+# Design review fixes taken out of the slice RTL, which is frozen, so these patches keep applying.
+# The slice's bench is the top's, and each must fail in the run named.
+[[fault]]
+patch = "tests/faults/r1_no_join.patch"
+fails = "bench:run/test=learn_order"
+
+[[fault]]
+patch = "tests/faults/r3_no_wait.patch"
+fails = "bench:run/test=hot_slice"
+
+[[fault]]
+patch = "tests/faults/second2_ager_clears_claimed.patch"
+fails = "bench:run/test=ager_pending_fabric"
+
+[[fault]]
+patch = "tests/faults/second3_join_no_restart.patch"
+fails = "bench:run/test=learn_order"
+
+[[fault]]
+patch = "tests/faults/second4_claimed_present.patch"
+fails = "bench:run/test=learn_order"
+
+[[fault]]
+patch = "tests/faults/second6_credit_or.patch"
+fails = "bench:run/test=pending_full"

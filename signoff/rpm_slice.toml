@@ -98,3 +98,31 @@ fails = "bench:run/test=learn_order"
 [[fault]]
 patch = "tests/faults/second6_credit_or.patch"
 fails = "bench:run/test=pending_full"
+
+# The reserved M6 stripes, and the project's own checks of the slice, each on a bad input. The
+# floorplan through placement is rebuilt from the synthesized netlist in about 10 s.
+[[fault]]
+patch = "tests/faults/r7_m6_band.patch"
+command = "make -o build/rpm_slice/synth.v check-floorplan"
+says = "FAIL reserved: no M6 routing blockage covers the stripe"
+needs = ["build/rpm_slice/synth.v"]
+
+[[fault]]
+name = "floorplan_bad_layout"
+build = "cp tests/cases/check_floorplan_bad.def build/rpm_slice/final.def"
+command = "make -o build/rpm_slice/final.def check-floorplan-final"
+says = "FAIL macros: u_way1_key is MY"
+needs = ["build/rpm_slice/final.def"]
+
+[[fault]]
+name = "scan_swapped_cells"
+build = "python3 tb/scan/swap_scan_cells.py build/rpm_slice/final.v build/rpm_slice/swapped.v && mv build/rpm_slice/swapped.v build/rpm_slice/final.v"
+command = "make scan-sim-slice"
+says = "SCAN FAIL: 2 of 4 chains"
+needs = ["build/rpm_slice/final.v"]
+
+[[fault]]
+patch = "tests/faults/xcheck_credit_no_reset.patch"
+command = "make reset-xcheck"
+says = "lrn_credit unknown"
+needs = ["build/rpm_slice/final.v"]

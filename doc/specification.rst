@@ -1351,9 +1351,11 @@ The project's own checks cover what sign-off does not measure:
        sides, macro orientation, the reserved M6 stripes, scan chains and routing layers
      - on every landing, on the placed slice, and on the final layout (55.4% in run s4)
    * - floorplan check of the top
-     - SLVT share of the top and the engine, channel widths, pin sides, slice orientation,
-       signal layers and the reserved M6 over the slices
-     - passes on the final layout: engine 3.5% SLVT, channels 9.978 um
+     - SLVT share of the top and the engine, channel widths, an M4 track in the spine beside the
+       chain map for each fwd_in and rev_out wire (in the floorplan script and on the layout),
+       pin sides, slice orientation, signal layers and the reserved M6 over the slices
+     - passes on the final layout of run e5: engine 3.5% SLVT, channels 9.978 um, 795 M4 tracks
+       for 692 wires
    * - IR feed points, in CI
      - the feed points in the top's sign-off configuration against those that the bump stage
        writes from the grid as built

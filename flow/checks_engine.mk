@@ -7,6 +7,7 @@ check-engine: $(BUILD)/rpm_engine/final.def
 	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef --pending signoff/pending
 
 # The bad case has u_slice3 upright, 12 um channels, an SLVT cell, and M6 and M8 wires where they may not run.
+# With its north row lowered, the spine leaves no M4 track beside the chain map.
 check-engine-fails:
 	@! $(PYTHON) scripts/check_engine.py tests/cases/check_engine_bad.def --slice-def $(BUILD)/rpm_slice/final.def \
 	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef > $(BUILD)/check_engine_bad.out
@@ -15,7 +16,12 @@ check-engine-fails:
 	@grep -q "FAIL slvt_share: top 50.00% SLVT" $(BUILD)/check_engine_bad.out
 	@grep -q "FAIL layers: 2 signal shapes above M7" $(BUILD)/check_engine_bad.out
 	@grep -q "FAIL m6_over_slices: 2 top signal shapes on M6" $(BUILD)/check_engine_bad.out
-	@echo "check_engine fails on tests/cases/check_engine_bad.def as it should"
+	@sed 's/ 176040 ) N ;/ 130000 ) N ;/' tests/cases/check_engine_bad.def > $(BUILD)/check_engine_low.def
+	@! $(PYTHON) scripts/check_engine.py $(BUILD)/check_engine_low.def --slice-def $(BUILD)/rpm_slice/final.def \
+	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef > $(BUILD)/check_engine_low.out
+	@grep -q "FAIL channels: 0.000 um of M4 beside the chain map gives 0 tracks for 1 fwd_in and rev_out wires" \
+	  $(BUILD)/check_engine_low.out
+	@echo "check_engine fails on tests/cases/check_engine_bad.def and on it with the north row lowered, as it should"
 
 # The IR feed points that sign-off reads must be those of the grid as built.
 check-sources: $(BUILD)/rpm_engine/bumps/bump_map.csv

@@ -18,6 +18,7 @@ SIDES = {
     "south": ["scan_*", "test_mode"],
 }
 FLOW_SIDES = {"left": "west", "right": "east", "top": "north", "bottom": "south"}
+CHAIN_MAP = "fakeram_256x64"
 NOT_COUNTED = ("FILLER", "DECAP", "TAPCELL")
 EDGE = 0.5
 
@@ -67,11 +68,13 @@ def read_flow(folder):
     flow = {}
 
     channel = re.search(r"^\s*set\s+channel\s+([\d.]+)", texts["floorplan.tcl"], re.M)
+    spine = re.search(r"^\s*set\s+spine\s+\[snap\s+([\d.]+)", texts["floorplan.tcl"], re.M)
     places = re.search(r"set\s+slice_places\s+\{(.*?)\n\}", texts["floorplan.tcl"], re.S)
     layers = re.search(r"set_routing_layers\s+-signal\s+M(\d+)-M(\d+)", texts["setup.tcl"])
-    if not channel or not places or not layers:
-        raise Unreadable(f"{folder}: no channel, slice_places or signal layers in the flow")
+    if not channel or not spine or not places or not layers:
+        raise Unreadable(f"{folder}: no channel, spine, slice_places or signal layers in the flow")
     flow["channel"] = float(channel.group(1))
+    flow["spine"] = float(spine.group(1))
     flow["places"] = {f"u_slice{index}": (column, row, orient) for index, column, row, orient in
                       re.findall(r"(\d)\s+\{(\w+)\s+(\w+)\s+(\w+)\}", places.group(1))}
     flow["top_signal_layer"] = int(layers.group(2))
@@ -87,10 +90,11 @@ def read_flow(folder):
     return flow
 
 
-# LEF: classes, sizes and the slice's supply straps
+# LEF: classes, sizes, the slice's supply straps, and each layer's width and pitch
 def read_lef(paths):
     masters = {}
     widths = {}
+    pitches = {}
     for path in paths:
         name = pin = layer = None
         use = ""
@@ -102,6 +106,8 @@ def read_lef(paths):
                 layer = words[1]
             elif words[0] == "WIDTH" and name is None and layer:
                 widths.setdefault(layer, float(words[1]))
+            elif words[0] == "PITCH" and name is None and layer:
+                pitches.setdefault(layer, float(words[1]))
             elif words[0] == "END" and name is None and len(words) > 1 and words[1] == layer:
                 layer = None
             elif words[0] == "MACRO":
@@ -125,7 +131,7 @@ def read_lef(paths):
                 pin = layer = None
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
-    return masters, widths
+    return masters, widths, pitches
 
 
 # DEF
@@ -258,7 +264,7 @@ def vt_count(design, masters):
     return slvt, counted
 
 
-def check(top, slice_design, masters, widths, flow, limits, figures, failures):
+def check(top, slice_design, masters, widths, pitches, flow, limits, figures, failures):
     def fail(check_name, text):
         failures.append((check_name, text))
 
@@ -268,6 +274,17 @@ def check(top, slice_design, masters, widths, flow, limits, figures, failures):
     # Flow settings against the targets
     if flow["channel"] > limits.channel + 1e-9:
         fail("channels", f"the floorplan sets a {flow['channel']} um channel")
+
+    # The macros block M1 to M4, so the fwd_in and rev_out wires pass the chain map on M4 in the
+    # spine beside it, one track each.
+    if "M4" not in pitches or CHAIN_MAP not in masters:
+        raise Unreadable(f"no M4 pitch or no {CHAIN_MAP} in the LEF files")
+    west_wires = len([n for n, p in top["pins"].items() if not p["special"] and
+                      any(fnmatch.fnmatchcase(n, pattern) for pattern in SIDES["west"])])
+    tracks = int(max(0.0, flow["spine"] - masters[CHAIN_MAP]["size"][1]) / pitches["M4"] + 1e-6)
+    if tracks < west_wires:
+        fail("channels", f"the floorplan's {flow['spine']} um spine leaves {tracks} M4 tracks beside the "
+                         f"chain map for {west_wires} fwd_in and rev_out wires")
     for name, (column, row, orient) in SLICES.items():
         if flow["places"].get(name) != (column, row, orient):
             fail("orientation", f"the floorplan places {name} at {flow['places'].get(name)}, "
@@ -335,6 +352,17 @@ def check(top, slice_design, masters, widths, flow, limits, figures, failures):
             fail("channels", f"{west} and {east} are not in one column")
     if north_bottom <= south_top:
         fail("channels", "the slice rows overlap")
+    chain_maps = [c["box"] for c in components.values() if c["master"] == CHAIN_MAP and c["box"]]
+    if len(chain_maps) != 1:
+        fail("channels", f"{len(chain_maps)} placed chain map macros, expected one")
+    else:
+        beside = max(0.0, north_bottom - south_top - (chain_maps[0][3] - chain_maps[0][1]))
+        tracks = int(beside / pitches["M4"] + 1e-6)
+        figures.append(("channels", "m4_beside_chain_map", f"{beside:.3f} um, {tracks} tracks for {west_wires} wires",
+                        tracks >= west_wires))
+        if tracks < west_wires:
+            fail("channels", f"{beside:.3f} um of M4 beside the chain map gives {tracks} tracks for "
+                             f"{west_wires} fwd_in and rev_out wires")
 
     # SRAMs in the spine
     srams = sorted(n for n, c in components.items()
@@ -485,12 +513,12 @@ def main():
             if not os.path.isfile(path):
                 raise Unreadable(f"{path}: no such file")
         flow = read_flow(args.flow)
-        masters, widths = read_lef(lefs)
+        masters, widths, pitches = read_lef(lefs)
         if "rpm_slice" not in masters or not masters["rpm_slice"]["straps"]:
             raise Unreadable(f"{args.slice_lef}: no rpm_slice macro with M6 supply straps")
         slice_design = read_def(args.slice_def, masters, routes=False)
         top = read_def(args.def_file, masters)
-        check(top, slice_design, masters, widths, flow, args, figures, failures)
+        check(top, slice_design, masters, widths, pitches, flow, args, figures, failures)
     except Unreadable as error:
         print(f"check_engine: ERROR {error}")
         return 2

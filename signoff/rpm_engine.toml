@@ -104,6 +104,45 @@ fails = "bench:run/test=headers"
 patch = "tests/faults/second5_payload_reset.patch"
 fails = "bench:run/test=fab_reset"
 
+# The spine, and the project's own checks of the top, each on a bad input. The engine check reads
+# the spine from the floorplan script, so the short spine needs no rebuild.
+[[fault]]
+patch = "tests/faults/r5_spine.patch"
+command = "make check-engine"
+says = "48.0 um spine leaves"
+needs = ["build/rpm_engine/final.def", "build/rpm_slice/final.def"]
+
+[[fault]]
+name = "engine_bad_layout"
+build = "cp tests/cases/check_engine_bad.def build/rpm_engine/final.def"
+command = "make check-engine"
+says = "FAIL orientation: u_slice3 is R0, required MX"
+needs = ["build/rpm_engine/final.def", "build/rpm_slice/final.def"]
+
+# A drop of 20 mV at one VSS node of u_slice2
+[[fault]]
+name = "ir_instances_high_drop"
+build = '''awk -F, -v OFS=, '!done && $1 == "u_slice2" {$6 = "0.020"; done = 1} 1' build/signoff/rpm_engine/ir/VSS.voltage.csv > build/VSS.voltage.csv && mv build/VSS.voltage.csv build/signoff/rpm_engine/ir/VSS.voltage.csv'''
+command = "make engine-ir-instances"
+says = "times storm power: FAIL"
+needs = ["build/rpm_engine/final.def", "build/signoff/rpm_engine/ir/VDD.voltage.csv", "build/signoff/rpm_engine/ir/VSS.voltage.csv"]
+
+[[fault]]
+name = "flat_timing_no_fast_spef"
+build = "rm build/signoff/rpm_slice/parasitics/FF.spef"
+command = "make flat-timing"
+says = "flat timing: build/signoff/rpm_slice/parasitics/FF.spef is missing"
+needs = ["build/signoff/rpm_engine/layout/final.v", "build/signoff/rpm_engine/parasitics/SS.spef",
+         "build/signoff/rpm_engine/parasitics/FF.spef", "build/signoff/rpm_slice/layout/final.v",
+         "build/signoff/rpm_slice/parasitics/SS.spef", "build/signoff/rpm_slice/parasitics/FF.spef"]
+
+# The first VSS feed point of the grid as built moves away from the one in [power]
+[[fault]]
+name = "feed_point_moved"
+build = '''sed -i '/^sources.VSS/{n;s/"M9", /"M9", 1/}' build/rpm_engine/bumps/power_sources.toml'''
+command = "make -o build/rpm_engine/bumps/bump_map.csv check-sources"
+says = "FAIL VSS"
+
 # Bumps on a 50 um grid from (25, 25) um, VDD and VSS as a checkerboard. Each 16 um pad feeds
 # the M9 straps of its net under it at three points each, as the bump map lists them. The two
 # lists are generated: copied from build/rpm_engine/bumps/power_sources.toml, which the flow's

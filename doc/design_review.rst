@@ -199,6 +199,86 @@ Second review
        driven by the top bench, three by test=three_credits, which fails at the join offset that
        makes them coincide when the counter returns only two
 
+Planted faults
+--------------
+
+Each serious finding is also kept as a deliberate bug in ``tests/faults``, a patch that takes its fix
+out of the RTL or the flow again. Sign-off's faults check applies each patch to a copy of the
+project and must see the named run or check fail on it. The RTL faults sit in the configuration of
+the level whose files they patch, and the slice's are caught by the top's bench, which is the
+slice's bench too. The top's floorplan check reads the spine from the floorplan script, so R5 needs
+no rebuild. R7 rebuilds the slice from its floorplan through placement, which takes about 10 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - Finding
+     - Patch
+     - Fails
+     - Configuration
+   * - R1
+     - r1_no_join
+     - test=learn_order
+     - rpm_slice
+   * - R2
+     - r2_no_room
+     - test=backpressure
+     - rpm_engine
+   * - R3
+     - r3_no_wait
+     - test=hot_slice
+     - rpm_slice
+   * - R4
+     - r4_no_abort
+     - test=core_reset
+     - rpm_engine
+   * - R5
+     - r5_spine
+     - floorplan check of the top, from the floorplan script
+     - rpm_engine
+   * - R6
+     - none, see below
+     -
+     -
+   * - R7
+     - r7_m6_band
+     - floorplan check of the placed slice, after the floorplan is rebuilt through placement
+     - rpm_slice
+   * - second 1
+     - second1_tail_bytes
+     - test=headers
+     - rpm_engine
+   * - second 2
+     - second2_ager_clears_claimed
+     - test=ager_pending_fabric
+     - rpm_slice
+   * - second 3
+     - second3_join_no_restart
+     - test=learn_order
+     - rpm_slice
+   * - second 4
+     - second4_claimed_present
+     - test=learn_order
+     - rpm_slice
+   * - second 5
+     - second5_payload_reset
+     - test=fab_reset
+     - rpm_engine
+   * - second 6
+     - second6_credit_or
+     - test=pending_full
+     - rpm_slice
+
+R6 is not planted, because no honest form of it fails. The floorplan script derives the front strip
+from the channel widths and the utilization target, so another split of the channels changes the
+outline and not the fill. With all three channels at 11.33 um (the same total width, so the same
+outline) the placed slice passed its floorplan check, its worst slack at placement was 50.8 ps (52.5
+ps with the channels as built), and global route finished without error. Three 8 um channels make
+the south edge too short for the lrn_key pins, and the floorplan stops at pin placement, which is a
+flow error and not a catch. The review's case needed the first outline, sized for 21,000 cells, and
+does not arise at the synthesized count.
+
 Rules added since
 -----------------
 

@@ -1373,4 +1373,5 @@ ones, with the memories filled the same way, which covers the netlist runs from 
 all-ones chain map contents that the design review calls for. Each check of the project's own
 has been seen to fail on a bad input (``make scan-sim-fails reset-xcheck-fails
 check-floorplan-fails check-engine-fails check-sources-fails engine-ir-instances-fails
-flat-timing-fails``).
+flat-timing-fails``). Sign-off's faults check plants such an input for each of them again at every
+full run, from the ``[[fault]]`` entries of both configurations, and the check must fail on it.

@@ -73,8 +73,8 @@ files = ["tb/rpm_slice_tb.sv"]
 plusargs = ["+test=basic", "+test=ager_learn", "+test=claim_invalidate", "+test=claim_restart",
             "+test=all_claimed", "+test=three_credits", "+test=early_free", "+test=write_join"]
 
-# Design review fixes taken out of the slice RTL, which is frozen, so these patches keep applying.
-# The slice's bench is the top's, and each must fail in the run named.
+# Design review fixes taken out of the slice RTL. They stand here because they patch only the
+# slice's own files, and the slice's bench, which is the top's, must fail in the run named.
 [[fault]]
 patch = "tests/faults/r1_no_join.patch"
 fails = "bench:run/test=learn_order"

@@ -72,3 +72,57 @@ top = "rpm_slice_tb"
 files = ["tb/rpm_slice_tb.sv"]
 plusargs = ["+test=basic", "+test=ager_learn", "+test=claim_invalidate", "+test=claim_restart",
             "+test=all_claimed", "+test=three_credits", "+test=early_free", "+test=write_join"]
+
+# Design review fixes taken out of the slice RTL. They stand here because they patch only the
+# slice's own files, and the slice's bench, which is the top's, must fail in the run named.
+[[fault]]
+patch = "tests/faults/r1_no_join.patch"
+fails = "bench:run/test=learn_order"
+
+[[fault]]
+patch = "tests/faults/r3_no_wait.patch"
+fails = "bench:run/test=hot_slice"
+
+[[fault]]
+patch = "tests/faults/second2_ager_clears_claimed.patch"
+fails = "bench:run/test=ager_pending_fabric"
+
+[[fault]]
+patch = "tests/faults/second3_join_no_restart.patch"
+fails = "bench:run/test=learn_order"
+
+[[fault]]
+patch = "tests/faults/second4_claimed_present.patch"
+fails = "bench:run/test=learn_order"
+
+[[fault]]
+patch = "tests/faults/second6_credit_or.patch"
+fails = "bench:run/test=pending_full"
+
+# The reserved M6 stripes, and the project's own checks of the slice, each on a bad input. The
+# floorplan through placement is rebuilt from the synthesized netlist in about 10 s.
+[[fault]]
+patch = "tests/faults/r7_m6_band.patch"
+command = "make -o build/rpm_slice/synth.v check-floorplan"
+says = "FAIL reserved: no M6 routing blockage covers the stripe"
+needs = ["build/rpm_slice/synth.v"]
+
+[[fault]]
+name = "floorplan_bad_layout"
+build = "cp tests/cases/check_floorplan_bad.def build/rpm_slice/final.def"
+command = "make -o build/rpm_slice/final.def check-floorplan-final"
+says = "FAIL macros: u_way1_key is MY"
+needs = ["build/rpm_slice/final.def"]
+
+[[fault]]
+name = "scan_swapped_cells"
+build = "python3 tb/scan/swap_scan_cells.py build/rpm_slice/final.v build/rpm_slice/swapped.v && mv build/rpm_slice/swapped.v build/rpm_slice/final.v"
+command = "make scan-sim-slice"
+says = "SCAN FAIL: 2 of 4 chains"
+needs = ["build/rpm_slice/final.v"]
+
+[[fault]]
+patch = "tests/faults/xcheck_credit_no_reset.patch"
+command = "make reset-xcheck"
+says = "lrn_credit unknown"
+needs = ["build/rpm_slice/final.v"]

@@ -259,9 +259,9 @@ rev_in_ready is low from core reset until the tables are clear. After that it fa
 64 buffer rows are in use, and it can fall for one cycle when a lookup is held back for a slice
 that raised lrn_wait. Counting as held every reverse descriptor taken on rev_in and not yet taken from
 rev_out, rev_in_ready is high whenever fewer than 64 are held (apart from a held-back lookup), and
-the engine never holds more than 68. A row is freed when the buffer is read, and four stages
-follow that read (the read data, the header stage and the two registers of rev_out). Lookups never
-wait for rev_out_ready.
+the engine never holds more than 67. A row is freed when its descriptor moves from the buffer's
+read stage into the header stage, and three stages follow (the header stage and the two registers
+of rev_out). Lookups never wait for rev_out_ready.
 
 Both paths keep their order. Forward descriptors leave in the order they arrived, and so do
 reverse descriptors.
@@ -935,7 +935,7 @@ Verification
 
 The testbench checks these rules at the engine's ports in each of its twelve runs, which the
 Bajada-RPM engine specification lists in its section Verification. The ready edge after a core
-reset, the readies and valids in reset, the bound of 68 held and ahb_hreadyout (high in fabric
+reset, the readies and valids in reset, the bound of 67 held and ahb_hreadyout (high in fabric
 reset and with no transfer in its data phase) are checked in every run. test=fab_reset drives
 short fabric resets around the acknowledge, and test=core_reset and test=fab_reset drive the
 reset phases of the table above. That the control fields are known after reset is the four-state

@@ -253,16 +253,20 @@ passes R3 to R8 as an empty slot, so its row is completed at R8 like any other. 
 of each row sit in 64 x 18 flops beside the buffer, loaded through one clock gate per row, and the
 hit and done flags in 64 x 2 flops more.
 
-R9 reads the head row once and does not read it again while R10 is full. The design relies on
-the regfile keeping its read data while its read enable is low. The project's model of the macro
-does so, and this is an assumption on the macro itself that its views must confirm.
+R9 is the regfile's read output itself, with no register of its own. The macro's views do not
+promise that the output holds in a cycle without a read, and the project's model drives it unknown
+then, as the SRAM models do. So while R10 is full and R9 holds, the buffer reads the same row
+again at every edge (the row before the head), and the row stays in use until R9 hands its
+descriptor to R10. Without that read a descriptor held in R9 for one cycle would leave with
+unknown window bytes and binding beside a good status. The extra reads fall only in cycles in
+which rev_out is stalled.
 
 Descriptors leave from the head in arrival order, so a lookup that is delayed never reorders the
 path. Lookups never wait for rev_out. When rev_out_ready is low, descriptors and their answers
 collect in the buffer. rev_in_ready is a register ANDed with the synchronized core reset, and
 falls when 64 rows are in use. A row is in use from the edge that accepts its descriptor to the
-edge at which R9 reads it. Four more descriptors can sit behind the buffer (R9, R10 and the two
-registers of the rev_out skid buffer), so the engine holds at most 68.
+edge at which R9 hands it to R10. Three more descriptors can sit behind the buffer (R10 and the
+two registers of the rev_out skid buffer), so the engine holds at most 67.
 
 The top registers lrn_wait of each slice. When it is high and the lookup at R2 is for that slice,
 R2 holds for one cycle and R3 launches nothing, so the slice gets a cycle without a lookup.
@@ -748,9 +752,9 @@ Memories
 The macro pins are on one long edge on M4, and the macros block M1 to M4. Every macro sits behind
 a wrapper. The kit's model of the register file has the wrong ports, so the project keeps its own
 simulation model with the LEF's pins. A read of a row in the cycle of its write returns the old
-row, which the reverse path never does, since R8 and R9 of one row are a cycle apart. The reverse
-path also assumes that the regfile keeps its read data while its read enable is low, as described
-under the reverse pipeline.
+row, which the reverse path never does, since R8 and R9 of one row are a cycle apart. The read
+data is unknown after a cycle without a read, so the reverse path reads a held row again, as
+described under the reverse pipeline.
 
 With even hashing at full rate, each slice macro port carries 0.25 lookups, 0.25 learn reads and
 at most 0.0625 binding writes per cycle, plus a few refreshes and ager visits. That is under 0.6
@@ -1225,7 +1229,8 @@ feeds the IR analysis.
    * - test=latency
      - spaced reverse traffic with hits, misses and headers not looked up, FIGURE rev_latency_max
    * - test=backpressure
-     - rev_out_ready and fwd_out_ready held low, the 64-row buffer and the bound of 68
+     - rev_out_ready and fwd_out_ready held low, the 64-row buffer and the bound of 67, and R9
+       held for many cycles at a time, which fails unless the held row is read again
    * - test=learn_order
      - the second learn of a key at every gap from 0 to 13 cycles, joins against a current
        stamp, a chain map change between two learns of one flow, a refresh against an older
@@ -1273,7 +1278,7 @@ feeds the IR analysis.
 A few checks run in every case. fwd_in_ready and rev_in_ready must rise together at exactly the
 262nd core_clk edge after core_rst_n rises, at power-up and after each core reset, and both
 readies and both valids must be low at every edge in core reset. rev_in_ready may fall for at
-most four cycles while fewer than 64 descriptors are held, and no more than 68 may be held.
+most four cycles while fewer than 64 descriptors are held, and no more than 67 may be held.
 ahb_hreadyout must be high in fabric reset and whenever no transfer is in its data phase, and an
 access may take at most 16 wait states.
 

@@ -3,6 +3,8 @@
 // written once per descriptor when its delay-line slot reaches R8: with the
 // binding on a hit, else with bytes 24 to 31, so the two never compete for
 // its write port. Rows leave from the head in arrival order once answered.
+// The regfiles do not keep their read data without a read, so while R9 is
+// held its row stays in use and is read again every cycle.
 module rpm_desc_buffer
   import rpm_pkg::*;
 (
@@ -91,12 +93,23 @@ module rpm_desc_buffer
   logic [ROWS-1:0]  row_done;
   logic [ROWS-1:0]  row_hit;
   logic             issue;
+  logic             hold;
+  logic             handoff;
+  logic             read;
+  logic [TAG_W-1:0] read_row;
 
-  // A row counts as used from the edge that takes its descriptor on rev_in,
-  // so rev_in_ready falls exactly when the 64th row is spoken for.
-  assign used_next = used + (TAG_W+1)'(taken) - (TAG_W+1)'(issue);
+  // A row counts as used from the edge that takes its descriptor on rev_in
+  // until R9 hands it on, so rev_in_ready falls exactly when the 64th row is
+  // spoken for.
+  assign used_next = used + (TAG_W+1)'(taken) - (TAG_W+1)'(handoff);
   assign room = (used_next < (TAG_W+1)'(ROWS));
   assign issue = row_done[head] & (~out_valid | out_ready);
+  assign hold = out_valid & ~out_ready;
+  assign handoff = out_valid & out_ready;
+
+  // R9's row is the one before the head, read again while R9 is held
+  assign read = issue | hold;
+  assign read_row = hold ? head - 1'b1 : head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -180,8 +193,8 @@ module rpm_desc_buffer
       .write         (allocate),
       .write_address (tail),
       .write_data    (allocate_data[191-64*m -: 64]),
-      .read          (issue),
-      .read_address  (head),
+      .read          (read),
+      .read_address  (read_row),
       .read_data     (out_window[255-64*m -: 64])
     );
   end
@@ -191,8 +204,8 @@ module rpm_desc_buffer
     .write         (answer_valid),
     .write_address (answer_row),
     .write_data    (answer_data),
-    .read          (issue),
-    .read_address  (head),
+    .read          (read),
+    .read_address  (read_row),
     .read_data     (out_window[63:0])
   );
 

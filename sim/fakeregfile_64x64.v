@@ -1,4 +1,6 @@
-// Behavioural model of fakeregfile_64x64 with the pins of its LEF and Liberty
+// Behavioural model of fakeregfile_64x64 with the pins of its LEF and Liberty. Read data is
+// unknown after a cycle without read enable, as in the SRAM models, because the macro's views
+// do not promise that the output holds.
 module fakeregfile_64x64 (
   input  wire        wclk,
   input  wire        wen_in,
@@ -22,6 +24,8 @@ module fakeregfile_64x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= {64{1'bx}};
     end
   end
 

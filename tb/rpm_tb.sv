@@ -12,6 +12,7 @@ module rpm_tb;
   localparam int LATENCY_LIMIT = 11;
   localparam int AHB_WAIT_LIMIT = 16;
   localparam int REV_HOLD_LIMIT = 4;
+  localparam int REV_HELD_LIMIT = 67;
   localparam logic [23:0] NO_WAIT = 24'hFFFFFF;
 
   localparam logic [7:0] OP_END = 8'h00;
@@ -499,7 +500,7 @@ module rpm_tb;
     end else begin
       rev_low_stretch = 0;
     end
-    if (outstanding > 68) fail($sformatf("cycle %0d: %0d reverse descriptors held, at most 68 fit", cycle, outstanding));
+    if (outstanding > REV_HELD_LIMIT) fail($sformatf("cycle %0d: %0d reverse descriptors held, at most %0d fit", cycle, outstanding, REV_HELD_LIMIT));
     if (!core_rst_n || core_reset_edges > 0) rev_ready_seen = 1'b0;
     else if (rev_in_ready === 1'b1) rev_ready_seen = 1'b1;
 

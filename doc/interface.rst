@@ -520,9 +520,9 @@ are in the core domain and are reset by the core reset only.
      - EPOCH_LENGTH
      - RW
      - 0x0010_0000
-     - bits 23:0 core cycles per epoch, 0 is taken as 1. A write restarts the epoch counter.
-       Software must write 32 or more, so that the ager's pass takes fewer than 64 epochs. The
-       engine does not check it.
+     - bits 23:0 core cycles per epoch, from 32. A write of a value below 32 (bits 23:5 zero)
+       stores 32, which a read returns, so that the ager's pass takes fewer than 64 epochs. A
+       write restarts the epoch counter with the stored value.
    * - 0x008
      - STATUS
      - RO
@@ -848,7 +848,8 @@ Engine
        type, and one taken from rev_out before the write's address phase gets the old. For the
        others the order is free.
    * - EPOCH_LENGTH write
-     - The epoch counter restarts from 0, and the next tick comes after the new length.
+     - The epoch counter restarts, and the next tick comes after the new length (32 for a
+       smaller value).
    * - counter read and descriptors in flight
      - The read returns the count in the core cycle in which it is performed. The order against
        descriptors at the ports in that cycle is free.

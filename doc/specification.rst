@@ -426,8 +426,8 @@ clear. Every way must be visited while its age lies between 64 and 127 epochs, s
 fewer than 64 epochs, and 64 x EPOCH_LENGTH must exceed the pass. On an idle slice that needs
 EPOCH_LENGTH of at least 17. Under the storm load about 0.44 of a slice's macro cycles are free,
 which stretches the read and the clear of each visit to about 2.3 cycles each and a pass to about
-1,700 cycles (an estimate), so EPOCH_LENGTH must be programmed to at least 32. The RTL takes any
-value from 1 and does not check this bound.
+1,700 cycles (an estimate), so EPOCH_LENGTH must be at least 32. The register enforces it: a
+write of a smaller value stores 32 and restarts the epoch with 32 cycles.
 
 The ager has the lowest priority, and a slice that receives a lookup every cycle with no learn
 pending gives it no cycle at all. Ages then stop being accurate, and an old entry can look young
@@ -1244,10 +1244,12 @@ feeds the IR analysis.
    * - test=aging
      - EPOCH_LENGTH of 256, stale ways that turn 64 while lookups take every slice's port (the
        ager waits for a free write cycle), new flows during the ager's walk, and flows that must
-       be gone after 128 epochs
+       be gone after 128 epochs. Then a write of 5, which must read back as 32 and give epochs
+       of 32 cycles: keys in 16 sets spread over the walk hit at 40 epochs and are gone at 200
    * - test=chain_map
      - register map, ERROR cases, the held low word, reads and writes while the forward path is
-       stalled, remap and unmap in mid-traffic with the invalidates that follow
+       stalled, remap and unmap in mid-traffic with the invalidates that follow, and EPOCH_LENGTH
+       writes of 0, 1, 31, 32 and 33 read back
    * - test=core_reset
      - core resets in mid-traffic and at every phase of the register handshake, traffic from the
        first cycle after each

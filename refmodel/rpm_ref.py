@@ -27,6 +27,7 @@ REV_BAD_HEADER = 3
 PORT_PROTOCOLS = (6, 17, 132)
 
 EPOCH_DEFAULT = 0x0010_0000
+EPOCH_MIN = 32
 AGE_LIMIT = 64
 # Pending-learn entries of a slice (PENDING_LEARNS in the package)
 PENDING_LEARNS = 10
@@ -192,11 +193,12 @@ class Engine:
         return low, high
 
     def set_epoch_length(self, value):
-        length = max(1, value & 0xFFFFFF)
+        # The engine raises a length below EPOCH_MIN to EPOCH_MIN.
+        length = max(EPOCH_MIN, value & 0xFFFFFF)
         e_lo, e_hi = self.epoch_now()
         self.epoch_at_write = (e_lo, e_hi)
         self.anchor = (self.time[0], self.time[1], e_lo, e_hi + 1, length, False)
-        self.epoch_length = value & 0xFFFFFF
+        self.epoch_length = length
 
     def dead_age(self):
         length = self.anchor[4]
@@ -1163,6 +1165,24 @@ def case_aging(seed):
     for flow in lonely:
         case.rev(ph, flow)
     case.run(ph)
+
+    # A length of 5 is raised to 32. Keys in sets spread over the walk still hit at 40 epochs of
+    # 32 cycles, where epochs of 5 cycles would have let the ager clear most of them, and are
+    # gone at 200.
+    case.write(REG_EPOCH_LENGTH, 5)
+    case.mark()
+    case.read(REG_EPOCH_LENGTH)
+    short = [case.flow(n % SLICES, 16 * n + 5) for n in range(16)]
+    ph = case.phase()
+    for flow in short:
+        case.fwd(ph, flow, 4)
+    case.run(ph)
+    for epochs in (40, 200):
+        case.until(epochs * EPOCH_MIN)
+        ph = case.phase()
+        for flow in short:
+            case.rev(ph, flow)
+        case.run(ph)
     return case
 
 
@@ -1267,6 +1287,12 @@ def case_chain_map(seed):
         case.run(ph)
     case.read(REG_MAP + 8 * 4 + 4)
     case.read(REG_ERROR_COUNT)
+
+    # Lengths below 32 read back as 32. This comes last, because epochs this short leave the
+    # model's ages too uncertain for any later lookup.
+    for value in (0, 1, 31, 32, 33, 0x00_0000_1F | 0xFF00_0000):
+        case.write(REG_EPOCH_LENGTH, value)
+        case.read(REG_EPOCH_LENGTH)
     return case
 
 

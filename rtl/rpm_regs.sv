@@ -31,6 +31,7 @@ module rpm_regs
 );
 
   localparam logic [23:0] EPOCH_RESET = 24'h10_0000;
+  localparam logic [23:0] EPOCH_MIN = 24'd32;
 
   logic        is_map;
   logic        is_high;
@@ -47,6 +48,7 @@ module rpm_regs
   logic        low_clk;
   logic        epoch_clk;
   logic        epoch_write;
+  logic [23:0] epoch_value;
 
   // Decode
   assign is_map = address[11];
@@ -102,6 +104,10 @@ module rpm_regs
 
   assign epoch_write = access & write & ~is_map & (address[4:2] == 3'd1);
 
+  // A length below 32 is raised to 32. Under full load the ager's pass needs about 1,700
+  // cycles, which must fit in 64 epochs, and a shorter epoch would let a stamp wrap unseen.
+  assign epoch_value = (write_data[23:5] == 19'd0) ? EPOCH_MIN : write_data[23:0];
+
   // The gate opens in reset too, because the reset is synchronous.
   rpm_clock_gate u_epoch_gate (
     .clk         (clk),
@@ -114,7 +120,7 @@ module rpm_regs
     if (!rst_n) begin
       epoch_length <= EPOCH_RESET;
     end else begin
-      epoch_length <= write_data[23:0];
+      epoch_length <= epoch_value;
     end
   end
 
@@ -133,8 +139,8 @@ module rpm_regs
     end
   end
 
-  // Epoch timer: counts down from EPOCH_LENGTH and ticks at 1, so a length of
-  // 0 acts as 1. A write restarts the epoch with the new length.
+  // Epoch timer: counts down from EPOCH_LENGTH and ticks at 1. A write
+  // restarts the epoch with the new length.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch_count <= EPOCH_RESET;
@@ -142,7 +148,7 @@ module rpm_regs
     end else begin
       epoch_tick <= (epoch_count <= 24'd1) & ~epoch_write;
       if (epoch_write) begin
-        epoch_count <= write_data[23:0];
+        epoch_count <= epoch_value;
       end else if (epoch_count <= 24'd1) begin
         epoch_count <= epoch_length;
       end else begin

@@ -1255,7 +1255,9 @@ feeds the IR analysis.
        first cycle after each
    * - test=fab_reset
      - fabric resets in mid-access with traffic running, short resets around the acknowledge,
-       and the first read after each, which must not take a stale acknowledge or its data
+       and the first read after each, which must not take a stale acknowledge or its data. A
+       reset that cuts a MAP_HIGH commit must leave the entry whole: its two words are read back
+       as a pair, both old or both new
    * - test=pending_full
      - in every slice, full sets and a fifth key behind four, lookups on the slice's port while
        thirty keys are learned three times over (joins at every entry, invalidates among them),

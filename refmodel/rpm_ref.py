@@ -510,7 +510,9 @@ class Case:
         self.checked_ahb += 1
         self.model.advance(15, 60)
 
-    def read(self, addr, size=2, alt=None):
+    def read(self, addr, size=2, alt=None, pair=None):
+        """A read; with pair "first" or "second", two reads must both give the expected value or both
+        the alternative."""
         if size != 2:
             response, data, mask = RESP_ERROR, 0, 0
         else:
@@ -520,6 +522,9 @@ class Case:
         if alt is not None:
             flags = 1
             alt_data = alt
+        if pair is not None:
+            assert alt is not None and (alt ^ data) & mask, (self.name, addr)
+            flags |= 2 if pair == "first" else 4
         self.op(OP_READ, addr, data & MASK32, mask, response, alt_data & MASK32, flags, size)
         self.checked_ahb += 1
         self.model.advance(15, 60)
@@ -1412,14 +1417,15 @@ def case_fab_reset(seed):
             case.read(REG_MAP + 8 * chain)
             case.read(REG_MAP + 8 * chain + 4)
 
-    # A fabric reset during a chain map commit, and a plain reset between accesses
+    # A fabric reset during a chain map commit: the entry reads back whole, both words old or
+    # both new. Then a plain reset between accesses.
     target = 3
     new = binding(rng.getrandbits(24), rng.randrange(1, 256), rng.getrandbits(32))
     for delay in range(0, 8):
         case.write(REG_MAP + 8 * target, new & MASK32)
         case.op(OP_FAB_RESET_AHB, 1, REG_MAP + 8 * target + 4, new >> 32, delay, 2 + delay % 3)
-        case.read(REG_MAP + 8 * target + 4, alt=new >> 32)
-        case.read(REG_MAP + 8 * target, alt=new & MASK32)
+        case.read(REG_MAP + 8 * target + 4, alt=new >> 32, pair="first")
+        case.read(REG_MAP + 8 * target, alt=new & MASK32, pair="second")
         case.map_entry(target, chains[target])
         case.read(REG_MAP + 8 * target + 4)
     # Resets of one fab_clk cycle around the core's acknowledge of a read, then a read of

@@ -661,24 +661,34 @@ module rpm_tb;
     ahb_finish(result, error, waits, aborted);
   endtask
 
+  // A pair of reads of one 64-bit value must both give the expected words or both the alternatives.
+  int pair_choice = -1;
+
   task automatic check_read(logic [31:0] addr, logic [31:0] expected, logic [31:0] mask, bit expect_error,
-                            bit has_alt, logic [31:0] alt, logic [2:0] size);
+                            bit has_alt, logic [31:0] alt, logic [2:0] size, logic [1:0] pair = 2'b00);
     logic [31:0] result;
     bit error;
     int waits;
+    int choice;
     ahb_access(1'b0, addr, 32'h0, size, result, error, waits);
     checked_ahb++;
     if (waits > AHB_WAIT_LIMIT) begin
       fail($sformatf("AHB read %h: %0d wait states, limit %0d", addr, waits, AHB_WAIT_LIMIT));
     end
+    choice = -1;
+    if (!error && (result & mask) === (expected & mask)) choice = 0;
+    else if (!error && has_alt && (result & mask) === (alt & mask)) choice = 1;
     if (error != expect_error) begin
       fail($sformatf("AHB read %h (size %0d): response %s, expected %s", addr, size,
                      error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
-    end else if (!error && (result & mask) !== (expected & mask)
-                 && !(has_alt && (result & mask) === (alt & mask))) begin
+    end else if (!error && choice < 0) begin
       fail($sformatf("AHB read %h: data %h, expected %h%s under mask %h", addr, result, expected,
                      has_alt ? $sformatf(" or %h", alt) : "", mask));
+    end else if (pair[1] && choice != pair_choice) begin
+      fail($sformatf("AHB read %h: data %h is the %s word, but the first word of the entry was the %s one, so the entry is torn",
+                     addr, result, choice == 1 ? "new" : "old", pair_choice == 1 ? "new" : "old"));
     end
+    if (pair[0]) pair_choice = choice;
   endtask
 
   task automatic check_write(logic [31:0] addr, logic [31:0] data, logic [2:0] size, bit expect_error);
@@ -992,7 +1002,7 @@ module rpm_tb;
         OP_WAIT: repeat (op.a) @(negedge core_clk);
         OP_WAIT_FAB: repeat (op.a) @(negedge fab_clk);
         OP_WRITE: check_write(op.a, op.b, op.c[2:0], op.d[0]);
-        OP_READ: check_read(op.a, op.b, op.c, op.d[0], op.f[0], op.e, op.g[2:0]);
+        OP_READ: check_read(op.a, op.b, op.c, op.d[0], op.f[0], op.e, op.g[2:0], op.f[2:1]);
         OP_WAIT_READY: wait_ready(op.a);
         OP_READY_MODE: begin
           fwd_ready_mode = op.a;

@@ -244,8 +244,10 @@ Descriptor handshake
 
 A descriptor moves at a rising edge of core_clk where valid and ready are both high. A source must
 hold valid and its data until the descriptor is taken. The engine does the same on fwd_out and
-rev_out. Ready does not depend on valid in the same cycle. At every edge at which core_rst_n is
-low, fwd_in_ready, rev_in_ready, fwd_out_valid and rev_out_valid are low. The control fields
+rev_out. Ready does not depend on valid in the same cycle. At every edge that comes one
+core_clk period or more after core_rst_n falls, and until the reset ends, fwd_in_ready,
+rev_in_ready, fwd_out_valid and rev_out_valid are low. An edge closer to the fall is covered
+under Resets. The control fields
 beside the descriptors (fwd_out_strip, fwd_out_status, rev_out_push, rev_out_hit and
 rev_out_status) are 0 from the reset until the first descriptor leaves, never unknown. The data,
 vrf and nhctx outputs have no reset value and are valid only with their valid.
@@ -917,6 +919,49 @@ An AHB-Lite access that crosses goes through these phases:
        seen low.
 
 A reset of both domains at once resets everything, as after power-up.
+
+Both resets are asserted asynchronously, so the edge at which a reset takes effect at a port
+depends on how close to that edge it falls. The synchronized core reset gates fwd_in_ready,
+rev_in_ready, fwd_out_valid and rev_out_valid through an AND gate, and the constraints bound the
+path from core_rst_n to those four ports to one core_clk period (889 ps), the port's output
+budget included. A core reset that falls at least one core_clk period before an edge therefore
+has all four low at that edge. One that falls later can leave any of them high at that edge, and
+the neighbour then sees a transfer there. The AHB-Lite outputs come only from fab_clk flops, and
+the slave acts on a fabric reset at the first fab_clk edge at which its synchronizer shows it,
+which is the first edge at least one fab_clk period (2.0 ns) after fab_rst_n falls, or the one
+before. For a reset that falls less than that period before edge E, the outcome at E is this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - Core reset
+     - Fabric reset
+   * - fwd_in, rev_in
+     - Ready may still be high at E. A descriptor that the source counts as taken at E is lost
+       with the other descriptors in flight, whether or not the engine registered it.
+     - Not affected.
+   * - fwd_out, rev_out
+     - Valid may still be high at E. A descriptor taken at E is whole and correct, because its
+       data and control fields come from flops that change only after E, and it is not offered
+       again. One not taken at E is lost.
+     - Not affected.
+   * - AHB-Lite
+     - Not affected at E. Core ready reaches fab_clk through two flops, and the access ends as
+       the table above gives for the phase that the handshake has reached by then.
+     - HREADYOUT, HRESP and HRDATA at E are those registered at the edge before, so a transfer
+       that ends at E ends with that response, a read with its data and a write with its effect.
+       An address phase at E is taken, or dropped if the slave already acts on the reset, and in
+       either case is abandoned as the table above gives for P1.
+
+In the RTL these paths have no delay, and the bench tests that limit. test=core_reset asserts
+core_rst_n 5 ps and 300 ps before a rising edge, with all four descriptor ports moving, and every
+port must be idle at that edge. It also asserts core_rst_n 5 ps after an edge, and the descriptors
+taken from fwd_out and rev_out at that edge are checked in full. test=fab_reset asserts fab_rst_n
+5 ps and 950 ps before, and 5 ps after, the edge that ends a read and a write, which must end with
+OKAY, the read with its data and the write with its value read back later. The delays of the real
+paths are for the timing sign-off, within the bounds above.
 
 After a core reset ends, the descriptor ports stay not ready and every AHB-Lite access ends with
 ERROR until the table clear is done. fwd_in_ready and rev_in_ready rise at the 262nd core_clk

@@ -785,7 +785,9 @@ Core reset alone
 core_rst_n is asserted asynchronously and released through a synchronizer. The synchronized reset
 clears fwd_in_ready, rev_in_ready, fwd_out_valid and rev_out_valid at once, because each is the
 AND of its register and the synchronized reset, so no descriptor port takes or presents a
-transfer at any edge at which the core is in reset. The control fields of the two output skid
+transfer at an edge that comes one core_clk period or more after core_rst_n falls. A reset that
+falls closer to an edge may still let that edge's transfers happen, as the interface
+specification describes under Resets. The control fields of the two output skid
 buffers (fwd_out_strip, fwd_out_status, rev_out_push, rev_out_hit and rev_out_status) are cleared
 in reset, because the clock of their bank runs while the reset is asserted, so they are 0 and
 never unknown until the first descriptor leaves. The data, vrf and nhctx fields have no reset.
@@ -1252,12 +1254,14 @@ feeds the IR analysis.
        writes of 0, 1, 31, 32 and 33 read back
    * - test=core_reset
      - core resets in mid-traffic and at every phase of the register handshake, traffic from the
-       first cycle after each
+       first cycle after each. Three of the resets fall 5 ps and 300 ps before a rising edge and
+       5 ps after one, with every descriptor port moving
    * - test=fab_reset
      - fabric resets in mid-access with traffic running, short resets around the acknowledge,
        and the first read after each, which must not take a stale acknowledge or its data. A
        reset that cuts a MAP_HIGH commit must leave the entry whole: its two words are read back
-       as a pair, both old or both new
+       as a pair, both old or both new. Fabric resets 5 ps and 950 ps before, and 5 ps after, the
+       edge that ends a read or a write, which must end normally
    * - test=pending_full
      - in every slice, full sets and a fifth key behind four, lookups on the slice's port while
        thirty keys are learned three times over (joins at every entry, invalidates among them),
@@ -1281,7 +1285,10 @@ feeds the IR analysis.
 
 A few checks run in every case. fwd_in_ready and rev_in_ready must rise together at exactly the
 262nd core_clk edge after core_rst_n rises, at power-up and after each core reset, and both
-readies and both valids must be low at every edge in core reset. rev_in_ready may fall for at
+readies and both valids must be low at every edge at which core_rst_n is already low (the RTL has
+no delay on that path). The bench takes every transfer as the ports stand at the rising edge
+itself, so a reset between the falling and the rising edge counts as it does in the engine.
+rev_in_ready may fall for at
 most four cycles while fewer than 64 descriptors are held, and no more than 67 may be held.
 ahb_hreadyout must be high in fabric reset and whenever no transfer is in its data phase, and an
 access may take at most 16 wait states.

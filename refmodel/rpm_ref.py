@@ -388,6 +388,11 @@ OP_WAIT_FAB = 0x10
 OP_MARK = 0x11
 OP_UNTIL = 0x12
 OP_FAB_RESET_FIRST = 0x20
+OP_FAB_RESET_END = 0x21
+
+# A reset placed a number of picoseconds before or after a rising edge
+EDGE_BEFORE = 1
+EDGE_AFTER = 2
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -614,7 +619,7 @@ class Case:
                 self.checked_ahb += 1
             elif item[0] == "core_reset":
                 resets = True
-                self.op(OP_CORE_RESET, item[1], item[2], item[3])
+                self.op(OP_CORE_RESET, *item[1:])
             elif item[0] == "core_reset_ahb":
                 resets = True
                 self.op(OP_CORE_RESET_AHB, *item[1:])
@@ -1321,8 +1326,11 @@ def case_core_reset(seed):
     case.write(REG_CTRL, 1)
     case.write(REG_EPOCH_LENGTH, 0x1234)
 
-    # Resets in mid-traffic, each followed by traffic from the first cycle after
-    for trial, delay in enumerate((50, 137, 401)):
+    # Resets in mid-traffic, each followed by traffic from the first cycle after. The last three
+    # fall 5 ps and 300 ps before a rising edge and 5 ps after one, with every port moving.
+    trials = ((50, 0, 0), (137, 0, 0), (401, 0, 0), (223, EDGE_BEFORE, 5), (310, EDGE_BEFORE, 300),
+              (97, EDGE_AFTER, 5))
+    for trial, (delay, edge, edge_ps) in enumerate(trials):
         ph = case.phase()
         for n in range(600):
             flow = flows[n % len(flows)]
@@ -1330,7 +1338,8 @@ def case_core_reset(seed):
             case.rev(ph, flows[rng.randrange(len(flows))])
         after = case.phase()
         case.run(ph, during=[("raw", OP_WAIT, delay),
-                             ("core_reset", 20 + 7 * trial, after.number, 111 * trial)], drain=False)
+                             ("core_reset", 20 + 7 * trial, after.number, 111 * (trial % 3), edge,
+                              edge_ps)], drain=False)
         case.model.ready = False
         # Traffic presented during the reset is accepted only once the tables are clear.
         fresh = [case.flow(n % SLICES) for n in range(8)]
@@ -1438,6 +1447,16 @@ def case_fab_reset(seed):
             case.op(OP_FAB_RESET_AHB, 0, REG_CTRL, 0, delay | (offset_ps << 16), 1,
                     (1 << 31) | REG_EPOCH_LENGTH, expected)
             case.checked_ahb += 1
+    # Fabric resets 5 ps and 950 ps before, and 5 ps after, the edge that ends an access
+    for edge, edge_ps in ((EDGE_BEFORE, 5), (EDGE_BEFORE, 950), (EDGE_AFTER, 5)):
+        for write in (1, 0):
+            data = 0x0B0000 + 16 * edge_ps + edge
+            if write:
+                case.model.register_write(REG_EPOCH_LENGTH, data)
+            expected = case.model.register_read(REG_EPOCH_LENGTH)[1]
+            case.op(OP_FAB_RESET_END, write, REG_EPOCH_LENGTH, data, edge, edge_ps, expected, 3)
+            case.checked_ahb += 2
+            case.read(REG_EPOCH_LENGTH)
     case.op(OP_FAB_RESET, 5, 0)
     case.read(REG_STATUS)
     case.read(REG_CTRL)

@@ -34,6 +34,10 @@ module rpm_tb;
   localparam logic [7:0] OP_MARK = 8'h11;
   localparam logic [7:0] OP_UNTIL = 8'h12;
 
+  // Reset placed a number of picoseconds before or after a rising edge
+  localparam int EDGE_BEFORE = 1;
+  localparam int EDGE_AFTER = 2;
+
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
@@ -343,8 +347,12 @@ module rpm_tb;
            && rev_out_status === record.exp_status[1:0];
   endfunction
 
+  // Grouped reverse records: once one misses, none of its group may hit again
+  bit gone_group [int];
+
   function automatic void check_rev_out();
     rev_record_t record;
+    int group;
     if (rev_out_ptr >= rev_in_ptr) begin
       fail($sformatf("cycle %0d: rev_out gives a descriptor that was never sent (data %h)", cycle, rev_out_data));
       return;
@@ -358,6 +366,15 @@ module rpm_tb;
                      record.exp_nhctx, record.exp_hit, record.exp_status,
                      record.flags[0] ? $sformatf(" (or hit %0d status %0d nhctx %h)", record.alt_hit,
                                                  record.alt_status, record.alt_nhctx) : ""));
+    end
+    group = int'(record.pad[15:0]);
+    if (group != 0) begin
+      if (rev_out_hit === 1'b0) begin
+        gone_group[group] = 1'b1;
+      end else if (gone_group.exists(group)) begin
+        fail($sformatf("cycle %0d: rev descriptor %0d hits with nhctx %h, but its key (group %0d) has already missed",
+                       cycle, rev_out_ptr, rev_out_nhctx, group));
+      end
     end
     checked_rev++;
     rev_out_ptr++;
@@ -484,11 +501,6 @@ module rpm_tb;
       end
     end
 
-    if (core_rst_n && core_reset_edges == 0) begin
-      fwd_pending = fwd_in_valid && fwd_in_ready === 1'b1;
-      rev_pending = rev_in_valid && rev_in_ready === 1'b1;
-    end
-
     // rev_in_ready falls for a full buffer, or for a cycle per lookup held back for lrn_wait
     outstanding = rev_in_ptr - rev_out_ptr;
     if (core_rst_n && core_reset_edges == 0 && rev_ready_seen && rev_in_ready === 1'b0 && outstanding < 64) begin
@@ -510,27 +522,40 @@ module rpm_tb;
 
   always @(negedge core_clk) begin
     #0.02;
-    if (core_rst_n && core_reset_edges == 0) begin
-      if (fwd_out_valid === 1'b1 && fwd_out_ready) begin
-        check_fwd_out();
-        fwd_out_total++;
-        if (cycle - last_fwd_out_cycle > longest_fwd_gap) longest_fwd_gap = cycle - last_fwd_out_cycle;
-        last_fwd_out_cycle = cycle;
-      end
-      if (rev_out_valid === 1'b1) begin
-        if (rev_head_seen < 0) rev_head_seen = cycle + 1;
-        if (rev_out_ready) begin
-          if (rev_out_ptr < rev_in_ptr) begin
-            if (int'(rev_head_seen - rev_accept_cycle[rev_out_ptr]) - 1 > latency_max) begin
-              latency_max = int'(rev_head_seen - rev_accept_cycle[rev_out_ptr]) - 1;
-            end
-            latency_samples++;
-          end
-          check_rev_out();
-          rev_out_total++;
-          rev_head_seen = -1;
+    if (core_rst_n && core_reset_edges == 0 && rev_out_valid === 1'b1 && rev_head_seen < 0) begin
+      rev_head_seen = cycle + 1;
+    end
+  end
+
+  // Transfers are taken as the ports stand at the rising edge itself, so a reset asserted between
+  // the falling edge and the rising edge decides them as it does in the engine.
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      if (fwd_in_ready === 1'b1) fail($sformatf("cycle %0d: fwd_in_ready high at an edge with core_rst_n low", cycle));
+      if (rev_in_ready === 1'b1) fail($sformatf("cycle %0d: rev_in_ready high at an edge with core_rst_n low", cycle));
+      if (fwd_out_valid === 1'b1) fail($sformatf("cycle %0d: fwd_out_valid high at an edge with core_rst_n low", cycle));
+      if (rev_out_valid === 1'b1) fail($sformatf("cycle %0d: rev_out_valid high at an edge with core_rst_n low", cycle));
+    end
+
+    fwd_pending = fwd_in_valid && fwd_in_ready === 1'b1;
+    rev_pending = rev_in_valid && rev_in_ready === 1'b1;
+
+    if (fwd_out_valid === 1'b1 && fwd_out_ready) begin
+      check_fwd_out();
+      fwd_out_total++;
+      if (cycle - last_fwd_out_cycle > longest_fwd_gap) longest_fwd_gap = cycle - last_fwd_out_cycle;
+      last_fwd_out_cycle = cycle;
+    end
+    if (rev_out_valid === 1'b1 && rev_out_ready) begin
+      if (rev_out_ptr < rev_in_ptr && rev_head_seen >= 0) begin
+        if (int'(rev_head_seen - rev_accept_cycle[rev_out_ptr]) - 1 > latency_max) begin
+          latency_max = int'(rev_head_seen - rev_accept_cycle[rev_out_ptr]) - 1;
         end
+        latency_samples++;
       end
+      check_rev_out();
+      rev_out_total++;
+      rev_head_seen = -1;
     end
   end
 
@@ -883,8 +908,51 @@ module rpm_tb;
     end
   endtask
 
+  // A reset placed next to an edge must meet transfers, or it tests nothing.
+  function automatic void reset_meets_transfers(string what);
+    $display("cycle %0d: %s next to an edge, with fwd_in %b%b fwd_out %b%b rev_in %b%b rev_out %b%b (valid, ready)",
+             cycle, what, fwd_in_valid, fwd_in_ready, fwd_out_valid, fwd_out_ready, rev_in_valid, rev_in_ready,
+             rev_out_valid, rev_out_ready);
+    if (!(fwd_in_valid && fwd_in_ready === 1'b1 && fwd_out_valid === 1'b1 && fwd_out_ready
+          && rev_in_valid && rev_in_ready === 1'b1 && rev_out_valid === 1'b1 && rev_out_ready)) begin
+      fail($sformatf("cycle %0d: the %s next to an edge meets no transfer on some descriptor port", cycle, what));
+    end
+  endfunction
+
+  // A fabric reset next to the edge that ends an access, which must end normally: a read with
+  // its data and a write with its effect, checked by a later read
+  task automatic fab_reset_at_end(op_t op);
+    logic [31:0] result;
+    bit error;
+    int waits;
+    bit aborted;
+    ahb_start(op.a[0], op.b, op.c, 3'd2);
+
+    // The master flags the end at the falling edge before the edge that ends the access.
+    do begin
+      @(negedge fab_clk);
+      #0.05;
+    end while (!ahb_done);
+    if (op.d == EDGE_BEFORE) #(0.95 - op.e / 1000.0);
+    else #(0.95 + op.e / 1000.0);
+    fab_rst_n = 1'b0;
+    ahb_finish(result, error, waits, aborted);
+    checked_ahb++;
+    if (error || aborted || (!op.a[0] && result !== op.f)) begin
+      fail($sformatf("AHB %s of %h with a fabric reset %0d ps %s the edge that ends it: %s, data %h, expected OKAY%s",
+                     op.a[0] ? "write" : "read", op.b, op.e, op.d == EDGE_BEFORE ? "before" : "after",
+                     aborted ? "abandoned" : (error ? "ERROR" : "OKAY"), result,
+                     op.a[0] ? "" : $sformatf(" with %h", op.f)));
+    end
+    repeat (op.g) @(negedge fab_clk);
+    #0.3;
+    fab_rst_n = 1'b1;
+    first_access_after_fab_reset();
+  endtask
+
   // Pending table and register crossing checks
   localparam logic [7:0] OP_FAB_RESET_FIRST = 8'h20;
+  localparam logic [7:0] OP_FAB_RESET_END = 8'h21;
 
   // A fabric reset, alone or right behind a read, then a read in the first cycle after it that
   // must end with its data, its HREADYOUT rising no earlier than edge op.e after fab_rst_n rises
@@ -925,29 +993,6 @@ module rpm_tb;
                      op.b, op.a, edges, op.e));
     end
   endtask
-
-  // Grouped reverse records: once one misses, none of its group may hit again
-  bit     gone_group [int];
-  int     group_watch_ptr = 0;
-
-  always @(negedge core_clk) begin
-    rev_record_t record;
-    int group;
-    #0.03;
-    if (rev_out_ptr == group_watch_ptr + 1 && rev_out_valid === 1'b1 && rev_out_ready) begin
-      record = rev_at(group_watch_ptr);
-      group = int'(record.pad[15:0]);
-      if (group != 0) begin
-        if (rev_out_hit === 1'b0) begin
-          gone_group[group] = 1'b1;
-        end else if (gone_group.exists(group)) begin
-          fail($sformatf("cycle %0d: rev descriptor %0d hits with nhctx %h, but its key (group %0d) has already missed",
-                         cycle, group_watch_ptr, rev_out_nhctx, group));
-        end
-      end
-    end
-    group_watch_ptr = rev_out_ptr;
-  end
 
   // Sequencer
   initial begin
@@ -1020,8 +1065,17 @@ module rpm_tb;
           end
         end
         OP_CORE_RESET: begin
-          @(posedge core_clk);
-          #(0.1 + op.c / 1000.0);
+          if (op.d == EDGE_BEFORE) begin
+            @(negedge core_clk);
+            #(core_period / 2.0 - op.e / 1000.0);
+          end else if (op.d == EDGE_AFTER) begin
+            @(posedge core_clk);
+            #(op.e / 1000.0);
+          end else begin
+            @(posedge core_clk);
+            #(0.1 + op.c / 1000.0);
+          end
+          if (op.d != 0) reset_meets_transfers("core reset");
           core_rst_n = 1'b0;
           abort_streams();
           if (op.b != 0) cur_phase = op.b;
@@ -1040,6 +1094,7 @@ module rpm_tb;
         end
         OP_FAB_RESET_AHB: fab_reset_during_access(op);
         OP_FAB_RESET_FIRST: fab_reset_first_read(op);
+        OP_FAB_RESET_END: fab_reset_at_end(op);
         OP_MARK: mark_cycle = cycle;
         OP_UNTIL: begin
           if (cycle - mark_cycle > op.a) begin

@@ -461,6 +461,55 @@ to a lookup. The count restarts when a learn gets the port or no entry asks. The
 holding back one lookup for that slice, as described under the reverse pipeline. A reverse flow
 that hammers one slice therefore slows that slice's learns but cannot stop the forward path.
 
+The threshold decides how a hot slice's macro port is shared, because each hold-back gives the
+learns one cycle and takes one from the reverse path. We ran test=hot_slice and the storm with
+the threshold changed in a copy of the slice RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold
+     - Hot slice, forward per cycle
+     - Hot slice, reverse per cycle
+     - Storm, forward per cycle
+     - Storm, reverse per cycle
+   * - 2
+     - 0.267
+     - 0.889
+     - 1.000000
+     - 0.976250
+   * - 4
+     - 0.266
+     - 0.889
+     - 0.999583
+     - 0.998333
+   * - 8
+     - 0.188
+     - 0.917
+     - 1.000000
+     - 1.000000
+   * - 16, as built
+     - 0.103
+     - 0.950
+     - 1.000000
+     - 1.000000
+   * - 32
+     - 0.058
+     - 0.973
+     - 1.000000
+     - 1.000000
+
+At 4 or less, lrn_wait also rises in the storm, where keys hash evenly, and the engine falls
+below one descriptor a cycle, so the threshold must be above 4. At 32 the forward path under a
+hot slice drops below the 0.1 a cycle that test=hot_slice requires. Between 8 and 16 the choice
+is a trade under a hot slice only. The slice is built with 16, which keeps 95% of the reverse
+rate. 8 would almost double the forward rate for 3% less on the reverse path, and the storm
+still ran at full rate with it for the committed seed and eight others. We count 8 as the better
+value. The slice RTL is frozen, so the threshold stays 16 until the slice is next changed, and
+the change to 8 is an open item. Either value keeps rule 10 below: the top sees lrn_wait low
+four cycles after a hold-back, inside its eight ignored cycles, and the count needs eight or more
+lost cycles to rise again.
+
 
 Slice rules and the protocol models
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1151,8 +1200,52 @@ most one forward descriptor in four writes a binding. Every good forward descrip
 or an invalidate, so each slice sees 0.25 learn reads per cycle, and at most 0.0625 writes. The
 forward path stalls only for a chain map access by software (one cycle each), for a slice without
 credit, and for fwd_out_ready. The reverse path stalls only when its 64 rows are full and for a
-held-back lookup. The bench's storm run (test=workload) measures 1.000 forward and 1.000 reverse
-descriptors per cycle over its steady window.
+held-back lookup.
+
+The bench's storm run (test=workload) draws every key at random, as hashed traffic gives them, so
+the four slices are even only on average. Every fourth forward descriptor writes a binding, for
+a new flow or a changed chain, and the rest refresh known flows, while the reverse path runs at
+full rate behind. Over its window of 2,400 cycles the run counts exactly, so that one lost cycle
+shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIGURE
+     - Storm (test=workload)
+     - One hot slice (test=hot_slice)
+   * - cycles, hot_cycles
+     - 2,400
+     - 1,500
+   * - fwd_descriptors, hot_fwd_descriptors
+     - 2,400
+     - 154
+   * - rev_descriptors, hot_rev_descriptors
+     - 2,400
+     - 1,425
+   * - fwd_stall_cycles, hot_fwd_stall_cycles
+     - 0
+     - 1,346
+   * - rev_stall_cycles, hot_rev_stall_cycles
+     - 0
+     - 75
+   * - fwd_per_cycle, hot_fwd_per_cycle
+     - 1.000000
+     - 0.102667
+   * - rev_per_cycle, hot_rev_per_cycle
+     - 1.000000
+     - 0.950000
+
+A stall cycle is one in which the source offers a descriptor and the engine's ready is low. The
+storm gave the same counts with eight other seeds of the reference model.
+
+Outside the even-hash condition the rates fall. In test=hot_slice every return packet looks up
+slice 2, which then takes a lookup every cycle, and its learns get only the cycles that lrn_wait
+frees, about one in 20. A quarter of the forward descriptors have learns for slice 2, so the
+forward path holds on that slice's credits and moves about 0.10 descriptors a cycle, while the
+reverse path loses one cycle per hold-back and moves 0.95. The forward path slows but never stops
+(its longest gap in the run is 40 cycles). The threshold behind these rates is discussed under
+lrn_wait.
 
 
 Sizing
@@ -1227,7 +1320,8 @@ feeds the IR analysis.
    * - Run
      - What it drives and checks
    * - test=workload
-     - the storm, with FIGURE fwd_per_cycle and rev_per_cycle over the steady window
+     - the storm, with keys drawn at random, and the exact counts and rates of the section on
+       throughput over the steady window
    * - test=latency
      - spaced reverse traffic with hits, misses and headers not looked up, FIGURE rev_latency_max
    * - test=backpressure
@@ -1239,7 +1333,8 @@ feeds the IR analysis.
        learn's claim, and 2,400 learns of joins and frees for the credit count
    * - test=hot_slice
      - every return packet on slice 2 while the forward path runs, lrn_wait and the held-back
-       lookup, with a check that the forward path keeps moving
+       lookup, with a check that the forward path keeps moving, and the counts and rates of both
+       paths (FIGURE hot_*)
    * - test=headers
      - NSH lengths and MD types, the port rule, reverse headers that are not looked up and
        misses with every byte returned, MD type 1 on the way back
@@ -1293,8 +1388,9 @@ most four cycles while fewer than 64 descriptors are held, and no more than 67 m
 ahb_hreadyout must be high in fabric reset and whenever no transfer is in its data phase, and an
 access may take at most 16 wait states.
 
-All twelve runs pass on the RTL as committed, in both simulators. test=workload gives 1.000
-forward and 1.000 reverse descriptors per cycle, and test=latency a largest L of 10.
+All twelve runs pass on the RTL as committed, in both simulators. test=workload gives 2,400
+forward and 2,400 reverse descriptors in 2,400 cycles with no stall cycle, and test=latency a
+largest L of 10.
 
 The slice also has a directed testbench of its own, which drives one rpm_slice at exact cycles
 against its own scoreboard. It places learns, invalidates, epoch ticks and core resets at cycles

@@ -401,6 +401,7 @@ READY_BURSTS = 3
 
 MEASURE_STORM = 1
 MEASURE_PROGRESS = 2
+MEASURE_HOT = 4
 
 
 class Flow:
@@ -764,8 +765,9 @@ def case_workload(seed):
     chains = start(case, 16)
     rng = case.rng
 
-    # Warm-up: 512 known flows, 128 to a slice
-    base = [case.flow(n % SLICES, (n // SLICES) * 2) for n in range(512)]
+    # Keys as hashed traffic gives them: every flow's slice and set are drawn at random, so the
+    # slices are even only on average.
+    base = [case.flow() for _ in range(512)]
     current = {}
     ph = case.phase()
     for flow in base:
@@ -774,7 +776,8 @@ def case_workload(seed):
         case.fwd(ph, flow, chain)
     case.run(ph)
 
-    # Storm: one descriptor in four writes a binding, reverse at full rate behind it
+    # Storm: every fourth descriptor writes a binding, for a new flow or a changed chain, and the
+    # others refresh known flows. The reverse path runs at full rate behind it.
     storm = 3000
     lag = 32
     ph = case.phase()
@@ -784,47 +787,35 @@ def case_workload(seed):
     rng.shuffle(stable)
     change_pool = stable[:200]
     stable = stable[200:]
-    by_slice = {s: [f for f in base if f.slice == s] for s in range(SLICES)}
-    fresh_set = {s: 1 for s in range(SLICES)}
     for i in range(storm):
-        slice_index = i % SLICES
-        writes = (i // SLICES) % SLICES == slice_index
-        if writes and rng.random() < 0.5 and change_pool:
-            candidates = [f for f in change_pool if f.slice == slice_index]
-            if candidates:
-                flow = candidates[0]
-                change_pool.remove(flow)
-                chain = current[flow.key] % 16 + 1
-                current[flow.key] = chain
-                changed_at[flow.key] = i
-                case.fwd(ph, flow, chain)
-                continue
-        if writes:
-            flow = case.flow(slice_index, fresh_set[slice_index])
-            fresh_set[slice_index] = (fresh_set[slice_index] + 2) % SETS
-            chain = rng.randrange(1, 17)
-            current[flow.key] = chain
+        if i % 4 == 3:
+            if rng.random() < 0.5 and change_pool:
+                flow = change_pool.pop()
+                current[flow.key] = current[flow.key] % 16 + 1
+            else:
+                flow = case.flow()
+                current[flow.key] = rng.randrange(1, 17)
+                fresh.append((i, flow))
             changed_at[flow.key] = i
-            fresh.append((i, flow))
-            case.fwd(ph, flow, chain)
+            case.fwd(ph, flow, current[flow.key])
             continue
-        flow = rng.choice(by_slice[slice_index])
         # A changed flow keeps its new binding from then on.
+        flow = rng.choice(base)
         case.fwd(ph, flow, current[flow.key])
+    changed = [f for f in base if f.key in changed_at]
     for j in range(storm):
         wait = j - lag if j >= lag else None
         pick = rng.random()
         learned = [f for (i, f) in fresh if wait is not None and i <= wait]
-        changed = [f for f in base if f.key in changed_at and wait is not None and changed_at[f.key] <= wait]
+        settled = [f for f in changed if wait is not None and changed_at[f.key] <= wait]
         if pick < 0.1:
-            flow = case.flow(j % SLICES)
+            flow = case.flow()
         elif pick < 0.2 and learned:
             flow = learned[-1 - rng.randrange(min(8, len(learned)))]
-        elif pick < 0.3 and changed:
-            flow = changed[-1 - rng.randrange(min(8, len(changed)))]
+        elif pick < 0.3 and settled:
+            flow = settled[-1 - rng.randrange(min(8, len(settled)))]
         else:
-            candidates = [f for f in stable if f.slice == j % SLICES]
-            flow = rng.choice(candidates)
+            flow = rng.choice(stable)
         case.rev(ph, flow, wait=wait, ihl=rng.choice((5, 5, 6, 7)))
     case.run(ph, during=[("raw", OP_MEASURE, 300, 2400, MEASURE_STORM)], timeout=40000)
 
@@ -1023,7 +1014,8 @@ def case_hot_slice(seed):
         case.fwd(ph, flow, rng.randrange(1, 9))
     for n in range(2000):
         case.rev(ph, hot[rng.randrange(len(hot))])
-    case.run(ph, during=[("raw", OP_MEASURE, 200, 1500, MEASURE_PROGRESS, 150, 300)], timeout=80000)
+    case.run(ph, during=[("raw", OP_MEASURE, 200, 1500, MEASURE_PROGRESS | MEASURE_HOT, 150, 300)],
+             timeout=80000)
     return case
 
 

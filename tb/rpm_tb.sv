@@ -250,6 +250,8 @@ module rpm_tb;
 
   longint fwd_out_total = 0;
   longint rev_out_total = 0;
+  longint fwd_stall_total = 0;
+  longint rev_stall_total = 0;
   longint last_fwd_out_cycle = 0;
   longint longest_fwd_gap = 0;
   longint rev_accept_cycle [REV_MAX];
@@ -539,6 +541,8 @@ module rpm_tb;
 
     fwd_pending = fwd_in_valid && fwd_in_ready === 1'b1;
     rev_pending = rev_in_valid && rev_in_ready === 1'b1;
+    if (core_rst_n && fwd_in_valid && fwd_in_ready !== 1'b1) fwd_stall_total++;
+    if (core_rst_n && rev_in_valid && rev_in_ready !== 1'b1) rev_stall_total++;
 
     if (fwd_out_valid === 1'b1 && fwd_out_ready) begin
       check_fwd_out();
@@ -804,23 +808,51 @@ module rpm_tb;
     end
   endtask
 
+  // Exact counts over the window, so that a single lost cycle shows. A stall cycle is one in which
+  // the source offers a descriptor and the engine's ready is low.
   task automatic measure(op_t op);
     longint fwd_start;
     longint rev_start;
+    longint fwd_stall_start;
+    longint rev_stall_start;
+    longint fwd_moved;
+    longint rev_moved;
+    longint fwd_stalls;
+    longint rev_stalls;
     real fwd_rate;
     real rev_rate;
     repeat (op.a) @(negedge core_clk);
     fwd_start = fwd_out_total;
     rev_start = rev_out_total;
+    fwd_stall_start = fwd_stall_total;
+    rev_stall_start = rev_stall_total;
     longest_fwd_gap = 0;
     last_fwd_out_cycle = cycle;
     repeat (op.b) @(negedge core_clk);
     #0.1;
-    fwd_rate = real'(fwd_out_total - fwd_start) / real'(op.b);
-    rev_rate = real'(rev_out_total - rev_start) / real'(op.b);
+    fwd_moved = fwd_out_total - fwd_start;
+    rev_moved = rev_out_total - rev_start;
+    fwd_stalls = fwd_stall_total - fwd_stall_start;
+    rev_stalls = rev_stall_total - rev_stall_start;
+    fwd_rate = real'(fwd_moved) / real'(op.b);
+    rev_rate = real'(rev_moved) / real'(op.b);
     if (op.c[0]) begin
-      $display("FIGURE fwd_per_cycle %0.3f", fwd_rate);
-      $display("FIGURE rev_per_cycle %0.3f", rev_rate);
+      $display("FIGURE cycles %0d", op.b);
+      $display("FIGURE fwd_descriptors %0d", fwd_moved);
+      $display("FIGURE rev_descriptors %0d", rev_moved);
+      $display("FIGURE fwd_stall_cycles %0d", fwd_stalls);
+      $display("FIGURE rev_stall_cycles %0d", rev_stalls);
+      $display("FIGURE fwd_per_cycle %0.6f", fwd_rate);
+      $display("FIGURE rev_per_cycle %0.6f", rev_rate);
+    end
+    if (op.c[2]) begin
+      $display("FIGURE hot_cycles %0d", op.b);
+      $display("FIGURE hot_fwd_descriptors %0d", fwd_moved);
+      $display("FIGURE hot_rev_descriptors %0d", rev_moved);
+      $display("FIGURE hot_fwd_stall_cycles %0d", fwd_stalls);
+      $display("FIGURE hot_rev_stall_cycles %0d", rev_stalls);
+      $display("FIGURE hot_fwd_per_cycle %0.6f", fwd_rate);
+      $display("FIGURE hot_rev_per_cycle %0.6f", rev_rate);
     end
     if (op.c[1]) begin
       $display("forward progress under one hot reverse slice: %0d descriptors in %0d cycles (%0.3f a cycle), longest gap %0d cycles",

@@ -38,7 +38,7 @@ a failing test.
 | Partition utilization 54% | 55.4% | s4, `make check-floorplan-final` |
 | Plain channels at most 10 um | 9.978 um | e5, `make check-engine` |
 | Reverse latency at most 12 cycles | 10 cycles (FIGURE rev_latency_max) | test=latency, e5 sign-off |
-| One forward and one reverse descriptor a cycle | 1.000 and 1.000 (storm) | test=workload, e5 sign-off |
+| One forward and one reverse descriptor a cycle | 2,400 and 2,400 in 2,400 cycles, no stall cycle (storm, keys at random) | test=workload, bench sign-off check |
 | Static IR, slice share 0.6% at storm power | VDD 0.49%, VSS 0.38% | s4 sign-off, a41f063 |
 | Static IR, top share 1.8% at storm power | VDD 1.52%, VSS 1.61% | e5 sign-off, ceac39a |
 | Static IR at most 3% per rail at 1.25 x storm, each instance | worst 2.49% (u_slice1, VSS) | e5, `make engine-ir-instances` |

@@ -984,6 +984,8 @@ Bajada-RPM engine specification lists in its section Verification. The ready edg
 reset, the readies and valids in reset, the bound of 67 held and ahb_hreadyout (high in fabric
 reset and with no transfer in its data phase) are checked in every run. test=fab_reset drives
 short fabric resets around the acknowledge, and test=core_reset and test=fab_reset drive the
-reset phases of the table above. That the control fields are known after reset is the four-state
-reset check's to show, and its recorded run predates the reset of those fields. The slice's ports
-are checked only through the top's bench.
+reset phases of the table above. That the control outputs are known in and after each reset is
+the four-state reset check's to show. It samples them from the fourth edge of the power-up reset
+to the end, through traffic, a core reset in mid-traffic and a fabric reset during an access,
+and passes on the top's RTL and the slice's RTL and netlist. The slice's ports are checked only
+through the top's bench.

@@ -1454,10 +1454,15 @@ The project's own checks cover what sign-off does not measure:
      - second scan and reset run, on the layouts of run e5: every chain passes (four of 705
        cells in the slice, eight of 104 to 2,552 at the top)
    * - four-state reset check
-     - every control output of the top and the slice is 0 or 1 for 500 cycles after reset
-     - second scan and reset run: the top's RTL, the slice's RTL and the slice's stitched
-       netlist pass. The first run had failed the top on 7 bits of the output skid buffers,
-       which now have a reset value
+     - every control output of the top and the slice is 0 or 1 at every sample from the fourth
+       edge of the power-up reset to the end of the run: during that reset, after it, in 500
+       cycles of traffic (descriptors with learns and hits, or lookups and learns at the slice,
+       and register accesses), during a core reset in mid-traffic and after it, and at the top
+       during and after a fabric reset that cuts an access. The run fails if no traffic got
+       through
+     - the top's RTL, the slice's RTL and the slice's stitched netlist pass. The first run had
+       failed the top on 7 bits of the output skid buffers, which now have a reset value. The
+       copy of the slice without the reset of its credit count still fails, at power-up
    * - floorplan check of the slice, in CI
      - the placed slice and the flow's settings against utilization, halos and keep-outs, pin
        sides, macro orientation, the reserved M6 stripes, scan chains and routing layers

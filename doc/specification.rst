@@ -1330,7 +1330,9 @@ feeds the IR analysis.
    * - test=learn_order
      - the second learn of a key at every gap from 0 to 13 cycles, joins against a current
        stamp, a chain map change between two learns of one flow, a refresh against an older
-       learn's claim, and 2,400 learns of joins and frees for the credit count
+       learn's claim, 2,400 learns of joins and frees for the credit count, and joins that
+       change one bit of the binding (bit 54, set and cleared) at every gap from 0 to 9 cycles
+       behind a refresh, which must restart it
    * - test=hot_slice
      - every return packet on slice 2 while the forward path runs, lrn_wait and the held-back
        lookup, with a check that the forward path keeps moving, and the counts and rates of both
@@ -1350,7 +1352,8 @@ feeds the IR analysis.
    * - test=core_reset
      - core resets in mid-traffic and at every phase of the register handshake, traffic from the
        first cycle after each. Three of the resets fall 5 ps and 300 ps before a rising edge and
-       5 ps after one, with every descriptor port moving
+       5 ps after one, with every descriptor port moving. One reset comes while slice 0 holds ten
+       pending learns behind lookups that take its port, and none of their keys may hit after it
    * - test=fab_reset
      - fabric resets in mid-access with traffic running, short resets around the acknowledge,
        and the first read after each, which must not take a stale acknowledge or its data. A
@@ -1361,11 +1364,14 @@ feeds the IR analysis.
      - in every slice, full sets and a fifth key behind four, lookups on the slice's port while
        thirty keys are learned three times over (joins at every entry, invalidates among them),
        ten learns through F4 without a hold once every credit is back, invalidates of keys in
-       the table, an older entry sent back by joins while younger learns claim its set, and the
-       reverse buffer filled from row 0 with rev_out stopped
+       the table, an older entry sent back by joins while younger learns claim its set, the
+       reverse buffer filled from row 0 with rev_out stopped, and in every slice new bindings for
+       the key in way 0 or 1 of ten full sets, sent back to back behind lookups, so that every
+       entry holds its claim for many cycles before it writes
    * - test=ager_pending_fabric
-     - from power-up, lookups on slice 0 from the first ready cycle while its ager waits to clear
-       an aged set, EPOCH_LENGTH of 32 until the stamps equal the epoch again after 128 epochs,
+     - from power-up, lookups on the other slices and then on slice 0, so that slice 0's ager
+       stops in the sets from 64 (set 68 in the committed case) and waits to clear an aged set
+       there, EPOCH_LENGTH of 32 until the stamps equal the epoch again after 128 epochs,
        then learns of the same bindings, which must rewrite the way that the ager waits to clear
        and hit. Then EPOCH_LENGTH of 256 and idle slices, keys in scattered sets 31 to 62 of
        every slice with set 47 two epochs younger, all hitting at epoch 40 and all gone at epoch
@@ -1428,8 +1434,16 @@ pass on the RTL as committed, in both simulators.
 The landing check also runs mutants and line and branch coverage at both levels. With both
 benches the slice's mutant check catches 30 of the 30 mutants drawn over all modules (one more is
 proved equivalent) and 20 of 20 in the control draw, and coverage reaches 269 of 269 lines and
-78 of 78 branches. The top's bench alone catches 25 of those 30, which is below the 85% that a
-release counts, and covers 99.3% of the lines and 98.7% of the branches. The top level's mutant
+78 of 78 branches. The top's bench alone, which is what a release counts, catches 29 of those 30
+(96.7% against 85%) and 20 of 20 in the control draw. It used to catch 25. Four runs gained the
+cases that reach the other four: a join that changes only bit 54 of the binding
+(test=learn_order), a pending entry that a core reset must clear (test=core_reset), a claim on
+way 0 or 1 held by entry 5 before its write (test=pending_full) and the ager waiting on a set
+whose index has bit 6 set (test=ager_pending_fabric). The one left, the inverted OR of the join's
+invalidate flags, only restarts an entry whose join changes nothing, since every invalidate from
+the top carries a binding with SI 0 and every learn one with SI above 0. That costs a few cycles
+and changes no output that the top's bench can check, and the slice bench's test=write_join
+catches it at its credit edge. The top level's mutant
 check left four survivors in run e5: the inverted held mask and a walk order bit of the ager, a
 phase mutant of the pending table and a quiet-count mutant of the register crossing.
 test=ager_pending_fabric catches each of them, and the next whole run caught 30 of 30 and 20 of

@@ -991,6 +991,34 @@ def case_learn_order(seed):
     for flow in pool:
         case.rev(ph, flow)
     case.run(ph)
+
+    # Joins that change a single bit of the binding (bit 54, which is bit 14 of the SPI), set and
+    # cleared, at every gap from 0 to 9 cycles behind a refresh of a key that the table holds.
+    # The join must restart the refresh, or the old binding stays.
+    spi_bit = 1 << 54
+    low = binding(rng.getrandbits(24), rng.randrange(1, 256), rng.getrandbits(32)) & ~spi_bit
+    high = binding(rng.getrandbits(24), rng.randrange(1, 256), rng.getrandbits(32)) | spi_bit
+    for chain, bind in ((9, low), (10, low | spi_bit), (11, high), (12, high & ~spi_bit)):
+        case.map_entry(chain, bind)
+    trials = []
+    ph = case.phase()
+    for first, second in ((9, 10), (11, 12)):
+        for gap in range(10):
+            for slice_index in range(SLICES):
+                flow = case.flow(slice_index)
+                case.fwd(ph, flow, first, gap=4)
+                trials.append((flow, first, second, gap))
+    case.run(ph)
+    ph = case.phase()
+    for flow, first, second, gap in trials:
+        case.fwd(ph, flow, first)
+        case.fwd(ph, flow, second, gap=gap)
+        case.fwd(ph, case.flow((flow.slice + 1) % SLICES), 3, gap=3)
+    case.run(ph)
+    ph = case.phase()
+    for flow, first, second, gap in trials:
+        case.rev(ph, flow)
+    case.run(ph)
     return case
 
 
@@ -1350,6 +1378,32 @@ def case_core_reset(seed):
             case.fwd(ph, flow, chain_of[flow.key])
         case.run(ph)
 
+    # A core reset while slice 0 holds ten pending learns behind lookups that take its port. No
+    # entry may outlive the reset, so none of these keys may hit after it.
+    hot = [case.flow(0, 200 + n) for n in range(16)]
+    ph = case.phase()
+    for flow in hot:
+        case.fwd(ph, flow, 1 + rng.randrange(4))
+    case.run(ph)
+    pending = [case.flow(0, 220 + n) for n in range(PENDING_LEARNS)]
+    ph = case.phase()
+    for n, flow in enumerate(pending):
+        case.fwd(ph, flow, 1 + n % 4, gap=20 if n == 0 else 0)
+    for n in range(600):
+        case.rev(ph, hot[rng.randrange(len(hot))])
+    after = case.phase()
+    case.run(ph, during=[("raw", OP_WAIT, 45), ("core_reset", 20, after.number, 0, 0, 0)], drain=False)
+    case.model.ready = False
+    for flow in pending + hot:
+        case.rev(after, flow)
+    case.model.ready = True
+    case.run(after, during=[("raw", OP_WAIT_READY, 20000)])
+    chains = start_again(case, chains)
+    ph = case.phase()
+    for flow in pending + hot:
+        case.rev(ph, flow)
+    case.run(ph)
+
     # A core reset at every phase of the register handshake
     for delay in range(0, 24, 1):
         write = delay % 2
@@ -1591,6 +1645,37 @@ def case_pending_full(seed):
     case.run(ph, during=[("raw", OP_WAIT, 300), ("raw", OP_READY_MODE, READY_ALWAYS, 0, READY_RANDOM, 32)],
              timeout=40000)
     case.ready_mode(READY_ALWAYS, 0, READY_ALWAYS, 0)
+
+    # New bindings for the key in way 0 or 1 of ten full sets, back to back while lookups take the
+    # slice's port, so that every entry holds its claim for many cycles before it writes. A write
+    # into any other way would replace a live key of the set.
+    for slice_index in range(SLICES):
+        sets = [160 + n for n in range(PENDING_LEARNS)]
+        members = {}
+        chain_of = {}
+        ph = case.phase()
+        for set_index in sets:
+            members[set_index] = [case.flow(slice_index, set_index) for _ in range(WAYS)]
+            for flow in members[set_index]:
+                chain_of[flow.key] = rng.randrange(1, 9)
+                case.fwd(ph, flow, chain_of[flow.key], gap=8)
+        hot = [case.flow(slice_index, 140 + n) for n in range(8)]
+        for flow in hot:
+            case.fwd(ph, flow, 1)
+        case.run(ph)
+        ph = case.phase()
+        for n, set_index in enumerate(sets):
+            flow = members[set_index][n % 2]
+            chain_of[flow.key] = chain_of[flow.key] % 8 + 1
+            case.fwd(ph, flow, chain_of[flow.key], gap=20 if n == 0 else 0)
+        for n in range(800):
+            case.rev(ph, hot[rng.randrange(len(hot))])
+        case.run(ph, timeout=40000)
+        ph = case.phase()
+        for set_index in sets:
+            for flow in members[set_index]:
+                case.rev(ph, flow)
+        case.run(ph)
     return case
 
 
@@ -1599,14 +1684,17 @@ def ager_wrap_walk(case):
     model = case.model
     rng = case.rng
 
-    # Lookups of unknown keys on slice 0 from the first ready cycle, so that its ager stops
-    # within the first few sets and gets no macro cycle until they end. Record 3700 comes one
-    # cycle late, at about epoch 75, and in that idle cycle the ager reads its set, finds the
-    # two ways aged and then waits to clear them.
-    candidates = range(8)
+    # Lookups of unknown keys, first on the other slices, so that slice 0's ager walks on into
+    # the sets from 64, whose index has bit 6 set, and then on slice 0, so that its ager stops
+    # there and gets no macro cycle until they end. Record 3700 comes one cycle late, at about
+    # epoch 75, and in that idle cycle the ager reads its set, finds the two ways aged and then
+    # waits to clear them.
+    walk_lookups = 216
+    candidates = range(64, 72)
     flood = case.phase()
     for n in range(6400):
-        case.rev(flood, case.flow(0), gap=1 if n == 3700 else 0)
+        slice_index = 1 + n % 3 if n < walk_lookups else 0
+        case.rev(flood, case.flow(slice_index), gap=1 if n == 3700 else 0)
     # The flood runs beside the ops that follow, so it leaves the model's clock alone.
     clock = list(model.time)
     case.run(flood, drain=False)

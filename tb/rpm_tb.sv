@@ -4,7 +4,7 @@
 module rpm_tb;
 
   localparam int FWD_MAX = 8192;
-  localparam int REV_MAX = 8192;
+  localparam int REV_MAX = 16384;
   localparam int OPS_MAX = 4096;
   localparam int ERROR_LIMIT = 40;
   localparam int CLEAR_CYCLES = 256;

@@ -38,7 +38,7 @@ First review
      - A 64-row buffer holds bytes 0 to 23 and the binding, with vrf, hit and status in flops
        beside it. Rows leave in order and rev_in_ready falls only when all are in use.
      - test=backpressure, test=latency
-     - fixed in the RTL, runs pass, at most 68 held, L = 10
+     - fixed in the RTL, runs pass, at most 67 held since A1 below, L = 10
    * - R3
      - A return flow that hashes to one slice at full rate takes every macro cycle, so that
        slice's credits run out and F4 stops the forward path for all slices.
@@ -94,7 +94,8 @@ First review
      - minor
      - An ager clears entries older than 64 epochs in free cycles.
      - rpm_slice_pipe, test=aging
-     - fixed in the RTL, run passes. EPOCH_LENGTH must be 32 or more, which the RTL does not check
+     - fixed in the RTL, run passes. EPOCH_LENGTH must be 32 or more, which the register
+       enforces since A11 below
    * - R11
      - A stalled F3 takes its binding from the chain map's output, which a register access
        changes.
@@ -280,4 +281,90 @@ Found by the testbench
        interface specification gave (test=backpressure).
      - The bound was wrong. The 64 rows count from acceptance, and four stages follow the buffer
        read, so the bound is 68.
-     - interface specification corrected, run passes with the bound of 68
+     - interface specification corrected. Since A1 below a row stays in use until R9 hands it on,
+       so three stages follow and the bound is 67, which test=backpressure and test=pending_full
+       reach
+
+Review of the design as built
+-----------------------------
+
+The design was read again once both levels had been routed and signed off, this time against the
+RTL, the testbench, the reference model and the run records. The findings below are those that
+concern the RTL of the top and the testbench. The slice's RTL was frozen for its layout and is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 24 24 20
+
+   * - No.
+     - Finding
+     - Fix
+     - Test
+     - Status
+   * - A1
+     - R9 read its row once and counted it free, and relied on the regfile holding its read data
+       while R10 was full. A macro whose output is unknown after a cycle without a read, as the
+       SRAM models are, gives R10 a wrong window beside a good status. The regfile model held its
+       output, so the bench could not fail here.
+     - The regfile model drives unknown read data after a cycle without read enable. The buffer
+       reads R9's row again at every edge while R9 is held, and the row stays in use until R9
+       hands it to R10. Latency stays 10, and at most 67 descriptors are held.
+     - test=backpressure and test=pending_full hold rev_out_ready low for many cycles. Both
+       failed on the old buffer with the new model, in Verilator and in the four-state simulator
+       (rev descriptor 13 of backpressure left with unknown bytes and nhctx beside hit 1 and
+       status 0), and pass on the fix
+     - fixed in the RTL, runs pass
+   * - A5
+     - The storm spread its keys round-robin over the slices and printed its rates to three
+       decimals over 2,400 cycles, which would hide a single lost cycle.
+     - Keys drawn at random as hashed traffic gives them, and exact counts over the window:
+       descriptors each way, stall cycles each way and cycles, with the rates to six decimals.
+     - test=workload gives 2,400 forward and 2,400 reverse descriptors in 2,400 cycles, and no
+       stall cycle. Eight other seeds of the reference model give the same counts
+     - fixed in the bench, requirement met on this draw
+   * - A6
+     - The fabric-reset run checked each word of a chain map entry cut by a reset against its own
+       alternative, so an entry with one old and one new word passed.
+     - The two words are read back as a pair, and both must be old or both new.
+     - test=fab_reset, eight resets at different points of a MAP_HIGH commit, with both outcomes
+       seen. A case with the pair crossed fails the run as a torn entry
+     - fixed in the bench, run passes
+   * - A7
+     - A core reset asserted just before an edge can leave ready high at that edge, and the
+       source then counts as delivered a descriptor that the reset loses. Nothing stated when
+       this can happen or what becomes of the transfer.
+     - The interface specification states, for each descriptor port and the AHB-Lite slave and
+       for each reset, what a reset within one period of an edge does at that edge. The bench
+       takes transfers at the rising edge itself.
+     - test=core_reset asserts core_rst_n 5 ps and 300 ps before an edge and 5 ps after one,
+       with every descriptor port moving. test=fab_reset asserts fab_rst_n 5 ps and 950 ps
+       before, and 5 ps after, the edge that ends a read and a write
+     - fixed in the interface specification and the bench, runs pass. The RTL has no delay on
+       these paths, so the bench checks the zero-delay case and timing sign-off the bound
+   * - A8
+     - One hot return flow throttles the forward path for every flow, and neither the rates nor
+       the reason for the lrn_wait threshold of 16 were stated.
+     - test=hot_slice prints both rates and the specification states them as the behaviour
+       outside the even-hash condition. The threshold was measured at 2, 4, 8, 16 and 32 in a
+       copy of the slice, and the reason for it is in the specification.
+     - test=hot_slice gives 0.103 forward and 0.950 reverse descriptors a cycle with slice 2
+       taking a lookup every cycle. At 4 or less the storm loses cycles
+     - rates stated. The threshold stays 16 because the slice RTL is frozen. 8 would almost
+       double the forward rate under a hot slice for 3% of the reverse rate, and is open for the
+       next change of the slice
+   * - A9
+     - The four-state reset check sampled only an idle power-up.
+     - It samples from the fourth edge of the power-up reset to the end, through traffic, a core
+       reset in mid-traffic and, at the top, a fabric reset that cuts an access, and fails if no
+       traffic got through.
+     - make reset-xcheck on the top's RTL, the slice's RTL and the slice's stitched netlist. make
+       reset-xcheck-fails still fails on the copy without the credit count's reset
+     - fixed in the check, all three pass
+   * - A11
+     - EPOCH_LENGTH had a lower bound of 32 that the hardware did not enforce.
+     - A write below 32 stores 32 and restarts the epoch with it.
+     - test=chain_map reads back writes of 0, 1, 31, 32 and 33. test=aging writes 5 and needs
+       keys to hit at 40 epochs of 32 cycles and to be gone at 200. Both fail on the register
+       without the clamp, and test=aging also fails when only the read-back is clamped
+     - fixed in the RTL, runs pass

@@ -99,9 +99,10 @@ block. Either can be reset alone. A core reset drops the descriptor ports at onc
 tables, which takes 262 core cycles after the release, and register accesses end with ERROR until
 then. A fabric reset alone leaves both descriptor paths and the configuration untouched. The
 masters of the AHB-Lite bus must be reset together with fab_rst_n, because a transfer that a
-running master starts while the slave is in reset ends with OKAY and has no effect. In func the
-chip must hold scan_en and test_mode at 0. Software must program EPOCH_LENGTH to 32 or more,
-which the engine does not check.
+running master starts while the slave is in reset ends with OKAY and has no effect. A reset that
+falls within one period of a clock edge may still let that edge's transfers happen, as the
+interface specification describes under Resets. In func the chip must hold scan_en and
+test_mode at 0. EPOCH_LENGTH is at least 32, and the engine stores 32 for any smaller value.
 
 Scan
 ----
@@ -133,4 +134,3 @@ repository's README with its runs. These remain open for the chip:
 * The insertion delay of the core tree at the pin, which the chip's clock plan needs. The block's
   timing views give it.
 * Agreement on the reserved M6 track pattern with the neighbouring engines.
-* Software must program EPOCH_LENGTH to 32 or more. The engine does not check it.

@@ -426,8 +426,8 @@ clear. Every way must be visited while its age lies between 64 and 127 epochs, s
 fewer than 64 epochs, and 64 x EPOCH_LENGTH must exceed the pass. On an idle slice that needs
 EPOCH_LENGTH of at least 17. Under the storm load about 0.44 of a slice's macro cycles are free,
 which stretches the read and the clear of each visit to about 2.3 cycles each and a pass to about
-1,700 cycles (an estimate), so EPOCH_LENGTH must be at least 32. The register enforces it: a
-write of a smaller value stores 32 and restarts the epoch with 32 cycles.
+1,700 cycles (an estimate), so EPOCH_LENGTH must be at least 32. The register enforces this, and
+a write of a smaller value stores 32 and restarts the epoch with 32 cycles.
 
 The ager has the lowest priority, and a slice that receives a lookup every cycle with no learn
 pending gives it no cycle at all. Ages then stop being accurate, and an old entry can look young
@@ -506,9 +506,9 @@ is a trade under a hot slice only. The slice is built with 16, which keeps 95% o
 rate. 8 would almost double the forward rate for 3% less on the reverse path, and the storm
 still ran at full rate with it for the committed seed and eight others. We count 8 as the better
 value. The slice RTL is frozen, so the threshold stays 16 until the slice is next changed, and
-the change to 8 is an open item. Either value keeps rule 10 below: the top sees lrn_wait low
-four cycles after a hold-back, inside its eight ignored cycles, and the count needs eight or more
-lost cycles to rise again.
+the change to 8 is an open item. Either value keeps rule 10 below, because the top sees lrn_wait
+low four cycles after a hold-back, inside its eight ignored cycles, and the count needs eight or
+more lost cycles to rise again.
 
 
 Slice rules and the protocol models
@@ -1344,7 +1344,8 @@ feeds the IR analysis.
      - EPOCH_LENGTH of 256, stale ways that turn 64 while lookups take every slice's port (the
        ager waits for a free write cycle), new flows during the ager's walk, and flows that must
        be gone after 128 epochs. Then a write of 5, which must read back as 32 and give epochs
-       of 32 cycles: keys in 16 sets spread over the walk hit at 40 epochs and are gone at 200
+       of 32 cycles, so that keys in 16 sets spread over the walk hit at 40 epochs and are gone
+       at 200
    * - test=chain_map
      - register map, ERROR cases, the held low word, reads and writes while the forward path is
        stalled, remap and unmap in mid-traffic with the invalidates that follow, and EPOCH_LENGTH
@@ -1357,8 +1358,8 @@ feeds the IR analysis.
    * - test=fab_reset
      - fabric resets in mid-access with traffic running, short resets around the acknowledge,
        and the first read after each, which must not take a stale acknowledge or its data. A
-       reset that cuts a MAP_HIGH commit must leave the entry whole: its two words are read back
-       as a pair, both old or both new. Fabric resets 5 ps and 950 ps before, and 5 ps after, the
+       reset that cuts a MAP_HIGH commit must leave the entry whole, so its two words are read
+       back as a pair, both old or both new. Fabric resets 5 ps and 950 ps before, and 5 ps after, the
        edge that ends a read or a write, which must end normally
    * - test=pending_full
      - in every slice, full sets and a fifth key behind four, lookups on the slice's port while
@@ -1436,18 +1437,25 @@ benches the slice's mutant check catches 30 of the 30 mutants drawn over all mod
 proved equivalent) and 20 of 20 in the control draw, and coverage reaches 269 of 269 lines and
 78 of 78 branches. The top's bench alone, which is what a release counts, catches 29 of those 30
 (96.7% against 85%) and 20 of 20 in the control draw. It used to catch 25. Four runs gained the
-cases that reach the other four: a join that changes only bit 54 of the binding
+cases that reach the other four. They are a join that changes only bit 54 of the binding
 (test=learn_order), a pending entry that a core reset must clear (test=core_reset), a claim on
 way 0 or 1 held by entry 5 before its write (test=pending_full) and the ager waiting on a set
 whose index has bit 6 set (test=ager_pending_fabric). The one left, the inverted OR of the join's
 invalidate flags, only restarts an entry whose join changes nothing, since every invalidate from
-the top carries a binding with SI 0 and every learn one with SI above 0. That costs a few cycles
-and changes no output that the top's bench can check, and the slice bench's test=write_join
-catches it at its credit edge. The top level's mutant
-check left four survivors in run e5: the inverted held mask and a walk order bit of the ager, a
-phase mutant of the pending table and a quiet-count mutant of the register crossing.
-test=ager_pending_fabric catches each of them, and the next whole run caught 30 of 30 and 20 of
-20 at the top.
+the top carries a binding with SI 0 and every learn one with SI above 0. That delays the entry
+by a few cycles and changes no descriptor or binding at the top's ports, and the slice bench's
+test=write_join catches it at its credit edge.
+
+The top level's mutant check left four survivors in run e5: the inverted held mask and a walk
+order bit of the ager, a phase mutant of the pending table and a quiet-count mutant of the
+register crossing. test=ager_pending_fabric catches each of them, and the next whole run caught
+30 of 30 and 20 of 20 at the top. With the reverse buffer of A1 in the design review the top's
+check catches 30 of 30 and 19 of 20. The survivor holds open the clock gate of row 0's vrf and
+status flops whenever the tail points at row 0. A row now stays in use until R9 hands it on, so
+with the tail at row 0 and row 0 in use all 64 rows are in use and row 0 is the oldest, which has
+been answered and read into R9 already. The mutant therefore reloads those flops only while their
+contents are no longer needed. By this argument no input makes a difference at an output, so no
+run can catch it. The check's own proof did not decide it in its time.
 
 One case of the slice rules is still not driven by any run: a learn that finds every way claimed
 by other learns. The protocol models cannot reach it at their size, and the slice takes the same
@@ -1469,11 +1477,11 @@ The project's own checks cover what sign-off does not measure:
        cells in the slice, eight of 104 to 2,552 at the top)
    * - four-state reset check
      - every control output of the top and the slice is 0 or 1 at every sample from the fourth
-       edge of the power-up reset to the end of the run: during that reset, after it, in 500
-       cycles of traffic (descriptors with learns and hits, or lookups and learns at the slice,
-       and register accesses), during a core reset in mid-traffic and after it, and at the top
-       during and after a fabric reset that cuts an access. The run fails if no traffic got
-       through
+       edge of the power-up reset to the end of the run. The run covers that reset and the time
+       after it, 500 cycles of traffic (descriptors with learns and hits, or lookups and learns
+       at the slice, and register accesses), a core reset in mid-traffic and the time after it,
+       and at the top a fabric reset that cuts an access and the time after it. It fails if no
+       traffic got through
      - the top's RTL, the slice's RTL and the slice's stitched netlist pass. The first run had
        failed the top on 7 bits of the output skid buffers, which now have a reset value. The
        copy of the slice without the reset of its credit count still fails, at power-up

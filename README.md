@@ -21,9 +21,11 @@ verification.
 Both levels are routed, streamed to GDS and signed off: the whole sign-off run of each gives
 SIGNOFF PASS, the slice's on its run s4 layout and the top's on run e5 (report excerpts in
 `runs/rpm_slice_signoff.rst` and `runs/rpm_engine_signoff.rst`). The project's own checks pass
-on the same layouts, and `signoff/pending` lists no open item. The RTL is frozen at commit
-da31a2e, the last RTL change; from there an RTL change needs a reason from a report, a review or
-a failing test.
+on the same layouts, and `signoff/pending` lists no open item. The RTL was frozen at commit
+da31a2e; from there an RTL change needs a reason from a report, a review or a failing test. The
+slice's RTL is unchanged since. The top's reverse buffer and EPOCH_LENGTH register changed after
+the review of the design as built (findings A1 and A11 in `doc/design_review.rst`), so the top's
+layout of run e5 predates them and must be rebuilt.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
@@ -47,10 +49,11 @@ a failing test.
 Paths through the SRAMs and their power rest on typical-only views, so the figures that involve
 them are estimates. The DRC deck ran on 191 of the top's 952 windows, as the sign-off command
 draws them. `make signoff` on clean checkouts repeated both verdicts and every recorded figure
-(`runs/release_1.rst`, `runs/release_2.rst`). The four mutants that survived the top's bench in run
-e5 are caught by a later run of the bench (30 of 30 at the top in the second clean run). At a
-release the slice's mutant score counts only the top's bench, which catches 25 of 30 (83.3%)
-against 85%; no `--release` run has been made.
+(`runs/release_1.rst`, `runs/release_2.rst`). At a release the slice's mutant score counts only
+the top's bench, which now catches 29 of 30 (96.7% against 85%) and 20 of 20 in the control
+draw. The top's own check catches 30 of 30 and 19 of 20. Its one survivor, the row 0 side-flop
+gate of the reverse buffer held open, cannot change an output since the buffer keeps R9's row in
+use (specification, section Verification). No `--release` run has been made.
 
 The partition's outline is 160.33 x 95.85 um (1.67:1 against the plan's "about 2:3"), set by the
 width of the macro row and the 54% target at the synthesized count. The top's die is 330.6 x

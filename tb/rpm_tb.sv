@@ -252,6 +252,7 @@ module rpm_tb;
   longint rev_out_total = 0;
   longint fwd_stall_total = 0;
   longint rev_stall_total = 0;
+  bit moved_at_edge = 1'b0;
   longint last_fwd_out_cycle = 0;
   longint longest_fwd_gap = 0;
   longint rev_accept_cycle [REV_MAX];
@@ -351,6 +352,11 @@ module rpm_tb;
 
   // Grouped reverse records: once one misses, none of its group may hit again
   bit gone_group [int];
+
+  function automatic bit all_ports_moving();
+    return fwd_in_valid && fwd_in_ready === 1'b1 && fwd_out_valid === 1'b1 && fwd_out_ready
+           && rev_in_valid && rev_in_ready === 1'b1 && rev_out_valid === 1'b1 && rev_out_ready;
+  endfunction
 
   function automatic void check_rev_out();
     rev_record_t record;
@@ -541,6 +547,7 @@ module rpm_tb;
 
     fwd_pending = fwd_in_valid && fwd_in_ready === 1'b1;
     rev_pending = rev_in_valid && rev_in_ready === 1'b1;
+    moved_at_edge = all_ports_moving();
     if (core_rst_n && fwd_in_valid && fwd_in_ready !== 1'b1) fwd_stall_total++;
     if (core_rst_n && rev_in_valid && rev_in_ready !== 1'b1) rev_stall_total++;
 
@@ -940,15 +947,17 @@ module rpm_tb;
     end
   endtask
 
-  // A reset placed next to an edge must meet transfers, or it tests nothing.
-  function automatic void reset_meets_transfers(string what);
-    $display("cycle %0d: %s next to an edge, with fwd_in %b%b fwd_out %b%b rev_in %b%b rev_out %b%b (valid, ready)",
-             cycle, what, fwd_in_valid, fwd_in_ready, fwd_out_valid, fwd_out_ready, rev_in_valid, rev_in_ready,
-             rev_out_valid, rev_out_ready);
-    if (!(fwd_in_valid && fwd_in_ready === 1'b1 && fwd_out_valid === 1'b1 && fwd_out_ready
-          && rev_in_valid && rev_in_ready === 1'b1 && rev_out_valid === 1'b1 && rev_out_ready)) begin
-      fail($sformatf("cycle %0d: the %s next to an edge meets no transfer on some descriptor port", cycle, what));
-    end
+  // A reset placed next to an edge must meet transfers on every descriptor port at that edge, or
+  // it tests nothing. Before the edge the ports show what the edge would move, and after it the
+  // rising-edge block has recorded what it moved.
+  function automatic void reset_meets_transfers(string what, bit after_edge);
+    bit moving;
+    string place;
+    moving = after_edge ? moved_at_edge : all_ports_moving();
+    place = "just before";
+    if (after_edge) place = "just after";
+    if (moving) $display("cycle %0d: %s %s an edge at which every descriptor port moves", cycle, what, place);
+    else fail($sformatf("cycle %0d: the %s %s an edge meets no transfer on some descriptor port", cycle, what, place));
   endfunction
 
   // A fabric reset next to the edge that ends an access, which must end normally: a read with
@@ -1107,7 +1116,7 @@ module rpm_tb;
             @(posedge core_clk);
             #(0.1 + op.c / 1000.0);
           end
-          if (op.d != 0) reset_meets_transfers("core reset");
+          if (op.d != 0) reset_meets_transfers("core reset", op.d == EDGE_AFTER);
           core_rst_n = 1'b0;
           abort_streams();
           if (op.b != 0) cur_phase = op.b;

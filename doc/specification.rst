@@ -253,16 +253,20 @@ passes R3 to R8 as an empty slot, so its row is completed at R8 like any other. 
 of each row sit in 64 x 18 flops beside the buffer, loaded through one clock gate per row, and the
 hit and done flags in 64 x 2 flops more.
 
-R9 reads the head row once and does not read it again while R10 is full. The design relies on
-the regfile keeping its read data while its read enable is low. The project's model of the macro
-does so, and this is an assumption on the macro itself that its views must confirm.
+R9 is the regfile's read output itself, with no register of its own. The macro's views do not
+promise that the output holds in a cycle without a read, and the project's model drives it unknown
+then, as the SRAM models do. So while R10 is full and R9 holds, the buffer reads the same row
+again at every edge (the row before the head), and the row stays in use until R9 hands its
+descriptor to R10. Without that read a descriptor held in R9 for one cycle would leave with
+unknown window bytes and binding beside a good status. The extra reads fall only in cycles in
+which rev_out is stalled.
 
 Descriptors leave from the head in arrival order, so a lookup that is delayed never reorders the
 path. Lookups never wait for rev_out. When rev_out_ready is low, descriptors and their answers
 collect in the buffer. rev_in_ready is a register ANDed with the synchronized core reset, and
 falls when 64 rows are in use. A row is in use from the edge that accepts its descriptor to the
-edge at which R9 reads it. Four more descriptors can sit behind the buffer (R9, R10 and the two
-registers of the rev_out skid buffer), so the engine holds at most 68.
+edge at which R9 hands it to R10. Three more descriptors can sit behind the buffer (R10 and the
+two registers of the rev_out skid buffer), so the engine holds at most 67.
 
 The top registers lrn_wait of each slice. When it is high and the lookup at R2 is for that slice,
 R2 holds for one cycle and R3 launches nothing, so the slice gets a cycle without a lookup.
@@ -422,8 +426,8 @@ clear. Every way must be visited while its age lies between 64 and 127 epochs, s
 fewer than 64 epochs, and 64 x EPOCH_LENGTH must exceed the pass. On an idle slice that needs
 EPOCH_LENGTH of at least 17. Under the storm load about 0.44 of a slice's macro cycles are free,
 which stretches the read and the clear of each visit to about 2.3 cycles each and a pass to about
-1,700 cycles (an estimate), so EPOCH_LENGTH must be programmed to at least 32. The RTL takes any
-value from 1 and does not check this bound.
+1,700 cycles (an estimate), so EPOCH_LENGTH must be at least 32. The register enforces this, and
+a write of a smaller value stores 32 and restarts the epoch with 32 cycles.
 
 The ager has the lowest priority, and a slice that receives a lookup every cycle with no learn
 pending gives it no cycle at all. Ages then stop being accurate, and an old entry can look young
@@ -456,6 +460,55 @@ lrn_wait rises after 16 consecutive cycles in which an entry asked for the macro
 to a lookup. The count restarts when a learn gets the port or no entry asks. The top answers by
 holding back one lookup for that slice, as described under the reverse pipeline. A reverse flow
 that hammers one slice therefore slows that slice's learns but cannot stop the forward path.
+
+The threshold decides how a hot slice's macro port is shared, because each hold-back gives the
+learns one cycle and takes one from the reverse path. We ran test=hot_slice and the storm with
+the threshold changed in a copy of the slice RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Threshold
+     - Hot slice, forward per cycle
+     - Hot slice, reverse per cycle
+     - Storm, forward per cycle
+     - Storm, reverse per cycle
+   * - 2
+     - 0.267
+     - 0.889
+     - 1.000000
+     - 0.976250
+   * - 4
+     - 0.266
+     - 0.889
+     - 0.999583
+     - 0.998333
+   * - 8
+     - 0.188
+     - 0.917
+     - 1.000000
+     - 1.000000
+   * - 16, as built
+     - 0.103
+     - 0.950
+     - 1.000000
+     - 1.000000
+   * - 32
+     - 0.058
+     - 0.973
+     - 1.000000
+     - 1.000000
+
+At 4 or less, lrn_wait also rises in the storm, where keys hash evenly, and the engine falls
+below one descriptor a cycle, so the threshold must be above 4. At 32 the forward path under a
+hot slice drops below the 0.1 a cycle that test=hot_slice requires. Between 8 and 16 the choice
+is a trade under a hot slice only. The slice is built with 16, which keeps 95% of the reverse
+rate. 8 would almost double the forward rate for 3% less on the reverse path, and the storm
+still ran at full rate with it for the committed seed and eight others. We count 8 as the better
+value. The slice RTL is frozen, so the threshold stays 16 until the slice is next changed, and
+the change to 8 is an open item. Either value keeps rule 10 below, because the top sees lrn_wait
+low four cycles after a hold-back, inside its eight ignored cycles, and the count needs eight or
+more lost cycles to rise again.
 
 
 Slice rules and the protocol models
@@ -748,9 +801,9 @@ Memories
 The macro pins are on one long edge on M4, and the macros block M1 to M4. Every macro sits behind
 a wrapper. The kit's model of the register file has the wrong ports, so the project keeps its own
 simulation model with the LEF's pins. A read of a row in the cycle of its write returns the old
-row, which the reverse path never does, since R8 and R9 of one row are a cycle apart. The reverse
-path also assumes that the regfile keeps its read data while its read enable is low, as described
-under the reverse pipeline.
+row, which the reverse path never does, since R8 and R9 of one row are a cycle apart. The read
+data is unknown after a cycle without a read, so the reverse path reads a held row again, as
+described under the reverse pipeline.
 
 With even hashing at full rate, each slice macro port carries 0.25 lookups, 0.25 learn reads and
 at most 0.0625 binding writes per cycle, plus a few refreshes and ager visits. That is under 0.6
@@ -781,7 +834,9 @@ Core reset alone
 core_rst_n is asserted asynchronously and released through a synchronizer. The synchronized reset
 clears fwd_in_ready, rev_in_ready, fwd_out_valid and rev_out_valid at once, because each is the
 AND of its register and the synchronized reset, so no descriptor port takes or presents a
-transfer at any edge at which the core is in reset. The control fields of the two output skid
+transfer at an edge that comes one core_clk period or more after core_rst_n falls. A reset that
+falls closer to an edge may still let that edge's transfers happen, as the interface
+specification describes under Resets. The control fields of the two output skid
 buffers (fwd_out_strip, fwd_out_status, rev_out_push, rev_out_hit and rev_out_status) are cleared
 in reset, because the clock of their bank runs while the reset is asserted, so they are 0 and
 never unknown until the first descriptor leaves. The data, vrf and nhctx fields have no reset.
@@ -1145,8 +1200,52 @@ most one forward descriptor in four writes a binding. Every good forward descrip
 or an invalidate, so each slice sees 0.25 learn reads per cycle, and at most 0.0625 writes. The
 forward path stalls only for a chain map access by software (one cycle each), for a slice without
 credit, and for fwd_out_ready. The reverse path stalls only when its 64 rows are full and for a
-held-back lookup. The bench's storm run (test=workload) measures 1.000 forward and 1.000 reverse
-descriptors per cycle over its steady window.
+held-back lookup.
+
+The bench's storm run (test=workload) draws every key at random, as hashed traffic gives them, so
+the four slices are even only on average. Every fourth forward descriptor writes a binding, for
+a new flow or a changed chain, and the rest refresh known flows, while the reverse path runs at
+full rate behind. Over its window of 2,400 cycles the run counts exactly, so that one lost cycle
+shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIGURE
+     - Storm (test=workload)
+     - One hot slice (test=hot_slice)
+   * - cycles, hot_cycles
+     - 2,400
+     - 1,500
+   * - fwd_descriptors, hot_fwd_descriptors
+     - 2,400
+     - 154
+   * - rev_descriptors, hot_rev_descriptors
+     - 2,400
+     - 1,425
+   * - fwd_stall_cycles, hot_fwd_stall_cycles
+     - 0
+     - 1,346
+   * - rev_stall_cycles, hot_rev_stall_cycles
+     - 0
+     - 75
+   * - fwd_per_cycle, hot_fwd_per_cycle
+     - 1.000000
+     - 0.102667
+   * - rev_per_cycle, hot_rev_per_cycle
+     - 1.000000
+     - 0.950000
+
+A stall cycle is one in which the source offers a descriptor and the engine's ready is low. The
+storm gave the same counts with eight other seeds of the reference model.
+
+Outside the even-hash condition the rates fall. In test=hot_slice every return packet looks up
+slice 2, which then takes a lookup every cycle, and its learns get only the cycles that lrn_wait
+frees, about one in 20. A quarter of the forward descriptors have learns for slice 2, so the
+forward path holds on that slice's credits and moves about 0.10 descriptors a cycle, while the
+reverse path loses one cycle per hold-back and moves 0.95. The forward path slows but never stops
+(its longest gap in the run is 40 cycles). The threshold behind these rates is discussed under
+lrn_wait.
 
 
 Sizing
@@ -1221,43 +1320,59 @@ feeds the IR analysis.
    * - Run
      - What it drives and checks
    * - test=workload
-     - the storm, with FIGURE fwd_per_cycle and rev_per_cycle over the steady window
+     - the storm, with keys drawn at random, and the exact counts and rates of the section on
+       throughput over the steady window
    * - test=latency
      - spaced reverse traffic with hits, misses and headers not looked up, FIGURE rev_latency_max
    * - test=backpressure
-     - rev_out_ready and fwd_out_ready held low, the 64-row buffer and the bound of 68
+     - rev_out_ready and fwd_out_ready held low, the 64-row buffer and the bound of 67, and R9
+       held for many cycles at a time, which fails unless the held row is read again
    * - test=learn_order
      - the second learn of a key at every gap from 0 to 13 cycles, joins against a current
        stamp, a chain map change between two learns of one flow, a refresh against an older
-       learn's claim, and 2,400 learns of joins and frees for the credit count
+       learn's claim, 2,400 learns of joins and frees for the credit count, and joins that
+       change one bit of the binding (bit 54, set and cleared) at every gap from 0 to 9 cycles
+       behind a refresh, which must restart it
    * - test=hot_slice
      - every return packet on slice 2 while the forward path runs, lrn_wait and the held-back
-       lookup, with a check that the forward path keeps moving
+       lookup, with a check that the forward path keeps moving, and the counts and rates of both
+       paths (FIGURE hot_*)
    * - test=headers
      - NSH lengths and MD types, the port rule, reverse headers that are not looked up and
        misses with every byte returned, MD type 1 on the way back
    * - test=aging
      - EPOCH_LENGTH of 256, stale ways that turn 64 while lookups take every slice's port (the
        ager waits for a free write cycle), new flows during the ager's walk, and flows that must
-       be gone after 128 epochs
+       be gone after 128 epochs. Then a write of 5, which must read back as 32 and give epochs
+       of 32 cycles, so that keys in 16 sets spread over the walk hit at 40 epochs and are gone
+       at 200
    * - test=chain_map
      - register map, ERROR cases, the held low word, reads and writes while the forward path is
-       stalled, remap and unmap in mid-traffic with the invalidates that follow
+       stalled, remap and unmap in mid-traffic with the invalidates that follow, and EPOCH_LENGTH
+       writes of 0, 1, 31, 32 and 33 read back
    * - test=core_reset
      - core resets in mid-traffic and at every phase of the register handshake, traffic from the
-       first cycle after each
+       first cycle after each. Three of the resets fall 5 ps and 300 ps before a rising edge and
+       5 ps after one, with every descriptor port moving. One reset comes while slice 0 holds ten
+       pending learns behind lookups that take its port, and none of their keys may hit after it
    * - test=fab_reset
      - fabric resets in mid-access with traffic running, short resets around the acknowledge,
-       and the first read after each, which must not take a stale acknowledge or its data
+       and the first read after each, which must not take a stale acknowledge or its data. A
+       reset that cuts a MAP_HIGH commit must leave the entry whole, so its two words are read
+       back as a pair, both old or both new. Fabric resets 5 ps and 950 ps before, and 5 ps after, the
+       edge that ends a read or a write, which must end normally
    * - test=pending_full
      - in every slice, full sets and a fifth key behind four, lookups on the slice's port while
        thirty keys are learned three times over (joins at every entry, invalidates among them),
        ten learns through F4 without a hold once every credit is back, invalidates of keys in
-       the table, an older entry sent back by joins while younger learns claim its set, and the
-       reverse buffer filled from row 0 with rev_out stopped
+       the table, an older entry sent back by joins while younger learns claim its set, the
+       reverse buffer filled from row 0 with rev_out stopped, and in every slice new bindings for
+       the key in way 0 or 1 of ten full sets, sent back to back behind lookups, so that every
+       entry holds its claim for many cycles before it writes
    * - test=ager_pending_fabric
-     - from power-up, lookups on slice 0 from the first ready cycle while its ager waits to clear
-       an aged set, EPOCH_LENGTH of 32 until the stamps equal the epoch again after 128 epochs,
+     - from power-up, lookups on the other slices and then on slice 0, so that slice 0's ager
+       stops in the sets from 64 (set 68 in the committed case) and waits to clear an aged set
+       there, EPOCH_LENGTH of 32 until the stamps equal the epoch again after 128 epochs,
        then learns of the same bindings, which must rewrite the way that the ager waits to clear
        and hit. Then EPOCH_LENGTH of 256 and idle slices, keys in scattered sets 31 to 62 of
        every slice with set 47 two epochs younger, all hitting at epoch 40 and all gone at epoch
@@ -1272,13 +1387,17 @@ feeds the IR analysis.
 
 A few checks run in every case. fwd_in_ready and rev_in_ready must rise together at exactly the
 262nd core_clk edge after core_rst_n rises, at power-up and after each core reset, and both
-readies and both valids must be low at every edge in core reset. rev_in_ready may fall for at
-most four cycles while fewer than 64 descriptors are held, and no more than 68 may be held.
+readies and both valids must be low at every edge at which core_rst_n is already low (the RTL has
+no delay on that path). The bench takes every transfer as the ports stand at the rising edge
+itself, so a reset between the falling and the rising edge counts as it does in the engine.
+rev_in_ready may fall for at
+most four cycles while fewer than 64 descriptors are held, and no more than 67 may be held.
 ahb_hreadyout must be high in fabric reset and whenever no transfer is in its data phase, and an
 access may take at most 16 wait states.
 
-All twelve runs pass on the RTL as committed, in both simulators. test=workload gives 1.000
-forward and 1.000 reverse descriptors per cycle, and test=latency a largest L of 10.
+All twelve runs pass on the RTL as committed, in both simulators. test=workload gives 2,400
+forward and 2,400 reverse descriptors in 2,400 cycles with no stall cycle, and test=latency a
+largest L of 10.
 
 The slice also has a directed testbench of its own, which drives one rpm_slice at exact cycles
 against its own scoreboard. It places learns, invalidates, epoch ticks and core resets at cycles
@@ -1316,12 +1435,27 @@ pass on the RTL as committed, in both simulators.
 The landing check also runs mutants and line and branch coverage at both levels. With both
 benches the slice's mutant check catches 30 of the 30 mutants drawn over all modules (one more is
 proved equivalent) and 20 of 20 in the control draw, and coverage reaches 269 of 269 lines and
-78 of 78 branches. The top's bench alone catches 25 of those 30, which is below the 85% that a
-release counts, and covers 99.3% of the lines and 98.7% of the branches. The top level's mutant
-check left four survivors in run e5: the inverted held mask and a walk order bit of the ager, a
-phase mutant of the pending table and a quiet-count mutant of the register crossing.
-test=ager_pending_fabric catches each of them, and the next whole run caught 30 of 30 and 20 of
-20 at the top.
+78 of 78 branches. The top's bench alone, which is what a release counts, catches 29 of those 30
+(96.7% against 85%) and 20 of 20 in the control draw. It used to catch 25. Four runs gained the
+cases that reach the other four. They are a join that changes only bit 54 of the binding
+(test=learn_order), a pending entry that a core reset must clear (test=core_reset), a claim on
+way 0 or 1 held by entry 5 before its write (test=pending_full) and the ager waiting on a set
+whose index has bit 6 set (test=ager_pending_fabric). The one left, the inverted OR of the join's
+invalidate flags, only restarts an entry whose join changes nothing, since every invalidate from
+the top carries a binding with SI 0 and every learn one with SI above 0. That delays the entry
+by a few cycles and changes no descriptor or binding at the top's ports, and the slice bench's
+test=write_join catches it at its credit edge.
+
+The top level's mutant check left four survivors in run e5: the inverted held mask and a walk
+order bit of the ager, a phase mutant of the pending table and a quiet-count mutant of the
+register crossing. test=ager_pending_fabric catches each of them, and the next whole run caught
+30 of 30 and 20 of 20 at the top. With the reverse buffer of A1 in the design review the top's
+check catches 30 of 30 and 19 of 20. The survivor holds open the clock gate of row 0's vrf and
+status flops whenever the tail points at row 0. A row now stays in use until R9 hands it on, so
+with the tail at row 0 and row 0 in use all 64 rows are in use and row 0 is the oldest, which has
+been answered and read into R9 already. The mutant therefore reloads those flops only while their
+contents are no longer needed. By this argument no input makes a difference at an output, so no
+run can catch it. The check's own proof did not decide it in its time.
 
 One case of the slice rules is still not driven by any run: a learn that finds every way claimed
 by other learns. The protocol models cannot reach it at their size, and the slice takes the same
@@ -1342,10 +1476,15 @@ The project's own checks cover what sign-off does not measure:
      - second scan and reset run, on the layouts of run e5: every chain passes (four of 705
        cells in the slice, eight of 104 to 2,552 at the top)
    * - four-state reset check
-     - every control output of the top and the slice is 0 or 1 for 500 cycles after reset
-     - second scan and reset run: the top's RTL, the slice's RTL and the slice's stitched
-       netlist pass. The first run had failed the top on 7 bits of the output skid buffers,
-       which now have a reset value
+     - every control output of the top and the slice is 0 or 1 at every sample from the fourth
+       edge of the power-up reset to the end of the run. The run covers that reset and the time
+       after it, 500 cycles of traffic (descriptors with learns and hits, or lookups and learns
+       at the slice, and register accesses), a core reset in mid-traffic and the time after it,
+       and at the top a fabric reset that cuts an access and the time after it. It fails if no
+       traffic got through
+     - the top's RTL, the slice's RTL and the slice's stitched netlist pass. The first run had
+       failed the top on 7 bits of the output skid buffers, which now have a reset value. The
+       copy of the slice without the reset of its credit count still fails, at power-up
    * - floorplan check of the slice, in CI
      - the placed slice and the flow's settings against utilization, halos and keep-outs, pin
        sides, macro orientation, the reserved M6 stripes, scan chains and routing layers

@@ -27,6 +27,7 @@ REV_BAD_HEADER = 3
 PORT_PROTOCOLS = (6, 17, 132)
 
 EPOCH_DEFAULT = 0x0010_0000
+EPOCH_MIN = 32
 AGE_LIMIT = 64
 # Pending-learn entries of a slice (PENDING_LEARNS in the package)
 PENDING_LEARNS = 10
@@ -192,11 +193,12 @@ class Engine:
         return low, high
 
     def set_epoch_length(self, value):
-        length = max(1, value & 0xFFFFFF)
+        # The engine raises a length below EPOCH_MIN to EPOCH_MIN.
+        length = max(EPOCH_MIN, value & 0xFFFFFF)
         e_lo, e_hi = self.epoch_now()
         self.epoch_at_write = (e_lo, e_hi)
         self.anchor = (self.time[0], self.time[1], e_lo, e_hi + 1, length, False)
-        self.epoch_length = value & 0xFFFFFF
+        self.epoch_length = length
 
     def dead_age(self):
         length = self.anchor[4]
@@ -386,6 +388,11 @@ OP_WAIT_FAB = 0x10
 OP_MARK = 0x11
 OP_UNTIL = 0x12
 OP_FAB_RESET_FIRST = 0x20
+OP_FAB_RESET_END = 0x21
+
+# A reset placed a number of picoseconds before or after a rising edge
+EDGE_BEFORE = 1
+EDGE_AFTER = 2
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -394,6 +401,7 @@ READY_BURSTS = 3
 
 MEASURE_STORM = 1
 MEASURE_PROGRESS = 2
+MEASURE_HOT = 4
 
 
 class Flow:
@@ -508,7 +516,9 @@ class Case:
         self.checked_ahb += 1
         self.model.advance(15, 60)
 
-    def read(self, addr, size=2, alt=None):
+    def read(self, addr, size=2, alt=None, pair=None):
+        """A read; with pair "first" or "second", two reads must both give the expected value or both
+        the alternative."""
         if size != 2:
             response, data, mask = RESP_ERROR, 0, 0
         else:
@@ -518,6 +528,9 @@ class Case:
         if alt is not None:
             flags = 1
             alt_data = alt
+        if pair is not None:
+            assert alt is not None and (alt ^ data) & mask, (self.name, addr)
+            flags |= 2 if pair == "first" else 4
         self.op(OP_READ, addr, data & MASK32, mask, response, alt_data & MASK32, flags, size)
         self.checked_ahb += 1
         self.model.advance(15, 60)
@@ -607,7 +620,7 @@ class Case:
                 self.checked_ahb += 1
             elif item[0] == "core_reset":
                 resets = True
-                self.op(OP_CORE_RESET, item[1], item[2], item[3])
+                self.op(OP_CORE_RESET, *item[1:])
             elif item[0] == "core_reset_ahb":
                 resets = True
                 self.op(OP_CORE_RESET_AHB, *item[1:])
@@ -752,8 +765,9 @@ def case_workload(seed):
     chains = start(case, 16)
     rng = case.rng
 
-    # Warm-up: 512 known flows, 128 to a slice
-    base = [case.flow(n % SLICES, (n // SLICES) * 2) for n in range(512)]
+    # Keys as hashed traffic gives them: every flow's slice and set are drawn at random, so the
+    # slices are even only on average.
+    base = [case.flow() for _ in range(512)]
     current = {}
     ph = case.phase()
     for flow in base:
@@ -762,7 +776,8 @@ def case_workload(seed):
         case.fwd(ph, flow, chain)
     case.run(ph)
 
-    # Storm: one descriptor in four writes a binding, reverse at full rate behind it
+    # Storm: every fourth descriptor writes a binding, for a new flow or a changed chain, and the
+    # others refresh known flows. The reverse path runs at full rate behind it.
     storm = 3000
     lag = 32
     ph = case.phase()
@@ -772,47 +787,35 @@ def case_workload(seed):
     rng.shuffle(stable)
     change_pool = stable[:200]
     stable = stable[200:]
-    by_slice = {s: [f for f in base if f.slice == s] for s in range(SLICES)}
-    fresh_set = {s: 1 for s in range(SLICES)}
     for i in range(storm):
-        slice_index = i % SLICES
-        writes = (i // SLICES) % SLICES == slice_index
-        if writes and rng.random() < 0.5 and change_pool:
-            candidates = [f for f in change_pool if f.slice == slice_index]
-            if candidates:
-                flow = candidates[0]
-                change_pool.remove(flow)
-                chain = current[flow.key] % 16 + 1
-                current[flow.key] = chain
-                changed_at[flow.key] = i
-                case.fwd(ph, flow, chain)
-                continue
-        if writes:
-            flow = case.flow(slice_index, fresh_set[slice_index])
-            fresh_set[slice_index] = (fresh_set[slice_index] + 2) % SETS
-            chain = rng.randrange(1, 17)
-            current[flow.key] = chain
+        if i % 4 == 3:
+            if rng.random() < 0.5 and change_pool:
+                flow = change_pool.pop()
+                current[flow.key] = current[flow.key] % 16 + 1
+            else:
+                flow = case.flow()
+                current[flow.key] = rng.randrange(1, 17)
+                fresh.append((i, flow))
             changed_at[flow.key] = i
-            fresh.append((i, flow))
-            case.fwd(ph, flow, chain)
+            case.fwd(ph, flow, current[flow.key])
             continue
-        flow = rng.choice(by_slice[slice_index])
         # A changed flow keeps its new binding from then on.
+        flow = rng.choice(base)
         case.fwd(ph, flow, current[flow.key])
+    changed = [f for f in base if f.key in changed_at]
     for j in range(storm):
         wait = j - lag if j >= lag else None
         pick = rng.random()
         learned = [f for (i, f) in fresh if wait is not None and i <= wait]
-        changed = [f for f in base if f.key in changed_at and wait is not None and changed_at[f.key] <= wait]
+        settled = [f for f in changed if wait is not None and changed_at[f.key] <= wait]
         if pick < 0.1:
-            flow = case.flow(j % SLICES)
+            flow = case.flow()
         elif pick < 0.2 and learned:
             flow = learned[-1 - rng.randrange(min(8, len(learned)))]
-        elif pick < 0.3 and changed:
-            flow = changed[-1 - rng.randrange(min(8, len(changed)))]
+        elif pick < 0.3 and settled:
+            flow = settled[-1 - rng.randrange(min(8, len(settled)))]
         else:
-            candidates = [f for f in stable if f.slice == j % SLICES]
-            flow = rng.choice(candidates)
+            flow = rng.choice(stable)
         case.rev(ph, flow, wait=wait, ihl=rng.choice((5, 5, 6, 7)))
     case.run(ph, during=[("raw", OP_MEASURE, 300, 2400, MEASURE_STORM)], timeout=40000)
 
@@ -988,6 +991,34 @@ def case_learn_order(seed):
     for flow in pool:
         case.rev(ph, flow)
     case.run(ph)
+
+    # Joins that change a single bit of the binding (bit 54, which is bit 14 of the SPI), set and
+    # cleared, at every gap from 0 to 9 cycles behind a refresh of a key that the table holds.
+    # The join must restart the refresh, or the old binding stays.
+    spi_bit = 1 << 54
+    low = binding(rng.getrandbits(24), rng.randrange(1, 256), rng.getrandbits(32)) & ~spi_bit
+    high = binding(rng.getrandbits(24), rng.randrange(1, 256), rng.getrandbits(32)) | spi_bit
+    for chain, bind in ((9, low), (10, low | spi_bit), (11, high), (12, high & ~spi_bit)):
+        case.map_entry(chain, bind)
+    trials = []
+    ph = case.phase()
+    for first, second in ((9, 10), (11, 12)):
+        for gap in range(10):
+            for slice_index in range(SLICES):
+                flow = case.flow(slice_index)
+                case.fwd(ph, flow, first, gap=4)
+                trials.append((flow, first, second, gap))
+    case.run(ph)
+    ph = case.phase()
+    for flow, first, second, gap in trials:
+        case.fwd(ph, flow, first)
+        case.fwd(ph, flow, second, gap=gap)
+        case.fwd(ph, case.flow((flow.slice + 1) % SLICES), 3, gap=3)
+    case.run(ph)
+    ph = case.phase()
+    for flow, first, second, gap in trials:
+        case.rev(ph, flow)
+    case.run(ph)
     return case
 
 
@@ -1011,7 +1042,8 @@ def case_hot_slice(seed):
         case.fwd(ph, flow, rng.randrange(1, 9))
     for n in range(2000):
         case.rev(ph, hot[rng.randrange(len(hot))])
-    case.run(ph, during=[("raw", OP_MEASURE, 200, 1500, MEASURE_PROGRESS, 150, 300)], timeout=80000)
+    case.run(ph, during=[("raw", OP_MEASURE, 200, 1500, MEASURE_PROGRESS | MEASURE_HOT, 150, 300)],
+             timeout=80000)
     return case
 
 
@@ -1163,6 +1195,24 @@ def case_aging(seed):
     for flow in lonely:
         case.rev(ph, flow)
     case.run(ph)
+
+    # A length of 5 is raised to 32. Keys in sets spread over the walk still hit at 40 epochs of
+    # 32 cycles, where epochs of 5 cycles would have let the ager clear most of them, and are
+    # gone at 200.
+    case.write(REG_EPOCH_LENGTH, 5)
+    case.mark()
+    case.read(REG_EPOCH_LENGTH)
+    short = [case.flow(n % SLICES, 16 * n + 5) for n in range(16)]
+    ph = case.phase()
+    for flow in short:
+        case.fwd(ph, flow, 4)
+    case.run(ph)
+    for epochs in (40, 200):
+        case.until(epochs * EPOCH_MIN)
+        ph = case.phase()
+        for flow in short:
+            case.rev(ph, flow)
+        case.run(ph)
     return case
 
 
@@ -1267,6 +1317,12 @@ def case_chain_map(seed):
         case.run(ph)
     case.read(REG_MAP + 8 * 4 + 4)
     case.read(REG_ERROR_COUNT)
+
+    # Lengths below 32 read back as 32. This comes last, because epochs this short leave the
+    # model's ages too uncertain for any later lookup.
+    for value in (0, 1, 31, 32, 33, 0x00_0000_1F | 0xFF00_0000):
+        case.write(REG_EPOCH_LENGTH, value)
+        case.read(REG_EPOCH_LENGTH)
     return case
 
 
@@ -1290,8 +1346,11 @@ def case_core_reset(seed):
     case.write(REG_CTRL, 1)
     case.write(REG_EPOCH_LENGTH, 0x1234)
 
-    # Resets in mid-traffic, each followed by traffic from the first cycle after
-    for trial, delay in enumerate((50, 137, 401)):
+    # Resets in mid-traffic, each followed by traffic from the first cycle after. The last three
+    # fall 5 ps and 300 ps before a rising edge and 5 ps after one, with every port moving.
+    trials = ((50, 0, 0), (137, 0, 0), (401, 0, 0), (223, EDGE_BEFORE, 5), (310, EDGE_BEFORE, 300),
+              (97, EDGE_AFTER, 5))
+    for trial, (delay, edge, edge_ps) in enumerate(trials):
         ph = case.phase()
         for n in range(600):
             flow = flows[n % len(flows)]
@@ -1299,7 +1358,8 @@ def case_core_reset(seed):
             case.rev(ph, flows[rng.randrange(len(flows))])
         after = case.phase()
         case.run(ph, during=[("raw", OP_WAIT, delay),
-                             ("core_reset", 20 + 7 * trial, after.number, 111 * trial)], drain=False)
+                             ("core_reset", 20 + 7 * trial, after.number, 111 * (trial % 3), edge,
+                              edge_ps)], drain=False)
         case.model.ready = False
         # Traffic presented during the reset is accepted only once the tables are clear.
         fresh = [case.flow(n % SLICES) for n in range(8)]
@@ -1317,6 +1377,32 @@ def case_core_reset(seed):
         for flow in flows:
             case.fwd(ph, flow, chain_of[flow.key])
         case.run(ph)
+
+    # A core reset while slice 0 holds ten pending learns behind lookups that take its port. No
+    # entry may outlive the reset, so none of these keys may hit after it.
+    hot = [case.flow(0, 200 + n) for n in range(16)]
+    ph = case.phase()
+    for flow in hot:
+        case.fwd(ph, flow, 1 + rng.randrange(4))
+    case.run(ph)
+    pending = [case.flow(0, 220 + n) for n in range(PENDING_LEARNS)]
+    ph = case.phase()
+    for n, flow in enumerate(pending):
+        case.fwd(ph, flow, 1 + n % 4, gap=20 if n == 0 else 0)
+    for n in range(600):
+        case.rev(ph, hot[rng.randrange(len(hot))])
+    after = case.phase()
+    case.run(ph, during=[("raw", OP_WAIT, 45), ("core_reset", 20, after.number, 0, 0, 0)], drain=False)
+    case.model.ready = False
+    for flow in pending + hot:
+        case.rev(after, flow)
+    case.model.ready = True
+    case.run(after, during=[("raw", OP_WAIT_READY, 20000)])
+    chains = start_again(case, chains)
+    ph = case.phase()
+    for flow in pending + hot:
+        case.rev(ph, flow)
+    case.run(ph)
 
     # A core reset at every phase of the register handshake
     for delay in range(0, 24, 1):
@@ -1386,14 +1472,15 @@ def case_fab_reset(seed):
             case.read(REG_MAP + 8 * chain)
             case.read(REG_MAP + 8 * chain + 4)
 
-    # A fabric reset during a chain map commit, and a plain reset between accesses
+    # A fabric reset during a chain map commit: the entry reads back whole, both words old or
+    # both new. Then a plain reset between accesses.
     target = 3
     new = binding(rng.getrandbits(24), rng.randrange(1, 256), rng.getrandbits(32))
     for delay in range(0, 8):
         case.write(REG_MAP + 8 * target, new & MASK32)
         case.op(OP_FAB_RESET_AHB, 1, REG_MAP + 8 * target + 4, new >> 32, delay, 2 + delay % 3)
-        case.read(REG_MAP + 8 * target + 4, alt=new >> 32)
-        case.read(REG_MAP + 8 * target, alt=new & MASK32)
+        case.read(REG_MAP + 8 * target + 4, alt=new >> 32, pair="first")
+        case.read(REG_MAP + 8 * target, alt=new & MASK32, pair="second")
         case.map_entry(target, chains[target])
         case.read(REG_MAP + 8 * target + 4)
     # Resets of one fab_clk cycle around the core's acknowledge of a read, then a read of
@@ -1406,6 +1493,16 @@ def case_fab_reset(seed):
             case.op(OP_FAB_RESET_AHB, 0, REG_CTRL, 0, delay | (offset_ps << 16), 1,
                     (1 << 31) | REG_EPOCH_LENGTH, expected)
             case.checked_ahb += 1
+    # Fabric resets 5 ps and 950 ps before, and 5 ps after, the edge that ends an access
+    for edge, edge_ps in ((EDGE_BEFORE, 5), (EDGE_BEFORE, 950), (EDGE_AFTER, 5)):
+        for write in (1, 0):
+            data = 0x0B0000 + 16 * edge_ps + edge
+            if write:
+                case.model.register_write(REG_EPOCH_LENGTH, data)
+            expected = case.model.register_read(REG_EPOCH_LENGTH)[1]
+            case.op(OP_FAB_RESET_END, write, REG_EPOCH_LENGTH, data, edge, edge_ps, expected, 3)
+            case.checked_ahb += 2
+            case.read(REG_EPOCH_LENGTH)
     case.op(OP_FAB_RESET, 5, 0)
     case.read(REG_STATUS)
     case.read(REG_CTRL)
@@ -1548,6 +1645,37 @@ def case_pending_full(seed):
     case.run(ph, during=[("raw", OP_WAIT, 300), ("raw", OP_READY_MODE, READY_ALWAYS, 0, READY_RANDOM, 32)],
              timeout=40000)
     case.ready_mode(READY_ALWAYS, 0, READY_ALWAYS, 0)
+
+    # New bindings for the key in way 0 or 1 of ten full sets, back to back while lookups take the
+    # slice's port, so that every entry holds its claim for many cycles before it writes. A write
+    # into any other way would replace a live key of the set.
+    for slice_index in range(SLICES):
+        sets = [160 + n for n in range(PENDING_LEARNS)]
+        members = {}
+        chain_of = {}
+        ph = case.phase()
+        for set_index in sets:
+            members[set_index] = [case.flow(slice_index, set_index) for _ in range(WAYS)]
+            for flow in members[set_index]:
+                chain_of[flow.key] = rng.randrange(1, 9)
+                case.fwd(ph, flow, chain_of[flow.key], gap=8)
+        hot = [case.flow(slice_index, 140 + n) for n in range(8)]
+        for flow in hot:
+            case.fwd(ph, flow, 1)
+        case.run(ph)
+        ph = case.phase()
+        for n, set_index in enumerate(sets):
+            flow = members[set_index][n % 2]
+            chain_of[flow.key] = chain_of[flow.key] % 8 + 1
+            case.fwd(ph, flow, chain_of[flow.key], gap=20 if n == 0 else 0)
+        for n in range(800):
+            case.rev(ph, hot[rng.randrange(len(hot))])
+        case.run(ph, timeout=40000)
+        ph = case.phase()
+        for set_index in sets:
+            for flow in members[set_index]:
+                case.rev(ph, flow)
+        case.run(ph)
     return case
 
 
@@ -1556,14 +1684,17 @@ def ager_wrap_walk(case):
     model = case.model
     rng = case.rng
 
-    # Lookups of unknown keys on slice 0 from the first ready cycle, so that its ager stops
-    # within the first few sets and gets no macro cycle until they end. Record 3700 comes one
-    # cycle late, at about epoch 75, and in that idle cycle the ager reads its set, finds the
-    # two ways aged and then waits to clear them.
-    candidates = range(8)
+    # Lookups of unknown keys, first on the other slices, so that slice 0's ager walks on into
+    # the sets from 64, whose index has bit 6 set, and then on slice 0, so that its ager stops
+    # there and gets no macro cycle until they end. Record 3700 comes one cycle late, at about
+    # epoch 75, and in that idle cycle the ager reads its set, finds the two ways aged and then
+    # waits to clear them.
+    walk_lookups = 216
+    candidates = range(64, 72)
     flood = case.phase()
     for n in range(6400):
-        case.rev(flood, case.flow(0), gap=1 if n == 3700 else 0)
+        slice_index = 1 + n % 3 if n < walk_lookups else 0
+        case.rev(flood, case.flow(slice_index), gap=1 if n == 3700 else 0)
     # The flood runs beside the ops that follow, so it leaves the model's clock alone.
     clock = list(model.time)
     case.run(flood, drain=False)

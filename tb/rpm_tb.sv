@@ -4,7 +4,7 @@
 module rpm_tb;
 
   localparam int FWD_MAX = 8192;
-  localparam int REV_MAX = 8192;
+  localparam int REV_MAX = 16384;
   localparam int OPS_MAX = 4096;
   localparam int ERROR_LIMIT = 40;
   localparam int CLEAR_CYCLES = 256;
@@ -12,6 +12,7 @@ module rpm_tb;
   localparam int LATENCY_LIMIT = 11;
   localparam int AHB_WAIT_LIMIT = 16;
   localparam int REV_HOLD_LIMIT = 4;
+  localparam int REV_HELD_LIMIT = 67;
   localparam logic [23:0] NO_WAIT = 24'hFFFFFF;
 
   localparam logic [7:0] OP_END = 8'h00;
@@ -32,6 +33,10 @@ module rpm_tb;
   localparam logic [7:0] OP_WAIT_FAB = 8'h10;
   localparam logic [7:0] OP_MARK = 8'h11;
   localparam logic [7:0] OP_UNTIL = 8'h12;
+
+  // Reset placed a number of picoseconds before or after a rising edge
+  localparam int EDGE_BEFORE = 1;
+  localparam int EDGE_AFTER = 2;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -245,6 +250,9 @@ module rpm_tb;
 
   longint fwd_out_total = 0;
   longint rev_out_total = 0;
+  longint fwd_stall_total = 0;
+  longint rev_stall_total = 0;
+  bit moved_at_edge = 1'b0;
   longint last_fwd_out_cycle = 0;
   longint longest_fwd_gap = 0;
   longint rev_accept_cycle [REV_MAX];
@@ -342,8 +350,17 @@ module rpm_tb;
            && rev_out_status === record.exp_status[1:0];
   endfunction
 
+  // Grouped reverse records: once one misses, none of its group may hit again
+  bit gone_group [int];
+
+  function automatic bit all_ports_moving();
+    return fwd_in_valid && fwd_in_ready === 1'b1 && fwd_out_valid === 1'b1 && fwd_out_ready
+           && rev_in_valid && rev_in_ready === 1'b1 && rev_out_valid === 1'b1 && rev_out_ready;
+  endfunction
+
   function automatic void check_rev_out();
     rev_record_t record;
+    int group;
     if (rev_out_ptr >= rev_in_ptr) begin
       fail($sformatf("cycle %0d: rev_out gives a descriptor that was never sent (data %h)", cycle, rev_out_data));
       return;
@@ -357,6 +374,15 @@ module rpm_tb;
                      record.exp_nhctx, record.exp_hit, record.exp_status,
                      record.flags[0] ? $sformatf(" (or hit %0d status %0d nhctx %h)", record.alt_hit,
                                                  record.alt_status, record.alt_nhctx) : ""));
+    end
+    group = int'(record.pad[15:0]);
+    if (group != 0) begin
+      if (rev_out_hit === 1'b0) begin
+        gone_group[group] = 1'b1;
+      end else if (gone_group.exists(group)) begin
+        fail($sformatf("cycle %0d: rev descriptor %0d hits with nhctx %h, but its key (group %0d) has already missed",
+                       cycle, rev_out_ptr, rev_out_nhctx, group));
+      end
     end
     checked_rev++;
     rev_out_ptr++;
@@ -483,11 +509,6 @@ module rpm_tb;
       end
     end
 
-    if (core_rst_n && core_reset_edges == 0) begin
-      fwd_pending = fwd_in_valid && fwd_in_ready === 1'b1;
-      rev_pending = rev_in_valid && rev_in_ready === 1'b1;
-    end
-
     // rev_in_ready falls for a full buffer, or for a cycle per lookup held back for lrn_wait
     outstanding = rev_in_ptr - rev_out_ptr;
     if (core_rst_n && core_reset_edges == 0 && rev_ready_seen && rev_in_ready === 1'b0 && outstanding < 64) begin
@@ -499,7 +520,7 @@ module rpm_tb;
     end else begin
       rev_low_stretch = 0;
     end
-    if (outstanding > 68) fail($sformatf("cycle %0d: %0d reverse descriptors held, at most 68 fit", cycle, outstanding));
+    if (outstanding > REV_HELD_LIMIT) fail($sformatf("cycle %0d: %0d reverse descriptors held, at most %0d fit", cycle, outstanding, REV_HELD_LIMIT));
     if (!core_rst_n || core_reset_edges > 0) rev_ready_seen = 1'b0;
     else if (rev_in_ready === 1'b1) rev_ready_seen = 1'b1;
 
@@ -509,27 +530,43 @@ module rpm_tb;
 
   always @(negedge core_clk) begin
     #0.02;
-    if (core_rst_n && core_reset_edges == 0) begin
-      if (fwd_out_valid === 1'b1 && fwd_out_ready) begin
-        check_fwd_out();
-        fwd_out_total++;
-        if (cycle - last_fwd_out_cycle > longest_fwd_gap) longest_fwd_gap = cycle - last_fwd_out_cycle;
-        last_fwd_out_cycle = cycle;
-      end
-      if (rev_out_valid === 1'b1) begin
-        if (rev_head_seen < 0) rev_head_seen = cycle + 1;
-        if (rev_out_ready) begin
-          if (rev_out_ptr < rev_in_ptr) begin
-            if (int'(rev_head_seen - rev_accept_cycle[rev_out_ptr]) - 1 > latency_max) begin
-              latency_max = int'(rev_head_seen - rev_accept_cycle[rev_out_ptr]) - 1;
-            end
-            latency_samples++;
-          end
-          check_rev_out();
-          rev_out_total++;
-          rev_head_seen = -1;
+    if (core_rst_n && core_reset_edges == 0 && rev_out_valid === 1'b1 && rev_head_seen < 0) begin
+      rev_head_seen = cycle + 1;
+    end
+  end
+
+  // Transfers are taken as the ports stand at the rising edge itself, so a reset asserted between
+  // the falling edge and the rising edge decides them as it does in the engine.
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      if (fwd_in_ready === 1'b1) fail($sformatf("cycle %0d: fwd_in_ready high at an edge with core_rst_n low", cycle));
+      if (rev_in_ready === 1'b1) fail($sformatf("cycle %0d: rev_in_ready high at an edge with core_rst_n low", cycle));
+      if (fwd_out_valid === 1'b1) fail($sformatf("cycle %0d: fwd_out_valid high at an edge with core_rst_n low", cycle));
+      if (rev_out_valid === 1'b1) fail($sformatf("cycle %0d: rev_out_valid high at an edge with core_rst_n low", cycle));
+    end
+
+    fwd_pending = fwd_in_valid && fwd_in_ready === 1'b1;
+    rev_pending = rev_in_valid && rev_in_ready === 1'b1;
+    moved_at_edge = all_ports_moving();
+    if (core_rst_n && fwd_in_valid && fwd_in_ready !== 1'b1) fwd_stall_total++;
+    if (core_rst_n && rev_in_valid && rev_in_ready !== 1'b1) rev_stall_total++;
+
+    if (fwd_out_valid === 1'b1 && fwd_out_ready) begin
+      check_fwd_out();
+      fwd_out_total++;
+      if (cycle - last_fwd_out_cycle > longest_fwd_gap) longest_fwd_gap = cycle - last_fwd_out_cycle;
+      last_fwd_out_cycle = cycle;
+    end
+    if (rev_out_valid === 1'b1 && rev_out_ready) begin
+      if (rev_out_ptr < rev_in_ptr && rev_head_seen >= 0) begin
+        if (int'(rev_head_seen - rev_accept_cycle[rev_out_ptr]) - 1 > latency_max) begin
+          latency_max = int'(rev_head_seen - rev_accept_cycle[rev_out_ptr]) - 1;
         end
+        latency_samples++;
       end
+      check_rev_out();
+      rev_out_total++;
+      rev_head_seen = -1;
     end
   end
 
@@ -660,24 +697,34 @@ module rpm_tb;
     ahb_finish(result, error, waits, aborted);
   endtask
 
+  // A pair of reads of one 64-bit value must both give the expected words or both the alternatives.
+  int pair_choice = -1;
+
   task automatic check_read(logic [31:0] addr, logic [31:0] expected, logic [31:0] mask, bit expect_error,
-                            bit has_alt, logic [31:0] alt, logic [2:0] size);
+                            bit has_alt, logic [31:0] alt, logic [2:0] size, logic [1:0] pair = 2'b00);
     logic [31:0] result;
     bit error;
     int waits;
+    int choice;
     ahb_access(1'b0, addr, 32'h0, size, result, error, waits);
     checked_ahb++;
     if (waits > AHB_WAIT_LIMIT) begin
       fail($sformatf("AHB read %h: %0d wait states, limit %0d", addr, waits, AHB_WAIT_LIMIT));
     end
+    choice = -1;
+    if (!error && (result & mask) === (expected & mask)) choice = 0;
+    else if (!error && has_alt && (result & mask) === (alt & mask)) choice = 1;
     if (error != expect_error) begin
       fail($sformatf("AHB read %h (size %0d): response %s, expected %s", addr, size,
                      error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
-    end else if (!error && (result & mask) !== (expected & mask)
-                 && !(has_alt && (result & mask) === (alt & mask))) begin
+    end else if (!error && choice < 0) begin
       fail($sformatf("AHB read %h: data %h, expected %h%s under mask %h", addr, result, expected,
                      has_alt ? $sformatf(" or %h", alt) : "", mask));
+    end else if (pair[1] && choice != pair_choice) begin
+      fail($sformatf("AHB read %h: data %h is the %s word, but the first word of the entry was the %s one, so the entry is torn",
+                     addr, result, choice == 1 ? "new" : "old", pair_choice == 1 ? "new" : "old"));
     end
+    if (pair[0]) pair_choice = choice;
   endtask
 
   task automatic check_write(logic [31:0] addr, logic [31:0] data, logic [2:0] size, bit expect_error);
@@ -768,23 +815,51 @@ module rpm_tb;
     end
   endtask
 
+  // Exact counts over the window, so that a single lost cycle shows. A stall cycle is one in which
+  // the source offers a descriptor and the engine's ready is low.
   task automatic measure(op_t op);
     longint fwd_start;
     longint rev_start;
+    longint fwd_stall_start;
+    longint rev_stall_start;
+    longint fwd_moved;
+    longint rev_moved;
+    longint fwd_stalls;
+    longint rev_stalls;
     real fwd_rate;
     real rev_rate;
     repeat (op.a) @(negedge core_clk);
     fwd_start = fwd_out_total;
     rev_start = rev_out_total;
+    fwd_stall_start = fwd_stall_total;
+    rev_stall_start = rev_stall_total;
     longest_fwd_gap = 0;
     last_fwd_out_cycle = cycle;
     repeat (op.b) @(negedge core_clk);
     #0.1;
-    fwd_rate = real'(fwd_out_total - fwd_start) / real'(op.b);
-    rev_rate = real'(rev_out_total - rev_start) / real'(op.b);
+    fwd_moved = fwd_out_total - fwd_start;
+    rev_moved = rev_out_total - rev_start;
+    fwd_stalls = fwd_stall_total - fwd_stall_start;
+    rev_stalls = rev_stall_total - rev_stall_start;
+    fwd_rate = real'(fwd_moved) / real'(op.b);
+    rev_rate = real'(rev_moved) / real'(op.b);
     if (op.c[0]) begin
-      $display("FIGURE fwd_per_cycle %0.3f", fwd_rate);
-      $display("FIGURE rev_per_cycle %0.3f", rev_rate);
+      $display("FIGURE cycles %0d", op.b);
+      $display("FIGURE fwd_descriptors %0d", fwd_moved);
+      $display("FIGURE rev_descriptors %0d", rev_moved);
+      $display("FIGURE fwd_stall_cycles %0d", fwd_stalls);
+      $display("FIGURE rev_stall_cycles %0d", rev_stalls);
+      $display("FIGURE fwd_per_cycle %0.6f", fwd_rate);
+      $display("FIGURE rev_per_cycle %0.6f", rev_rate);
+    end
+    if (op.c[2]) begin
+      $display("FIGURE hot_cycles %0d", op.b);
+      $display("FIGURE hot_fwd_descriptors %0d", fwd_moved);
+      $display("FIGURE hot_rev_descriptors %0d", rev_moved);
+      $display("FIGURE hot_fwd_stall_cycles %0d", fwd_stalls);
+      $display("FIGURE hot_rev_stall_cycles %0d", rev_stalls);
+      $display("FIGURE hot_fwd_per_cycle %0.6f", fwd_rate);
+      $display("FIGURE hot_rev_per_cycle %0.6f", rev_rate);
     end
     if (op.c[1]) begin
       $display("forward progress under one hot reverse slice: %0d descriptors in %0d cycles (%0.3f a cycle), longest gap %0d cycles",
@@ -872,8 +947,53 @@ module rpm_tb;
     end
   endtask
 
+  // A reset placed next to an edge must meet transfers on every descriptor port at that edge, or
+  // it tests nothing. Before the edge the ports show what the edge would move, and after it the
+  // rising-edge block has recorded what it moved.
+  function automatic void reset_meets_transfers(string what, bit after_edge);
+    bit moving;
+    string place;
+    moving = after_edge ? moved_at_edge : all_ports_moving();
+    place = "just before";
+    if (after_edge) place = "just after";
+    if (moving) $display("cycle %0d: %s %s an edge at which every descriptor port moves", cycle, what, place);
+    else fail($sformatf("cycle %0d: the %s %s an edge meets no transfer on some descriptor port", cycle, what, place));
+  endfunction
+
+  // A fabric reset next to the edge that ends an access, which must end normally: a read with
+  // its data and a write with its effect, checked by a later read
+  task automatic fab_reset_at_end(op_t op);
+    logic [31:0] result;
+    bit error;
+    int waits;
+    bit aborted;
+    ahb_start(op.a[0], op.b, op.c, 3'd2);
+
+    // The master flags the end at the falling edge before the edge that ends the access.
+    do begin
+      @(negedge fab_clk);
+      #0.05;
+    end while (!ahb_done);
+    if (op.d == EDGE_BEFORE) #(0.95 - op.e / 1000.0);
+    else #(0.95 + op.e / 1000.0);
+    fab_rst_n = 1'b0;
+    ahb_finish(result, error, waits, aborted);
+    checked_ahb++;
+    if (error || aborted || (!op.a[0] && result !== op.f)) begin
+      fail($sformatf("AHB %s of %h with a fabric reset %0d ps %s the edge that ends it: %s, data %h, expected OKAY%s",
+                     op.a[0] ? "write" : "read", op.b, op.e, op.d == EDGE_BEFORE ? "before" : "after",
+                     aborted ? "abandoned" : (error ? "ERROR" : "OKAY"), result,
+                     op.a[0] ? "" : $sformatf(" with %h", op.f)));
+    end
+    repeat (op.g) @(negedge fab_clk);
+    #0.3;
+    fab_rst_n = 1'b1;
+    first_access_after_fab_reset();
+  endtask
+
   // Pending table and register crossing checks
   localparam logic [7:0] OP_FAB_RESET_FIRST = 8'h20;
+  localparam logic [7:0] OP_FAB_RESET_END = 8'h21;
 
   // A fabric reset, alone or right behind a read, then a read in the first cycle after it that
   // must end with its data, its HREADYOUT rising no earlier than edge op.e after fab_rst_n rises
@@ -914,29 +1034,6 @@ module rpm_tb;
                      op.b, op.a, edges, op.e));
     end
   endtask
-
-  // Grouped reverse records: once one misses, none of its group may hit again
-  bit     gone_group [int];
-  int     group_watch_ptr = 0;
-
-  always @(negedge core_clk) begin
-    rev_record_t record;
-    int group;
-    #0.03;
-    if (rev_out_ptr == group_watch_ptr + 1 && rev_out_valid === 1'b1 && rev_out_ready) begin
-      record = rev_at(group_watch_ptr);
-      group = int'(record.pad[15:0]);
-      if (group != 0) begin
-        if (rev_out_hit === 1'b0) begin
-          gone_group[group] = 1'b1;
-        end else if (gone_group.exists(group)) begin
-          fail($sformatf("cycle %0d: rev descriptor %0d hits with nhctx %h, but its key (group %0d) has already missed",
-                         cycle, group_watch_ptr, rev_out_nhctx, group));
-        end
-      end
-    end
-    group_watch_ptr = rev_out_ptr;
-  end
 
   // Sequencer
   initial begin
@@ -991,7 +1088,7 @@ module rpm_tb;
         OP_WAIT: repeat (op.a) @(negedge core_clk);
         OP_WAIT_FAB: repeat (op.a) @(negedge fab_clk);
         OP_WRITE: check_write(op.a, op.b, op.c[2:0], op.d[0]);
-        OP_READ: check_read(op.a, op.b, op.c, op.d[0], op.f[0], op.e, op.g[2:0]);
+        OP_READ: check_read(op.a, op.b, op.c, op.d[0], op.f[0], op.e, op.g[2:0], op.f[2:1]);
         OP_WAIT_READY: wait_ready(op.a);
         OP_READY_MODE: begin
           fwd_ready_mode = op.a;
@@ -1009,8 +1106,17 @@ module rpm_tb;
           end
         end
         OP_CORE_RESET: begin
-          @(posedge core_clk);
-          #(0.1 + op.c / 1000.0);
+          if (op.d == EDGE_BEFORE) begin
+            @(negedge core_clk);
+            #(core_period / 2.0 - op.e / 1000.0);
+          end else if (op.d == EDGE_AFTER) begin
+            @(posedge core_clk);
+            #(op.e / 1000.0);
+          end else begin
+            @(posedge core_clk);
+            #(0.1 + op.c / 1000.0);
+          end
+          if (op.d != 0) reset_meets_transfers("core reset", op.d == EDGE_AFTER);
           core_rst_n = 1'b0;
           abort_streams();
           if (op.b != 0) cur_phase = op.b;
@@ -1029,6 +1135,7 @@ module rpm_tb;
         end
         OP_FAB_RESET_AHB: fab_reset_during_access(op);
         OP_FAB_RESET_FIRST: fab_reset_first_read(op);
+        OP_FAB_RESET_END: fab_reset_at_end(op);
         OP_MARK: mark_cycle = cycle;
         OP_UNTIL: begin
           if (cycle - mark_cycle > op.a) begin

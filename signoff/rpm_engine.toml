@@ -104,6 +104,10 @@ fails = "bench:run/test=headers"
 patch = "tests/faults/second5_payload_reset.patch"
 fails = "bench:run/test=fab_reset"
 
+[[fault]]
+patch = "tests/faults/a1_held_row.patch"
+fails = "bench:run/test=backpressure"
+
 # The spine, and the project's own checks of the top, each on a bad input. The engine check reads
 # the spine from the floorplan script, so the short spine needs no rebuild.
 [[fault]]

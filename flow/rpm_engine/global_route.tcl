@@ -27,7 +27,7 @@ report_tns -digits 1 >> $report
 # which no limit asks for, and left 582 gcell edges over capacity. The limits are reported below.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0 -max_buffer_percent 2
+repair_timing -hold -hold_margin -0.1 -max_buffer_percent 2
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $results/reports/9_grt_congestion_repair.rpt

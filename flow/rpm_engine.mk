@@ -130,6 +130,24 @@ engine-ir-instances-fails: $(ENGINE_OUT)/final.def
 	@grep -q "no VDD node of u_slice3" $(IR_BAD)/missing.log || { echo "FAIL: the missing instance was not named"; cat $(IR_BAD)/missing.log; exit 1; }
 	@echo "ir_instances: fails on a high drop and on a missing instance, as it should"
 
+# A case of its own for the per-instance check, which needs no layout or sign-off run: four
+# instances at 3.5 mV of top drop on each rail, and a slice report of 0.44% and 0.39%. It passes,
+# and sign-off's faults check raises one node to 20 mV and must see it fail.
+IR_CASE := $(BUILD)/ir_instances_case
+$(IR_CASE)/VSS.voltage.csv:
+	@mkdir -p $(IR_CASE)
+	@for net in VDD VSS; do \
+	  volts=$$( [ $$net = VDD ] && echo 0.6965 || echo 0.0035 ); \
+	  { echo "Instance,Terminal,Layer,X location,Y location,Voltage"; \
+	    for i in 0 1 2 3; do echo "u_slice$$i,$$net,M7,1.0,1.0,$$volts"; done; } > $(IR_CASE)/$$net.voltage.csv; \
+	done
+	@echo '{"checks": {"ir": {"status": "pass", "items": [{"name": "drop/VDD", "text": "0.44 % (at most 0.6)"}, {"name": "drop/VSS", "text": "0.39 % (at most 0.6)"}]}}}' > $(IR_CASE)/slice_report.json
+
+.PHONY: ir-instances-case
+ir-instances-case: $(IR_CASE)/VSS.voltage.csv
+	$(PYTHON) scripts/ir_instances.py --ir $(IR_CASE) --top-scale 1.25 --def tests/cases/check_engine_bad.def \
+	  --slice-report $(IR_CASE)/slice_report.json --out $(IR_CASE)/out
+
 # Pictures, drawn by OpenROAD from the DEF
 engine-pictures: $(ENGINE_OUT)/6_place.odb
 	$(ENGINE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) $(ENGINE_SCRIPTS)/pictures.tcl \

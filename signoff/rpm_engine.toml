@@ -123,19 +123,19 @@ command = "make check-engine"
 says = "FAIL orientation: u_slice3 is R0, required MX"
 needs = ["build/rpm_engine/final.def", "build/rpm_slice/final.def"]
 
-# A drop of 20 mV at one VSS node of u_slice2
+# A drop of 20 mV at one VSS node of u_slice2, in the per-instance check's own case
 [[fault]]
 name = "ir_instances_high_drop"
-build = '''awk -F, -v OFS=, '!done && $1 == "u_slice2" {$6 = "0.020"; done = 1} 1' build/signoff/rpm_engine/ir/VSS.voltage.csv > build/VSS.voltage.csv && mv build/VSS.voltage.csv build/signoff/rpm_engine/ir/VSS.voltage.csv'''
-command = "make engine-ir-instances"
+build = '''make build/ir_instances_case/VSS.voltage.csv && sed -i 's/^u_slice2,VSS,M7,1.0,1.0,0.0035$/u_slice2,VSS,M7,1.0,1.0,0.020/' build/ir_instances_case/VSS.voltage.csv'''
+command = "make ir-instances-case"
 says = "times storm power: FAIL"
-needs = ["build/rpm_engine/final.def", "build/signoff/rpm_engine/ir/VDD.voltage.csv", "build/signoff/rpm_engine/ir/VSS.voltage.csv"]
 
+# Flat timing with the core clock cut to 700 ps must miss setup at SS
 [[fault]]
-name = "flat_timing_no_fast_spef"
-build = "rm build/signoff/rpm_slice/parasitics/FF.spef"
+name = "flat_timing_short_period"
+build = "sed -i 's/-period 889 /-period 700 /' constraints/rpm_engine_func.sdc"
 command = "make flat-timing"
-says = "flat timing: build/signoff/rpm_slice/parasitics/FF.spef is missing"
+says = "flat timing: func misses: SS setup"
 needs = ["build/signoff/rpm_engine/layout/final.v", "build/signoff/rpm_engine/parasitics/SS.spef",
          "build/signoff/rpm_engine/parasitics/FF.spef", "build/signoff/rpm_slice/layout/final.v",
          "build/signoff/rpm_slice/parasitics/SS.spef", "build/signoff/rpm_slice/parasitics/FF.spef"]

@@ -7,7 +7,7 @@ CHECK_TIMEOUT := 600
 
 SLICE_STITCHED := $(BUILD)/rpm_slice/final.v
 SLICE_STITCH_LOG := $(BUILD)/rpm_slice/logs/9_cts.log
-ENGINE_SCAN_DB := $(BUILD)/rpm_engine/5_scan.odb
+ENGINE_SCAN_DB := $(BUILD)/rpm_engine/final.odb
 ENGINE_SCAN_REPORT := $(BUILD)/rpm_engine/scan_chains.txt
 
 .PHONY: scan-sim scan-sim-slice scan-sim-engine scan-sim-fails reset-xcheck reset-xcheck-fails
@@ -65,19 +65,20 @@ scan-sim-slice: $(CHECK_CELLS)
 	  $(SCAN_SLICE_DIR)/final.v tb/scan/scan_shift_tb.sv)
 	@$(call check_verdict,$(SCAN_SLICE_DIR),SCAN PASS,scan-sim-slice)
 
-# The top's netlist is written from its scan stage, and each slice instance runs the slice's
-# stitched netlist, so the chains through the slices are real.
+# The top's netlist is written from its final layout, whose chains the clock tree stage stitched
+# again, and each slice instance runs the slice's final netlist, so the chains through the slices
+# are real.
 SCAN_ENGINE_DIR := $(CHECK_DIR)/scan_engine
 scan-sim-engine: $(CHECK_CELLS)
 	@$(call need,$(ENGINE_SCAN_DB)) && $(call need,$(ENGINE_SCAN_REPORT))
 	@$(call take_slice,$(SCAN_ENGINE_DIR))
-	@CHECK_DB=$(ENGINE_SCAN_DB) CHECK_NETLIST=$(SCAN_ENGINE_DIR)/5_scan.v \
+	@CHECK_DB=$(ENGINE_SCAN_DB) CHECK_NETLIST=$(SCAN_ENGINE_DIR)/engine_final.v \
 	  $(PNR_RUN) tb/scan/write_netlist.tcl > $(SCAN_ENGINE_DIR)/netlist.log 2>&1 && \
-	  $(call need,$(SCAN_ENGINE_DIR)/5_scan.v) || { tail -n 20 $(SCAN_ENGINE_DIR)/netlist.log; exit 1; }
+	  $(call need,$(SCAN_ENGINE_DIR)/engine_final.v) || { tail -n 20 $(SCAN_ENGINE_DIR)/netlist.log; exit 1; }
 	@$(PYTHON) tb/scan/scan_chains.py --slice-log $(SCAN_ENGINE_DIR)/9_cts.log \
 	  --engine-report $(ENGINE_SCAN_REPORT) --out $(SCAN_ENGINE_DIR)/chains.sv
 	@$(call check_sim,$(SCAN_ENGINE_DIR),scan_shift_tb,SCAN_ENGINE,$(SCAN_ENGINE_DIR)/chains.sv \
-	  $(CHECK_MODELS) $(SCAN_ENGINE_DIR)/final.v $(SCAN_ENGINE_DIR)/5_scan.v tb/scan/scan_shift_tb.sv)
+	  $(CHECK_MODELS) $(SCAN_ENGINE_DIR)/final.v $(SCAN_ENGINE_DIR)/engine_final.v tb/scan/scan_shift_tb.sv)
 	@$(call check_verdict,$(SCAN_ENGINE_DIR),SCAN PASS,scan-sim-engine)
 
 # Bad input: the slice netlist with the scan inputs of two cells swapped, which cuts chain 1

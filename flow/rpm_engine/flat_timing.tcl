@@ -66,3 +66,14 @@ foreach corner {SS FF} {
 }
 close $summary
 puts [exec cat $out/${mode}_summary.txt]
+
+# Verdict
+set misses {}
+foreach line [split [string trim [exec cat $out/${mode}_summary.txt]] "\n"] {
+  lassign $line - corner - wns - tns - hold
+  if {$wns < 0} { lappend misses "$corner setup $wns ps" }
+  if {$hold < 0} { lappend misses "$corner hold $hold ps" }
+}
+if {[llength $misses]} { error "flat timing: $mode misses: [join $misses {, }]" }
+puts "flat timing: $mode met"
+

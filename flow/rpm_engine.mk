@@ -250,6 +250,22 @@ flat-timing:
 	done
 	@cat $(FLAT_OUT)/func_summary.txt $(FLAT_OUT)/shift_summary.txt
 
+# The same flat timing on the flow's own extraction of both routed levels, which needs no sign-off
+# run. Sign-off's faults check runs it with the core clock cut short, and it must fail.
+FLAT_FLOW := $(BUILD)/flat_flow
+.PHONY: flat-timing-flow
+flat-timing-flow:
+	@for file in $(ENGINE_OUT)/final.v $(ENGINE_OUT)/final.spef $(BUILD)/rpm_slice/final.v $(BUILD)/rpm_slice/final.spef; do \
+	  test -s $$file || { echo "flat timing: $$file is missing"; exit 1; }; done
+	@rm -rf $(FLAT_FLOW) && mkdir -p $(FLAT_FLOW)/out
+	@for level in top:rpm_engine slice:rpm_slice; do \
+	  dir=$(FLAT_FLOW)/$${level%%:*}; mkdir -p $$dir/layout $$dir/parasitics; \
+	  ln -s ../../../$${level#*:}/final.v $$dir/layout/final.v; \
+	  for corner in SS FF; do ln -s ../../../$${level#*:}/final.spef $$dir/parasitics/$$corner.spef; done; \
+	done
+	@$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(FLAT_FLOW)/top FLAT_SLICE=$(FLAT_FLOW)/slice \
+	  FLAT_OUT=$(FLAT_FLOW)/out
+
 # The same run with the slice's fast SPEF left out must stop and name the file.
 FLAT_BAD := $(BUILD)/flat_timing_bad
 flat-timing-fails:

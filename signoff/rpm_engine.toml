@@ -130,15 +130,14 @@ build = '''make build/ir_instances_case/VSS.voltage.csv && sed -i 's/^u_slice2,V
 command = "make ir-instances-case"
 says = "times storm power: FAIL"
 
-# Flat timing with the core clock cut to 700 ps must miss setup at SS
+# Flat timing on the flow's extraction, with the core clock cut to 700 ps, must miss setup at SS
 [[fault]]
 name = "flat_timing_short_period"
 build = "sed -i 's/-period 889 /-period 700 /' constraints/rpm_engine_func.sdc"
-command = "make flat-timing"
+command = "make flat-timing-flow"
 says = "flat timing: func misses: SS setup"
-needs = ["build/signoff/rpm_engine/layout/final.v", "build/signoff/rpm_engine/parasitics/SS.spef",
-         "build/signoff/rpm_engine/parasitics/FF.spef", "build/signoff/rpm_slice/layout/final.v",
-         "build/signoff/rpm_slice/parasitics/SS.spef", "build/signoff/rpm_slice/parasitics/FF.spef"]
+needs = ["build/rpm_engine/final.v", "build/rpm_engine/final.spef", "build/rpm_slice/final.v",
+         "build/rpm_slice/final.spef"]
 
 # The first VSS feed point of the grid as built moves away from the one in [power]
 [[fault]]

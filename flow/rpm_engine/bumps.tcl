@@ -10,8 +10,8 @@ set die_h [ord::dbu_to_microns [$die yMax]]
 
 # Bumps
 # The die's bump array has VDD and VSS alternating as a checkerboard on a 50 um grid from
-# (25, 25) um in the engine's frame. Each bump is a 16 um pad on M9 and feeds every strap of
-# its net under the pad, not one point.
+# (25, 25) um in the engine's frame, each pad wholly inside the die. Each bump is a 16 um pad on
+# M9 and feeds every strap of its net under the pad, not one point.
 set pitch 50.0
 set first 25.0
 set pad 16.0
@@ -41,9 +41,9 @@ set sources [open $out/power_sources.toml w]
 puts $map "bump,net,x_um,y_um,strap_layer,strap_x_um,strap_width_um,feed_points"
 set feeds {VDD {} VSS {}}
 set row 0
-for {set y $first} {$y < $die_h} {set y [expr {$y + $pitch}]} {
+for {set y $first} {$y + $half <= $die_h} {set y [expr {$y + $pitch}]} {
   set column 0
-  for {set x $first} {$x < $die_w} {set x [expr {$x + $pitch}]} {
+  for {set x $first} {$x + $half <= $die_w} {set x [expr {$x + $pitch}]} {
     set name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
     set landed {}
     foreach strap $straps {

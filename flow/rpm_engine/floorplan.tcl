@@ -19,13 +19,24 @@ proc snap {value pitch} { expr {ceil($value / $pitch - 1e-6) * $pitch} }
 
 # Outline
 # The slices take their size from their LEF. The channel between the columns is 10 um of
-# plain rows, and the spine between the rows is about 80 um, set by the wires that pass the
+# plain rows, and the spine between the rows is at least 80 um, set by the wires that pass the
 # SRAMs at its west end.
 set slice_master [$db findMaster rpm_slice]
 set slice_w [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_h [ord::dbu_to_microns [$slice_master getHeight]]
 set channel 10.0
 set spine [snap 80.0 $row_h]
+
+# The die takes whole rows of the 16 um bumps on the 50 um grid from 25 um. With an 80 um spine
+# the die would be 275.1 um high, its sixth row of bumps would stand on the die's edge, and five
+# rows (30 bumps) would carry the engine's 265 mW, where 35 gave 1.61% of the 1.8% share of drop
+# in run e5. So the spine grows until the sixth row's pads lie inside the die.
+set bump_pitch 50.0
+set bump_first 25.0
+set bump_half 8.0
+set bump_rows [expr {int(ceil((2 * $slice_h + $spine - $bump_first - $bump_half) / $bump_pitch)) + 1}]
+set die_h_bumps [expr {$bump_first + ($bump_rows - 1) * $bump_pitch + $bump_half}]
+set spine [expr {max($spine, [snap [expr {$die_h_bumps - 2 * $slice_h}] $row_h])}]
 set die_w [expr {floor((2 * $slice_w + $channel) / $site_w + 1e-6) * $site_w}]
 set die_h [expr {2 * $slice_h + $spine}]
 set die_h [expr {floor($die_h / $row_h + 1e-6) * $row_h}]

@@ -11,6 +11,7 @@ include tools/tools.mk
 -include flow/rpm_slice.mk
 -include flow/rpm_engine.mk
 -include flow/checks_engine.mk
+-include flow/handoff.mk
 -include tb/bench.mk
 -include tb/checks.mk
 -include murphi/model.mk

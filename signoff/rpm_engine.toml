@@ -87,6 +87,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops and the slices' chains are stitched into eight chains after global placement; the RTL ties scan_out and the slices' scan_in low, and functional mode never reads them"
 
+# Released views: the committed copies must equal each new build (make release-views)
+[[rebuilt]]
+committed = "views/rpm_engine.lef"
+built = "build/rpm_engine/views/rpm_engine.lef"
+
+[[rebuilt]]
+committed = "views/rpm_engine_SS.lib"
+built = "build/rpm_engine/views/rpm_engine_SS.lib"
+
+[[rebuilt]]
+committed = "views/rpm_engine_TT.lib"
+built = "build/rpm_engine/views/rpm_engine_TT.lib"
+
+[[rebuilt]]
+committed = "views/rpm_engine_FF.lib"
+built = "build/rpm_engine/views/rpm_engine_FF.lib"
+
 # Design review fixes taken out of the top's RTL, each caught by the run named
 [[fault]]
 patch = "tests/faults/r2_no_room.patch"

@@ -15,3 +15,32 @@ release-views: $(ENGINE_VIEWS_OUT)/rpm_engine_FF.lib
 	    || { echo "release-views: $(ENGINE_VIEWS_OUT)/$$view has no release header, run make engine-views"; exit 1; }; \
 	  cp $(ENGINE_VIEWS_OUT)/$$view views/$$view && echo "views/$$view"; \
 	done
+
+# Hand-off folder
+# Every view that the chip needs, in one folder with a MANIFEST. flow/handoff_views.txt lists
+# them, with the make target that writes each.
+HANDOFF_OUT := $(BUILD)/handoff
+HANDOFF_LIST := flow/handoff_views.txt
+
+# The IR reports scale the top's whole sign-off run, which make handoff does not start. Without
+# that run, or with one older than the layout, it stops and says so.
+HANDOFF_SIGNOFF := $(ENGINE_SIGNOFF_IR)/VDD.voltage.csv $(ENGINE_SIGNOFF_IR)/VSS.voltage.csv $(SLICE_SIGNOFF_REPORT)
+
+.PHONY: handoff
+handoff: engine-final engine-views engine-bumps views-slice
+	@for file in $(HANDOFF_SIGNOFF); do \
+	  test -s $$file || { echo "handoff: $$file is missing; the IR reports need the sign-off runs of both levels (make signoff)"; exit 1; }; \
+	  test $$file -nt $(ENGINE_OUT)/final.def || { echo "handoff: $$file is older than $(ENGINE_OUT)/final.def; run the sign-off again (make signoff)"; exit 1; }; \
+	done
+	$(MAKE) engine-ir-instances
+	@rm -rf $(HANDOFF_OUT) $(HANDOFF_OUT).partial && mkdir -p $(HANDOFF_OUT).partial
+	@echo "rpm_engine at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', with uncommitted changes')" \
+	  > $(HANDOFF_OUT).partial/MANIFEST
+	@printf "%-26s %-11s %-24s %s\n" file corner/mode "make target" content >> $(HANDOFF_OUT).partial/MANIFEST
+	@grep -v "^#" $(HANDOFF_LIST) | while read -r source name corner target content; do \
+	  test -s $(BUILD)/$$source || { echo "handoff: $(BUILD)/$$source is missing (make $$target)"; exit 1; }; \
+	  cp $(BUILD)/$$source $(HANDOFF_OUT).partial/$$name || exit 1; \
+	  printf "%-26s %-11s %-24s %s\n" $$name $$corner "make $$target" "$$content" >> $(HANDOFF_OUT).partial/MANIFEST; \
+	done
+	@mv $(HANDOFF_OUT).partial $(HANDOFF_OUT)
+	@echo "handoff: $$(grep -vc "^#" $(HANDOFF_LIST)) views in $(HANDOFF_OUT), listed in $(HANDOFF_OUT)/MANIFEST"

@@ -44,3 +44,32 @@ handoff: engine-final engine-views engine-bumps views-slice
 	done
 	@mv $(HANDOFF_OUT).partial $(HANDOFF_OUT)
 	@echo "handoff: $$(grep -vc "^#" $(HANDOFF_LIST)) views in $(HANDOFF_OUT), listed in $(HANDOFF_OUT)/MANIFEST"
+
+# Floorplan pictures
+# Macros, channels and the main units of each level, labelled, with wires and the supply grid left
+# out. The labels need OpenROAD's GUI, which the scripts start without a display.
+.PHONY: picture-slice engine-picture pictures release-pictures
+PICTURE_SCRIPTS := flow/pictures
+PICTURE_RUN = PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN)
+
+$(SLICE_OUT)/pictures/floorplan.png: $(SLICE_OUT)/final.def $(PICTURE_SCRIPTS)/rpm_slice.tcl $(PICTURE_SCRIPTS)/labels.tcl
+	@mkdir -p $(dir $@)
+	PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.15 $(PICTURE_RUN) $(PICTURE_SCRIPTS)/rpm_slice.tcl \
+	  > $(SLICE_OUT)/logs/floorplan_picture.log 2>&1 || { tail -20 $(SLICE_OUT)/logs/floorplan_picture.log; rm -f $@; exit 1; }
+
+$(ENGINE_OUT)/pictures/floorplan.png: $(ENGINE_OUT)/final.odb $(PICTURE_SCRIPTS)/rpm_engine.tcl $(PICTURE_SCRIPTS)/labels.tcl
+	@mkdir -p $(dir $@)
+	PICTURE_DEF=$(ENGINE_OUT)/final.def PICTURE_OUT=$@ PICTURE_RESOLUTION=0.3 SLICE_LEF=$(SLICE_LEF) \
+	  $(PICTURE_RUN) $(PICTURE_SCRIPTS)/rpm_engine.tcl \
+	  > $(ENGINE_OUT)/logs/floorplan_picture.log 2>&1 || { tail -20 $(ENGINE_OUT)/logs/floorplan_picture.log; rm -f $@; exit 1; }
+
+picture-slice: $(SLICE_OUT)/pictures/floorplan.png
+engine-picture: $(ENGINE_OUT)/pictures/floorplan.png
+pictures: picture-slice engine-picture
+gds-slice: picture-slice
+engine-final: engine-picture
+
+# The copies in the run records are made from the layouts of the signed-off run.
+release-pictures: pictures
+	cp $(SLICE_OUT)/pictures/floorplan.png runs/rpm_slice_layout.png
+	cp $(ENGINE_OUT)/pictures/floorplan.png runs/rpm_engine_layout.png

@@ -91,6 +91,11 @@ runs the whole sign-off of the slice and then of the top, and then the project's
 (floorplan checks, per-instance IR, flat timing, scan shift and reset X checks). `make bench` and
 `make model` run the testbench and the protocol models.
 
+After `make signoff`, `make handoff` collects the views for the chip in `build/handoff` with a
+MANIFEST, as the integration notes describe. `make release-views` copies the engine's abstract
+and timing models into `views/`, where the sign-off's rebuilt check holds them, and
+`make release-pictures` draws the labelled floorplan pictures of both levels into `runs/`.
+
 The project needs the installed sign-off command `signoff`, which is its sign-off, and the tools
 named in `tools/README.rst` (synthesis, place and route, the simulator and the equivalence
 checker), with OpenROAD, KLayout, Verilator, Python 3 and the ASAP7 platform of

@@ -1,10 +1,43 @@
 Bajada-RPM integration notes
 ============================
 
-The engine is delivered as one hard block, rpm_engine, that contains four placed instances of the
-hard partition rpm_slice. The die is 330.6 x 271.9 um. The gateway uses eight engines, one per
-800G port group. Inside the block, signals route on M1 to M7 and M8 and M9 carry power only. The chip
-connects to the block through its pins, its bumps and the reserved M6 tracks described below.
+The engine is delivered as one hard block, rpm_engine, of 302.67 x 275.13 um. It contains four
+placed instances of the hard partition rpm_slice, each 146.34 x 97.47 um, with the spine of the
+top's own logic and SRAMs between the two slice rows. The gateway uses eight engines, one per 800G
+port group. Inside the block, signals route on M1 to M7, and M8 and M9 carry power only. The chip
+connects to the block through its pins, the bumps over it and the reserved M6 tracks described
+below.
+
+::
+
+   y 275.13 | u_slice0 R0 | channel | u_slice1 R0 |   north: AHB-Lite, clocks and resets at the channel
+   y 177.66 |          spine, 80.19 um            |   west: fwd_in, rev_out    east: rev_in, fwd_out
+   y 97.47  | u_slice2 MX | channel | u_slice3 MX |
+   y 0      x 0     146.34       156.29       302.67   south: test ports at the channel
+
+Every slice's port edge faces the spine. The channels between the slices are 9.95 um wide.
+``runs/rpm_engine_layout.png`` and ``runs/rpm_slice_layout.png`` show both levels with their
+macros and main units labelled.
+
+
+Placement on the bump array
+---------------------------
+
+The block sits on the die's bump array, VDD and VSS alternating as a checkerboard at a 50 um
+pitch, and must be placed in its R0 orientation with its origin 25 um to the lower left of a VDD
+bump. In the block's frame the bumps then sit at (25 + 50i, 25 + 50j) um for i and j from 0 to 5,
+36 bumps, with VDD where i + j is even. The bump-to-grid map, the IR reports and the sign-off's
+drop all assume this placement, so none of the eight engines may be mirrored or rotated.
+
+Two engines side by side must differ in origin by multiples of 50 um in x and y whose sum is a
+multiple of 100 um, or the checkerboard no longer matches. With a width of 302.67 um, the nearest
+neighbour in the same row stands 400 um to the east, or 350 um to the east and 50 um up or down.
+In the second case the reserved M6 stripes of the two engines are 50 um apart in y, and the bus
+between them must jog in the gap.
+
+The top row of bumps (y = 275 um) stands 0.13 um inside the north edge, so its 16 um pads reach
+7.9 um beyond the block. The chip must keep its own M9 clear of them there.
+
 
 Pins
 ----
@@ -14,123 +47,266 @@ Pins
 
    * - Edge
      - Pins
-     - Place
+     - Place (block frame)
    * - west
      - fwd_in_*, rev_out_* (692 pins)
-     - along the spine, y 95.9 to 176.0 um, on M4 and M6
+     - y 102.4 to 176.1 um, on M4 and M6
    * - east
      - rev_in_*, fwd_out_* (558 pins)
-     - along the spine, y 95.9 to 176.0 um, on M4 and M6
+     - y 116.6 to 173.6 um, on M4 and M6
    * - north
      - ahb_* (113 pins), core_clk, fab_clk, core_rst_n, fab_rst_n
-     - in the channel between the slices, x 160 to 170 um, on M5 and M7
+     - in the channel, x 146.9 to 155.8 um, on M3 and M5
    * - south
-     - scan_in, scan_out, scan_en, test_mode
-     - in the channel between the slices, x 160 to 170 um
+     - scan_in, scan_out (8 each), scan_en, test_mode
+     - in the channel, x 146.9 to 155.8 um, on M3 and M5
 
-Every descriptor and register pin has a register right behind it, so the chip sees the port
-budgets of the specification's timing section and no path through the block. The exact pin
-positions come with the block LEF.
+Every descriptor and register pin has a register right behind it, so the chip sees no path
+through the block. The exact pin shapes come with the abstract. The abstract also lists VDD and
+VSS where the block's supply straps meet its west and east edges. The chip routes no supply to
+them, because the block takes its supply from the bumps over it.
+
 
 Hand-off views
 --------------
 
+``make handoff`` writes every view into ``build/handoff`` with a MANIFEST that names, for each
+file, its corner or mode and the make target that wrote it. It needs the sign-off runs of both
+levels on the same layout (``make signoff``), because the IR reports scale their results, and it
+stops with the reason if they are missing or older than the layout.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Level
+   * - File
+     - Corner or mode
      - Content
-   * - GDS
-     - rpm_slice
-     - the routed partition
-   * - LEF
-     - rpm_slice
-     - outline, pins on the port edge, obstructions, the reserved M6 stripes left open
-   * - Liberty
-     - rpm_slice
-     - timing abstract at the slow (SS, 0.63 V, 100 C), typical (TT) and fast (FF) corners, each
-       written in a session with only its own corner loaded
-   * - GDS
-     - rpm_engine
-     - the routed top with the four partition instances merged in
-   * - LEF, Liberty, netlist, SPEF, SDC
-     - rpm_engine
-     - the block as the chip sees it, Liberty at both corners, SDC for func and shift
-   * - bump-to-grid map
-     - rpm_engine
+   * - rpm_engine.gds
+     - all
+     - the routed top with the four slices' own layout merged in
+   * - rpm_engine.lef
+     - all
+     - abstract with outline, pins and obstructions
+   * - rpm_engine_SS.lib, _TT.lib, _FF.lib
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C)
+     - timing model, each written in a session with only its own corner loaded
+   * - rpm_engine.v, rpm_slice.v
+     - all
+     - routed netlists of the top, which instantiates rpm_slice four times, and of the slice
+   * - rpm_engine_SS.spef and rpm_slice_SS.spef, likewise TT and FF
+     - SS, TT, FF
+     - parasitics of the top and of the slice
+   * - rpm_engine_func.sdc, rpm_engine_shift.sdc
+     - func, shift
+     - constraints of the two modes
+   * - rpm_engine_clock_SS.rpt, _TT.rpt, _FF.rpt
+     - SS, TT, FF
+     - insertion delay of core_clk and fab_clk
+   * - rpm_engine_scan_chains.txt
+     - shift
+     - length of each chain and the slice chains it threads
+   * - bump_map.csv
+     - all
      - every bump over the block with its rail and the M9 straps it feeds
-   * - IR reports
-     - rpm_engine
-     - static drop per rail for each of the four slice instances and the top, at 1.25 times
-       storm power
+   * - ir_instances.csv
+     - TT
+     - static drop per rail of each slice instance at 1.25 times storm power
 
-The Makefile builds all of these from a clean checkout. Figures that rest on the typical-only
-SRAM views are estimates, and the reports say so.
+The kit has one set of extraction rules, so the three SPEF files of a level hold the same
+extraction. They are given per corner so that each corner's analysis reads its own file. The
+abstract and the three timing models are also committed under ``views/``, written there by
+``make release-views``. The sign-off compares them with every new build, so a change in the
+layout that moves them shows up as a failed rebuilt check until they are released again.
+
 
 Bus of the neighbouring engines
 -------------------------------
 
 A third of the M6 tracks over every slice belongs to the chip, for a bus between the two engines
-on either side of this one. M6 runs east to west, so the bus crosses the block over the north
-slice row (y 176.0 to 271.9 um) and the south slice row (y 0 to 95.9 um), through the 10 um channels
-between the slices. It does not cross the spine, whose M6 the engine uses for its own wires.
+on either side of this one. M6 runs east to west at a 64 nm pitch, so the bus crosses the block
+over the north slice row (y 177.66 to 275.13 um) and the south slice row (y 0 to 97.47 um),
+through the channels between the slices. It does not cross the spine, whose M6 the engine uses
+for its own wires.
 
-The reserved tracks come in groups of 32 in every 96 M6 tracks (64 nm pitch, a period of
-6.144 um), with one group centred on each slice row's horizontal mid-line. That gives 15 groups,
-or 480 tracks, per row and 960 over the block. The block's LEF leaves exactly these tracks free
-of obstruction over the slice rows, and the engine routes nothing on them, neither in the slices
-nor in the channels. The chip router must keep the neighbours' bus on them and must add no vias
-down into the block there. The bus needs its own repeaters outside the block, since the block has
-none on these tracks. The track pattern has to be agreed with the owners of the neighbouring
-engines before the outline is frozen.
+The reserved tracks come in groups of 32 in every 96 (2.048 um in every 6.144 um), with one group
+centred on each slice row's horizontal mid-line, at y 48.735 um and y 226.395 um. Each row holds
+15 whole groups, 480 tracks, and two part groups at its edges. The slices route nothing and
+place no supply strap on these tracks, and the top routes no M6 over the slices. The chip router
+must keep the neighbours' bus on them and must add no vias down into the block there. The bus
+needs its own repeaters outside the block, since the block has none on these tracks. The track
+pattern has to be agreed with the owners of the neighbouring engines.
 
-Clocks and resets
------------------
+Two things in this release still stand in the way of the bus, and both are open. The abstract
+obstructs M6 over the whole block, so a router that reads it will not use the reserved tracks.
+In both channels the top's M6 supply straps and some of its signal wires cross the reserved
+stripes, so the stripes are not yet clear from the west edge to the east edge.
 
-core_clk (1.125 GHz) and fab_clk (500 MHz) are asynchronous and enter at the north channel. The
-engine's core tree has its root at the centre of the spine, and its insertion delay from the pin
-comes with the block's timing views. The chip needs no skew relation between the two clocks. In
-scan shift both run at 100 MHz.
 
-core_rst_n and fab_rst_n are active low. They can be asserted at any time, with no clock
-running, and released at any time, since each is released through a synchronizer inside the
-block. Either can be reset alone. A core reset drops the descriptor ports at once and clears the
-tables, which takes 262 core cycles after the release, and register accesses end with ERROR until
-then. A fabric reset alone leaves both descriptor paths and the configuration untouched. The
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Func
+     - Shift
+     - Serves
+   * - core_clk
+     - 889 ps (1.125 GHz)
+     - 10 ns
+     - both descriptor paths, the slices, the chain map and the registers' core side
+   * - fab_clk
+     - 2.0 ns (500 MHz)
+     - 10 ns
+     - the AHB-Lite slave
+
+The two clocks are asynchronous and enter at the north channel, and the chip needs no skew
+relation between them. The core tree has its root at the centre of the spine. The timing models
+carry the insertion delay from the clock pins, and the clock reports give it per corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk at the slices' clock pins (ps)
+     - core_clk at the latest sink (ps)
+     - fab_clk (ps)
+   * - SS
+     - 180
+     - 467
+     - 86 to 103
+   * - TT
+     - 139
+     - 348
+     - 68 to 82
+   * - FF
+     - 115
+     - 281
+     - 57 to 69
+
+The latest core sink is the clock pin of a buffer regfile. The top delays its own registers at the
+slice boundary to match the slices' internal insertion delay.
+
+
+Resets
+------
+
+core_rst_n and fab_rst_n are active low. Each is asserted asynchronously and released through a
+two-stage synchronizer on its own clock, so the chip may assert and release either at any time.
+Either can be reset alone. At power-up the chip holds both resets low until both
+clocks run, with scan_en and test_mode at 0, and then releases them in either order.
+
+After core_rst_n rises, the block clears its tables. fwd_in_ready and rev_in_ready rise at the
+262nd core_clk edge, and every AHB-Lite access ends with ERROR until then. The first descriptors
+find empty tables and a chain map of SI 0, so a forward descriptor leaves with status 1 until
+software has mapped its chain. Software then programs CTRL, EPOCH_LENGTH and the chain map as the
+Bajada-RPM interface specification gives them in its section Registers, within the bounds that it
+states there.
+
+A core reset alone drops the descriptor ports at once and loses every descriptor and learn in
+flight. A fabric reset alone leaves both descriptor paths and the configuration untouched. The
 masters of the AHB-Lite bus must be reset together with fab_rst_n, because a transfer that a
-running master starts while the slave is in reset ends with OKAY and has no effect. In func the
-chip must hold scan_en and test_mode at 0. Software must program EPOCH_LENGTH to 32 or more,
-which the engine does not check.
+running master starts while the slave is in reset ends with OKAY and has no effect. After
+fab_rst_n rises, the first access completes at the ninth fab_clk edge at the earliest. What
+happens to an access in each phase of either reset is given in the interface specification's
+section Resets. In shift, test_mode holds both synchronized resets inactive.
+
+
+Port budgets
+------------
+
+Port delays count from the mean arrival of the clock at the block's registers, as the SDC files
+give them. The budgets therefore assume that the chip's tree brings each clock to the
+neighbour's registers at the same time as to the block's. Each input is assumed to be driven by
+a cell as strong as BUFx4 at the pin, and each output to see at most 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - fwd_in_* and fwd_out_ready in, fwd_out_* and fwd_in_ready out
+     - core_clk
+     - 355
+     - 400
+   * - rev_in_* and rev_out_ready in, rev_out_* and rev_in_ready out
+     - core_clk
+     - 445
+     - 320
+   * - ahb_* (AHB-Lite)
+     - fab_clk
+     - 1,000
+     - 1,000
+   * - scan_in, scan_out, scan_en in func
+     - core_clk, fab_clk for chain 7
+     - 267
+     - 267
+   * - every port in shift
+     - core_clk or fab_clk
+     - 3,000
+     - 3,000
+
+An input budget is the time the neighbour may take from the clock edge to the pin, and an output
+budget the time the neighbour needs from the pin to its register, setup included. The minimum
+delay of every port is 0, so an input may change from the clock edge on and an output holds
+until the edge. core_rst_n and fab_rst_n must reach the block within one period of their own
+clock.
+
+
+Registers
+---------
+
+The AHB-Lite slave decodes a 4 KB window. Its registers, their reset values and the chain map
+layout are given in the Bajada-RPM interface specification, section Registers, and the slave's
+responses and wait states in its section AHB-Lite behaviour.
+
 
 Scan
 ----
 
 The block has eight muxed-D chains, shifted at 100 MHz with scan_en and test_mode at 1. Chains 0
-to 6 hold core_clk flops, including the sixteen chains of the four slices, and chain 7 holds the
-fab_clk flops of the register slave. No chain changes clock domain, so none has a lockup latch,
-and chain 7 is shifted on fab_clk. test_mode holds every reset inactive during shift. The macros
-are outside scan. The chain lengths come with the scan insertion report.
+to 6 hold core_clk flops and thread the sixteen chains of the four slices, 2,549 to 2,552 flops
+each. Chain 7 holds the 104 fab_clk flops of the register slave and is shifted on fab_clk. No
+chain changes clock domain, so none has a lockup latch. The macros are outside scan.
+
 
 Power
 -----
 
-The block has no power pins for the chip to route. It takes its supply from the die's bump array,
-VDD and VSS alternating as a checkerboard at a 50 um pitch. In the block's frame the bumps sit at
-(25 + 50i, 25 + 50j) um for i = 0 to 6 and j = 0 to 4, 35 bumps, with VDD where i + j is even.
-The block must therefore be placed with its origin 25 um to the lower left of a VDD bump, in its
-R0 orientation. Each bump feeds the M9 straps of its rail under its pad, the M9, M8 and M7 grid
-carries the current down to the slices' M6 straps, and the bump-to-grid map gives each
-connection. The static drop limit is 3% per rail at 1.25 times storm power over both levels,
-shared as 0.6% inside a slice and 1.8% in the top's grid at storm power.
+Each bump feeds the M9 straps of its rail under its pad, and the M9, M8 and M7 grid carries the
+current down to the slices' M6 straps. The bump-to-grid map gives every connection. The static
+drop limit is 3% per rail at 1.25 times storm power over both levels, and ``ir_instances.csv``
+gives it for each slice instance at its own offset to the bumps. The power figures and the split
+of the drop between the levels are derived in the Bajada-RPM engine specification, section Power.
 
-Open items
-----------
 
-Both levels are routed and streamed to GDS, and the sign-off state of each stands in the
-repository's README with its runs. These remain open for the chip:
+Estimates
+---------
 
-* The insertion delay of the core tree at the pin, which the chip's clock plan needs. The block's
-  timing views give it.
-* Agreement on the reserved M6 track pattern with the neighbouring engines.
-* Software must program EPOCH_LENGTH to 32 or more. The engine does not check it.
+The SRAMs (fakeram_256x128 in the slices, fakeram_256x64 and fakeregfile_64x64 in the spine)
+have typical views only. Every path through an SRAM is timed from those views with a derate of
+10% each way in place of 5%, in every corner, so the SS and FF timing models are estimates for
+those paths. The SRAMs' power comes from the same views, which charge each clock pin at every
+edge. The block's power and the static drop in the IR reports rest on it, so they are estimates
+as far as the macros go.
+
+
+Known limits
+------------
+
+* One hot return flow throttles the forward path for every flow. When one slice takes a lookup in
+  every cycle, its learns get the macro port only once in about 17 cycles, since lrn_wait rises
+  after 16 lost cycles and the top then holds back one lookup. That slice's pending entries fill,
+  F4 waits for its credit, and the forward path holds for all flows behind it. The testbench's
+  test=hot_slice measures both descriptor rates in this case, and its figures are still to be
+  entered here from its recorded run.
+* The reserved M6 tracks are not yet open through the abstract or through the channels, as
+  described under the bus of the neighbouring engines.
+* The SDC files take the port delays from the mean clock arrival through a helper of the
+  project's sign-off command (at_mean_arrival). The chip's timing tools need their own
+  equivalent, or a -clock option in its place, before they read these files.
+* The track pattern of the reserved M6 tracks has to be agreed with the owners of the
+  neighbouring engines.

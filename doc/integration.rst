@@ -31,7 +31,8 @@ drop all assume this placement, so none of the eight engines may be mirrored or 
 
 Two engines side by side must differ in origin by multiples of 50 um in x and y whose sum is a
 multiple of 100 um, or the checkerboard no longer matches. With a width of 302.67 um, the nearest
-neighbour in the same row stands 400 um to the east, or 350 um to the east and 50 um up or down.
+neighbour to the east has its origin 400 um further east, or 350 um further east and 50 um higher
+or lower.
 In the second case the reserved M6 stripes of the two engines are 50 um apart in y, and the bus
 between them must jog in the gap.
 

@@ -930,7 +930,11 @@ ch2 to ch1, where the learn decision and the ager use them. The key and set reac
 M3 inside the channels and on M5 over the macros.
 
 The outline of the first placements was sized for the planned 21,000 cells. The synthesized
-count is far lower, so the outline was resized at RTL freeze to keep the 54% target:
+count is far lower, so the outline was sized again to keep the 54% target, and K1 and the B0/B1
+pair, and the B2/B3 pair and K2, now stand back to back. Their facing sides carry no pins, and the
+macros' M4 supply stripes stop 48 nm short of each edge, so they abut with no gap and no halo.
+The width is then the six macro columns, ch0 and ch2 of 8 um and ch1 of 18 um, with a 2 um halo
+on each side of each channel:
 
 .. list-table::
    :header-rows: 1
@@ -938,20 +942,22 @@ count is far lower, so the outline was resized at RTL freeze to keep the 54% tar
    * - Item
      - Value
    * - outline
-     - 160.33 x 95.85 um (1.67:1)
+     - 146.34 x 97.47 um (1.50:1, 14,264 um2)
    * - macros
      - 4 x 16.72 x 84.0 + 4 x 16.72 x 42.0 = 8,430 um2
-   * - standard-cell area, fill excluded (run s4)
-     - 2,772 um2
-   * - utilization of the rows left by macros and halos (run s4)
-     - 55.4%
+   * - standard-cell area, fill excluded (run s5)
+     - 2,375 um2
+   * - utilization of the rows left by macros and halos (run s5)
+     - 53.1%
 
-The outline is wider than the plan's "about 2:3", because the six macro columns and the three
-channels set its width, and the 54% target then sets its height. The outer macros stand against
-the west and east edges and all six against the north edge, which need no halo inside the
-partition. The 4 um gaps between neighbouring halos get no rows. ch0 and ch2 are narrower than
-14 um, so their short rows get no tap cells of their own and are covered by the end caps. The
-placement check passes on them.
+The front strip is the one free height. It is sized from the synthesized cell area times the
+growth to the routed layout (1.27 to placement, then 1.05), over the 54% target, which gives
+11.16 um and 361 rows. ch1 is 18 um rather than 20, which keeps the outline within 1.45 to 1.55
+at that target. The outer macros stand against the west and east edges and all six against the
+north edge, which need no halo inside the partition. ch0 and ch2 are narrower than 14 um, so
+their short rows get no tap cells of their own and are covered by the end caps. The placement
+check passes on them. The first outline (160.33 x 95.85 um, 1.67:1, runs s3 and s4) kept 4 um of
+halo without rows between the back-to-back macros.
 
 The partition routes on M1 to M6. A third of its M6 tracks belongs to the top, for the bus
 between the two neighbouring engines. We take that third as interleaved stripes over the whole
@@ -968,18 +974,21 @@ Top
 
 ::
 
-   y 290  | u_slice0 R0 | ch | u_slice1 R0 |   north edge: AHB-Lite, clocks and resets at the channel
-   y 185  |        spine, about 80 um       |   west: fwd_in, rev_out   east: rev_in, fwd_out
-   y 105  | u_slice2 MX | ch | u_slice3 MX |
-   y 0    x 0       160  170            330      south edge: test ports at the channel
+   y 283  | u_slice0 R0 | ch | u_slice1 R0 |   north edge: AHB-Lite, clocks and resets at the channel
+   y 186  |        spine, 88 um             |   west: fwd_in, rev_out   east: rev_in, fwd_out
+   y 97   | u_slice2 MX | ch | u_slice3 MX |
+   y 0    x 0       146  156            303      south edge: test ports at the channel
 
-With the final slice outline the engine is 330.6 x 271.9 um: 160.3 + 10.0 + 160.3 um wide and
-95.85 + 80.2 + 95.85 um tall. The north row faces
-south and the mirrored south row faces north, so all four port edges face the spine. The slice
-origins snap to the row and M6 track grid and are set by the floorplan script. The channels
-between slices are 10 um wide and plain. They carry the AHB-Lite bundle (113 wires) and the test
-ports with repeaters, and keep the reserved M6 stripes free so that the neighbours' bus runs
-through.
+With the final slice outline the engine is 302.67 x 283.23 um (85,725 um2): 146.34 + 9.95 +
+146.34 um wide and 97.47 + 88.29 + 97.47 um tall. The north row faces south and the mirrored
+south row faces north, so all four port edges face the spine. The slice origins snap to the row
+and M6 track grid and are set by the floorplan script. The channels between slices are 9.95 um
+wide and plain. They carry the AHB-Lite bundle (113 wires) and the test ports with repeaters.
+
+The spine is at least 80 um (below), and the die's height is rounded up so that it holds whole
+rows of bumps. With an 80 um spine the die would be 275.1 um high, the sixth row of bumps would
+stand on its edge, and five rows (30 bumps) would carry the engine's power. The spine is therefore
+88.29 um, and the die holds six rows of six bumps.
 
 The spine holds all the top's logic and macros. Its height is set by the wires that run along it
 past its macros. At the centre these are:
@@ -1011,19 +1020,21 @@ the macros and their halos (44 um) only M6 runs lengthwise, because the macros b
 An 80 um spine leaves 36 um of clear M4 (750 tracks at 48 nm) and 80 um of M6 (1,250 tracks at
 64 nm), about 2,000 lengthwise tracks. With a fifth of the M6 tracks taken by straps, the 1,090
 wires use about 60% of them. A spine of 48 um would leave 6 um of M4 beside the chain map for 692
-wires, which is why it is 80 um. The first global route of the top (run e1, spine 80.2 um)
+wires, which is why it is at least 80 um. The first global route of the top (run e1, spine 80.2 um)
 confirms it: the 67 gcells that overflow by one track lie at the chain map's west edge and between
 the buffer regfiles, and none in the channel past the chain map.
 
-The top routes signals on M1 to M7 and keeps the reserved M6 stripes over the slices clear. M8
-and M9 carry power only.
+The top routes signals on M1 to M7 and no M6 over the slices, whose M6 holds the reserved
+stripes. M8 and M9 carry power only. The top's M5 straps in the spine stand where both slice
+columns keep their port edge clear of pins, around the slices' own strap pairs, so that every slice
+pin is reached on M5 from the spine and never from M6 over the slice.
 
 Clock tree
 ^^^^^^^^^^
 
 core_clk enters at the north channel and runs down it to the centre of the spine, the root of the
-tree. Each slice has its clock pin at the middle of its port edge, 85 um east or west and 40 um
-north or south of the root, so the four branches are equal. The top's tree delays its boundary
+tree. Each slice has its clock pin near the middle of its port edge (x = 72.0 um in its own frame,
+midway between two M5 strap pairs), so the four branches are equal. The top's tree delays its boundary
 registers by the slices' own insertion delay, as their timing views give it. fab_clk enters
 beside core_clk and serves only the register slave at the north end of the spine centre.
 
@@ -1032,9 +1043,9 @@ Power
 -----
 
 The bumps sit on a 50 um grid from (25, 25) um in the engine's frame. Bump (i, j) at
-(25 + 50i, 25 + 50j) is VDD when i + j is even and VSS otherwise. The 330.6 x 271.9 um engine
-holds 7 x 5 = 35 bumps (18 VDD, 17 VSS), 14 of them over the spine. Each slice instance lands at a
-different offset to the grid:
+(25 + 50i, 25 + 50j) is VDD when i + j is even and VSS otherwise, and every pad lies wholly inside
+the die. The 302.67 x 283.23 um engine holds 6 x 6 = 36 bumps (18 VDD, 18 VSS), 12 of them over the
+spine. Each slice instance lands at its own offset to the grid:
 
 .. list-table::
    :header-rows: 1
@@ -1045,20 +1056,20 @@ different offset to the grid:
      - Bump positions in the slice's own frame (um)
    * - u_slice0
      - R0
-     - 3
-     - x 25, 75, 125 and y 49.0
+     - 6
+     - x 25, 75, 125 and y 39.24, 89.24
    * - u_slice1
      - R0
-     - 4
-     - x 4.7, 54.7, 104.7, 154.7 and y 49.0
+     - 6
+     - x 18.71, 68.71, 118.71 and y 39.24, 89.24
    * - u_slice2
      - MX
      - 6
-     - x 25, 75, 125 and y 20.9, 70.9
+     - x 25, 75, 125 and y 22.47, 72.47
    * - u_slice3
      - MX
-     - 8
-     - x 4.7, 54.7, 104.7, 154.7 and y 20.9, 70.9
+     - 6
+     - x 18.71, 68.71, 118.71 and y 22.47, 72.47
 
 The top's grid runs M7, M8 and M9 straps to the bumps, and the slices' M6 straps join the top's M7
 wherever they cross. Each bump feeds the M9 straps of its rail under its pad, which is modelled as

@@ -62,7 +62,7 @@ and the budget and derates stay as they are.
 With the delay cells, hold repair no longer slows SLVT cells back to LVT where it once did, and the
 slice's SLVT share rose to 39% (the limit is 25%). A power recovery after the hold repair at the
 clock tree and at global route swaps cells with spare slack back to LVT, down to 10 ps of setup
-slack. The share is now 23.2%.
+slack. The share is now 17.5%.
 
 The clock pin stood on the M5 column that the top's straps now use (see run e6). It now sits
 midway between two strap pairs, at x = 72.0 um.
@@ -79,7 +79,7 @@ Utilization (final)              55.4%            53.1%
 Cells, no fill                   18,904           17,772
 Hold buffers                     4,666            1,258
 Clock buffers                    274              273
-SLVT share                       4.9%             23.2%
+SLVT share                       4.9%             17.5%
 WNS, SS (flow)                   +35.8 ps         +27.0 ps
 Worst hold, FF (flow)            +10.2 ps         +8.5 ps
 Router violations                0                0

@@ -15,18 +15,30 @@ rpm_engine,setup_slack_ns,0.047136
 rpm_engine,synth_cells,16881
 rpm_engine,timed_endpoints,31574
 rpm_engine,wire_length_um,474211
+rpm_slice,bench_cycles,2400
+rpm_slice,bench_fwd_descriptors,2400
 rpm_slice,bench_fwd_per_cycle,1
+rpm_slice,bench_fwd_stall_cycles,0
+rpm_slice,bench_hot_cycles,1500
+rpm_slice,bench_hot_fwd_descriptors,154
+rpm_slice,bench_hot_fwd_per_cycle,0.102667
+rpm_slice,bench_hot_fwd_stall_cycles,1346
+rpm_slice,bench_hot_rev_descriptors,1425
+rpm_slice,bench_hot_rev_per_cycle,0.95
+rpm_slice,bench_hot_rev_stall_cycles,75
+rpm_slice,bench_rev_descriptors,2400
 rpm_slice,bench_rev_latency_max,10
 rpm_slice,bench_rev_per_cycle,1
-rpm_slice,cell_area_um2,2710.44
-rpm_slice,core_area_um2,15367.2
-rpm_slice,die_area_um2,15367.2
+rpm_slice,bench_rev_stall_cycles,0
+rpm_slice,cell_area_um2,2375.26
+rpm_slice,core_area_um2,14263.8
+rpm_slice,die_area_um2,14263.8
 rpm_slice,excepted_endpoints,0
 rpm_slice,exceptions,4
-rpm_slice,hold_slack_ns,0.009903
+rpm_slice,hold_slack_ns,0.0095
 rpm_slice,period_ns,0.889
-rpm_slice,power_mw,52.4585
-rpm_slice,setup_slack_ns,0.051361
+rpm_slice,power_mw,51.5422
+rpm_slice,setup_slack_ns,0.043346
 rpm_slice,synth_cells,12287
 rpm_slice,timed_endpoints,13174
-rpm_slice,wire_length_um,202816
+rpm_slice,wire_length_um,195960

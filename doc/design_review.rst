@@ -270,6 +270,15 @@ no rebuild. R7 rebuilds the slice from its floorplan through placement, which ta
      - second6_credit_or
      - test=pending_full
      - rpm_slice
+   * - A1
+     - a1_held_row
+     - test=backpressure
+     - rpm_engine
+
+The project's own checks are planted as command faults on a bad input: the slice's floorplan
+check, scan shift and reset X check, and the top's floorplan check, per-instance IR (on a case of
+its own with one node at 20 mV), flat timing (on the flow's own extraction with the core clock cut
+to 700 ps) and IR feed points.
 
 R6 is not planted, because no honest form of it fails. The floorplan script derives the front strip
 from the channel widths and the utilization target, so another split of the channels changes the
@@ -369,9 +378,9 @@ Review of the design as built
 -----------------------------
 
 The design was read again once both levels had been routed and signed off, this time against the
-RTL, the testbench, the reference model and the run records. The findings below are those that
-concern the RTL of the top and the testbench. The slice's RTL was frozen for its layout and is
-unchanged.
+RTL, the testbench, the reference model, the constraints, the floorplan scripts, the run records
+and the layout pictures. The slice's RTL was frozen for its layout and is unchanged. Runs s5 and
+e6 are the layouts that answer the physical findings.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +404,32 @@ unchanged.
        (rev descriptor 13 of backpressure left with unknown bytes and nhctx beside hit 1 and
        status 0), and pass on the fix
      - fixed in the RTL, runs pass
+   * - A2
+     - The partition outline was 1.67:1 against about 2:3, and the 4 um of halo between the
+       back-to-back macros carried no rows.
+     - K1 and B0/B1, and B2/B3 and K2, abut with no gap, ch1 is 18 um, and the front strip is
+       sized again from the measured growth. The top's die, bump array and instance offsets follow.
+     - make check-floorplan-final holds width over height to 1.45 to 1.55 and the utilization to
+       54% within one point, and fails on the first outline (1.673). Run s5: 146.34 x 97.47 um,
+       1.501:1, 53.1%. Run e6: 302.67 x 283.23 um, 36 bumps
+     - fixed, both levels signed off on it
+   * - A3
+     - Hold buffers were a quarter of the slice's cells and two fifths of the top's own.
+     - Scan chains stitched again along the clock tree's leaves, delay cells for hold, the top's
+       input banks one buffer earlier, and no repair padding for coupling after routing. Port
+       budgets and derates stay.
+     - make hold-causes counts them by cause on both final layouts (runs/rpm_slice_s5.rst and
+       runs/rpm_engine_6.rst). Slice 4,666 to 1,258, top 6,819 to 2,108
+     - fixed. Input ports and SRAM pins keep most of what is left, set by the budgets, derates
+       and the SRAMs' own hold
+   * - A4
+     - The release bars were not met: the slice's mutants counted by the top's bench alone (25 of
+       30), no planted faults, no released views.
+     - New cases in four runs of the top's bench; each serious finding planted as a fault, the
+       own checks as command faults; the engine's LEF and Liberty under views/ as rebuilt views.
+     - signoff run --release at both levels (runs/release_3.rst). The top's bench alone catches 29
+       of 30 slice mutants and 20 of 20 in control logic
+     - see the release record
    * - A5
      - The storm spread its keys round-robin over the slices and printed its rates to three
        decimals over 2,400 cycles, which would hide a single lost cycle.
@@ -441,6 +476,14 @@ unchanged.
      - make reset-xcheck on the top's RTL, the slice's RTL and the slice's stitched netlist. make
        reset-xcheck-fails still fails on the copy without the credit count's reset
      - fixed in the check, all three pass
+   * - A10
+     - The README set synthesized cells beside an as-placed estimate, and the layout pictures
+       showed mainly the grid.
+     - The README gives the placed count by kind, and the pictures hide the grid and label the
+       macros and main units.
+     - README, runs/rpm_slice_layout.png and runs/rpm_engine_layout.png, from make
+       release-pictures
+     - fixed. The engine as placed has 100,932 instances against the plan's 101,000
    * - A11
      - EPOCH_LENGTH had a lower bound of 32 that the hardware did not enforce.
      - A write below 32 stores 32 and restarts the epoch with it.

@@ -392,26 +392,18 @@ sources.VSS = [
   ["M9", 273.300, 229.000],
   ["M9", 33.300, 271.000],
   ["M9", 33.300, 275.000],
-  ["M9", 33.300, 279.000],
   ["M9", 25.300, 271.000],
   ["M9", 25.300, 275.000],
-  ["M9", 25.300, 279.000],
   ["M9", 17.300, 271.000],
   ["M9", 17.300, 275.000],
-  ["M9", 17.300, 279.000],
   ["M9", 129.300, 271.000],
   ["M9", 129.300, 275.000],
-  ["M9", 129.300, 279.000],
   ["M9", 121.300, 271.000],
   ["M9", 121.300, 275.000],
-  ["M9", 121.300, 279.000],
   ["M9", 233.300, 271.000],
   ["M9", 233.300, 275.000],
-  ["M9", 233.300, 279.000],
   ["M9", 225.300, 271.000],
   ["M9", 225.300, 275.000],
-  ["M9", 225.300, 279.000],
   ["M9", 217.300, 271.000],
   ["M9", 217.300, 275.000],
-  ["M9", 217.300, 279.000],
 ]

@@ -50,18 +50,23 @@ for {set y $first} {$y + $half <= $die_h} {set y [expr {$y + $pitch}]} {
       lassign $strap net x1 y1 x2 y2
       if {$net ne $name || $x2 < $x - $half || $x1 > $x + $half || $y2 < $y - $half || $y1 > $y + $half} continue
       set centre [expr {($x1 + $x2) / 2.0}]
-      lappend landed [list $centre [expr {$x2 - $x1}]]
-      # Three feed points along the strap inside the pad
+      # Up to three feed points along the strap inside the pad. The straps stop short of the die's
+      # edge, so a point beyond a strap's end is left out.
+      set points 0
       foreach dy [list [expr {-$half / 2}] 0.0 [expr {$half / 2}]] {
-        dict lappend feeds $name [list M9 $centre [expr {$y + $dy}]]
+        set feed_y [expr {$y + $dy}]
+        if {$feed_y < $y1 + 0.5 || $feed_y > $y2 - 0.5} continue
+        dict lappend feeds $name [list M9 $centre $feed_y]
+        incr points
       }
+      if {$points} { lappend landed [list $centre [expr {$x2 - $x1}] $points] }
     }
     if {![llength $landed]} {
       error [format "bump at (%.1f, %.1f) lands on no M9 strap of %s" $x $y $name]
     }
     foreach strap $landed {
-      lassign $strap centre width
-      puts $map [format "B%d_%d,%s,%.1f,%.1f,M9,%.3f,%.3f,3" $column $row $name $x $y $centre $width]
+      lassign $strap centre width points
+      puts $map [format "B%d_%d,%s,%.1f,%.1f,M9,%.3f,%.3f,%d" $column $row $name $x $y $centre $width $points]
     }
     puts [dict get $loc $name] [format "%.3f, %.3f, %.1f, %s" $x $y $pad [expr {$name eq "VDD" ? $supply : 0.0}]]
     incr column

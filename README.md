@@ -9,61 +9,81 @@ descriptor paths, the crossbar, an AHB-Lite register slave, a chain map and a 64
 buffer. It places one hardened partition, rpm_slice, four times. Each slice holds a 4-way table of
 1,024 bindings and a table of pending learns.
 
-![Slice layout, run s4](runs/rpm_slice_layout.png)
+![Slice floorplan, run s5](runs/rpm_slice_layout.png)
 
-The picture shows the routed rpm_slice of run s4: the eight table macros upright along the north
-edge and every port on the south edge. Checks and figures come from the sign-off command
-`signoff` and the project's own scripts, which are listed in the specification's section on
-verification.
+The picture shows the routed rpm_slice of run s5 with its wires and supply grid left out: the
+eight table macros upright along the north edge, back to back in pairs around the three channels,
+and every port on the south edge. Checks and figures come from the sign-off command `signoff` and
+the project's own scripts, which are listed in the specification's section on verification.
 
 ## Status
 
-Both levels are routed, streamed to GDS and signed off: the whole sign-off run of each gives
-SIGNOFF PASS, the slice's on its run s4 layout and the top's on run e5 (report excerpts in
-`runs/rpm_slice_signoff.rst` and `runs/rpm_engine_signoff.rst`). The project's own checks pass
-on the same layouts, and `signoff/pending` lists no open item. The RTL was frozen at commit
-da31a2e; from there an RTL change needs a reason from a report, a review or a failing test. The
-slice's RTL is unchanged since. The top's reverse buffer and EPOCH_LENGTH register changed after
-the review of the design as built (findings A1 and A11 in `doc/design_review.rst`), so the top's
-layout of run e5 predates them and must be rebuilt.
+Release 1.0 is commit {RELEASE_COMMIT}. Both levels are routed, streamed to GDS and signed off on
+the outline of about 2:3: the whole sign-off run of each gives SIGNOFF PASS, the slice's on run s5
+and the top's on run e6, and both pass again with the release bars on a clean checkout
+(`runs/release_3.rst`). The project's own checks pass on the same layouts, and `signoff/pending`
+lists no open item.
+
+The RTL was frozen at commit da31a2e. The slice's RTL is unchanged since. The top's RTL changed
+once after the freeze, at commit d1297aa (the last RTL change), for two findings of the review of
+the design as built in `doc/design_review.rst`: the reverse buffer no longer relies on the register
+file holding its read data (A1, commit d3f694a), and EPOCH_LENGTH stores 32 for any smaller value
+(A11, commit d1297aa). From there an RTL change needs a reason from a report, a review or a failing
+test.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 1.125 GHz (889 ps) at SS, slice | setup slack +51.4 ps, sign-off extraction | s4 sign-off, a41f063 |
-| Hold at FF, slice | +9.9 ps | s4 sign-off, a41f063 |
-| Core clock at SS, top | setup slack +47.1 ps | e5 sign-off, ceac39a |
-| Hold at FF, top | +4.9 ps | e5 sign-off, ceac39a |
-| Flat timing across the hierarchy | func SS +45.3 ps, hold +20.0 ps at SS and +4.9 ps at FF; shift met | e5, `make flat-timing` |
-| Setup and hold uncertainty 27 ps and 8 ps | in both levels' SDC, held by the sdc check | e5 sign-off |
-| Port budgets: forward 355/400 ps, reverse 445/320 ps, AHB-Lite 1.0 ns | in the top's SDC, sdc and slack checks pass | e5 sign-off |
-| SLVT at most 25% of instances | slice 4.9%, top 0%, engine 3.5% | e5, `make check-engine` |
-| Partition utilization 54% | 55.4% | s4, `make check-floorplan-final` |
-| Plain channels at most 10 um | 9.978 um | e5, `make check-engine` |
-| Reverse latency at most 12 cycles | 10 cycles (FIGURE rev_latency_max) | test=latency, e5 sign-off |
-| One forward and one reverse descriptor a cycle | 2,400 and 2,400 in 2,400 cycles, no stall cycle (storm, keys at random) | test=workload, bench sign-off check |
-| Static IR, slice share 0.6% at storm power | VDD 0.49%, VSS 0.38% | s4 sign-off, a41f063 |
-| Static IR, top share 1.8% at storm power | VDD 1.52%, VSS 1.61% | e5 sign-off, ceac39a |
-| Static IR at most 3% per rail at 1.25 x storm, each instance | worst 2.49% (u_slice1, VSS) | e5, `make engine-ir-instances` |
-| About 101,000 instances and 37 SRAMs | about 68,000 logic cells after synthesis, 37 SRAMs | synthesis, e55163f and 3fcea69 |
+| Core clock 1.125 GHz (889 ps) at SS, slice | setup slack +43.3 ps, sign-off extraction | s5 sign-off, bdeb0e7 |
+| Hold at FF, slice | +9.5 ps | s5 sign-off, bdeb0e7 |
+| Core clock at SS, top | setup slack {E6_SETUP} ps | e6 sign-off, {E6_COMMIT} |
+| Hold at FF, top | {E6_HOLD} ps | e6 sign-off, {E6_COMMIT} |
+| Flat timing across the hierarchy | {FLAT} | e6, `make flat-timing` |
+| Setup and hold uncertainty 27 ps and 8 ps | in both levels' SDC, held by the sdc check | e6 sign-off |
+| Port budgets: forward 355/400 ps, reverse 445/320 ps, AHB-Lite 1.0 ns | in the top's SDC, sdc and slack checks pass | e6 sign-off |
+| SLVT at most 25% of instances | slice 17.5%, top 0%, engine 12.5% | e6, `make check-engine` |
+| Partition outline about 2:3, 54% utilization | 146.34 x 97.47 um (1.50:1), 53.1% | s5, `make check-floorplan-final` |
+| Plain channels at most 10 um | 9.948 um | e6, `make check-engine` |
+| Die area at most the locked goals | slice 14,264 um2 (goal 15,400), engine 85,725 um2 (goal 89,900) | s5 and e6 sign-off, goals check |
+| Reverse latency at most 12 cycles | 10 cycles (FIGURE rev_latency_max) | test=latency, s5 sign-off |
+| One forward and one reverse descriptor a cycle | 2,400 and 2,400 in 2,400 cycles, no stall cycle (storm, keys at random) | test=workload, s5 sign-off |
+| Static IR, slice share 0.6% at storm power | VDD 0.44%, VSS 0.39% | s5 sign-off, bdeb0e7 |
+| Static IR, top share 1.8% at storm power | {E6_IR} | e6 sign-off, {E6_COMMIT} |
+| Static IR at most 3% per rail at 1.25 x storm, each instance | {IR_INST} | e6, `make engine-ir-instances` |
+| About 101,000 instances and 37 SRAMs | 100,932 instances as placed, 37 SRAMs (below) | s5 and e6 |
+
+Outside the even-hash condition, one slice taking a lookup every cycle (test=hot_slice) lets 0.103
+forward and 0.950 reverse descriptors a cycle through. The specification states this as the
+engine's behaviour there.
 
 Paths through the SRAMs and their power rest on typical-only views, so the figures that involve
-them are estimates. The DRC deck ran on 191 of the top's 952 windows, as the sign-off command
-draws them. `make signoff` on clean checkouts repeated both verdicts and every recorded figure
-(`runs/release_1.rst`, `runs/release_2.rst`). At a release the slice's mutant score counts only
-the top's bench, which now catches 29 of 30 (96.7% against 85%) and 20 of 20 in the control
-draw. The top's own check catches 30 of 30 and 19 of 20. Its one survivor, the row 0 side-flop
-gate of the reverse buffer held open, cannot change an output since the buffer keeps R9's row in
-use (specification, section Verification). No `--release` run has been made.
+them are estimates. The DRC deck ran on the windows that the sign-off command draws at the top,
+not on the whole die. At a release the slice's mutant score counts only the top's bench, which
+catches 29 of 30 (96.7% against 85%) and 20 of 20 in the control draw. The top's own check
+catches 30 of 30 and 19 of 20. Its one survivor, the row 0 side-flop gate of the reverse buffer
+held open, cannot change an output since the buffer keeps R9's row in use (specification, section
+Verification).
 
-The partition's outline is 160.33 x 95.85 um (1.67:1 against the plan's "about 2:3"), set by the
-width of the macro row and the 54% target at the synthesized count. The top's die is 330.6 x
-271.9 um.
+Instances as placed, other than fill and decap:
 
-![Top layout, run e5](runs/rpm_engine_layout.png)
+| Kind | One slice | Four slices | Top's own | Engine |
+|---|---|---|---|---|
+| Logic cells | 14,122 | 56,488 | 22,406 | 78,894 |
+| Clock buffers and gates' trunk | 273 | 1,092 | 392 | 1,484 |
+| Hold buffers | 1,258 | 5,032 | 2,108 | 7,140 |
+| Tap cells | 2,111 | 8,444 | 4,933 | 13,377 |
+| SRAMs | 8 | 32 | 5 | 37 |
+| Total | 17,772 | 71,088 | 29,844 | 100,932 |
 
-The instance count is below the plan because the function as specified needs about 2,800
-registers a slice. The specification's section on sizing gives the counts and the choice of
-PENDING_LEARNS = 10.
+The plan's 101,000 was an as-placed estimate. After synthesis the engine has about 68,000 logic
+cells, because the function as specified needs about 2,800 registers a slice (the specification's
+section on sizing gives the counts and the choice of PENDING_LEARNS = 10). Scan, repair, the clock
+trees, hold buffers and taps bring it to the count above.
+
+![Top floorplan, run e6](runs/rpm_engine_layout.png)
+
+The top of run e6 is 302.67 x 283.23 um: the four slices with their port edges facing the spine,
+the chain map and the four buffer regfiles in one row along the spine, and the top's units where
+their registers cluster.
 
 ## Layout of the repository
 

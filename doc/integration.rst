@@ -1,7 +1,7 @@
 Bajada-RPM integration notes
 ============================
 
-The engine is delivered as one hard block, rpm_engine, of 302.67 x 275.13 um. It contains four
+The engine is delivered as one hard block, rpm_engine, of 302.67 x 283.23 um. It contains four
 placed instances of the hard partition rpm_slice, each 146.34 x 97.47 um, with the spine of the
 top's own logic and SRAMs between the two slice rows. The gateway uses eight engines, one per 800G
 port group. Inside the block, signals route on M1 to M7, and M8 and M9 carry power only. The chip
@@ -10,8 +10,8 @@ below.
 
 ::
 
-   y 275.13 | u_slice0 R0 | channel | u_slice1 R0 |   north: AHB-Lite, clocks and resets at the channel
-   y 177.66 |          spine, 80.19 um            |   west: fwd_in, rev_out    east: rev_in, fwd_out
+   y 283.23 | u_slice0 R0 | channel | u_slice1 R0 |   north: AHB-Lite, clocks and resets at the channel
+   y 185.76 |          spine, 88.29 um            |   west: fwd_in, rev_out    east: rev_in, fwd_out
    y 97.47  | u_slice2 MX | channel | u_slice3 MX |
    y 0      x 0     146.34       156.29       302.67   south: test ports at the channel
 
@@ -36,8 +36,8 @@ or lower.
 In the second case the reserved M6 stripes of the two engines are 50 um apart in y, and the bus
 between them must jog in the gap.
 
-The top row of bumps (y = 275 um) stands 0.13 um inside the north edge, so its 16 um pads reach
-7.9 um beyond the block. The chip must keep its own M9 clear of them there.
+The spine is 88.29 um, so that the sixth row of bumps (y = 275 um) and its 16 um pads lie wholly
+inside the block, 0.23 um from the north edge.
 
 
 Pins
@@ -125,12 +125,12 @@ Bus of the neighbouring engines
 
 A third of the M6 tracks over every slice belongs to the chip, for a bus between the two engines
 on either side of this one. M6 runs east to west at a 64 nm pitch, so the bus crosses the block
-over the north slice row (y 177.66 to 275.13 um) and the south slice row (y 0 to 97.47 um),
+over the north slice row (y 185.76 to 283.23 um) and the south slice row (y 0 to 97.47 um),
 through the channels between the slices. It does not cross the spine, whose M6 the engine uses
 for its own wires.
 
 The reserved tracks come in groups of 32 in every 96 (2.048 um in every 6.144 um), with one group
-centred on each slice row's horizontal mid-line, at y 48.735 um and y 226.395 um. Each row holds
+centred on each slice row's horizontal mid-line, at y 48.735 um and y 234.495 um. Each row holds
 15 whole groups, 480 tracks, and two part groups at its edges. The slices route nothing and
 place no supply strap on these tracks, and the top routes no M6 over the slices. The chip router
 must keep the neighbours' bus on them and must add no vias down into the block there. The bus

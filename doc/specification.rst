@@ -1093,14 +1093,14 @@ them. The storm run (test=workload) gives the activity:
 
    * - Item
      - Power at the workload (mW)
-   * - one slice, from the slice's sign-off run
-     - 52.5
-   * - the top's own cells and five macros
-     - 48.7
+   * - one slice, from the slice's sign-off run (s5)
+     - 51.5
+   * - the top's own cells and five macros (run e6)
+     - 53.4
    * - one buffer regfile
      - 6.25
-   * - engine, sign-off's total in run e5
-     - 265.1, or 2.9 W/mm2 on the die
+   * - engine, sign-off's total in run e6
+     - 259.5, or 3.0 W/mm2 on the die
 
 That is well above the 1.6 W/mm2 at which a plain grid on 50 um bumps drops 1.3%, so the top's
 grid is denser than the slice's. M7 straps of 0.544 um stand 5.4 um apart a net and land on
@@ -1111,10 +1111,11 @@ supply stripes.
 
 Run e4, with 1.6 um M8 and M9 at 8 um and 0.12 um SRAM straps, dropped 2.68% (VDD) and 2.36%
 (VSS) against the top's 1.8%, with the worst points at the buffer regfiles and at u_slice1's
-supply pins. In run e5, with the grid above, sign-off finds 1.52% on VDD (at regfile
-g_window[2]) and 1.61% on VSS (at u_slice1's pins). The project's script for each instance adds
-1.25 times the top's drop at that instance's supply pins in that run to 1.25 times the slice's
-own drop (VDD 0.49%, VSS 0.38%). The worst rail is u_slice1's VSS at 2.49% of the 3% limit:
+supply pins. Run e5, with the grid above on the first outline, dropped 1.52% and 1.61%. In run e6,
+on the 302.67 x 283.23 um die with 36 bumps, sign-off finds 1.38% on VDD (at the answer regfile)
+and 1.51% on VSS (at regfile g_window[1]). The project's script for each instance adds 1.25 times
+the top's drop at that instance's supply pins in that run to 1.25 times the slice's own drop (VDD
+0.44%, VSS 0.39% in run s5). The worst rail is u_slice2's VSS at 2.16% of the 3% limit:
 
 .. list-table::
    :header-rows: 1
@@ -1123,17 +1124,17 @@ own drop (VDD 0.49%, VSS 0.38%). The worst rail is u_slice1's VSS at 2.49% of th
      - VDD (%)
      - VSS (%)
    * - u_slice0
-     - 2.09
-     - 2.19
+     - 1.81
+     - 2.04
    * - u_slice1
-     - 2.19
-     - 2.49
+     - 1.92
+     - 1.89
    * - u_slice2
-     - 1.97
-     - 1.96
+     - 1.87
+     - 2.16
    * - u_slice3
-     - 2.03
-     - 2.26
+     - 2.08
+     - 1.99
 
 These figures rest on the SRAMs' typical-only views and on sign-off's power for them, so they are
 estimates as far as the macros go.

@@ -20,6 +20,8 @@ e2    (3)      clock tree    +23.6     0        +9.3      9        n/a   n/a
 e3    (6)      route         +32.7     0        +5.1      11 (7)   0     4,546 (2)
 e4    (8)      route, ECO    +39.4     0        +4.3      18       0     n/a
 e5    (9)      route, ECO    +47.1     0        +4.9      22       0     4,379 (2)
+s5    0f6d94b  route         +43.3     0        +9.5      73 (10)  0     2,375
+e6    34cc0fd  route         +39.6     0        +3.0      5        0     3,952 (2)
 ===== ======== ============= ========= ======== ========= ======== ===== ==========
 
 Runs s1 and s2 are recorded in ``rpm_slice_s1.rst``.
@@ -57,7 +59,14 @@ The top's run e5 is recorded in ``rpm_engine_5.rst``, and its whole sign-off in
 
 (9) The commit that adds ``rpm_engine_5.rst``.
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option: the slice's row by its
-whole run at commit a41f063, the top's by the whole run of e5.
+Run s5, on the outline of about 2:3, is recorded in ``rpm_slice_s5.rst`` and its whole sign-off in
+``rpm_slice_signoff.rst``; its WNS and hold come from that sign-off. The top's run e6 on it is
+recorded in ``rpm_engine_6.rst`` and its whole sign-off in ``rpm_engine_signoff.rst``.
 
-``make signoff`` on a clean checkout is recorded in ``release_1.rst`` and ``release_2.rst``.
+(10) At global route before repair, one track over at each, with free tracks left.
+
+``signoff.csv`` is written by the sign-off command's ``--record`` option: the slice's row by the
+whole run of s5, the top's by the whole run of e6.
+
+``make signoff`` on a clean checkout is recorded in ``release_1.rst`` and ``release_2.rst``, and
+``make release`` (release 1.0) in ``release_3.rst``.

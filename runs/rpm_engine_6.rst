@@ -100,8 +100,11 @@ Spine                            80.19 um         88.29 um
 Bumps                            35               36
 Hold buffers                     6,819            2,108
 Top cells, no fill               34,645           29,848
-WNS, SS (sign-off)               +47.1 ps         see below
-Worst hold, FF (sign-off)        +4.9 ps          see below
+WNS, SS (sign-off)               +47.1 ps         +39.6 ps
+Worst hold, FF (sign-off)        +4.9 ps          +3.0 ps
+Static drop VDD / VSS            1.52 / 1.61%     1.38 / 1.51%
+Worst instance at 1.25 x storm   2.49%            2.16%
+Power at the workload            265.1 mW         259.5 mW
 WNS, SS (flow, routed)           n/a              +35.6 ps
 Worst hold, FF (flow, routed)    n/a              +2.9 ps
 Global route overflow            22               5
@@ -110,3 +113,26 @@ Router violations                0                0
 
 The top's own cells other than fill are 22,406 of logic, 392 clock buffers, 2,108 hold buffers,
 4,933 taps, and the five SRAMs beside the four slices (29,848 with the slices as four).
+
+Sign-off
+--------
+
+The whole sign-off of e6, run at commit 34cc0fd with ``--record``, passed with 31 checks passed,
+among them ir, drc, levels (the slice run s5 on the same files), rebuilt (the released views) and
+faults (ten of ten). Its own extraction gives +39.6 ps of setup slack at SS and +3.0 ps of hold at
+FF. The static drop at the workload's 259.5 mW is 1.38% on VDD, at the answer regfile, and 1.51%
+on VSS, at the window regfile g_window[1], against the top's 1.8%. Excerpts are in
+``rpm_engine_signoff.rst``.
+
+The project's own checks pass on the same layout. Flat timing across both levels on sign-off's
+extraction gives func SS +35.8 ps with hold +20.5 ps at SS and +4.9 ps at FF, and shift meets.
+The per-instance drop at 1.25 times storm power is worst at u_slice2's VSS, 2.16% of the 3%:
+
+============ ======== ========
+Instance     VDD (%)  VSS (%)
+============ ======== ========
+u_slice0     1.81     2.04
+u_slice1     1.92     1.89
+u_slice2     1.87     2.16
+u_slice3     2.08     1.99
+============ ======== ========

@@ -1,20 +1,32 @@
 name,figure,value
+rpm_engine,bench_cycles,2400
+rpm_engine,bench_fwd_descriptors,2400
 rpm_engine,bench_fwd_per_cycle,1
+rpm_engine,bench_fwd_stall_cycles,0
+rpm_engine,bench_hot_cycles,1500
+rpm_engine,bench_hot_fwd_descriptors,154
+rpm_engine,bench_hot_fwd_per_cycle,0.102667
+rpm_engine,bench_hot_fwd_stall_cycles,1346
+rpm_engine,bench_hot_rev_descriptors,1425
+rpm_engine,bench_hot_rev_per_cycle,0.95
+rpm_engine,bench_hot_rev_stall_cycles,75
+rpm_engine,bench_rev_descriptors,2400
 rpm_engine,bench_rev_latency_max,10
 rpm_engine,bench_rev_per_cycle,1
-rpm_engine,cell_area_um2,4379.07
-rpm_engine,core_area_um2,89898.3
-rpm_engine,die_area_um2,89898.3
+rpm_engine,bench_rev_stall_cycles,0
+rpm_engine,cell_area_um2,3952.39
+rpm_engine,core_area_um2,85725.2
+rpm_engine,die_area_um2,85725.2
 rpm_engine,excepted_endpoints,328
 rpm_engine,exceptions,17
-rpm_engine,hold_slack_ns,0.004936
+rpm_engine,hold_slack_ns,0.003049
 rpm_engine,max_delays_ns,12.889
 rpm_engine,period_ns,0.889
-rpm_engine,power_mw,265.118
-rpm_engine,setup_slack_ns,0.047136
-rpm_engine,synth_cells,16881
+rpm_engine,power_mw,259.528
+rpm_engine,setup_slack_ns,0.039624
+rpm_engine,synth_cells,16948
 rpm_engine,timed_endpoints,31574
-rpm_engine,wire_length_um,474211
+rpm_engine,wire_length_um,455895
 rpm_slice,bench_cycles,2400
 rpm_slice,bench_fwd_descriptors,2400
 rpm_slice,bench_fwd_per_cycle,1

@@ -35,9 +35,9 @@ test.
 |---|---|---|
 | Core clock 1.125 GHz (889 ps) at SS, slice | setup slack +43.3 ps, sign-off extraction | s5 sign-off, bdeb0e7 |
 | Hold at FF, slice | +9.5 ps | s5 sign-off, bdeb0e7 |
-| Core clock at SS, top | setup slack {E6_SETUP} ps | e6 sign-off, {E6_COMMIT} |
-| Hold at FF, top | {E6_HOLD} ps | e6 sign-off, {E6_COMMIT} |
-| Flat timing across the hierarchy | {FLAT} | e6, `make flat-timing` |
+| Core clock at SS, top | setup slack +39.6 ps | e6 sign-off, 34cc0fd |
+| Hold at FF, top | +3.0 ps | e6 sign-off, 34cc0fd |
+| Flat timing across the hierarchy | func SS +35.8 ps, hold +20.5 ps at SS and +4.9 ps at FF; shift met | e6, `make flat-timing` |
 | Setup and hold uncertainty 27 ps and 8 ps | in both levels' SDC, held by the sdc check | e6 sign-off |
 | Port budgets: forward 355/400 ps, reverse 445/320 ps, AHB-Lite 1.0 ns | in the top's SDC, sdc and slack checks pass | e6 sign-off |
 | SLVT at most 25% of instances | slice 17.5%, top 0%, engine 12.5% | e6, `make check-engine` |
@@ -47,8 +47,8 @@ test.
 | Reverse latency at most 12 cycles | 10 cycles (FIGURE rev_latency_max) | test=latency, s5 sign-off |
 | One forward and one reverse descriptor a cycle | 2,400 and 2,400 in 2,400 cycles, no stall cycle (storm, keys at random) | test=workload, s5 sign-off |
 | Static IR, slice share 0.6% at storm power | VDD 0.44%, VSS 0.39% | s5 sign-off, bdeb0e7 |
-| Static IR, top share 1.8% at storm power | {E6_IR} | e6 sign-off, {E6_COMMIT} |
-| Static IR at most 3% per rail at 1.25 x storm, each instance | {IR_INST} | e6, `make engine-ir-instances` |
+| Static IR, top share 1.8% at storm power | VDD 1.38%, VSS 1.51% | e6 sign-off, 34cc0fd |
+| Static IR at most 3% per rail at 1.25 x storm, each instance | worst 2.16% (u_slice2, VSS) | e6, `make engine-ir-instances` |
 | About 101,000 instances and 37 SRAMs | 100,932 instances as placed, 37 SRAMs (below) | s5 and e6 |
 
 Outside the even-hash condition, one slice taking a lookup every cycle (test=hot_slice) lets 0.103

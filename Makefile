@@ -27,14 +27,14 @@ ci-function:
 	signoff run signoff/rpm_engine.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/engine_function
 	signoff run signoff/rpm_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slice_function
 
-# Sign-off from the committed files: both levels to GDS and views, the whole sign-off of the slice,
-# then of the top, which reads the slice's run, then the project's own checks. A release runs the
-# same with the sign-off's release bars.
+# Sign-off from the committed files: both levels to GDS and views, with the routed timing of each,
+# the whole sign-off of the slice, then of the top, which reads the slice's run, then the project's
+# own checks. A release runs the same with the sign-off's release bars.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan-final check-engine check-sources engine-ir-instances flat-timing \
   scan-sim-slice scan-sim-engine reset-xcheck hold-causes
 
-signoff: engine-final engine-bumps engine-views
+signoff: route-slice engine-final engine-bumps engine-views
 	signoff run signoff/rpm_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/rpm_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) $(OWN_CHECKS)

@@ -18,7 +18,7 @@ the project's own scripts, which are listed in the specification's section on ve
 
 ## Status
 
-Release 1.0 is commit ceaee27. Both levels are routed, streamed to GDS and signed off on
+Release 1.0 is commit f7b9886. Both levels are routed, streamed to GDS and signed off on
 the outline of about 2:3: the whole sign-off run of each gives SIGNOFF PASS, the slice's on run s5
 and the top's on run e6, and both pass again with the release bars on a clean checkout
 (`runs/release_3.rst`). The project's own checks pass on the same layouts, and `signoff/pending`

@@ -1,10 +1,12 @@
-# Floorplan check of the top: SLVT share, channels, pin sides, orientation, routing layers and die
+# Floorplan check of the top: SLVT share, channels, pin sides, orientation, routing layers, die, and
+# the bus stripes across both rows in the layout of both levels and in the engine's abstract
 
 .PHONY: check-engine check-engine-fails check-sources check-sources-fails
 
 check-engine: $(BUILD)/rpm_engine/final.def
 	$(PYTHON) scripts/check_engine.py $(BUILD)/rpm_engine/final.def --slice-def $(BUILD)/rpm_slice/final.def \
-	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef --pending signoff/pending
+	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef --abstract $(BUILD)/rpm_engine/views/rpm_engine.lef \
+	  --pending signoff/pending
 
 # The bad case has u_slice3 upright, wide channels (12 um with the first outline), an SLVT cell, and M6 and M8 wires where they may not run.
 # With its north row lowered, the spine leaves no M4 track beside the chain map.

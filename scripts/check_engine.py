@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the top's layout and its flow settings to the engine's floorplan targets."""
+"""Hold the top's layout, its abstract and its flow settings to the engine's floorplan targets."""
 
 import argparse
 import fnmatch
@@ -78,6 +78,13 @@ def read_flow(folder):
     flow["places"] = {f"u_slice{index}": (column, row, orient) for index, column, row, orient in
                       re.findall(r"(\d)\s+\{(\w+)\s+(\w+)\s+(\w+)\}", places.group(1))}
     flow["top_signal_layer"] = int(layers.group(2))
+    flow["bus"] = {}
+    for key, pattern in (("layer", r"^\s*set\s+bus_layer\s+(\S+)"), ("tracks", r"^\s*set\s+bus_group_tracks\s+(\d+)"),
+                         ("pitch", r"^\s*set\s+bus_track_pitch\s+([\d.]+)")):
+        found = re.search(pattern, texts["setup.tcl"], re.M)
+        if not found:
+            raise Unreadable(f"{folder}/setup.tcl: no bus stripe setting {key}")
+        flow["bus"][key] = found.group(1)
     flow["m6_blocked"] = bool(re.search(r"foreach inst \$slices.*?dbObstruction_create \$block \$m6",
                                         texts["floorplan.tcl"], re.S))
 
@@ -95,14 +102,25 @@ def read_lef(paths):
     masters = {}
     widths = {}
     pitches = {}
+    vias = {}
     for path in paths:
-        name = pin = layer = None
+        name = pin = layer = via = None
         use = ""
         for line in read_text(path).splitlines():
             words = line.split()
             if not words:
                 continue
-            if words[0] == "LAYER" and name is None and len(words) == 2:
+            if words[0] == "VIA" and name is None and len(words) >= 2:
+                via, layer = words[1], None
+                vias[via] = {}
+            elif via is not None:
+                if words[0] == "LAYER":
+                    layer = words[1]
+                elif words[0] == "RECT" and layer:
+                    vias[via].setdefault(layer, []).append(tuple(float(v) for v in words[1:5]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == via:
+                    via = layer = None
+            elif words[0] == "LAYER" and name is None and len(words) == 2:
                 layer = words[1]
             elif words[0] == "WIDTH" and name is None and layer:
                 widths.setdefault(layer, float(words[1]))
@@ -131,7 +149,32 @@ def read_lef(paths):
                 pin = layer = None
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
-    return masters, widths, pitches
+    return masters, widths, pitches, vias
+
+
+# The engine's abstract: size, pin shapes and obstructions by layer
+def read_abstract(path, name):
+    text = read_text(path)
+    macro = re.search(rf"^MACRO {re.escape(name)}\b(.*?)^END {re.escape(name)}\b", text, re.S | re.M)
+    if not macro:
+        raise Unreadable(f"{path}: no MACRO {name}")
+    body = macro.group(1)
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+    obs = re.search(r"^\s*OBS\b(.*?)^\s*END\s*$", body, re.S | re.M)
+    if not size or not obs:
+        raise Unreadable(f"{path}: no SIZE or OBS in {name}")
+    abstract = {"size": (float(size.group(1)), float(size.group(2))), "obs": {}, "pins": []}
+    for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)*)", obs.group(1)):
+        for rect in re.findall(r"RECT\s+([^;]*);", rects):
+            values = rect.split()
+            if len(values) != 4:
+                raise Unreadable(f"{path}: unparsed obstruction RECT {rect.strip()}")
+            abstract["obs"].setdefault(layer, []).append(tuple(float(v) for v in values))
+    for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+        for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)*)", pin_body):
+            for rect in re.findall(r"RECT\s+([^;]*);", rects):
+                abstract["pins"].append((pin, layer, tuple(float(v) for v in rect.split())))
+    return abstract
 
 
 # DEF
@@ -177,6 +220,7 @@ def read_def(path, masters, routes=True):
         return design
 
     design["pins"] = {}
+    design["pin_shapes"] = []
     for item in section(text, "PINS", path).split(";"):
         match = re.match(r"\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)", item)
         if not match:
@@ -188,10 +232,16 @@ def read_def(path, masters, routes=True):
             "special": "+ SPECIAL" in item or re.search(r"USE (POWER|GROUND)", item) is not None,
             "layers": re.findall(r"LAYER\s+(\w+)", item),
             "place": (int(place.group(2)) / scale, int(place.group(3)) / scale) if place else None}
+        design["pin_shapes"] += pin_shapes(match.group(1).replace("\\", ""), item, scale, path)
 
     design["blockages"] = [(layer,) + tuple(int(v) / scale for v in box) for layer, *box in re.findall(
         r"-\s+LAYER\s+(\w+)[^;]*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
         section(text, "BLOCKAGES", path, required=False))]
+
+    design["tracks"] = {}
+    for start, count, step, layer in re.findall(r"^TRACKS\s+Y\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\w+)", text, re.M):
+        design["tracks"].setdefault(layer, []).extend((int(start) + i * int(step)) / scale for i in range(int(count)))
+    design["via_defs"] = read_vias(section(text, "VIAS", path, required=False), scale, path)
 
     # Wires: (net, layer, box of the centre line, width or None) and vias: (net, via, x, y)
     design["wires"], design["vias"] = read_routes(section(text, "NETS", path), scale, path)
@@ -199,6 +249,73 @@ def read_def(path, masters, routes=True):
     design["special_use"] = dict(re.findall(r"^\s*-\s+(\S+)[^;]*?\+\s+USE\s+(\w+)",
                                             section(text, "SPECIALNETS", path), re.M | re.S))
     return design
+
+
+# Rectangles of a shape turned by a DEF orientation about its origin
+def turn(box, orient):
+    x1, y1, x2, y2 = box
+    corners = {"N": [(x1, y1), (x2, y2)], "S": [(-x1, -y1), (-x2, -y2)], "W": [(-y1, x1), (-y2, x2)],
+               "E": [(y1, -x1), (y2, -x2)], "FN": [(-x1, y1), (-x2, y2)], "FS": [(x1, -y1), (x2, -y2)],
+               "FW": [(y1, x1), (y2, x2)], "FE": [(-y1, -x1), (-y2, -x2)]}.get(orient)
+    if corners is None:
+        raise Unreadable(f"orientation {orient}: not a DEF orientation")
+    (a, b), (c, d) = corners
+    return (min(a, c), min(b, d), max(a, c), max(b, d))
+
+
+# Pin shapes: (pin, layer, box) for every port
+def pin_shapes(name, item, scale, path):
+    shapes = []
+    ports = item.split("+ PORT")[1:] if "+ PORT" in item else [item]
+    for port in ports:
+        place = re.search(r"(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", port)
+        layers = re.findall(r"LAYER\s+(\w+)(?:\s+\w+\s+\d+)?\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
+        if layers and not place:
+            raise Unreadable(f"{path}: pin {name} has a shape but no placement")
+        for layer, *box in layers:
+            x0, y0 = int(place.group(2)) / scale, int(place.group(3)) / scale
+            box = turn(tuple(int(v) / scale for v in box), place.group(4))
+            shapes.append((name, layer, (x0 + box[0], y0 + box[1], x0 + box[2], y0 + box[3])))
+    return shapes
+
+
+# Vias of the DEF's own VIAS section: {name: {layer: [box]}}, from rectangles or a via rule's cut array
+def read_vias(body, scale, path):
+    vias = {}
+    for item in body.split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", item, re.S)
+        if not match:
+            if item.strip():
+                raise Unreadable(f"{path}: unparsed via: {item.strip()[:80]}")
+            continue
+        name, rest = match.groups()
+        shapes = {}
+        for layer, *box in re.findall(r"RECT\s+(\w+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest):
+            shapes.setdefault(layer, []).append(tuple(int(v) / scale for v in box))
+        if "VIARULE" in rest:
+            fields = {}
+            for key in ("CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE", "ROWCOL"):
+                found = re.search(rf"\+\s+{key}\s+([^+]*)", rest)
+                if not found:
+                    raise Unreadable(f"{path}: via {name} has no {key}")
+                fields[key] = found.group(1).split()
+            if re.search(r"\+\s+(ORIGIN|OFFSET|PATTERN)", rest):
+                raise Unreadable(f"{path}: via {name} has an origin, offset or pattern, which this check does not read")
+            cut_w, cut_h = (int(v) / scale for v in fields["CUTSIZE"])
+            space_x, space_y = (int(v) / scale for v in fields["CUTSPACING"])
+            bottom_x, bottom_y, top_x, top_y = (int(v) / scale for v in fields["ENCLOSURE"])
+            rows, columns = (int(v) for v in fields["ROWCOL"])
+            width = columns * cut_w + (columns - 1) * space_x
+            height = rows * cut_h + (rows - 1) * space_y
+            bottom, _cut, top = fields["LAYERS"]
+            shapes.setdefault(bottom, []).append((-width / 2 - bottom_x, -height / 2 - bottom_y,
+                                                  width / 2 + bottom_x, height / 2 + bottom_y))
+            shapes.setdefault(top, []).append((-width / 2 - top_x, -height / 2 - top_y,
+                                               width / 2 + top_x, height / 2 + top_y))
+        if not shapes:
+            raise Unreadable(f"{path}: via {name} has no shapes")
+        vias[name] = shapes
+    return vias
 
 
 def read_routes(body, scale, path):
@@ -252,6 +369,131 @@ def wire_box(wire, widths):
     return (x1 - half, y1, x2 + half, y2)
 
 
+# Bus stripes
+def stripes_of_row(low, high, group, period):
+    middle = (low + high) / 2
+    stripes = []
+    steps = int((high - low) / 2 / period) + 2
+    for step in range(-steps, steps + 1):
+        a = max(low, middle + step * period - group / 2)
+        b = min(high, middle + step * period + group / 2)
+        if b > a + 1e-9:
+            stripes.append((a, b))
+    return stripes
+
+
+def uncovered(rects, region, skip=()):
+    """The first point of region that no rectangle covers, leaving out the y ranges in skip."""
+    x1, y1, x2, y2 = region
+    cuts = sorted({y1, y2} | {v for r in rects for v in (r[1], r[3]) if y1 < v < y2} |
+                  {v for s in skip for v in s if y1 < v < y2})
+    for a, b in zip(cuts, cuts[1:]):
+        if b - a < 1e-9 or any(s[0] <= a + 1e-9 and b <= s[1] + 1e-9 for s in skip):
+            continue
+        spans = sorted((r[0], r[2]) for r in rects if r[1] <= a + 1e-9 and r[3] >= b - 1e-9)
+        reach = x1
+        for left, right in spans:
+            if left > reach + 1e-9:
+                break
+            reach = max(reach, right)
+        if reach < x2 - 1e-9:
+            return (reach, (a + b) / 2)
+    return None
+
+
+def layer_shapes(design, layer, widths, tech_vias, path):
+    """Every shape of the design on one layer: (owner, box)."""
+    shapes = []
+    for wires in (design["wires"], design["special_wires"]):
+        shapes += [(w[0], wire_box(w, widths)) for w in wires if w[1] == layer]
+    for vias in (design["vias"], design["special_vias"]):
+        for net, name, x, y in vias:
+            geometry = design["via_defs"].get(name) or tech_vias.get(name)
+            if geometry is None:
+                raise Unreadable(f"{path}: via {name} of net {net} is defined nowhere")
+            shapes += [(net, (x + b[0], y + b[1], x + b[2], y + b[3])) for b in geometry.get(layer, [])]
+    shapes += [(f"pin {p}", box) for p, l, box in design["pin_shapes"] if l == layer]
+    return shapes
+
+
+def placed(box, component, size):
+    """A shape of a block in the coordinates of the level that places it."""
+    turned = turn(box, component["def_orient"])
+    frame = turn((0.0, 0.0) + size, component["def_orient"])
+    dx = component["box"][0] - frame[0]
+    dy = component["box"][1] - frame[1]
+    return (turned[0] + dx, turned[1] + dy, turned[2] + dx, turned[3] + dy)
+
+
+def check_bus(top, slice_design, boxes, masters, widths, tech_vias, abstract, bus, paths, figures, fail):
+    layer, group, pitch = bus["layer"], bus["tracks"] * bus["pitch"], bus["pitch"]
+    period = 3 * group
+    die = top["die"]
+    rows = sorted({(b[1], b[3]) for b in boxes.values()})
+    stripes = [s for low, high in rows for s in stripes_of_row(low, high, group, period)]
+    tracks = [y for y in top["tracks"].get(layer, []) if any(a <= y - pitch / 4 and y + pitch / 4 <= b for a, b in stripes)]
+    figures.append(("bus_tracks", "bus_stripes", f"{len(stripes)} over {len(rows)} rows, "
+                    f"{len(tracks)} {layer} tracks from x {die[0]:.3f} to {die[2]:.3f}", bool(tracks)))
+    if not tracks:
+        fail("bus_tracks", f"no {layer} track of the top lies in a bus stripe")
+
+    def on_stripe(box):
+        return box[0] < die[2] and box[2] > die[0] and any(box[1] < b - 5e-4 and box[3] > a + 5e-4 for a, b in stripes)
+
+    # Shapes of the top and of each placed slice
+    top_hits = [(o, b) for o, b in layer_shapes(top, layer, widths, tech_vias, paths["top"]) if on_stripe(b)]
+    slice_shapes = layer_shapes(slice_design, layer, widths, tech_vias, paths["slice"])
+    size = masters["rpm_slice"]["size"]
+    slice_hits = []
+    for name in sorted(boxes):
+        component = top["components"][name]
+        slice_hits += [(f"{name}/{o}", p) for o, b in slice_shapes for p in [placed(b, component, size)] if on_stripe(p)]
+    figures.append(("bus_tracks", "bus_stripe_shapes", f"{len(top_hits)} of the top, {len(slice_hits)} of the slices "
+                    f"({len(slice_shapes)} {layer} shapes a slice)", not top_hits and not slice_hits))
+    for level, hits in (("top", top_hits), ("slice", slice_hits)):
+        if hits:
+            owner, box = hits[0]
+            fail("bus_tracks", f"{len(hits)} {level} shapes on {layer} bus stripes, such as {owner} at "
+                               f"({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f})")
+
+    # Routing blockages over every stripe from edge to edge
+    blockages = [b[1:] for b in top["blockages"] if b[0] == layer]
+    open_stripes = [s for s in stripes if uncovered(blockages, (die[0], s[0], die[2], s[1]))]
+    figures.append(("bus_tracks", "bus_stripe_blockages", f"{len(stripes) - len(open_stripes)} of {len(stripes)} "
+                    f"stripes blocked from edge to edge", not open_stripes))
+    for a, b in open_stripes[:3]:
+        point = uncovered(blockages, (die[0], a, die[2], b))
+        fail("bus_tracks", f"no {layer} routing blockage at ({point[0]:.3f}, {point[1]:.3f}) on the stripe at y {a:.3f}")
+
+    # The abstract: the stripes open on the bus layer, everything else obstructed
+    if abs(abstract["size"][0] - (die[2] - die[0])) > 1e-3 or abs(abstract["size"][1] - (die[3] - die[1])) > 1e-3:
+        fail("bus_tracks", f"the abstract is {abstract['size'][0]} x {abstract['size'][1]} um, the die "
+                           f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f}")
+    closed = [s for s in stripes for r in abstract["obs"].get(layer, []) if
+              r[0] < die[2] and r[2] > die[0] and r[1] < s[1] - 5e-4 and r[3] > s[0] + 5e-4]
+    opened = uncovered(abstract["obs"].get(layer, []), die, skip=stripes)
+    pins = [(p, b) for p, l, b in abstract["pins"] if l == layer and on_stripe(b)]
+    other = {}
+    for number in range(1, 10):
+        name = f"M{number}"
+        if name != layer:
+            gap = uncovered(abstract["obs"].get(name, []), die)
+            if gap:
+                other[name] = gap
+    figures.append(("bus_tracks", "abstract_bus_layer", f"{len(stripes) - len({s for s in closed})} of {len(stripes)} "
+                    f"stripes open, {'open' if opened else 'obstructed'} elsewhere, {len(pins)} pins on stripes, "
+                    f"other layers {'open at ' + ' '.join(other) if other else 'obstructed'}",
+                    not closed and not opened and not pins and not other))
+    for stripe in sorted(set(closed))[:3]:
+        fail("bus_tracks", f"the abstract obstructs {layer} on the stripe at y {stripe[0]:.3f}")
+    if opened:
+        fail("bus_tracks", f"the abstract leaves {layer} open at ({opened[0]:.3f}, {opened[1]:.3f}), off the stripes")
+    if pins:
+        fail("bus_tracks", f"{len(pins)} pin shapes of the abstract on {layer} bus stripes, such as {pins[0][0]}")
+    for name, gap in other.items():
+        fail("bus_tracks", f"the abstract leaves {name} open at ({gap[0]:.3f}, {gap[1]:.3f})")
+
+
 # SLVT share
 def vt_count(design, masters):
     counted = slvt = 0
@@ -264,7 +506,19 @@ def vt_count(design, masters):
     return slvt, counted
 
 
-def check(top, slice_design, masters, widths, pitches, flow, limits, figures, failures):
+# The slice's reserved stripes, which the top's bus stripes must repeat
+def read_slice_bus(path):
+    text = read_text(path)
+    bus = {}
+    for key, name in (("layer", "reserved_layer"), ("tracks", "reserved_group_tracks"), ("pitch", "reserved_track_pitch")):
+        found = re.search(rf"^\s*set\s+{name}\s+(\S+)", text, re.M)
+        if not found:
+            raise Unreadable(f"{path}: no {name}")
+        bus[key] = found.group(1)
+    return bus
+
+
+def check(top, slice_design, masters, widths, pitches, flow, limits, figures, failures, extra):
     def fail(check_name, text):
         failures.append((check_name, text))
 
@@ -482,6 +736,13 @@ def check(top, slice_design, masters, widths, pitches, flow, limits, figures, fa
     for name in loose:
         fail("die", f"{name} does not stand in its corner of the die")
 
+    # Bus stripes of the neighbouring engines, across both rows
+    if flow["bus"] != extra["slice_bus"]:
+        fail("bus_tracks", f"the top's bus stripes {flow['bus']} differ from the slice's reserved stripes {extra['slice_bus']}")
+    bus = {"layer": flow["bus"]["layer"], "tracks": int(flow["bus"]["tracks"]), "pitch": float(flow["bus"]["pitch"])}
+    check_bus(top, slice_design, boxes, masters, widths, extra["tech_vias"], extra["abstract"], bus, extra["paths"],
+              figures, fail)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -489,6 +750,8 @@ def main():
     parser.add_argument("--slice-def", default="build/rpm_slice/final.def")
     parser.add_argument("--slice-lef", default="build/rpm_slice/views/rpm_slice.lef")
     parser.add_argument("--flow", default="flow/rpm_engine")
+    parser.add_argument("--abstract", default="build/rpm_engine/views/rpm_engine.lef", help="the engine's abstract")
+    parser.add_argument("--slice-settings", default="flow/rpm_slice/settings.tcl")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--slvt", type=float, default=25.0, help="SLVT share limit, percent of the standard cells other than fill, decap and tap")
     parser.add_argument("--channel", type=float, default=10.0, help="channel width limit, um")
@@ -505,20 +768,23 @@ def main():
         "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef", "fakeram_256x128.lef",
         "fakeregfile_64x64.lef")]
     lefs.append(args.slice_lef)
-    checks = ("slvt_share", "channels", "pin_sides", "orientation", "layers", "m6_over_slices", "die")
+    checks = ("slvt_share", "channels", "pin_sides", "orientation", "layers", "m6_over_slices", "die", "bus_tracks")
     figures = []
     failures = []
     try:
-        for path in lefs + [args.def_file, args.slice_def]:
+        for path in lefs + [args.def_file, args.slice_def, args.abstract, args.slice_settings]:
             if not os.path.isfile(path):
                 raise Unreadable(f"{path}: no such file")
         flow = read_flow(args.flow)
-        masters, widths, pitches = read_lef(lefs)
+        masters, widths, pitches, tech_vias = read_lef(lefs)
         if "rpm_slice" not in masters or not masters["rpm_slice"]["straps"]:
             raise Unreadable(f"{args.slice_lef}: no rpm_slice macro with M6 supply straps")
-        slice_design = read_def(args.slice_def, masters, routes=False)
+        slice_design = read_def(args.slice_def, masters)
         top = read_def(args.def_file, masters)
-        check(top, slice_design, masters, widths, pitches, flow, args, figures, failures)
+        extra = {"slice_bus": read_slice_bus(args.slice_settings), "tech_vias": tech_vias,
+                 "abstract": read_abstract(args.abstract, args.name),
+                 "paths": {"top": args.def_file, "slice": args.slice_def}}
+        check(top, slice_design, masters, widths, pitches, flow, args, figures, failures, extra)
     except Unreadable as error:
         print(f"check_engine: ERROR {error}")
         return 2

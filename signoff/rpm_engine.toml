@@ -131,14 +131,30 @@ fails = "bench:run/test=backpressure"
 patch = "tests/faults/r5_spine.patch"
 command = "make check-engine"
 says = "48.0 um spine leaves"
-needs = ["build/rpm_engine/final.def", "build/rpm_slice/final.def"]
+needs = ["build/rpm_engine/final.def", "build/rpm_slice/final.def", "build/rpm_engine/views/rpm_engine.lef"]
 
 [[fault]]
 name = "engine_bad_layout"
 build = "cp tests/cases/check_engine_bad.def build/rpm_engine/final.def"
 command = "make check-engine"
 says = "FAIL orientation: u_slice3 is R0, required MX"
-needs = ["build/rpm_engine/final.def", "build/rpm_slice/final.def"]
+needs = ["build/rpm_engine/final.def", "build/rpm_slice/final.def", "build/rpm_engine/views/rpm_engine.lef"]
+
+# The bus stripes: a wire of the top on the south row's middle stripe in the channel, and an
+# abstract that obstructs M6 on that stripe
+[[fault]]
+name = "bus_wire_in_channel"
+build = '''python3 -c "p = 'build/rpm_engine/final.def'; t = open(p).read(); i = t.index('+ ROUTED ', t.index('\nNETS ')); open(p, 'w').write(t[:i] + '+ ROUTED M6 ( 148000 48720 ) ( 154000 48720 )\n      NEW ' + t[i + 9:])"'''
+command = "make check-engine"
+says = "FAIL bus_tracks: 1 top shapes on M6 bus stripes"
+needs = ["build/rpm_engine/final.def", "build/rpm_slice/final.def", "build/rpm_engine/views/rpm_engine.lef"]
+
+[[fault]]
+name = "abstract_closes_stripe"
+build = '''python3 -c "p = 'build/rpm_engine/views/rpm_engine.lef'; t = open(p).read(); i = t.index('LAYER M6 ;', t.index('\n  OBS')) + 10; open(p, 'w').write(t[:i] + '\n     RECT 0 47.711 302.67 49.759 ;' + t[i:])"'''
+command = "make check-engine"
+says = "FAIL bus_tracks: the abstract obstructs M6 on the stripe at y 47.711"
+needs = ["build/rpm_engine/final.def", "build/rpm_slice/final.def", "build/rpm_engine/views/rpm_engine.lef"]
 
 # A drop of 20 mV at one VSS node of u_slice2, in the per-instance check's own case
 [[fault]]

@@ -142,6 +142,19 @@ foreach inst $slices {
   odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# Bus stripes across the rows
+# Over each slice row the stripes run from the die's west edge to its east edge. Routing
+# blockages over the channel and the die's edges keep both the grid and the router off them.
+set bus [[$db getTech] findLayer $bus_layer]
+set die_box [$block getDieArea]
+dict for {row_low row_high} [slice_rows $block] {
+  foreach stripe [bus_stripes $row_low $row_high] {
+    lassign $stripe low high
+    odb::dbObstruction_create $block $bus [$die_box xMin] [ord::microns_to_dbu $low] \
+      [$die_box xMax] [ord::microns_to_dbu $high]
+  }
+}
+
 # Rows and taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $tap_halo -halo_width_y $tap_halo

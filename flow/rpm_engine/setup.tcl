@@ -35,6 +35,39 @@ set m5_pitch 5.4
 # halos, and pairs at 148.7 and 154.1 keep both rail ends within 2 um of a via stack.
 set m5_offset 2.900
 
+# Bus stripes of the neighbouring engines
+# The same groups of M6 tracks that the slice keeps free: 32 in every 96, one group centred on
+# each slice row's mid-line.
+set bus_layer M6
+set bus_group_tracks 32
+set bus_track_pitch 0.064
+
+# Stripes of one row as {low high} pairs in um, clipped to the row
+proc bus_stripes {row_low row_high} {
+  set group [expr {$::bus_group_tracks * $::bus_track_pitch}]
+  set period [expr {3 * $group}]
+  set middle [expr {($row_low + $row_high) / 2.0}]
+  set steps [expr {int(ceil(($row_high - $row_low) / 2.0 / $period)) + 1}]
+  set stripes {}
+  for {set step -$steps} {$step <= $steps} {incr step} {
+    set low [expr {max($row_low, $middle + $step * $period - $group / 2.0)}]
+    set high [expr {min($row_high, $middle + $step * $period + $group / 2.0)}]
+    if {$high > $low} { lappend stripes [list $low $high] }
+  }
+  return $stripes
+}
+
+# Each slice row's lower and upper edge in um
+proc slice_rows {block} {
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rpm_slice"} continue
+    set box [$inst getBBox]
+    dict set rows [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]
+  }
+  return $rows
+}
+
 proc load_stage {name} {
   read_db $::results/$name.odb
   read_constraints

@@ -41,6 +41,36 @@ proc stamp_view {path comment_start comment_end} {
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/rpm_engine.lef
+
+  # Bus stripes
+  # The abstract obstructs every layer over the whole block. On M6 the stripes over both slice
+  # rows are cut out of it from edge to edge, so a chip router that reads it can run the
+  # neighbouring engines' bus there and nowhere else on M6.
+  set file [open $views/rpm_engine.lef]
+  set text [read $file]
+  close $file
+  set start [string first "\n  OBS\n" $text]
+  set obstruction [string range $text $start end]
+  if {$start < 0 || ![regexp {\n\s*LAYER M6 ;\n\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $obstruction whole x0 y0 x1 y1]} {
+    error "views: no single M6 obstruction in the abstract"
+  }
+  set stripes {}
+  dict for {row_low row_high} [slice_rows [ord::get_db_block]] {
+    lappend stripes {*}[bus_stripes $row_low $row_high]
+  }
+  set rects {}
+  set low $y0
+  foreach stripe [lsort -real -index 0 $stripes] {
+    lassign $stripe stripe_low stripe_high
+    if {$stripe_low > $low} { lappend rects [format "     RECT %s %.3f %s %.3f ;" $x0 $low $x1 $stripe_low] }
+    set low [expr {max($low, $stripe_high)}]
+  }
+  if {$low < $y1} { lappend rects [format "     RECT %s %.3f %s %s ;" $x0 $low $x1 $y1] }
+  set obstruction [string map [list $whole "\n    LAYER M6 ;\n[join $rects \n]"] $obstruction]
+  set file [open $views/rpm_engine.lef w]
+  puts -nonewline $file "[string range $text 0 [expr {$start - 1}]]$obstruction"
+  close $file
+  puts "views: M6 obstruction cut for [llength $stripes] bus stripes"
   stamp_view $views/rpm_engine.lef "#" ""
   write_verilog $views/rpm_engine.v
   file copy -force $::env(ENGINE_SDC) $views/rpm_engine_func.sdc

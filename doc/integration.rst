@@ -131,16 +131,38 @@ for its own wires.
 
 The reserved tracks come in groups of 32 in every 96 (2.048 um in every 6.144 um), with one group
 centred on each slice row's horizontal mid-line, at y 48.735 um and y 234.495 um. Each row holds
-15 whole groups, 480 tracks, and two part groups at its edges. The slices route nothing and
-place no supply strap on these tracks, and the top routes no M6 over the slices. The chip router
-must keep the neighbours' bus on them and must add no vias down into the block there. The bus
-needs its own repeaters outside the block, since the block has none on these tracks. The track
-pattern has to be agreed with the owners of the neighbouring engines.
+15 whole stripes and a part stripe at each edge. Over both rows the stripes are open from the
+block's west edge (x 0) to its east edge (x 302.67 um): the slices route nothing and place no
+supply strap on them, and the top keeps its M6 supply straps and its wires off them in both
+channels, where routing blockages cover them from the floorplan on. The channels' upright wires
+cross the stripes on M5 and M7, and any M6 that they need lands between two stripes. The top
+routes no M6 over the slices at all.
 
-Two things in this release still stand in the way of the bus, and both are open. The abstract
-obstructs M6 over the whole block, so a router that reads it will not use the reserved tracks.
-In both channels the top's M6 supply straps and some of its signal wires cross the reserved
-stripes, so the stripes are not yet clear from the west edge to the east edge.
+The abstract (rpm_engine.lef) obstructs every layer over the whole block, except M6 on these
+stripes, so a chip router that reads it can put the bus there and nowhere else on M6. The open
+stripes, in block coordinates (um):
+
+============================ ========================================================== =====
+Row                          Stripes, lower and upper edge                              Count
+============================ ========================================================== =====
+South (y 0 to 97.47)         0 to 0.607, then 4.703 + 6.144k to 6.751 + 6.144k for k =  17
+                             0 to 14, then 96.863 to 97.47
+North (y 185.76 to 283.23)   185.76 to 186.367, then 190.463 + 6.144k to 192.511 +      17
+                             6.144k for k = 0 to 14, then 282.623 to 283.23
+============================ ========================================================== =====
+
+For example, the stripe on the south row's mid-line runs from y 47.711 to 49.759 um. On the
+block's own M6 track grid (y = 0.016 + 0.064n um) each whole stripe over the north row holds 32
+tracks; over the south row the grid stands 33 nm higher against the stripes, and 31 tracks fit
+wholly inside each. The part stripes hold 9 tracks each. How many of the chip's tracks fall
+inside a stripe depends on where the chip's grid stands against the block's origin.
+
+The chip router must keep the neighbours' bus on the stripes and must add no via down into the
+block on them, since the slices' own M5 and the top's M5 and M7 run beneath and above. The bus
+needs its own repeaters outside the block, since the block has none on these tracks. The
+floorplan check of the top (``make check-engine``) fails on any shape of the top or of a slice on
+a stripe anywhere across a row, on a stripe without routing blockage, and on an abstract that
+closes a stripe or leaves M6 open elsewhere.
 
 
 Clocks
@@ -308,8 +330,6 @@ Known limits
   cycle under an even hash (figures of the slice's sign-off run s5). The specification states
   this as the engine's behaviour outside the even-hash condition, and gives the reason for the
   lrn_wait threshold of 16.
-* The reserved M6 tracks are not yet open through the abstract or through the channels, as
-  described under the bus of the neighbouring engines.
 * The SDC files take the port delays from the mean clock arrival through a helper of the
   project's sign-off command (at_mean_arrival). The chip's timing tools need their own
   equivalent, or a -clock option in its place, before they read these files.

@@ -123,7 +123,7 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 # The forward and reverse inputs land on the banks of u_fwd_in and u_rev_in. Their hold needs about
 # 50 ps of padding on every bit against the budget's minimum of 0 at the mean arrival, with the
 # derates on the whole latency, while their setup has over 400 ps to spare. So the banks' clock
-# gates are fed from two buffers further up the tree, which makes them that much earlier.
+# gates are fed from one buffer further up the tree, which makes them that much earlier.
 set early_levels 1
 foreach name {u_fwd_in.u_main_gate.u_icg u_fwd_in.u_skid_gate.u_icg u_rev_in.u_main_gate.u_icg u_rev_in.u_skid_gate.u_icg} {
   set gate [$block findInst $name]

@@ -25,9 +25,10 @@ report_tns -digits 1 >> $report
 # Repair on the routed estimates
 # No repair_design here: on global routes it buffered 6,555 nets over the slices for their edges,
 # which no limit asks for, and left 582 gcell edges over capacity. The limits are reported below.
+# Hold is left to the ECO on extracted wires. Here, on the routes' estimates, hold repair chased two
+# ends at -1 ps that met once routed, and padded 607 others on its way.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin -0.1 -max_buffer_percent 2
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $results/reports/9_grt_congestion_repair.rpt

@@ -16,6 +16,46 @@ release-views: $(ENGINE_VIEWS_OUT)/rpm_engine_FF.lib
 	  cp $(ENGINE_VIEWS_OUT)/$$view views/$$view && echo "views/$$view"; \
 	done
 
+# Hand-off constraints
+# The sign-off SDC takes each port budget from a register clock pin that a procedure of the
+# sign-off install picks while the file is read, and a chip's timing run has no such procedure.
+# Each mode and corner gets a plain SDC that names the pin which the sign-off SDC picks on the
+# released views at that corner. The files are redone only when the content of their inputs
+# changes, and the views are taken as they are, without a rule that could rebuild the layout.
+HANDOFF_SDC_OUT := $(ENGINE_OUT)/handoff_sdc
+HANDOFF_SDC_MODES := func shift
+HANDOFF_SDC_CORNERS := SS TT FF
+HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(HANDOFF_SDC_OUT)/rpm_engine_$(mode)_$(corner).sdc))
+HANDOFF_SDC_VIEWS := $(ENGINE_VIEWS_OUT)/rpm_engine.v $(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(ENGINE_VIEWS_OUT)/rpm_engine_$(corner).spef)
+SIGNOFF_SDC_func := $(ENGINE_FUNC_SDC)
+SIGNOFF_SDC_shift := $(ENGINE_SHIFT_SDC)
+# The sign-off install's procedures decide the pins, so their content counts as an input.
+SIGNOFF_SDC_PROCS := /opt/signoff/sdc.tcl
+HANDOFF_SDC_SESSIONS = --views $(ENGINE_VIEWS_OUT) --libs SS "$(ENGINE_LIBS_SS)" --libs TT "$(ENGINE_LIBS_TT)" \
+  --libs FF "$(ENGINE_LIBS_FF)" --run "$(PNR_RUN)"
+
+define handoff_sdc_mode
+$(HANDOFF_SDC_OUT)/stamps/$(1): FORCE
+	@for file in $(HANDOFF_SDC_VIEWS); do \
+	  test -s $$$$file || { echo "handoff-sdc: $$$$file is missing (make engine-views)"; exit 1; }; done
+	@for file in $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF); do \
+	  test -s $$$$file || { echo "handoff-sdc: $$$$file is missing (make views-slice)"; exit 1; }; done
+	@$(PYTHON) scripts/stamp.py $$@ -- $(SIGNOFF_SDC_$(1)) $(SIGNOFF_SDC_PROCS) $(HANDOFF_SDC_VIEWS) \
+	  $(sort $(ENGINE_LIBS_SS) $(ENGINE_LIBS_TT) $(ENGINE_LIBS_FF)) scripts/handoff_sdc.py scripts/handoff_sdc.tcl
+
+$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_OUT)/rpm_engine_$(1)_$(corner).sdc) &: $(HANDOFF_SDC_OUT)/stamps/$(1)
+	@echo "rpm_engine hand-off SDC, $(1) mode"
+	@$(PYTHON) scripts/handoff_sdc.py --mode $(1) --sdc $(SIGNOFF_SDC_$(1)) --procedures $(SIGNOFF_SDC_PROCS) \
+	  $(HANDOFF_SDC_SESSIONS) --script scripts/handoff_sdc.tcl --work $(HANDOFF_SDC_OUT)/sessions \
+	  --out $(HANDOFF_SDC_OUT)
+endef
+$(foreach mode,$(HANDOFF_SDC_MODES),$(eval $(call handoff_sdc_mode,$(mode))))
+
+.PHONY: handoff-sdc
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
 # Hand-off folder
 # Every view that the chip needs, in one folder with a MANIFEST. flow/handoff_views.txt lists
 # them, with the make target that writes each.

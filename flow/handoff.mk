@@ -53,8 +53,32 @@ $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_OUT)/rpm_engine_$(1)_$(cor
 endef
 $(foreach mode,$(HANDOFF_SDC_MODES),$(eval $(call handoff_sdc_mode,$(mode))))
 
-.PHONY: handoff-sdc
+.PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-fails
 handoff-sdc: $(HANDOFF_SDC_FILES)
+
+# Every port's worst setup and hold slack on the released views, under the sign-off SDC and under
+# each hand-off file alone, must agree within 0.5 ps.
+HANDOFF_SDC_CHECK := $(BUILD)/check_handoff_sdc
+check-handoff-sdc: $(HANDOFF_SDC_FILES)
+	@$(PYTHON) scripts/check_handoff_sdc.py --signoff constraints --handoff $(HANDOFF_SDC_OUT) \
+	  $(HANDOFF_SDC_SESSIONS) --script scripts/port_slacks.tcl --work $(HANDOFF_SDC_CHECK)
+
+# A copy of the func SS file whose scan_in[7] input budget is 10 ps longer must fail on that port
+# alone. Its setup slack is finite in func, and the port has a budget line of its own.
+HANDOFF_SDC_BAD := $(BUILD)/check_handoff_sdc_bad
+check-handoff-sdc-fails: $(HANDOFF_SDC_OUT)/rpm_engine_func_SS.sdc
+	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)/sdc
+	@sed 's/ -max 267 \[get_ports {scan_in\[7\]}\]$$/ -max 277 [get_ports {scan_in[7]}]/' $< \
+	  > $(HANDOFF_SDC_BAD)/sdc/rpm_engine_func_SS.sdc
+	@test "$$(diff $< $(HANDOFF_SDC_BAD)/sdc/rpm_engine_func_SS.sdc | grep -c '^>')" = 1 \
+	  || { echo "check-handoff-sdc-fails: the scan_in[7] budget line was not found in $<"; exit 1; }
+	@! $(PYTHON) scripts/check_handoff_sdc.py --modes func --corners SS --signoff constraints \
+	  --handoff $(HANDOFF_SDC_BAD)/sdc $(HANDOFF_SDC_SESSIONS) --script scripts/port_slacks.tcl \
+	  --work $(HANDOFF_SDC_BAD)/sessions > $(HANDOFF_SDC_BAD)/check.log 2>&1
+	@cat $(HANDOFF_SDC_BAD)/check.log
+	@grep -q '^MISS scan_in\[7\] func SS setup: ' $(HANDOFF_SDC_BAD)/check.log
+	@test "$$(grep -c '^MISS' $(HANDOFF_SDC_BAD)/check.log)" = 1
+	@echo "check-handoff-sdc fails on scan_in[7] moved by 10 ps, and on that port alone, as it should"
 
 # Hand-off folder
 # Every view that the chip needs, in one folder with a MANIFEST. flow/handoff_views.txt lists

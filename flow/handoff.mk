@@ -96,7 +96,7 @@ handoff: engine-final engine-views engine-bumps views-slice
 	  test -s $$file || { echo "handoff: $$file is missing; the IR reports need the sign-off runs of both levels (make signoff)"; exit 1; }; \
 	  test $$file -nt $(ENGINE_OUT)/final.def || { echo "handoff: $$file is older than $(ENGINE_OUT)/final.def; run the sign-off again (make signoff)"; exit 1; }; \
 	done
-	$(MAKE) engine-ir-instances
+	$(MAKE) engine-ir-instances handoff-sdc
 	@rm -rf $(HANDOFF_OUT) $(HANDOFF_OUT).partial && mkdir -p $(HANDOFF_OUT).partial
 	@echo "rpm_engine at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', with uncommitted changes')" \
 	  > $(HANDOFF_OUT).partial/MANIFEST

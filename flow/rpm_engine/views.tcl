@@ -43,8 +43,6 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/rpm_engine.lef
   stamp_view $views/rpm_engine.lef "#" ""
   write_verilog $views/rpm_engine.v
-  file copy -force $::env(ENGINE_SDC) $views/rpm_engine_func.sdc
-  file copy -force $::env(ENGINE_SHIFT_SDC) $views/rpm_engine_shift.sdc
 }
 write_timing_model -library_name rpm_engine_$corner -cell_name rpm_engine $views/rpm_engine_$corner.lib
 stamp_view $views/rpm_engine_$corner.lib "/*" " */"

@@ -97,9 +97,9 @@ stops with the reason if they are missing or older than the layout.
    * - rpm_engine_SS.spef and rpm_slice_SS.spef, likewise TT and FF
      - SS, TT, FF
      - parasitics of the top and of the slice
-   * - rpm_engine_func.sdc, rpm_engine_shift.sdc
-     - func, shift
-     - constraints of the two modes
+   * - rpm_engine_func_SS.sdc, _TT.sdc, _FF.sdc and rpm_engine_shift_SS.sdc, _TT.sdc, _FF.sdc
+     - func and shift, each at SS, TT and FF
+     - constraints, one plain SDC file per mode and corner
    * - rpm_engine_clock_SS.rpt, _TT.rpt, _FF.rpt
      - SS, TT, FF
      - insertion delay of core_clk and fab_clk
@@ -223,6 +223,16 @@ give them. The budgets therefore assume that the chip's tree brings each clock t
 neighbour's registers at the same time as to the block's. Each input is assumed to be driven by
 a cell as strong as BUFx4 at the pin, and each output to see at most 4 fF.
 
+The sign-off SDC finds that reference while it is read, through a procedure of the sign-off
+install that picks the register clock pin nearest the mean. The chip gets plain SDC files
+instead, one per mode and corner, in which every port delay counts from the pin that the
+sign-off SDC picks on the released netlist and extraction at that corner. Each file must be
+read with the netlist and SPEF of its own corner. The pin differs between corners, and the
+timer credits clock reconvergence pessimism by where the pin sits in the tree, so a pin from
+another corner moves the port slacks by several picoseconds. ``make handoff-sdc`` writes the
+files, and ``make check-handoff-sdc`` times the released views under each of them and under the
+sign-off SDC, and requires every port's worst setup and hold slack to agree within 0.5 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -310,8 +320,11 @@ Known limits
   lrn_wait threshold of 16.
 * The reserved M6 tracks are not yet open through the abstract or through the channels, as
   described under the bus of the neighbouring engines.
-* The SDC files take the port delays from the mean clock arrival through a helper of the
-  project's sign-off command (at_mean_arrival). The chip's timing tools need their own
-  equivalent, or a -clock option in its place, before they read these files.
+* The hand-off SDC files match the sign-off SDC in the flow's own timer. OpenROAD's timer gives
+  the same port slacks in func, within 0.14 ps, but in shift it finds no clock behind a clock
+  gate whose test input is held high. The shift files' core_clk pin sits behind such a gate, so
+  OpenROAD leaves 17 core_clk ports of shift unconstrained at every corner. The sign-off SDC read
+  in OpenROAD takes its pin and its mean from the registers that this timer still reaches (377.1
+  ps at SS against 368.7 ps), so it times those ports.
 * The track pattern of the reserved M6 tracks has to be agreed with the owners of the
   neighbouring engines.

@@ -118,7 +118,9 @@ hold buffers by cause). `make release` runs the same with the sign-off's release
 1.0 was made. `make bench` and `make model` run the testbench and the protocol models.
 
 After `make signoff`, `make handoff` collects the views for the chip in `build/handoff` with a
-MANIFEST, as the integration notes describe. `make release-views` copies the engine's abstract
+MANIFEST, as the integration notes describe. Its constraints are plain SDC files, one per mode
+and corner, written by `make handoff-sdc`, and `make check-handoff-sdc` shows that each of them
+gives every port the slacks of the sign-off SDC. `make release-views` copies the engine's abstract
 and timing models into `views/`, where the sign-off's rebuilt check holds them, and
 `make release-pictures` draws the labelled floorplan pictures of both levels into `runs/`.
 

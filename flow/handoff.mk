@@ -64,7 +64,9 @@ check-handoff-sdc: $(HANDOFF_SDC_FILES)
 	  $(HANDOFF_SDC_SESSIONS) --script scripts/port_slacks.tcl --work $(HANDOFF_SDC_CHECK)
 
 # A copy of the func SS file whose scan_in[7] input budget is 10 ps longer must fail on that port
-# alone. Its setup slack is finite in func, and the port has a budget line of its own.
+# alone. Its setup slack is finite in func, and the port has a budget line of its own. The func
+# sign-off SDC itself, as the hand-off folder used to carry it, times the same but must fail on
+# its source line, the procedure it calls and its variables.
 HANDOFF_SDC_BAD := $(BUILD)/check_handoff_sdc_bad
 check-handoff-sdc-fails: $(HANDOFF_SDC_OUT)/rpm_engine_func_SS.sdc
 	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)/sdc
@@ -78,7 +80,18 @@ check-handoff-sdc-fails: $(HANDOFF_SDC_OUT)/rpm_engine_func_SS.sdc
 	@cat $(HANDOFF_SDC_BAD)/check.log
 	@grep -q '^MISS scan_in\[7\] func SS setup: ' $(HANDOFF_SDC_BAD)/check.log
 	@test "$$(grep -c '^MISS' $(HANDOFF_SDC_BAD)/check.log)" = 1
-	@echo "check-handoff-sdc fails on scan_in[7] moved by 10 ps, and on that port alone, as it should"
+	@mkdir -p $(HANDOFF_SDC_BAD)/signoff
+	@cp $(ENGINE_FUNC_SDC) $(HANDOFF_SDC_BAD)/signoff/rpm_engine_func_SS.sdc
+	@! $(PYTHON) scripts/check_handoff_sdc.py --modes func --corners SS --signoff constraints \
+	  --handoff $(HANDOFF_SDC_BAD)/signoff $(HANDOFF_SDC_SESSIONS) --script scripts/port_slacks.tcl \
+	  --work $(HANDOFF_SDC_BAD)/signoff_sessions > $(HANDOFF_SDC_BAD)/signoff.log 2>&1
+	@grep -v '^MISS' $(HANDOFF_SDC_BAD)/signoff.log | grep -q 'largest difference 0.000 ps'
+	@for problem in 'reads another file' 'names at_mean_arrival' 'expands a list with {\*}' 'uses a variable'; do \
+	  grep -q "rpm_engine_func_SS.sdc.*: $$problem" $(HANDOFF_SDC_BAD)/signoff.log \
+	    || { echo "check-handoff-sdc-fails: no '$$problem' for the sign-off SDC"; cat $(HANDOFF_SDC_BAD)/signoff.log; exit 1; }; \
+	done
+	@echo "check-handoff-sdc fails on scan_in[7] moved by 10 ps, on that port alone, and on the sign-off SDC's"
+	@echo "source line, procedure call and variables, as it should"
 
 # Hand-off folder
 # Every view that the chip needs, in one folder with a MANIFEST. flow/handoff_views.txt lists

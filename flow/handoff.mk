@@ -16,6 +16,83 @@ release-views: $(ENGINE_VIEWS_OUT)/rpm_engine_FF.lib
 	  cp $(ENGINE_VIEWS_OUT)/$$view views/$$view && echo "views/$$view"; \
 	done
 
+# Hand-off constraints
+# The sign-off SDC takes each port budget from a register clock pin that a procedure of the
+# sign-off install picks while the file is read, and a chip's timing run has no such procedure.
+# Each mode and corner gets a plain SDC that names the pin which the sign-off SDC picks on the
+# released views at that corner. The files are redone only when the content of their inputs
+# changes, and the views are taken as they are, without a rule that could rebuild the layout.
+HANDOFF_SDC_OUT := $(ENGINE_OUT)/handoff_sdc
+HANDOFF_SDC_MODES := func shift
+HANDOFF_SDC_CORNERS := SS TT FF
+HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(HANDOFF_SDC_OUT)/rpm_engine_$(mode)_$(corner).sdc))
+HANDOFF_SDC_VIEWS := $(ENGINE_VIEWS_OUT)/rpm_engine.v $(foreach corner,$(HANDOFF_SDC_CORNERS),\
+  $(ENGINE_VIEWS_OUT)/rpm_engine_$(corner).spef)
+SIGNOFF_SDC_func := $(ENGINE_FUNC_SDC)
+SIGNOFF_SDC_shift := $(ENGINE_SHIFT_SDC)
+# The sign-off install's procedures decide the pins, so their content counts as an input.
+SIGNOFF_SDC_PROCS := /opt/signoff/sdc.tcl
+HANDOFF_SDC_SESSIONS = --views $(ENGINE_VIEWS_OUT) --libs SS "$(ENGINE_LIBS_SS)" --libs TT "$(ENGINE_LIBS_TT)" \
+  --libs FF "$(ENGINE_LIBS_FF)" --run "$(PNR_RUN)"
+
+define handoff_sdc_mode
+$(HANDOFF_SDC_OUT)/stamps/$(1): FORCE
+	@for file in $(HANDOFF_SDC_VIEWS); do \
+	  test -s $$$$file || { echo "handoff-sdc: $$$$file is missing (make engine-views)"; exit 1; }; done
+	@for file in $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF); do \
+	  test -s $$$$file || { echo "handoff-sdc: $$$$file is missing (make views-slice)"; exit 1; }; done
+	@$(PYTHON) scripts/stamp.py $$@ -- $(SIGNOFF_SDC_$(1)) $(SIGNOFF_SDC_PROCS) $(HANDOFF_SDC_VIEWS) \
+	  $(sort $(ENGINE_LIBS_SS) $(ENGINE_LIBS_TT) $(ENGINE_LIBS_FF)) scripts/handoff_sdc.py scripts/handoff_sdc.tcl
+
+$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_OUT)/rpm_engine_$(1)_$(corner).sdc) &: $(HANDOFF_SDC_OUT)/stamps/$(1)
+	@echo "rpm_engine hand-off SDC, $(1) mode"
+	@$(PYTHON) scripts/handoff_sdc.py --mode $(1) --sdc $(SIGNOFF_SDC_$(1)) --procedures $(SIGNOFF_SDC_PROCS) \
+	  $(HANDOFF_SDC_SESSIONS) --script scripts/handoff_sdc.tcl --work $(HANDOFF_SDC_OUT)/sessions \
+	  --out $(HANDOFF_SDC_OUT)
+endef
+$(foreach mode,$(HANDOFF_SDC_MODES),$(eval $(call handoff_sdc_mode,$(mode))))
+
+.PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-fails
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+# Every port's worst setup and hold slack on the released views, under the sign-off SDC and under
+# each hand-off file alone, must agree within 0.5 ps.
+HANDOFF_SDC_CHECK := $(BUILD)/check_handoff_sdc
+check-handoff-sdc: $(HANDOFF_SDC_FILES)
+	@$(PYTHON) scripts/check_handoff_sdc.py --signoff constraints --handoff $(HANDOFF_SDC_OUT) \
+	  $(HANDOFF_SDC_SESSIONS) --script scripts/port_slacks.tcl --work $(HANDOFF_SDC_CHECK)
+
+# A copy of the func SS file whose scan_in[7] input budget is 10 ps longer must fail on that port
+# alone. Its setup slack is finite in func, and the port has a budget line of its own. The func
+# sign-off SDC itself, as the hand-off folder used to carry it, times the same but must fail on
+# its source line, the procedure it calls and its variables.
+HANDOFF_SDC_BAD := $(BUILD)/check_handoff_sdc_bad
+check-handoff-sdc-fails: $(HANDOFF_SDC_OUT)/rpm_engine_func_SS.sdc
+	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)/sdc
+	@sed 's/ -max 267 \[get_ports {scan_in\[7\]}\]$$/ -max 277 [get_ports {scan_in[7]}]/' $< \
+	  > $(HANDOFF_SDC_BAD)/sdc/rpm_engine_func_SS.sdc
+	@test "$$(diff $< $(HANDOFF_SDC_BAD)/sdc/rpm_engine_func_SS.sdc | grep -c '^>')" = 1 \
+	  || { echo "check-handoff-sdc-fails: the scan_in[7] budget line was not found in $<"; exit 1; }
+	@! $(PYTHON) scripts/check_handoff_sdc.py --modes func --corners SS --signoff constraints \
+	  --handoff $(HANDOFF_SDC_BAD)/sdc $(HANDOFF_SDC_SESSIONS) --script scripts/port_slacks.tcl \
+	  --work $(HANDOFF_SDC_BAD)/sessions > $(HANDOFF_SDC_BAD)/check.log 2>&1
+	@cat $(HANDOFF_SDC_BAD)/check.log
+	@grep -q '^MISS scan_in\[7\] func SS setup: ' $(HANDOFF_SDC_BAD)/check.log
+	@test "$$(grep -c '^MISS' $(HANDOFF_SDC_BAD)/check.log)" = 1
+	@mkdir -p $(HANDOFF_SDC_BAD)/signoff
+	@cp $(ENGINE_FUNC_SDC) $(HANDOFF_SDC_BAD)/signoff/rpm_engine_func_SS.sdc
+	@! $(PYTHON) scripts/check_handoff_sdc.py --modes func --corners SS --signoff constraints \
+	  --handoff $(HANDOFF_SDC_BAD)/signoff $(HANDOFF_SDC_SESSIONS) --script scripts/port_slacks.tcl \
+	  --work $(HANDOFF_SDC_BAD)/signoff_sessions > $(HANDOFF_SDC_BAD)/signoff.log 2>&1
+	@grep -v '^MISS' $(HANDOFF_SDC_BAD)/signoff.log | grep -q 'largest difference 0.000 ps'
+	@for problem in 'reads another file' 'names at_mean_arrival' 'expands a list with {\*}' 'uses a variable'; do \
+	  grep -q "rpm_engine_func_SS.sdc.*: $$problem" $(HANDOFF_SDC_BAD)/signoff.log \
+	    || { echo "check-handoff-sdc-fails: no '$$problem' for the sign-off SDC"; cat $(HANDOFF_SDC_BAD)/signoff.log; exit 1; }; \
+	done
+	@echo "check-handoff-sdc fails on scan_in[7] moved by 10 ps, on that port alone, and on the sign-off SDC's"
+	@echo "source line, procedure call and variables, as it should"
+
 # Hand-off folder
 # Every view that the chip needs, in one folder with a MANIFEST. flow/handoff_views.txt lists
 # them, with the make target that writes each.
@@ -32,7 +109,7 @@ handoff: engine-final engine-views engine-bumps views-slice
 	  test -s $$file || { echo "handoff: $$file is missing; the IR reports need the sign-off runs of both levels (make signoff)"; exit 1; }; \
 	  test $$file -nt $(ENGINE_OUT)/final.def || { echo "handoff: $$file is older than $(ENGINE_OUT)/final.def; run the sign-off again (make signoff)"; exit 1; }; \
 	done
-	$(MAKE) engine-ir-instances
+	$(MAKE) engine-ir-instances handoff-sdc
 	@rm -rf $(HANDOFF_OUT) $(HANDOFF_OUT).partial && mkdir -p $(HANDOFF_OUT).partial
 	@echo "rpm_engine at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', with uncommitted changes')" \
 	  > $(HANDOFF_OUT).partial/MANIFEST

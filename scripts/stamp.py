@@ -3,38 +3,64 @@
 
 import hashlib
 import pathlib
+import re
 import sys
 
+USAGE = "usage: stamp.py STAMP [--words WORD..] [--] FILE.. [--match PATTERN FILE..]"
 
-def digest(words, paths):
+
+# Files after --match count only by the text that PATTERN matches on each line, for inputs such
+# as logs whose other lines carry run times.
+def content(path, pattern):
+    data = path.read_bytes()
+    if pattern is None:
+        return data
+    found = [match.group(0) for match in map(pattern.search, data.splitlines()) if match]
+    if not found:
+        sys.exit(f"stamp.py: no line of {path} matches {pattern.pattern.decode()}")
+    return b"\n".join(found)
+
+
+def digest(words, inputs):
     total = hashlib.sha256()
     for word in words:
         total.update(word.encode() + b"\0")
-    for path in paths:
+    for path, pattern in inputs:
         entries = sorted(p for p in path.rglob("*") if p.is_file()) if path.is_dir() else [path]
         for entry in entries:
             total.update(str(entry).encode() + b"\0")
-            total.update(entry.read_bytes())
+            total.update(content(entry, pattern))
     return total.hexdigest()
 
 
 def main():
-    if len(sys.argv) < 2:
-        sys.exit("usage: stamp.py STAMP [--words WORD..] [--] FILE..")
-    stamp = pathlib.Path(sys.argv[1])
-    args = sys.argv[2:]
+    args = sys.argv[1:]
+    if not args:
+        sys.exit(USAGE)
+    stamp = pathlib.Path(args.pop(0))
     words = []
     if args and args[0] == "--words":
-        args = args[1:]
+        args.pop(0)
         while args and args[0] != "--":
             words.append(args.pop(0))
     if args and args[0] == "--":
-        args = args[1:]
-    paths = [pathlib.Path(a) for a in args]
-    missing = [str(p) for p in paths if not p.exists()]
+        args.pop(0)
+
+    inputs = []
+    pattern = None
+    while args:
+        arg = args.pop(0)
+        if arg == "--match":
+            if not args:
+                sys.exit(USAGE)
+            pattern = re.compile(args.pop(0).encode())
+        else:
+            inputs.append((pathlib.Path(arg), pattern))
+
+    missing = [str(path) for path, _ in inputs if not path.exists()]
     if missing:
         sys.exit("stamp.py: missing input " + " ".join(missing))
-    value = digest(words, paths) + "\n"
+    value = digest(words, inputs) + "\n"
     if not stamp.exists() or stamp.read_text() != value:
         stamp.parent.mkdir(parents=True, exist_ok=True)
         stamp.write_text(value)

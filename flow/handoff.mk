@@ -129,15 +129,27 @@ handoff: engine-final engine-views engine-bumps views-slice
 PICTURE_SCRIPTS := flow/pictures
 PICTURE_RUN = PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN)
 
-$(SLICE_OUT)/pictures/floorplan.png: $(SLICE_OUT)/final.def $(PICTURE_SCRIPTS)/rpm_slice.tcl $(PICTURE_SCRIPTS)/labels.tcl
+SLICE_FLOORPLAN_PICTURE = PICTURE_DEF=$(SLICE_OUT)/final.def PICTURE_OUT=$(SLICE_OUT)/pictures/floorplan.png \
+  PICTURE_RESOLUTION=0.15
+ENGINE_FLOORPLAN_PICTURE = PICTURE_DEF=$(ENGINE_OUT)/final.def PICTURE_OUT=$(ENGINE_OUT)/pictures/floorplan.png \
+  PICTURE_RESOLUTION=0.3 SLICE_LEF=$(SLICE_LEF)
+
+$(SLICE_STAMPS)/floorplan_picture: $(SLICE_OUT)/final.def FORCE
+	@$(PYTHON) scripts/stamp.py $@ --words '$(PICTURE_RUN)' '$(SLICE_FLOORPLAN_PICTURE)' -- $(SLICE_OUT)/final.def \
+	  $(PICTURE_SCRIPTS)/rpm_slice.tcl $(PICTURE_SCRIPTS)/labels.tcl $(SLICE_LEFS)
+
+$(SLICE_OUT)/pictures/floorplan.png: $(SLICE_STAMPS)/floorplan_picture
 	@mkdir -p $(dir $@)
-	PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_RESOLUTION=0.15 $(PICTURE_RUN) $(PICTURE_SCRIPTS)/rpm_slice.tcl \
+	$(SLICE_FLOORPLAN_PICTURE) $(PICTURE_RUN) $(PICTURE_SCRIPTS)/rpm_slice.tcl \
 	  > $(SLICE_OUT)/logs/floorplan_picture.log 2>&1 || { tail -20 $(SLICE_OUT)/logs/floorplan_picture.log; rm -f $@; exit 1; }
 
-$(ENGINE_OUT)/pictures/floorplan.png: $(ENGINE_OUT)/final.odb $(PICTURE_SCRIPTS)/rpm_engine.tcl $(PICTURE_SCRIPTS)/labels.tcl
+$(ENGINE_STAMPS)/floorplan_picture: $(ENGINE_OUT)/final.odb $(SLICE_LEF) FORCE
+	@$(PYTHON) scripts/stamp.py $@ --words '$(PICTURE_RUN)' '$(ENGINE_FLOORPLAN_PICTURE)' -- $(ENGINE_OUT)/final.def \
+	  $(PICTURE_SCRIPTS)/rpm_engine.tcl $(PICTURE_SCRIPTS)/labels.tcl $(ENGINE_LEFS)
+
+$(ENGINE_OUT)/pictures/floorplan.png: $(ENGINE_STAMPS)/floorplan_picture
 	@mkdir -p $(dir $@)
-	PICTURE_DEF=$(ENGINE_OUT)/final.def PICTURE_OUT=$@ PICTURE_RESOLUTION=0.3 SLICE_LEF=$(SLICE_LEF) \
-	  $(PICTURE_RUN) $(PICTURE_SCRIPTS)/rpm_engine.tcl \
+	$(ENGINE_FLOORPLAN_PICTURE) $(PICTURE_RUN) $(PICTURE_SCRIPTS)/rpm_engine.tcl \
 	  > $(ENGINE_OUT)/logs/floorplan_picture.log 2>&1 || { tail -20 $(ENGINE_OUT)/logs/floorplan_picture.log; rm -f $@; exit 1; }
 
 picture-slice: $(SLICE_OUT)/pictures/floorplan.png

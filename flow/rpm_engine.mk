@@ -47,6 +47,27 @@ engine_stage = @echo "rpm_engine $(1)" && mkdir -p $(ENGINE_OUT)/logs && \
   $(ENGINE_ENV) $(2) $(PNR_RUN) $(ENGINE_SCRIPTS)/$(1).tcl > $(ENGINE_OUT)/logs/$(1).log 2>&1 || \
   { tail -20 $(ENGINE_OUT)/logs/$(1).log; exit 1; }
 
+# Stamps
+# Each rule below is redone when the content of its inputs or settings changes, and not for a newer
+# date. Every layout stage reads setup.tcl and all that it names.
+ENGINE_STAMPS := $(ENGINE_OUT)/stamps
+ENGINE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_LEF)
+ENGINE_SETUP = $(ENGINE_SCRIPTS)/setup.tcl $(ENGINE_LEFS) $(ENGINE_LIBS_SS) $(ENGINE_FUNC_SDC) $(SDC_PROCS) \
+  $(PLATFORM_DIR)/setRC.tcl
+ENGINE_CORNERS_ENV := ENGINE_CORNERS="SS FF"
+engine_stamp = @$(PYTHON) scripts/stamp.py $@ --words '$(PNR_RUN)' '$(ENGINE_ENV)' '$(strip $(1))' -- $(2)
+
+# Layout stage: script and stamp name, output, inputs, settings beyond ENGINE_ENV, and inputs that
+# another stage writes beside its own output
+define engine_layout
+$(ENGINE_STAMPS)/$(1): $(3) $$(ENGINE_SETUP) FORCE
+	$$(call engine_stamp,$(4),$(3) $(ENGINE_SCRIPTS)/$(1).tcl $$(ENGINE_SETUP) $(5))
+
+$(2): $(ENGINE_STAMPS)/$(1)
+	$$(call engine_stage,$(1),$(4))
+endef
+
 .PHONY: engine-synth engine-floorplan engine-pdn engine-scan engine-place engine-route engine-bumps \
   engine-ir engine-ir-instances engine-ir-instances-fails engine-views engine-pictures engine-early engine-early-synth slice-views engine \
   engine-cts engine-grt engine-final
@@ -61,7 +82,11 @@ engine-route: $(ENGINE_OUT)/7_grt.odb
 engine-bumps: $(ENGINE_OUT)/bumps/bump_map.csv
 
 # Synthesis, with the slice a black box from its Liberty
-$(ENGINE_OUT)/synth/synth.v: $(ENGINE_RTL) $(ENGINE_FUNC_SDC) $(SLICE_LIB_SS) tools/synth.tcl
+$(ENGINE_STAMPS)/synth: $(ENGINE_RTL) $(ENGINE_LIBS_SS) FORCE
+	@$(PYTHON) scripts/stamp.py $@ --words '$(SYNTH_RUN)' "$(ENGINE_LIBS_SS)" "$(ENGINE_DONT_USE)" $(TOOL_THREADS) -- \
+	  $(ENGINE_RTL) $(ENGINE_FUNC_SDC) $(SDC_PROCS) tools/synth.tcl $(ENGINE_LIBS_SS) $(SYNTH_LEFS)
+
+$(ENGINE_OUT)/synth/synth.v: $(ENGINE_STAMPS)/synth
 	@echo "rpm_engine synthesis" && mkdir -p $(ENGINE_OUT)/synth
 	@DESIGN_TOP=rpm_engine RTL_FILES="$(ENGINE_RTL)" SYNTH_SDC=$(ENGINE_FUNC_SDC) \
 	  SYNTH_LIBS="$(ENGINE_LIBS_SS)" SYNTH_DONT_USE="$(ENGINE_DONT_USE)" SYNTH_RESULTS=$(ENGINE_OUT)/synth \
@@ -69,30 +94,22 @@ $(ENGINE_OUT)/synth/synth.v: $(ENGINE_RTL) $(ENGINE_FUNC_SDC) $(SLICE_LIB_SS) to
 	  $(SYNTH_RUN) > $(ENGINE_OUT)/synth/synth.log 2>&1 || { tail -20 $(ENGINE_OUT)/synth/synth.log; exit 1; }
 
 # Layout stages
-$(ENGINE_OUT)/2_floorplan.odb: $(ENGINE_OUT)/synth/synth.v $(ENGINE_SCRIPTS)/floorplan.tcl $(ENGINE_SCRIPTS)/setup.tcl $(SLICE_LEF)
-	$(call engine_stage,floorplan)
+$(eval $(call engine_layout,floorplan,$(ENGINE_OUT)/2_floorplan.odb,$(ENGINE_OUT)/synth/synth.v \
+  $(PLATFORM_DIR)/openRoad/make_tracks.tcl))
+$(eval $(call engine_layout,pdn,$(ENGINE_OUT)/3_pdn.odb,$(ENGINE_OUT)/2_floorplan.odb))
+$(eval $(call engine_layout,scan_swap,$(ENGINE_OUT)/4_scan.odb,$(ENGINE_OUT)/3_pdn.odb))
+$(eval $(call engine_layout,gplace,$(ENGINE_OUT)/5_gplace.odb,$(ENGINE_OUT)/4_scan.odb))
 
-$(ENGINE_OUT)/3_pdn.odb: $(ENGINE_OUT)/2_floorplan.odb $(ENGINE_SCRIPTS)/pdn.tcl
-	$(call engine_stage,pdn)
+# Scan stitching reads the chain lengths from the slice's clock tree log. The log's other lines
+# carry run times, so only the chain lines are stamped.
+$(eval $(call engine_layout,scan_stitch,$(ENGINE_OUT)/5_scan.odb,$(ENGINE_OUT)/5_gplace.odb,,\
+  --match '^scan chain [0-9]+: [0-9]+ flops' $(SLICE_SCAN_LOG)))
 
-$(ENGINE_OUT)/4_scan.odb: $(ENGINE_OUT)/3_pdn.odb $(ENGINE_SCRIPTS)/scan_swap.tcl
-	$(call engine_stage,scan_swap)
-
-$(ENGINE_OUT)/5_gplace.odb: $(ENGINE_OUT)/4_scan.odb $(ENGINE_SCRIPTS)/gplace.tcl
-	$(call engine_stage,gplace)
-
-$(ENGINE_OUT)/5_scan.odb: $(ENGINE_OUT)/5_gplace.odb $(ENGINE_SCRIPTS)/scan_stitch.tcl $(SLICE_SCAN_LOG)
-	$(call engine_stage,scan_stitch)
-
-$(ENGINE_OUT)/6_place.odb: $(ENGINE_OUT)/5_scan.odb $(ENGINE_SCRIPTS)/place.tcl
-	$(call engine_stage,place)
-
-$(ENGINE_OUT)/7_grt.odb: $(ENGINE_OUT)/6_place.odb $(ENGINE_SCRIPTS)/grt.tcl
-	$(call engine_stage,grt)
+$(eval $(call engine_layout,place,$(ENGINE_OUT)/6_place.odb,$(ENGINE_OUT)/5_scan.odb))
+$(eval $(call engine_layout,grt,$(ENGINE_OUT)/7_grt.odb,$(ENGINE_OUT)/6_place.odb))
 
 # Bumps and static IR
-$(ENGINE_OUT)/bumps/bump_map.csv: $(ENGINE_OUT)/3_pdn.odb $(ENGINE_SCRIPTS)/bumps.tcl
-	$(call engine_stage,bumps)
+$(eval $(call engine_layout,bumps,$(ENGINE_OUT)/bumps/bump_map.csv,$(ENGINE_OUT)/3_pdn.odb))
 
 # IR at the typical corner, as sign-off takes it, on the final database
 engine-ir: $(ENGINE_OUT)/final.odb $(ENGINE_OUT)/bumps/bump_map.csv
@@ -166,48 +183,61 @@ engine-early-synth: $(ENGINE_OUT)/synth/synth.v
 engine-early: $(ENGINE_OUT)/6_place.odb
 	signoff run signoff/rpm_engine.toml --early $(ENGINE_OUT)/6_place.def --out $(ENGINE_OUT)/early
 
-# Clock trees and repair at both corners
+# Clock trees and repair at both corners. The tree stage reads the chains that stitching wrote.
 engine-cts: $(ENGINE_OUT)/8_cts.odb
-$(ENGINE_OUT)/8_cts.odb: $(ENGINE_OUT)/6_place.odb $(ENGINE_SCRIPTS)/cts.tcl $(SLICE_LIB_SS) $(SLICE_LIB_FF)
-	$(call engine_stage,cts,ENGINE_CORNERS="SS FF")
+$(eval $(call engine_layout,cts,$(ENGINE_OUT)/8_cts.odb,$(ENGINE_OUT)/6_place.odb $(ENGINE_LIBS_FF),\
+  $(ENGINE_CORNERS_ENV),$(ENGINE_OUT)/scan_chains.txt))
 
 # Global route on the tree's database, then detailed route, fill and extracted timing
 engine-grt: $(ENGINE_OUT)/9_grt.odb
-$(ENGINE_OUT)/9_grt.odb: $(ENGINE_OUT)/8_cts.odb $(ENGINE_SCRIPTS)/global_route.tcl
-	$(call engine_stage,global_route,ENGINE_CORNERS="SS FF")
-
-$(ENGINE_OUT)/10_route.odb: $(ENGINE_OUT)/9_grt.odb $(ENGINE_SCRIPTS)/route.tcl
-	$(call engine_stage,route,ENGINE_CORNERS="SS FF")
+$(eval $(call engine_layout,global_route,$(ENGINE_OUT)/9_grt.odb,$(ENGINE_OUT)/8_cts.odb $(ENGINE_LIBS_FF),\
+  $(ENGINE_CORNERS_ENV)))
+$(eval $(call engine_layout,route,$(ENGINE_OUT)/10_route.odb,$(ENGINE_OUT)/9_grt.odb $(ENGINE_LIBS_FF),\
+  $(ENGINE_CORNERS_ENV)))
 
 # Timing of a routed stage in both modes; the func session writes the stage's SPEF.
 define engine_routed_timing
-$(ENGINE_OUT)/reports/$(1)_shift_summary.txt: $(ENGINE_OUT)/$(1).odb $(ENGINE_SCRIPTS)/routed_timing.tcl
-	$$(call engine_stage,routed_timing,ENGINE_CORNERS="SS FF" TIMING_STAGE=$(1) TIMING_MODE=func)
+$(ENGINE_STAMPS)/$(1)_timing: $(ENGINE_OUT)/$(1).odb $(ENGINE_LIBS_FF) $$(ENGINE_SETUP) FORCE
+	$$(call engine_stamp,$(ENGINE_CORNERS_ENV) TIMING_STAGE=$(1),$(ENGINE_OUT)/$(1).odb $(ENGINE_LIBS_FF) \
+	  $(ENGINE_SCRIPTS)/routed_timing.tcl $(ENGINE_SHIFT_SDC) $(PLATFORM_DIR)/rcx_patterns.rules $$(ENGINE_SETUP))
+
+$(ENGINE_OUT)/reports/$(1)_shift_summary.txt: $(ENGINE_STAMPS)/$(1)_timing
+	$$(call engine_stage,routed_timing,$(ENGINE_CORNERS_ENV) TIMING_STAGE=$(1) TIMING_MODE=func)
 	@mv $(ENGINE_OUT)/logs/routed_timing.log $(ENGINE_OUT)/logs/$(1)_func_timing.log
-	$$(call engine_stage,routed_timing,ENGINE_CORNERS="SS FF" TIMING_STAGE=$(1) TIMING_MODE=shift)
+	$$(call engine_stage,routed_timing,$(ENGINE_CORNERS_ENV) TIMING_STAGE=$(1) TIMING_MODE=shift)
 	@mv $(ENGINE_OUT)/logs/routed_timing.log $(ENGINE_OUT)/logs/$(1)_shift_timing.log
 endef
 $(eval $(call engine_routed_timing,10_route))
 $(eval $(call engine_routed_timing,final))
 
 # ECO on the routed database where its extracted timing misses, then the final database
-$(ENGINE_OUT)/final.odb: $(ENGINE_OUT)/10_route.odb $(ENGINE_OUT)/reports/10_route_shift_summary.txt $(ENGINE_SCRIPTS)/eco.tcl
-	$(call engine_stage,eco,ENGINE_CORNERS="SS FF")
+$(eval $(call engine_layout,eco,$(ENGINE_OUT)/final.odb,$(ENGINE_OUT)/10_route.odb \
+  $(ENGINE_OUT)/reports/10_route_shift_summary.txt $(ENGINE_LIBS_FF),$(ENGINE_CORNERS_ENV),\
+  $(ENGINE_OUT)/reports/10_route_func_summary.txt $(ENGINE_OUT)/10_route.spef))
 
-# GDS with the slices' own layout
-ENGINE_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_LEF)
+# GDS with the slices' own layout, from the final DEF
+ENGINE_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 SLICE_GDS ?= $(BUILD)/rpm_slice/final.gds
-$(ENGINE_OUT)/final.gds: $(ENGINE_OUT)/final.odb scripts/merge_gds.py $(SLICE_GDS)
+$(ENGINE_STAMPS)/gds: $(ENGINE_OUT)/final.odb $(SLICE_GDS) $(SLICE_LEF) FORCE
+	@$(PYTHON) scripts/stamp.py $@ -- $(ENGINE_OUT)/final.def scripts/merge_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(ENGINE_LEFS) $(ENGINE_CELL_GDS) $(SLICE_GDS)
+
+$(ENGINE_OUT)/final.gds: $(ENGINE_STAMPS)/gds
 	klayout -zz -r scripts/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def=$(ENGINE_OUT)/final.def \
-	  -rd lefs="$(ENGINE_GDS_LEFS)" -rd gds="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds" \
+	  -rd lefs="$(ENGINE_LEFS)" -rd gds="$(ENGINE_CELL_GDS)" \
 	  -rd blocks="$(SLICE_GDS)" -rd out=$@ -rd top=rpm_engine > $(ENGINE_OUT)/logs/gds.log 2>&1 \
 	  || { tail -20 $(ENGINE_OUT)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -1 $(ENGINE_OUT)/logs/gds.log
 
 # Picture of the final layout; runs/rpm_engine_layout.png is a copy
-$(ENGINE_OUT)/pictures/final.png: $(ENGINE_OUT)/final.odb $(ENGINE_SCRIPTS)/pictures.tcl
-	$(ENGINE_ENV) PICTURE_DEF=$(ENGINE_OUT)/final.def QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) \
+ENGINE_PICTURE_ENV = PICTURE_DEF=$(ENGINE_OUT)/final.def QT_QPA_PLATFORM=offscreen
+
+$(ENGINE_STAMPS)/pictures: $(ENGINE_OUT)/final.odb $(SLICE_LEF) FORCE
+	@$(PYTHON) scripts/stamp.py $@ --words '$(OPENROAD_RUN)' '$(ENGINE_ENV)' '$(ENGINE_PICTURE_ENV)' -- \
+	  $(ENGINE_OUT)/final.def $(ENGINE_SCRIPTS)/pictures.tcl $(ENGINE_LEFS)
+
+$(ENGINE_OUT)/pictures/final.png: $(ENGINE_STAMPS)/pictures
+	$(ENGINE_ENV) $(ENGINE_PICTURE_ENV) $(OPENROAD_RUN) \
 	  $(ENGINE_SCRIPTS)/pictures.tcl > $(ENGINE_OUT)/logs/pictures.log 2>&1 || { tail -20 $(ENGINE_OUT)/logs/pictures.log; exit 1; }
 
 # Hand-off views of the top for the chip, one corner a session, since with several corners loaded
@@ -216,7 +246,12 @@ ENGINE_VIEWS_OUT := $(ENGINE_OUT)/views
 engine_view = echo "rpm_engine views $(1)" && $(ENGINE_ENV) ENGINE_LIBS="$(ENGINE_LIBS_$(1))" VIEW_CORNER=$(1) \
   VIEW_DIR=$(ENGINE_VIEWS_OUT) $(PNR_RUN) $(ENGINE_SCRIPTS)/views.tcl > $(ENGINE_OUT)/logs/views_$(1).log 2>&1 \
   || { tail -20 $(ENGINE_OUT)/logs/views_$(1).log; exit 1; }
-$(ENGINE_VIEWS_OUT)/rpm_engine_FF.lib: $(ENGINE_OUT)/final.odb $(ENGINE_SCRIPTS)/views.tcl $(ENGINE_FUNC_SDC)
+
+$(ENGINE_STAMPS)/views: $(ENGINE_OUT)/final.odb $(ENGINE_LIBS_TT) $(ENGINE_LIBS_FF) $(ENGINE_SETUP) FORCE
+	$(call engine_stamp,,$(ENGINE_OUT)/final.odb $(ENGINE_SCRIPTS)/views.tcl $(ENGINE_SHIFT_SDC) $(ENGINE_LIBS_TT) \
+	  $(ENGINE_LIBS_FF) $(PLATFORM_DIR)/rcx_patterns.rules $(ENGINE_SETUP))
+
+$(ENGINE_VIEWS_OUT)/rpm_engine_FF.lib: $(ENGINE_STAMPS)/views
 	@mkdir -p $(ENGINE_VIEWS_OUT)
 	@$(call engine_view,SS)
 	@$(call engine_view,TT)

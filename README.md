@@ -124,6 +124,14 @@ gives every port the slacks of the sign-off SDC. `make release-views` copies the
 and timing models into `views/`, where the sign-off's rebuilt check holds them, and
 `make release-pictures` draws the labelled floorplan pictures of both levels into `runs/`.
 
+Each stage of both levels keeps a stamp in `build/rpm_slice/stamps` or `build/rpm_engine/stamps`,
+a digest of what the stage reads: its scripts, the constraints, the database of the stage before,
+the libraries and slice views, and the make settings that reach it. A stage is redone only when its
+stamp changes, so a fresh checkout over a kept build folder redoes nothing. The flow writes the same
+bytes from the same inputs at a fixed thread count, so a stage that is redone without a change in
+its database stops the rebuild there. Note that `make -n` lists every stage, because it does not
+run the stamps. `make check-stamps`, which CI runs, checks the stamp script itself.
+
 The project needs the installed sign-off command `signoff`, which is its sign-off, and the tools
 named in `tools/README.rst` (synthesis, place and route, the simulator and the equivalence
 checker), with OpenROAD, KLayout, Verilator, Python 3 and the ASAP7 platform of

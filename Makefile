@@ -32,7 +32,7 @@ ci-function:
 # own checks. A release runs the same with the sign-off's release bars.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan-final check-engine check-sources engine-ir-instances flat-timing \
-  scan-sim-slice scan-sim-engine reset-xcheck hold-causes
+  scan-sim-slice scan-sim-engine reset-xcheck hold-causes check-handoff-sdc check-handoff-sdc-fails
 
 signoff: route-slice engine-final engine-bumps engine-views
 	signoff run signoff/rpm_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)

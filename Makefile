@@ -31,7 +31,7 @@ ci-function:
 # the whole sign-off of the slice, then of the top, which reads the slice's run, then the project's
 # own checks. A release runs the same with the sign-off's release bars.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan-final check-engine check-sources engine-ir-instances flat-timing \
+OWN_CHECKS := check-floorplan-final check-engine check-engine-fails check-sources engine-ir-instances flat-timing \
   scan-sim-slice scan-sim-engine reset-xcheck hold-causes check-handoff-sdc check-handoff-sdc-fails
 
 signoff: route-slice engine-final engine-bumps engine-views

@@ -9,7 +9,9 @@ check-engine: $(BUILD)/rpm_engine/final.def
 	  --pending signoff/pending
 
 # The bad case has u_slice3 upright, wide channels (12 um with the first outline), an SLVT cell, and M6 and M8 wires where they may not run.
-# With its north row lowered, the spine leaves no M4 track beside the chain map.
+# With its north row lowered, the spine leaves no M4 track beside the chain map. A wire of the slice
+# on the middle bus stripe shows at all four instances, and an abstract without M6 obstruction opens
+# M6 off the stripes.
 check-engine-fails:
 	@! $(PYTHON) scripts/check_engine.py tests/cases/check_engine_bad.def --slice-def $(BUILD)/rpm_slice/final.def \
 	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef > $(BUILD)/check_engine_bad.out
@@ -23,7 +25,21 @@ check-engine-fails:
 	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef > $(BUILD)/check_engine_low.out
 	@grep -q "FAIL channels: 0.000 um of M4 beside the chain map gives 0 tracks for 1 fwd_in and rev_out wires" \
 	  $(BUILD)/check_engine_low.out
-	@echo "check_engine fails on tests/cases/check_engine_bad.def and on it with the north row lowered, as it should"
+	@$(PYTHON) -c "import sys; t = open(sys.argv[1]).read(); i = t.index('+ ROUTED ', t.index('\nNETS ')); \
+	  sys.stdout.write(t[:i] + '+ ROUTED M6 ( 10000 48720 ) ( 20000 48720 )\n      NEW ' + t[i + 9:])" \
+	  $(BUILD)/rpm_slice/final.def > $(BUILD)/check_engine_slice_wire.def
+	@! $(PYTHON) scripts/check_engine.py $(BUILD)/rpm_engine/final.def --slice-def $(BUILD)/check_engine_slice_wire.def \
+	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef --abstract $(BUILD)/rpm_engine/views/rpm_engine.lef \
+	  > $(BUILD)/check_engine_slice_wire.out
+	@grep -q "FAIL bus_tracks: 4 slice shapes on M6 bus stripes" $(BUILD)/check_engine_slice_wire.out
+	@$(PYTHON) -c "import sys; t = open(sys.argv[1]).read(); i = t.index('LAYER M6 ;', t.index('\n  OBS')); \
+	  j = t.index('LAYER M7 ;', i); sys.stdout.write(t[:i] + t[j:])" \
+	  $(BUILD)/rpm_engine/views/rpm_engine.lef > $(BUILD)/check_engine_open_m6.lef
+	@! $(PYTHON) scripts/check_engine.py $(BUILD)/rpm_engine/final.def --slice-def $(BUILD)/rpm_slice/final.def \
+	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef --abstract $(BUILD)/check_engine_open_m6.lef \
+	  > $(BUILD)/check_engine_open_m6.out
+	@grep -q "FAIL bus_tracks: the abstract leaves M6 open at" $(BUILD)/check_engine_open_m6.out
+	@echo "check_engine fails on tests/cases/check_engine_bad.def, on it with the north row lowered, on a slice wire on a bus stripe and on an abstract with M6 open, as it should"
 
 # The IR feed points that sign-off reads must be those of the grid as built.
 check-sources: $(BUILD)/rpm_engine/bumps/bump_map.csv

@@ -491,3 +491,70 @@ e6 are the layouts that answer the physical findings.
        keys to hit at 40 epochs of 32 cycles and to be gone at 200. Both fail on the register
        without the clamp, and test=aging also fails when only the read-back is clamped
      - fixed in the RTL, runs pass
+
+Review at release 1.0
+---------------------
+
+Release 1.0 was read again as a chip team reads a hand-off: the README, the run records and
+sign-off excerpts, both layout pictures, the top's SDC, its floorplan script and the integration
+notes, with a clean ``make signoff`` on a fresh clone of the release, which reproduced every figure
+of the README's targets table. Release 1.1 answers B1 to B3 as a change of the top's layout, views
+and make rules. The RTL of both levels, the slice's layout and views, the locked limits and the
+engine's die, pins and bumps are as in 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 24 24 20
+
+   * - No.
+     - Finding
+     - Fix
+     - Test
+     - Status
+   * - B1
+     - The neighbouring engines' bus cannot cross the block. The abstract obstructed M6 over the
+       whole block, and in both channels the top's M6 straps and wires lay on the reserved
+       stripes (628 shapes of the top on them in the 1.0 layout).
+     - Routing blockages on the 34 stripes of both rows from the die's west edge to its east edge
+       from the floorplan on, so the grid and the router leave them. The abstract obstructs M6
+       everywhere except the stripes. The integration notes give the stripes' coordinates.
+     - make check-engine fails on any shape of the top or of a placed slice on a stripe, on a
+       stripe without blockage, and on an abstract that closes a stripe or opens M6 elsewhere. It
+       failed on the 1.0 layout and abstract. bus_wire_in_channel and abstract_closes_stripe are
+       planted in the top's sign-off faults; make check-engine-fails adds a slice wire and an
+       abstract with M6 open
+     - fixed in runs e7 and e8, the top's sign-off and check pass
+   * - B2
+     - The hand-off SDC files sourced a procedure of the sign-off install and took every port
+       budget from it, so a chip timing run could not read them.
+     - make handoff-sdc writes plain SDC files with every budget as a number and its reference
+       register named, and the mean clock arrival of each clock at SS, TT and FF in the header.
+       There is one file per mode and corner, because the reference register differs between
+       corners and the port slacks follow its place in the tree.
+     - make check-handoff-sdc times the released views under each file alone and under the
+       sign-off SDC and requires every port's worst setup and hold slack to agree within 0.5 ps.
+       make check-handoff-sdc-fails moves one budget by 10 ps and sees it fail
+     - fixed, every port agrees to 0.000 ps in all six modes and corners. The single file per
+       mode that the finding asked for could not agree within 0.5 ps
+   * - B3
+     - The top's layout make rules rebuilt on file dates.
+     - Every stage of both levels that make signoff builds stamps the content of what it reads.
+     - A fresh clone over the kept build redid nothing, a comment in one stage's script redid that
+       stage alone, and a change of global route's settings redid it and every stage after it
+       (record of runs e7 and e8). make check-stamps fails on faults planted in the stamp script
+     - fixed
+   * - B4
+     - One hot slice holds the forward path to 0.103 descriptors a cycle.
+     - A change of the slice's lrn_wait threshold from 16 to 8 (0.188 measured), in a release of
+       its own with the slice's layout.
+     - test=hot_slice
+     - open. The slice's RTL and layout stay as in 1.0, and the integration notes state the rates
+       as the engine's behaviour
+   * - B5
+     - Engines cannot abut on the bump checkerboard: the block is 302.67 um wide and stands on a
+       VDD bump, so the next engine east stands 350 or 400 um on.
+     - A derivative outline whose width the checkerboard repeats at, or a grid that takes either
+       bump parity, with the IR checked at each placement the chip may use.
+     - the IR of each placement
+     - open. The die, pins and bumps stay as in 1.0, and the integration notes give the placement
+       rule

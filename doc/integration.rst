@@ -328,6 +328,16 @@ edge. The block's power and the static drop in the IR reports rest on it, so the
 as far as the macros go.
 
 
+Changes since release 1.0
+-------------------------
+
+The die, the pins, the bumps and the slices are as in release 1.0, so a chip floorplan made for
+1.0 holds. The abstract now leaves M6 open on the bus stripes over both slice rows, and the top's
+layout keeps its M6 off them. The top was routed again for that, so its timing models and
+parasitics are new files with slightly different figures. The constraints come as six plain SDC
+files, one per mode and corner, in place of the two that needed the sign-off install.
+
+
 Known limits
 ------------
 

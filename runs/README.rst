@@ -22,6 +22,8 @@ e4    (8)      route, ECO    +39.4     0        +4.3      18       0     n/a
 e5    (9)      route, ECO    +47.1     0        +4.9      22       0     4,379 (2)
 s5    0f6d94b  route         +43.3     0        +9.5      73 (10)  0     2,375
 e6    34cc0fd  route         +39.6     0        +3.0      5        0     3,952 (2)
+e7    fa94b89  route         +53.5     0        +5.8      4        0     4,039 (2)
+e8    200e4b7  route         +53.5     0        +6.4      5        0     4,000 (2)
 ===== ======== ============= ========= ======== ========= ======== ===== ==========
 
 Runs s1 and s2 are recorded in ``rpm_slice_s1.rst``.
@@ -65,8 +67,12 @@ recorded in ``rpm_engine_6.rst`` and its whole sign-off in ``rpm_engine_signoff.
 
 (10) At global route before repair, one track over at each, with free tracks left.
 
+Runs e7 and e8, with the bus stripes open from edge to edge, are recorded in
+``rpm_engine_7.rst``, and the whole sign-off of e8 in ``rpm_engine_signoff.rst``. Their WNS and
+hold come from their whole sign-off runs. e8 is the layout of release 1.1.
+
 ``signoff.csv`` is written by the sign-off command's ``--record`` option: the slice's row by the
-whole run of s5, the top's by the whole run of e6.
+whole run of s5, the top's by the whole run of e8.
 
 ``make signoff`` on a clean checkout is recorded in ``release_1.rst`` and ``release_2.rst``, and
 ``make release`` (release 1.0) in ``release_3.rst``.

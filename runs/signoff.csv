@@ -14,19 +14,19 @@ rpm_engine,bench_rev_descriptors,2400
 rpm_engine,bench_rev_latency_max,10
 rpm_engine,bench_rev_per_cycle,1
 rpm_engine,bench_rev_stall_cycles,0
-rpm_engine,cell_area_um2,3952.39
+rpm_engine,cell_area_um2,3999.92
 rpm_engine,core_area_um2,85725.2
 rpm_engine,die_area_um2,85725.2
 rpm_engine,excepted_endpoints,328
 rpm_engine,exceptions,17
-rpm_engine,hold_slack_ns,0.003049
+rpm_engine,hold_slack_ns,0.006396
 rpm_engine,max_delays_ns,12.889
 rpm_engine,period_ns,0.889
-rpm_engine,power_mw,259.528
-rpm_engine,setup_slack_ns,0.039624
+rpm_engine,power_mw,259.912
+rpm_engine,setup_slack_ns,0.053453
 rpm_engine,synth_cells,16948
 rpm_engine,timed_endpoints,31574
-rpm_engine,wire_length_um,455895
+rpm_engine,wire_length_um,455729
 rpm_slice,bench_cycles,2400
 rpm_slice,bench_fwd_descriptors,2400
 rpm_slice,bench_fwd_per_cycle,1

@@ -12,6 +12,13 @@ source [file dirname [info script]]/labels.tcl
 proc draw {} {
   show_floorplan_only
 
+  # Bus stripes
+  # M6 obstructions and blockages are drawn, so the neighbours' bus stripes show across both rows:
+  # over the slices as the darker bands, where the slices' abstract is open, and in the channels
+  # as the top's routing blockages.
+  gui::set_display_controls "Layers/M6" visible true
+  gui::set_display_controls "Blockages/*" visible true
+
   # Slices and channels
   # Every slice's port edge faces the spine.
   set block [ord::get_db_block]

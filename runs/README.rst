@@ -75,4 +75,4 @@ hold come from their whole sign-off runs. e8 is the layout of release 1.1.
 whole run of s5, the top's by the whole run of e8.
 
 ``make signoff`` on a clean checkout is recorded in ``release_1.rst`` and ``release_2.rst``, and
-``make release`` (release 1.0) in ``release_3.rst``.
+``make release`` in ``release_3.rst`` (release 1.0) and ``release_4.rst`` (release 1.1).

@@ -18,10 +18,11 @@ the project's own scripts, which are listed in the specification's section on ve
 
 ## Status
 
-Release 1.1 is being made from the top's run e8. Both levels are routed, streamed to GDS and
-signed off on the outline of about 2:3: the whole sign-off run of each gives SIGNOFF PASS, the
-slice's on run s5 and the top's on run e8. The project's own checks pass on the same layouts, and
-`signoff/pending` lists no open item. Release 1.0 is commit f7b9886 (`runs/release_3.rst`).
+Release 1.1 is commit 6d0ae87. Both levels are routed, streamed to GDS and signed off on the
+outline of about 2:3: the whole sign-off run of each gives SIGNOFF PASS, the slice's on run s5 and
+the top's on run e8, and both pass again with the release bars on a clean checkout, where the
+project's own checks and `make handoff` pass too (`runs/release_4.rst`). `signoff/pending` lists no
+open item. Release 1.0 is commit f7b9886 (`runs/release_3.rst`).
 
 Release 1.1 changes the top's layout, its views and the make rules, for the findings B1 to B3 of
 the review at release 1.0 in `doc/design_review.rst`. The RTL of both levels, the slice's layout

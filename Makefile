@@ -12,35 +12,50 @@ include tools/tools.mk
 -include flow/rpm_engine.mk
 -include flow/checks_engine.mk
 -include flow/handoff.mk
+-include flow/learn_wait.mk
 -include tb/bench.mk
 -include tb/checks.mk
 -include murphi/model.mk
 
-# Landing check, run by .ci/run: function checks of both levels, the slice's flow through
-# placement with its equivalence proof, the early sign-off of both levels, and the IR feed points
-# against the top's grid as built
+# Landing check, run by .ci/run: function checks of both levels, as released and with the ECO of
+# release 1.2, the slice's flow through placement with its equivalence proof, the early sign-off of
+# both levels, and the IR feed points against the top's grid as built
 CI_OUT := $(BUILD)/ci
 
 ci: ci-function ci-flow engine-early-synth check-sources check-sources-fails
 
-ci-function:
+ci-function: learn-wait-src
 	signoff run signoff/rpm_engine.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/engine_function
 	signoff run signoff/rpm_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slice_function
+	signoff run signoff/rpm_engine_learn_wait.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(CI_OUT)/engine_learn_wait_function
+	signoff run signoff/rpm_slice_learn_wait.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(CI_OUT)/slice_learn_wait_function
 
-# Sign-off from the committed files: both levels to GDS and views, with the routed timing of each,
-# the whole sign-off of the slice, then of the top, which reads the slice's run, then the project's
-# own checks. A release runs the same with the sign-off's release bars.
+# Sign-off from the committed files: both levels' 1.1 databases to GDS, views and routed timing, the
+# ECO of release 1.2 on them, the whole sign-off of the ECO'd slice, then of the ECO'd top, which
+# reads the slice's run, then the project's own checks on the ECO'd layouts. A release runs the
+# same with the sign-off's release bars. signoff-base signs off the 1.1 databases as released.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan-final check-engine check-engine-fails check-sources engine-ir-instances flat-timing \
   scan-sim-slice scan-sim-engine reset-xcheck hold-causes check-handoff-sdc check-handoff-sdc-fails
 
-signoff: route-slice engine-final engine-bumps engine-views
+.PHONY: signoff-base release-base
+signoff: route-slice engine-final engine-bumps engine-views learn-wait
+	signoff run signoff/rpm_slice_learn_wait.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/rpm_engine_learn_wait.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) learn-wait-checks
+
+signoff-base: route-slice engine-final engine-bumps engine-views
 	signoff run signoff/rpm_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/rpm_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) $(OWN_CHECKS)
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+release-base:
+	$(MAKE) signoff-base SIGNOFF_FLAGS=--release
 
 clean:
 	rm -rf $(BUILD)/*

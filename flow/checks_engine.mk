@@ -42,8 +42,9 @@ check-engine-fails:
 	@echo "check_engine fails on tests/cases/check_engine_bad.def, on it with the north row lowered, on a slice wire on a bus stripe and on an abstract with M6 open, as it should"
 
 # The IR feed points that sign-off reads must be those of the grid as built.
+ENGINE_CONFIG ?= signoff/rpm_engine.toml
 check-sources: $(BUILD)/rpm_engine/bumps/bump_map.csv
-	$(PYTHON) scripts/check_sources.py signoff/rpm_engine.toml $(BUILD)/rpm_engine/bumps/power_sources.toml
+	$(PYTHON) scripts/check_sources.py $(ENGINE_CONFIG) $(BUILD)/rpm_engine/bumps/power_sources.toml
 
 # A copy whose first VSS point stands 100 um further right must fail on VSS alone.
 check-sources-fails: $(BUILD)/rpm_engine/bumps/bump_map.csv
@@ -51,7 +52,7 @@ check-sources-fails: $(BUILD)/rpm_engine/bumps/bump_map.csv
 	@$(PYTHON) -c 'import sys; t = open(sys.argv[1]).read(); i = t.index("[", t.index("sources.VSS") + 15) + 7; \
 	  print(t[:i] + str(int(t[i:t.index(".", i)]) + 100) + t[t.index(".", i):], end="")' \
 	  $(BUILD)/rpm_engine/bumps/power_sources.toml > $(BUILD)/check_sources_bad/power_sources.toml
-	@! $(PYTHON) scripts/check_sources.py signoff/rpm_engine.toml $(BUILD)/check_sources_bad/power_sources.toml \
+	@! $(PYTHON) scripts/check_sources.py $(ENGINE_CONFIG) $(BUILD)/check_sources_bad/power_sources.toml \
 	  > $(BUILD)/check_sources_bad/out.txt
 	@grep -q "^FAIL VSS" $(BUILD)/check_sources_bad/out.txt
 	@grep -q "^pass VDD" $(BUILD)/check_sources_bad/out.txt

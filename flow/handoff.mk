@@ -95,32 +95,41 @@ check-handoff-sdc-fails: $(HANDOFF_SDC_OUT)/rpm_engine_func_SS.sdc
 
 # Hand-off folder
 # Every view that the chip needs, in one folder with a MANIFEST. flow/handoff_views.txt lists
-# them, with the make target that writes each.
+# them, with the make target that writes each. make handoff collects the views of the ECO'd
+# release (flow/learn_wait.mk), and make handoff-base those of the layouts as built by the rules
+# above.
 HANDOFF_OUT := $(BUILD)/handoff
 HANDOFF_LIST := flow/handoff_views.txt
 
-# The IR reports scale the top's whole sign-off run, which make handoff does not start. Without
+# The IR reports scale the top's whole sign-off run, which the hand-off does not start. Without
 # that run, or with one older than the layout, it stops and says so.
-HANDOFF_SIGNOFF := $(ENGINE_SIGNOFF_IR)/VDD.voltage.csv $(ENGINE_SIGNOFF_IR)/VSS.voltage.csv $(SLICE_SIGNOFF_REPORT)
-
-.PHONY: handoff
-handoff: engine-final engine-views engine-bumps views-slice
-	@for file in $(HANDOFF_SIGNOFF); do \
+# $(call handoff_collect,FROM,SIGNOFF FILES,MAKE,WHAT) copies the views under FROM, after MAKE has
+# written the per-instance IR and the hand-off SDC there, and names WHAT in the MANIFEST.
+define handoff_collect
+	@for file in $(2); do \
 	  test -s $$file || { echo "handoff: $$file is missing; the IR reports need the sign-off runs of both levels (make signoff)"; exit 1; }; \
-	  test $$file -nt $(ENGINE_OUT)/final.def || { echo "handoff: $$file is older than $(ENGINE_OUT)/final.def; run the sign-off again (make signoff)"; exit 1; }; \
+	  test $$file -nt $(1)/rpm_engine/final.def || { echo "handoff: $$file is older than $(1)/rpm_engine/final.def; run the sign-off again (make signoff)"; exit 1; }; \
 	done
-	$(MAKE) engine-ir-instances handoff-sdc
+	$(3) engine-ir-instances handoff-sdc
 	@rm -rf $(HANDOFF_OUT) $(HANDOFF_OUT).partial && mkdir -p $(HANDOFF_OUT).partial
 	@echo "rpm_engine at commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- || echo ', with uncommitted changes')" \
 	  > $(HANDOFF_OUT).partial/MANIFEST
+	@echo "$(4)" >> $(HANDOFF_OUT).partial/MANIFEST
 	@printf "%-26s %-11s %-24s %s\n" file corner/mode "make target" content >> $(HANDOFF_OUT).partial/MANIFEST
 	@grep -v "^#" $(HANDOFF_LIST) | while read -r source name corner target content; do \
-	  test -s $(BUILD)/$$source || { echo "handoff: $(BUILD)/$$source is missing (make $$target)"; exit 1; }; \
-	  cp $(BUILD)/$$source $(HANDOFF_OUT).partial/$$name || exit 1; \
+	  test -s $(1)/$$source || { echo "handoff: $(1)/$$source is missing (make $$target)"; exit 1; }; \
+	  cp $(1)/$$source $(HANDOFF_OUT).partial/$$name || exit 1; \
 	  printf "%-26s %-11s %-24s %s\n" $$name $$corner "make $$target" "$$content" >> $(HANDOFF_OUT).partial/MANIFEST; \
 	done
 	@mv $(HANDOFF_OUT).partial $(HANDOFF_OUT)
 	@echo "handoff: $$(grep -vc "^#" $(HANDOFF_LIST)) views in $(HANDOFF_OUT), listed in $(HANDOFF_OUT)/MANIFEST"
+endef
+
+HANDOFF_SIGNOFF := $(ENGINE_SIGNOFF_IR)/VDD.voltage.csv $(ENGINE_SIGNOFF_IR)/VSS.voltage.csv $(SLICE_SIGNOFF_REPORT)
+
+.PHONY: handoff-base
+handoff-base: engine-final engine-views engine-bumps views-slice
+	$(call handoff_collect,$(BUILD),$(HANDOFF_SIGNOFF),$(MAKE),layouts as built from rtl/ and the flow scripts)
 
 # Floorplan pictures
 # Macros, channels and the main units of each level, labelled, with wires and the supply grid left

@@ -101,13 +101,15 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 XCHECK_DIR := $(CHECK_DIR)/xcheck
 XCHECK_RTL_MODELS := sim/fakeregfile_64x64.v $(wildcard tb/models/*.v)
 XCHECK_RUNS := engine_rtl slice_rtl slice_netlist
+XCHECK_ENGINE_DESIGN ?= designs/rpm_engine.json
+XCHECK_SLICE_DESIGN ?= designs/rpm_slice.json
 
 # All three runs go ahead when one fails.
 reset-xcheck: $(CHECK_CELLS)
 	@$(call check_sim,$(XCHECK_DIR)/engine_rtl,reset_xcheck_tb,, \
-	  $(call design_files,designs/rpm_engine.json) $(XCHECK_RTL_MODELS) tb/reset_xcheck_tb.sv)
+	  $(call design_files,$(XCHECK_ENGINE_DESIGN)) $(XCHECK_RTL_MODELS) tb/reset_xcheck_tb.sv)
 	@$(call check_sim,$(XCHECK_DIR)/slice_rtl,reset_xcheck_tb,XCHECK_SLICE, \
-	  $(call design_files,designs/rpm_slice.json) $(XCHECK_RTL_MODELS) tb/reset_xcheck_tb.sv)
+	  $(call design_files,$(XCHECK_SLICE_DESIGN)) $(XCHECK_RTL_MODELS) tb/reset_xcheck_tb.sv)
 	@mkdir -p $(XCHECK_DIR)/slice_netlist && echo 1 > $(XCHECK_DIR)/slice_netlist/status
 	@if $(call take_slice,$(XCHECK_DIR)/slice_netlist) > $(XCHECK_DIR)/slice_netlist/run.log; then \
 	  $(call check_sim,$(XCHECK_DIR)/slice_netlist,reset_xcheck_tb,XCHECK_SLICE, \

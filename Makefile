@@ -41,10 +41,13 @@ OWN_CHECKS := check-floorplan-final check-engine check-engine-fails check-source
   scan-sim-slice scan-sim-engine reset-xcheck hold-causes check-handoff-sdc check-handoff-sdc-fails
 
 .PHONY: signoff-base release-base
+# Every part runs when one fails, and the target fails at the end.
 signoff: route-slice engine-final engine-bumps engine-views learn-wait
-	signoff run signoff/rpm_slice_learn_wait.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/rpm_engine_learn_wait.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) learn-wait-checks
+	@status=0; \
+	signoff run signoff/rpm_slice_learn_wait.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rpm_engine_learn_wait.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) learn-wait-checks check-engine-frozen check-engine-frozen-fails || status=1; \
+	exit $$status
 
 signoff-base: route-slice engine-final engine-bumps engine-views
 	signoff run signoff/rpm_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)

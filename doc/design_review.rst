@@ -44,6 +44,7 @@ First review
        slice's credits run out and F4 stops the forward path for all slices.
      - serious
      - lrn_wait after 16 cycles of waiting, and the top holds back one lookup for that slice.
+       Since the ECO of release 1.2 the slice raises it after 8 (B4 below).
      - rpm_messages (messages_no_lrn_wait), test=hot_slice, test=pending_full
      - fixed in the RTL, runs pass
    * - R4
@@ -465,9 +466,9 @@ e6 are the layouts that answer the physical findings.
        copy of the slice, and the reason for it is in the specification.
      - test=hot_slice gives 0.103 forward and 0.950 reverse descriptors a cycle with slice 2
        taking a lookup every cycle. At 4 or less the storm loses cycles
-     - rates stated. The threshold stays 16 because the slice RTL is frozen. 8 would almost
-       double the forward rate under a hot slice for 3% of the reverse rate, and is open for the
-       next change of the slice
+     - rates stated. The frozen slice RTL keeps 16. Release 1.2 takes 8 as an ECO of the slice
+       (B4 below), which almost doubles the forward rate under a hot slice for 3% of the reverse
+       rate
    * - A9
      - The four-state reset check sampled only an idle power-up.
      - It samples from the fourth edge of the power-up reset to the end, through traffic, a core
@@ -500,7 +501,8 @@ sign-off excerpts, both layout pictures, the top's SDC, its floorplan script and
 notes, with a clean ``make signoff`` on a fresh clone of the release, which reproduced every figure
 of the README's targets table. Release 1.1 answers B1 to B3 as a change of the top's layout, views
 and make rules. The RTL of both levels, the slice's layout and views, the locked limits and the
-engine's die, pins and bumps are as in 1.0.
+engine's die, pins and bumps are as in 1.0. Release 1.2 answers B4 with a functional ECO of the
+slice, and C2 of the review at release 1.1 closes B5.
 
 .. list-table::
    :header-rows: 1
@@ -545,16 +547,69 @@ engine's die, pins and bumps are as in 1.0.
      - fixed
    * - B4
      - One hot slice holds the forward path to 0.103 descriptors a cycle.
-     - A change of the slice's lrn_wait threshold from 16 to 8 (0.188 measured), in a release of
-       its own with the slice's layout.
-     - test=hot_slice
-     - open. The slice's RTL and layout stay as in 1.0, and the integration notes state the rates
-       as the engine's behaviour
+     - lrn_wait at 8 lost cycles in place of 16, in the ECO of release 1.2, a metal-only rewire of
+       the released slice (Bajada-RPM engine specification, section ECO of release 1.2).
+     - test=hot_slice, with goals of at least 0.18 forward and 0.85 reverse descriptors a cycle in
+       both ECO configurations (signoff/rpm_slice_learn_wait.toml and
+       signoff/rpm_engine_learn_wait.toml)
+     - fixed in release 1.2. Run s6 gives 0.188 forward and 0.917
+       reverse, and the integration notes state these rates as the engine's behaviour
    * - B5
      - Engines cannot abut on the bump checkerboard: the block is 302.67 um wide and stands on a
        VDD bump, so the next engine east stands 350 or 400 um on.
      - A derivative outline whose width the checkerboard repeats at, or a grid that takes either
        bump parity, with the IR checked at each placement the chip may use.
      - the IR of each placement
-     - open. The die, pins and bumps stay as in 1.0, and the integration notes give the placement
+     - closed by C2 below, which counts the gap between engines as the channel that the edge ports
+       need. The die, pins and bumps stay as in 1.0, and the integration notes give the placement
        rule
+
+Review at release 1.1
+---------------------
+
+Release 1.1 was reviewed again as a hand-off. C2 withdraws B5 above. Release 1.2 fixes B4 above
+and changes nothing for C1 to C3. Its die, pins, bumps, abstract, top layout and engine views are
+as in 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 24 24 20
+
+   * - No.
+     - Finding
+     - Fix
+     - Test
+     - Status
+   * - C1
+     - Each bus stripe gives a chip router at most 31 M6 tracks, not 32. A stripe is an opening
+       of 2.048 um (32 pitches of 64 nm) in the abstract's M6 obstruction, and a router keeps the
+       32 nm M6 spacing to the obstruction on both sides. The centres of 32 nm wires then stay at
+       least 48 nm inside each edge, within 1.952 um, which holds 31 tracks at most. Over the
+       south row the grid's phase against the stripes leaves only 31 whole tracks inside the
+       opening even without the spacing.
+     - In a later release that lays out the top again, the south slices placed so that their
+       stripes have the north row's phase against the M6 grid, and the abstract's M6 obstruction
+       drawn back to the block's nearest real M6 shape. Until then the integration notes give the
+       usable tracks per stripe and per row.
+     - scripts/bus_tracks.py on the released abstract and the top's DEF of release 1.1 (run e8)
+       gives 30 usable tracks in each whole stripe over the north row and 31 over the south row,
+       466 and 481 a row
+     - open, minor. Fix in a later release that lays out the top again
+   * - C2
+     - B5 counts the gap between engines on the bump checkerboard as a defect. The west and east
+       edges carry the descriptor ports, each 256 bits with valid and ready, about 520 pins a
+       facing edge and 692 or 558 with the side fields. Their wires need a channel of about
+       40 um between two engines, and the placement rule's 350 um and 400 um pitches leave
+       47.33 um and 97.33 um.
+     - B5 withdrawn. The integration notes state the placement rule with the gap as the channel
+       that the edge ports need.
+     - pins per edge of the released abstract
+     - closed, no layout change
+   * - C3
+     - The layout has no spare cells, so a functional change after tape-out can only rewire the
+       cells that the change itself frees.
+     - A spare-cell set placed after global placement with its inputs tied, in the slices and in
+       the spine, and counted in the instance table. The ECO of release 1.2 needed no new cell,
+       because the count's adder already had an inverter of wait_q[3].
+     - none yet
+     - open, candidate for a later layout release

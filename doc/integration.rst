@@ -30,11 +30,19 @@ bump. In the block's frame the bumps then sit at (25 + 50i, 25 + 50j) um for i a
 drop all assume this placement, so none of the eight engines may be mirrored or rotated.
 
 Two engines side by side must differ in origin by multiples of 50 um in x and y whose sum is a
-multiple of 100 um, or the checkerboard no longer matches. With a width of 302.67 um, the nearest
-neighbour to the east has its origin 400 um further east, or 350 um further east and 50 um higher
-or lower.
-In the second case the reserved M6 stripes of the two engines are 50 um apart in y, and the bus
-between them must jog in the gap.
+multiple of 100 um, or the checkerboard no longer matches. The nearest neighbour to the east
+therefore has its origin 350 um further east and 50 um higher or lower, or 400 um further east at
+the same height. The block is 302.67 um wide, so the gap between the two engines is 47.33 um or
+97.33 um.
+
+That gap is the channel that the edge ports need. Forward in and reverse out are on the west
+edge, and reverse in and forward out on the east edge, each a 256-bit port with valid and ready.
+Each facing edge thus has about 520 pins for its two ports, and 692 (west) or 558 (east) with
+the side fields (section Pins). The 1,250 wires to two facing edges, about 1,040 of them for the
+ports' data, valid and ready, need a channel of about 40 um on two upright layers at a 64 nm
+pitch. Both gaps hold it, and engines that abutted would leave no room to reach these pins. In the
+350 um case the reserved M6 stripes of the two engines are 50 um apart in y, and the bus between
+them must jog in the gap.
 
 The spine is 88.29 um, so that the sixth row of bumps (y = 275 um) and its 16 um pads lie wholly
 inside the block, 0.23 um from the north edge.
@@ -151,11 +159,37 @@ North (y 185.76 to 283.23)   185.76 to 186.367, then 190.463 + 6.144k to 192.511
                              6.144k for k = 0 to 14, then 282.623 to 283.23
 ============================ ========================================================== =====
 
-For example, the stripe on the south row's mid-line runs from y 47.711 to 49.759 um. On the
-block's own M6 track grid (y = 0.016 + 0.064n um) each whole stripe over the north row holds 32
-tracks; over the south row the grid stands 33 nm higher against the stripes, and 31 tracks fit
-wholly inside each. The part stripes hold 9 tracks each. How many of the chip's tracks fall
-inside a stripe depends on where the chip's grid stands against the block's origin.
+For example, the stripe on the south row's mid-line runs from y 47.711 to 49.759 um. A chip
+router keeps the M6 spacing of 32 nm to the abstract's obstruction on both sides of a stripe, so
+the centre of a 32 nm wire must lie at least 48 nm inside each edge, and a whole stripe gives at
+most 31 usable tracks, not 32. ``scripts/bus_tracks.py`` counts the tracks of the block's own M6
+grid (y = 0.016 + 0.064n um) in each stripe, from the released abstract and the top's DEF of
+release 1.1 (run e8), which release 1.2 keeps byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Usable tracks, each whole stripe
+     - Usable tracks, each part stripe
+     - Usable tracks in the row
+     - Inside the opening without spacing
+   * - South (y 0 to 97.47)
+     - 31
+     - 8
+     - 481
+     - 31 and 9 a stripe, 483 in the row
+   * - North (y 185.76 to 283.23)
+     - 30
+     - 8
+     - 466
+     - 32 and 9 a stripe, 498 in the row
+
+Over the north row the lowest track stands 17 nm above a whole stripe's lower edge, so 32 wires
+lie inside the opening but only 30 keep the spacing. Over the south row it stands 49 nm above,
+and 31 fit either way. How many of the chip's tracks fall inside a stripe depends on where the
+chip's grid stands against the block's origin, and these counts hold for a chip grid in the phase
+of the block's.
 
 The chip router must keep the neighbours' bus on the stripes and must add no via down into the
 block on them, since the slices' own M5 and the top's M5 and M7 run beneath and above. The bus
@@ -328,6 +362,19 @@ edge. The block's power and the static drop in the IR reports rest on it, so the
 as far as the macros go.
 
 
+Changes since release 1.1
+-------------------------
+
+The die, the pins, the bumps, the abstract, the top's own layout and the engine's released views
+are as in release 1.1, so a chip floorplan made for 1.1 holds. Release 1.2 changes the slice
+alone. It raises lrn_wait at 8 lost cycles in place of 16, as a metal-only ECO of the routed
+slice. No cell is added, removed, resized or moved, and four of the slice's nets are routed
+again. Only the slice's timing arcs of lrn_wait change, and the top's timing absorbs them without
+repair. In the hand-off the merged layout, rpm_slice.v and the slice's parasitics carry the ECO'd
+slice. Under one hot return flow the forward path now moves almost twice as many descriptors a
+cycle, and the reverse path slightly fewer (section Known limits).
+
+
 Changes since release 1.0
 -------------------------
 
@@ -342,14 +389,34 @@ Known limits
 ------------
 
 * One hot return flow throttles the forward path for every flow. When one slice takes a lookup in
-  every cycle, its learns get the macro port only once in about 17 cycles, since lrn_wait rises
-  after 16 lost cycles and the top then holds back one lookup. That slice's pending entries fill,
+  every cycle, its learns get the macro port only about once in 12 cycles, since lrn_wait rises
+  after 8 lost cycles and the top then holds back one lookup. That slice's pending entries fill,
   F4 waits for its credit, and the forward path holds for all flows behind it. The testbench's
-  test=hot_slice measures both rates in this case: over 1,500 cycles 154 forward descriptors
-  (0.103 a cycle) and 1,425 reverse descriptors (0.950 a cycle) pass, against one of each a
-  cycle under an even hash (figures of the slice's sign-off run s5). The specification states
-  this as the engine's behaviour outside the even-hash condition, and gives the reason for the
-  lrn_wait threshold of 16.
+  test=hot_slice counts the descriptors that pass in this case over 1,500 cycles, against one of
+  each a cycle under an even hash.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Release
+       - lrn_wait after
+       - Forward descriptors
+       - Reverse descriptors
+       - Run
+     * - 1.2
+       - 8 lost cycles
+       - 282 (0.188 a cycle)
+       - 1,375 (0.917 a cycle)
+       - run s6
+     * - 1.1
+       - 16 lost cycles
+       - 154 (0.103 a cycle)
+       - 1,425 (0.950 a cycle)
+       - the slice's sign-off run s5
+
+  The Bajada-RPM engine specification states this as the engine's behaviour outside the
+  even-hash condition in its section Throughput, and gives the reason for the threshold of 8 in
+  its section lrn_wait.
 * The hand-off SDC files match the sign-off SDC in the flow's own timer. OpenROAD's timer gives
   the same port slacks in func, within 0.14 ps, but in shift it finds no clock behind a clock
   gate whose test input is held high. The shift files' core_clk pin sits behind such a gate, so

@@ -712,7 +712,8 @@ come from registers, and everything runs on core_clk.
      - out
      - 1
      - core
-     - the oldest entry waiting for a macro cycle has waited 16 cycles or more
+     - the oldest entry waiting for a macro cycle has waited 8 cycles or more (16 in the frozen
+       RTL, which the ECO of release 1.2 patches)
    * - rsp_valid
      - out
      - 1
@@ -760,10 +761,12 @@ binding. On a miss, and whenever rsp_valid is low, rsp_hit and rsp_bind are 0.
 The top sends a learn only when it holds a credit for the slice. It starts with PENDING_LEARNS
 credits per slice after reset and gets one back for each cycle in which lrn_credit is high. The
 slice returns exactly one credit per learn received, at most one a cycle. The earliest credit
-edges are given in the specification's section on pending learns. lrn_wait rises after 16
+edges are given in the specification's section on pending learns. lrn_wait rises after 8
 consecutive cycles in which a pending entry lost the macro port to a lookup, and falls when a learn
 gets the port or no entry waits. The top answers it by leaving the slice one cycle without a
-lookup. scan_en and test_mode are not registered at the port.
+lookup. The frozen RTL raises lrn_wait after 16 cycles, and the ECO of release 1.2 changes that
+to 8 (Bajada-RPM engine specification, section ECO of release 1.2). scan_en and test_mode are not
+registered at the port.
 
 init_done rises 257 cycles after core_rst_n rises at the slice's port (one in the port register
 and 256 for the table clear), and stays high until the next reset. epoch_tick advances the slice's 7-bit epoch count by one.

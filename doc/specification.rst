@@ -456,7 +456,7 @@ the count is zero. The count never exceeds PENDING_LEARNS.
 lrn_wait
 ^^^^^^^^
 
-lrn_wait rises after 16 consecutive cycles in which an entry asked for the macro port and lost it
+lrn_wait rises after 8 consecutive cycles in which an entry asked for the macro port and lost it
 to a lookup. The count restarts when a learn gets the port or no entry asks. The top answers by
 holding back one lookup for that slice, as described under the reverse pipeline. A reverse flow
 that hammers one slice therefore slows that slice's learns but cannot stop the forward path.
@@ -483,12 +483,12 @@ the threshold changed in a copy of the slice RTL:
      - 0.889
      - 0.999583
      - 0.998333
-   * - 8
+   * - 8, release 1.2
      - 0.188
      - 0.917
      - 1.000000
      - 1.000000
-   * - 16, as built
+   * - 16, frozen RTL and release 1.1
      - 0.103
      - 0.950
      - 1.000000
@@ -502,13 +502,15 @@ the threshold changed in a copy of the slice RTL:
 At 4 or less, lrn_wait also rises in the storm, where keys hash evenly, and the engine falls
 below one descriptor a cycle, so the threshold must be above 4. At 32 the forward path under a
 hot slice drops below the 0.1 a cycle that test=hot_slice requires. Between 8 and 16 the choice
-is a trade under a hot slice only. The slice is built with 16, which keeps 95% of the reverse
-rate. 8 would almost double the forward rate for 3% less on the reverse path, and the storm
-still ran at full rate with it for the committed seed and eight others. We count 8 as the better
-value. The slice RTL is frozen, so the threshold stays 16 until the slice is next changed, and
-the change to 8 is an open item. Either value keeps rule 10 below, because the top sees lrn_wait
-low four cycles after a hold-back, inside its eight ignored cycles, and the count needs eight or
-more lost cycles to rise again.
+is a trade under a hot slice only. 16 keeps 95% of the reverse rate. 8 almost doubles the
+forward rate for 3% less on the reverse path, and the storm still ran at full rate with it for
+the committed seed and eight others, so 8 is the better value. It answers finding B4 of Design
+review, section Review at release 1.0. The slice RTL in rtl/ is frozen at 16, so release 1.2
+takes 8 as a functional ECO of the routed slice of release 1.1 (section ECO of release 1.2). The
+sign-off runs give the table's hot-slice rates for both values, 16 in run s5 and 8 in run s6, the
+slice's ECO (section Throughput). Either value keeps rule 10 below, because the
+top sees lrn_wait low four cycles after a hold-back, inside its eight ignored cycles, and the
+count needs eight or more lost cycles to rise again.
 
 
 Slice rules and the protocol models
@@ -589,16 +591,19 @@ models, section Decisions the specification must state.
    decisions of that cycle use the same count. This is the model's rule. test=aging ticks every
    256 cycles among its writes, but no run singles out a write in the tick's cycle.
 10. lrn_wait and the hold-back. The slice counts consecutive cycles in which an entry asks for
-    the port and a lookup takes it, and raises lrn_wait at 16 (2 in the model). The count clears
-    in any cycle in which no entry asks or no lookup arrives, since the oldest asking entry then
-    gets the port. The top registers lrn_wait. While the registered level is high and the lookup
-    at R2 is for that slice, R2 holds for one cycle, and the top then ignores that slice's
-    lrn_wait for 8 cycles. The model holds back one lookup on the rising edge instead. The
-    result is the same. A hold in cycle t leaves the slice without a lookup in cycle t + 2, the
-    count clears in that cycle, and the top sees lrn_wait low from t + 4, inside the 8 ignored
-    cycles. lrn_wait cannot rise again before 16 more lost cycles, so each event costs exactly
-    one lookup, and the model's bounded wait at F4 holds. test=hot_slice hammers slice 2 and
-    test=pending_full every slice in turn, and both check that the forward path keeps moving.
+    the port and a lookup takes it, and raises lrn_wait at 8 (2 in the model, and 16 in the
+    frozen RTL that the ECO of release 1.2 patches). The count clears in any cycle in which no
+    entry asks or no lookup arrives, since the oldest asking entry then gets the port. The top
+    registers lrn_wait. While the registered level is high and the lookup at R2 is for that
+    slice, R2 holds for one cycle, and the top then ignores that slice's lrn_wait for 8 cycles.
+    The model holds back one lookup on the rising edge instead. The result is the same. A hold
+    in cycle t leaves the slice without a lookup in cycle t + 2, the count clears in that cycle,
+    and the top sees lrn_wait low from t + 4, inside the 8 ignored cycles. lrn_wait cannot rise
+    again before 8 more lost cycles, which end after the ignored cycles, so each event costs
+    exactly one lookup, and the model's bounded wait at F4 holds. The same holds at 16. The
+    models stand for the threshold with 2 cycles, so the change from 16 to 8 does not enter
+    them. test=hot_slice hammers slice 2 and test=pending_full every slice in turn, and both
+    check that the forward path keeps moving.
 11. lrn_credit. The slice registers its three return events (a join, a free after a write, a
     free at a decision) before adding them to the owed count, because they come late from the
     join compare. The lrn_credit register is set while that count is above zero, and the count
@@ -1224,40 +1229,50 @@ shows:
    :header-rows: 1
 
    * - FIGURE
-     - Storm (test=workload)
-     - One hot slice (test=hot_slice)
+     - Storm (test=workload), run s5
+     - One hot slice (test=hot_slice), lrn_wait at 16, run s5
+     - One hot slice, lrn_wait at 8, run s6
    * - cycles, hot_cycles
      - 2,400
+     - 1,500
      - 1,500
    * - fwd_descriptors, hot_fwd_descriptors
      - 2,400
      - 154
+     - 282
    * - rev_descriptors, hot_rev_descriptors
      - 2,400
      - 1,425
+     - 1,375
    * - fwd_stall_cycles, hot_fwd_stall_cycles
      - 0
      - 1,346
+     - 1,217
    * - rev_stall_cycles, hot_rev_stall_cycles
      - 0
      - 75
+     - 125
    * - fwd_per_cycle, hot_fwd_per_cycle
      - 1.000000
      - 0.102667
+     - 0.188000
    * - rev_per_cycle, hot_rev_per_cycle
      - 1.000000
      - 0.950000
+     - 0.916667
 
 A stall cycle is one in which the source offers a descriptor and the engine's ready is low. The
-storm gave the same counts with eight other seeds of the reference model.
+storm gave the same counts with eight other seeds of the reference model, and again in run s6.
 
 Outside the even-hash condition the rates fall. In test=hot_slice every return packet looks up
 slice 2, which then takes a lookup every cycle, and its learns get only the cycles that lrn_wait
-frees, about one in 20. A quarter of the forward descriptors have learns for slice 2, so the
-forward path holds on that slice's credits and moves about 0.10 descriptors a cycle, while the
-reverse path loses one cycle per hold-back and moves 0.95. The forward path slows but never stops
-(its longest gap in the run is 40 cycles). The threshold behind these rates is discussed under
-lrn_wait.
+frees, about one in 12 with lrn_wait at 8. A quarter of the forward descriptors have learns for
+slice 2, so the forward path holds on that slice's credits and moves about 0.19 descriptors a
+cycle, while the reverse path loses one cycle per hold-back and moves 0.92. The forward path
+slows but never stops, and its longest gap is 24 cycles in run s6.
+With lrn_wait at 16 in run s5 the learns got about one cycle in 20, the paths moved about 0.10
+and 0.95, and the longest forward gap was 40 cycles. The threshold behind these rates is
+discussed under lrn_wait.
 
 
 Sizing
@@ -1424,8 +1439,9 @@ pass on the RTL as committed, in both simulators.
      - What it drives and checks
    * - test=basic
      - response and credit edges of a new key, a refresh and a join, invalidates, lrn_wait after
-       16 lost cycles, mixed traffic, and core resets with the pending table full, after which
-       the keys must miss from the first lookup and no credit may come back
+       16 lost cycles (8 in the ECO's copy of the bench), mixed traffic, and core resets with the
+       pending table full, after which the keys must miss from the first lookup and no credit may
+       come back
    * - test=ager_learn
      - a learn at every offset across the ager's visit of an aged set, a learn under a stamp 40
        epochs old (written, and kept past the old stamp's age), and a refresh whose stamp equals
@@ -1526,3 +1542,62 @@ has been seen to fail on a bad input (``make scan-sim-fails reset-xcheck-fails
 check-floorplan-fails check-engine-fails check-sources-fails engine-ir-instances-fails
 flat-timing-fails``). Sign-off's faults check plants such an input for each of them again at every
 full run, from the ``[[fault]]`` entries of both configurations, and the check must fail on it.
+
+
+ECO of release 1.2
+------------------
+
+Release 1.2 changes only the point at which the slice raises lrn_wait, from 16 lost cycles to 8,
+for finding B4 of Design review, section Review at release 1.0. The reason for 8 and the
+measurement behind it are given under lrn_wait. The RTL in rtl/ stays frozen at 16.
+``make learn-wait`` applies eco/learn_wait/rtl.patch to a copy of the sources in the build
+folder, where the wait count becomes 4 bits, holds at 8 and drives lrn_wait from wait_q[3]. The
+testbench files are locked, so eco/learn_wait/tb.patch lowers the slice bench's wait limit from
+16 to 8 in the same copy.
+
+The layout is not redone. flow/rpm_slice/learn_wait_eco.tcl rewires the routed slice of release
+1.1 (run s5) in metal only, and no cell is added, removed, resized or moved. The two enable pins
+of the count that read wait_q[4] now read wait_q[3], and the port lrn_wait moves from the inverter
+of wait_q[4] to an inverter of wait_q[3] that the count's adder already had. The four nets of bits
+3 and 4 and of lrn_wait are routed again, and nothing else changes (nets_rerouted = 4 in run
+s6). The register wait_q[4] stays in the layout and in its scan
+chain, but no function reads it, and its next state stays 0 from reset because the count stops
+at 8. The patched RTL's netlist has no such register.
+
+Two sign-off configurations cover the ECO, signoff/rpm_slice_learn_wait.toml for the slice and
+signoff/rpm_engine_learn_wait.toml for the top. The slice's frozen check holds its ports, pins,
+pin order, outline, clock tree, placement and base layers equal to release 1.1, and its equiv and
+rtl checks prove the ECO'd netlist against the patched RTL, synthesized again. The top's frozen
+table names its netlist, placement, clock tree and every layer, but the sign-off command stops on
+it because the top's DEF equals its start in content (signoff/pending), so make
+check-engine-frozen compares the two DEFs section by section in its place. Two faults
+are planted for the ECO. The ECO script without the rewire of the output
+(tests/faults/learn_wait_no_output.patch) must fail the equivalence, and a patched copy whose
+wait count never sees a lost cycle (tests/faults/learn_wait_r3_never_blocked.patch) must fail
+test=hot_slice.
+
+The top takes the ECO'd slice's views. The slice's abstract is as in release 1.1, and only its
+Liberty arcs of lrn_wait change. The top's ECO stage (flow/rpm_engine/learn_wait_eco.tcl) finds
+no miss, so nothing is repaired, the top's DEF is byte for byte that of release 1.1, and the
+engine's released views under views/ come out the same too. The flow's own timer gives these
+slacks in the build of runs s6 and e9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - the top's lrn_wait paths, in the top's ECO stage
+     - +578.2
+     - +48.4
+   * - the whole top, routed timing of the ECO'd top (as in run e8)
+     - +44.3
+     - +6.5
+
+Run s6 gives the hot-slice counts in the last column of the table in section Throughput,
+with a longest forward gap of 24 cycles, and both configurations require at least 0.18 forward
+and 0.85 reverse descriptors a cycle there. The storm still moves 2,400 forward and 2,400
+reverse descriptors in 2,400 cycles with no stall cycle, and test=latency gives a largest L of 10.
+The protocol models were not run again, because they stand for the threshold with 2 cycles and
+nothing that they model changed.

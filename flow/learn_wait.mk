@@ -251,7 +251,7 @@ LW_OWN_CHECKS := check-floorplan-final check-engine check-engine-fails check-sou
   engine-ir-instances flat-timing scan-sim-slice scan-sim-engine reset-xcheck hold-causes \
   check-handoff-sdc check-handoff-sdc-fails
 LW_KEEP = $(foreach file,rpm_slice/final.def rpm_slice/final.odb rpm_engine/final.def rpm_engine/final.odb \
-  rpm_engine/bumps/bump_map.csv,-o $(LW_DIR)/$(file))
+  rpm_engine/bumps/bump_map.csv rpm_engine/views/rpm_engine_FF.lib,-o $(LW_DIR)/$(file))
 LW_SIGNOFF_SLICE := $(BUILD)/signoff/rpm_slice_learn_wait
 LW_SIGNOFF_ENGINE := $(BUILD)/signoff/rpm_engine_learn_wait
 
@@ -261,7 +261,7 @@ LW_MAKE = $(MAKE) --no-print-directory BUILD=$(LW_DIR) $(LW_KEEP) \
   XCHECK_ENGINE_DESIGN=designs/rpm_engine_learn_wait.json XCHECK_SLICE_DESIGN=designs/rpm_slice_learn_wait.json \
   ENGINE_CONFIG=signoff/rpm_engine_learn_wait.toml
 
-.PHONY: learn-wait-checks handoff
+.PHONY: learn-wait-checks handoff release-views release-pictures
 learn-wait-checks:
 	$(LW_MAKE) $(LW_OWN_CHECKS)
 
@@ -280,3 +280,28 @@ learn-wait-paths: $(LW_SLICE_OUT)/reports/final_summary.txt
 	    > $$out/logs/learn_wait_paths.log 2>&1 || { tail -20 $$out/logs/learn_wait_paths.log; exit 1; }; \
 	  echo "$$out:"; grep '^paths ' $$out/logs/learn_wait_paths.log; \
 	done
+
+# Released views and the pictures in runs/, from the ECO'd layouts
+release-views: learn-wait-engine
+	$(LW_MAKE) release-views-base
+
+release-pictures: learn-wait
+	$(LW_MAKE) release-pictures-base
+
+# The top's layout of release 1.2 against the routed 1.1 database. Sign-off's frozen check stops
+# when the two DEFs are equal in content (signoff/pending), so this comparison stands in for it.
+# Its failing case moves one cell of a copy by one site.
+.PHONY: check-engine-frozen check-engine-frozen-fails
+check-engine-frozen: $(LW_ENGINE_OUT)/final.odb
+	$(PYTHON) scripts/check_frozen_def.py $(ENGINE_OUT)/final.def $(LW_ENGINE_OUT)/final.def
+
+check-engine-frozen-fails: $(LW_ENGINE_OUT)/final.odb
+	@mkdir -p $(LW_DIR)/frozen_bad
+	@$(PYTHON) -c "import re, sys; t = open(sys.argv[1]).read(); i = t.index('+ PLACED ( ', t.index('\nCOMPONENTS ')); \
+	  j = t.index(' ', i + 11); sys.stdout.write(t[:i + 11] + str(int(t[i + 11:j]) + 54) + t[j:])" \
+	  $(LW_ENGINE_OUT)/final.def > $(LW_DIR)/frozen_bad/final.def
+	@! $(PYTHON) scripts/check_frozen_def.py $(ENGINE_OUT)/final.def $(LW_DIR)/frozen_bad/final.def \
+	  > $(LW_DIR)/frozen_bad/out.txt
+	@cat $(LW_DIR)/frozen_bad/out.txt
+	@grep -q "^FAIL COMPONENTS: 1 differ" $(LW_DIR)/frozen_bad/out.txt
+	@echo "check_frozen_def fails on a top with one cell moved, as it should"

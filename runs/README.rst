@@ -24,6 +24,8 @@ s5    0f6d94b  route         +43.3     0        +9.5      73 (10)  0     2,375
 e6    34cc0fd  route         +39.6     0        +3.0      5        0     3,952 (2)
 e7    fa94b89  route         +53.5     0        +5.8      4        0     4,039 (2)
 e8    200e4b7  route         +53.5     0        +6.4      5        0     4,000 (2)
+s6    (11)     ECO of s5     +43.3     0        +9.5      n/a      0     2,375
+e9    (11)     e8, s6 views  +53.5     0        +6.4      n/a      0     4,000 (2)
 ===== ======== ============= ========= ======== ========= ======== ===== ==========
 
 Runs s1 and s2 are recorded in ``rpm_slice_s1.rst``.
@@ -71,8 +73,17 @@ Runs e7 and e8, with the bus stripes open from edge to edge, are recorded in
 ``rpm_engine_7.rst``, and the whole sign-off of e8 in ``rpm_engine_signoff.rst``. Their WNS and
 hold come from their whole sign-off runs. e8 is the layout of release 1.1.
 
-``signoff.csv`` is written by the sign-off command's ``--record`` option: the slice's row by the
-whole run of s5, the top's by the whole run of e8.
+Runs s6 and e9 are the ECO of release 1.2 (lrn_wait at 8), recorded in ``learn_wait_1.rst``. s6
+rewires the routed slice of s5 in metal only, and e9 is the routed top of e8 with s6's views and
+layout in its four places. Their WNS and hold come from their whole sign-off runs and equal those
+of s5 and e8.
+
+(11) The commit that adds ``learn_wait_1.rst``. The whole sign-off runs of s6 and e9 were made on
+that commit's tree.
+
+``signoff.csv`` is written by the sign-off command's ``--record`` option: the slice's rows by the
+whole run of s5, the top's by the whole run of e8, and the rows of the two ECO configurations
+(rpm_slice_learn_wait, rpm_engine_learn_wait) by the whole runs of s6 and e9.
 
 ``make signoff`` on a clean checkout is recorded in ``release_1.rst`` and ``release_2.rst``, and
 ``make release`` in ``release_3.rst`` (release 1.0) and ``release_4.rst`` (release 1.1).

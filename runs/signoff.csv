@@ -27,6 +27,34 @@ rpm_engine,setup_slack_ns,0.053453
 rpm_engine,synth_cells,16948
 rpm_engine,timed_endpoints,31574
 rpm_engine,wire_length_um,455729
+rpm_engine_learn_wait,bench_cycles,2400
+rpm_engine_learn_wait,bench_fwd_descriptors,2400
+rpm_engine_learn_wait,bench_fwd_per_cycle,1
+rpm_engine_learn_wait,bench_fwd_stall_cycles,0
+rpm_engine_learn_wait,bench_hot_cycles,1500
+rpm_engine_learn_wait,bench_hot_fwd_descriptors,282
+rpm_engine_learn_wait,bench_hot_fwd_per_cycle,0.188
+rpm_engine_learn_wait,bench_hot_fwd_stall_cycles,1217
+rpm_engine_learn_wait,bench_hot_rev_descriptors,1375
+rpm_engine_learn_wait,bench_hot_rev_per_cycle,0.916667
+rpm_engine_learn_wait,bench_hot_rev_stall_cycles,125
+rpm_engine_learn_wait,bench_rev_descriptors,2400
+rpm_engine_learn_wait,bench_rev_latency_max,10
+rpm_engine_learn_wait,bench_rev_per_cycle,1
+rpm_engine_learn_wait,bench_rev_stall_cycles,0
+rpm_engine_learn_wait,cell_area_um2,3999.92
+rpm_engine_learn_wait,core_area_um2,85725.2
+rpm_engine_learn_wait,die_area_um2,85725.2
+rpm_engine_learn_wait,excepted_endpoints,328
+rpm_engine_learn_wait,exceptions,17
+rpm_engine_learn_wait,hold_slack_ns,0.006396
+rpm_engine_learn_wait,max_delays_ns,12.889
+rpm_engine_learn_wait,period_ns,0.889
+rpm_engine_learn_wait,power_mw,259.912
+rpm_engine_learn_wait,setup_slack_ns,0.053453
+rpm_engine_learn_wait,synth_cells,16948
+rpm_engine_learn_wait,timed_endpoints,31574
+rpm_engine_learn_wait,wire_length_um,455729
 rpm_slice,bench_cycles,2400
 rpm_slice,bench_fwd_descriptors,2400
 rpm_slice,bench_fwd_per_cycle,1
@@ -54,3 +82,30 @@ rpm_slice,setup_slack_ns,0.043346
 rpm_slice,synth_cells,12287
 rpm_slice,timed_endpoints,13174
 rpm_slice,wire_length_um,195960
+rpm_slice_learn_wait,bench_cycles,2400
+rpm_slice_learn_wait,bench_fwd_descriptors,2400
+rpm_slice_learn_wait,bench_fwd_per_cycle,1
+rpm_slice_learn_wait,bench_fwd_stall_cycles,0
+rpm_slice_learn_wait,bench_hot_cycles,1500
+rpm_slice_learn_wait,bench_hot_fwd_descriptors,282
+rpm_slice_learn_wait,bench_hot_fwd_per_cycle,0.188
+rpm_slice_learn_wait,bench_hot_fwd_stall_cycles,1217
+rpm_slice_learn_wait,bench_hot_rev_descriptors,1375
+rpm_slice_learn_wait,bench_hot_rev_per_cycle,0.916667
+rpm_slice_learn_wait,bench_hot_rev_stall_cycles,125
+rpm_slice_learn_wait,bench_rev_descriptors,2400
+rpm_slice_learn_wait,bench_rev_latency_max,10
+rpm_slice_learn_wait,bench_rev_per_cycle,1
+rpm_slice_learn_wait,bench_rev_stall_cycles,0
+rpm_slice_learn_wait,cell_area_um2,2375.26
+rpm_slice_learn_wait,core_area_um2,14263.8
+rpm_slice_learn_wait,die_area_um2,14263.8
+rpm_slice_learn_wait,excepted_endpoints,0
+rpm_slice_learn_wait,exceptions,4
+rpm_slice_learn_wait,hold_slack_ns,0.0095
+rpm_slice_learn_wait,period_ns,0.889
+rpm_slice_learn_wait,power_mw,51.5422
+rpm_slice_learn_wait,setup_slack_ns,0.043346
+rpm_slice_learn_wait,synth_cells,12304
+rpm_slice_learn_wait,timed_endpoints,13174
+rpm_slice_learn_wait,wire_length_um,195963

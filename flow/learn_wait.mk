@@ -66,7 +66,7 @@ $(LW_SLICE_OUT)/logs/9_cts.log: $(LW_SLICE_OUT)/final.def $(SLICE_OUT)/logs/9_ct
 # the same RTL shows what the ECO has to change, and must differ only in the wait count and lrn_wait.
 LW_EQUIV_LIBS = EQUIV_LIBS="$(SLICE_LIBS)"
 
-$(LW_SLICE_OUT)/eq/report.json: $(LW_SLICE_OUT)/final.def
+$(LW_SLICE_OUT)/eq/report.json: $(LW_SLICE_OUT)/final.def $(LW_SRC)/rtl/rpm_slice_credit.sv
 	$(LW_EQUIV_LIBS) $(EQUIV_RUN) $(LW_SLICE_OUT)/eq rpm_slice $(LW_SLICE_OUT)/final.v \
 	  $(SLICE_OUT)/stages core_clk $(LW_SLICE_RTL) > $(LW_SLICE_OUT)/logs/16_eq.log 2>&1 \
 	  || (tail -20 $(LW_SLICE_OUT)/logs/16_eq.log; rm -f $@; exit 1)
@@ -133,7 +133,8 @@ $(LW_SLICE_VIEWS)/rpm_slice.lef $(foreach corner,SS TT FF,$(LW_SLICE_VIEWS)/rpm_
   $(LW_SLICE_VIEWS)/rpm_slice.gds
 	@test -s $@
 
-learn-wait-slice: $(LW_SLICE_OUT)/final.def $(LW_SLICE_OUT)/reports/final_summary.txt $(LW_SLICE_OUT)/final.gds \
+learn-wait-slice: $(LW_SLICE_OUT)/synth/synth.v $(LW_SLICE_OUT)/final.def $(LW_SLICE_OUT)/reports/final_summary.txt \
+  $(LW_SLICE_OUT)/final.gds \
   $(LW_SLICE_OUT)/pictures/final.png $(LW_SLICE_VIEWS)/rpm_slice.gds $(LW_SLICE_OUT)/eq/report.json \
   $(LW_SLICE_OUT)/logs/9_cts.log
 

@@ -67,12 +67,14 @@ reason = "the scan chains are stitched by the layout scripts after global placem
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
-# The slice's own testbench, with its wait limit patched to 8
+# The slice's own testbench, with its wait limit patched to 8 and a run that puts an invalidate in
+# every pending entry in turn
 [[extra_bench]]
 top = "rpm_slice_tb"
 files = ["build/eco/learn_wait/src/tb/rpm_slice_tb.sv"]
 plusargs = ["+test=basic", "+test=ager_learn", "+test=claim_invalidate", "+test=claim_restart",
-            "+test=all_claimed", "+test=three_credits", "+test=early_free", "+test=write_join"]
+            "+test=all_claimed", "+test=three_credits", "+test=early_free", "+test=write_join",
+            "+test=invalidate_entries"]
 
 # The ECO's own targets under one hot slice, and the storm and latency as released
 [[goal]]

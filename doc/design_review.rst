@@ -276,6 +276,14 @@ no rebuild. R7 rebuilds the slice from its floorplan through placement, which ta
      - test=backpressure
      - rpm_engine
 
+The configurations of the ECO of release 1.2 (rpm_slice_learn_wait, rpm_engine_learn_wait) plant
+the same RTL faults in the patched copy that make writes, so each patch is followed by ``make
+learn-wait-src``. R3's patch no longer applies there, because the copy's wait count is the ECO's, so
+the slice's configuration takes learn_wait_r3_never_blocked in its place, a wait count that never
+sees a lost cycle, caught by test=hot_slice. The ECO has one fault of its own in the slice's
+configuration, learn_wait_no_output, the ECO script without the rewire of the output, which the
+equiv check catches on lrn_wait.
+
 The project's own checks are planted as command faults on a bad input: the slice's floorplan
 check, scan shift and reset X check, and the top's floorplan check, per-instance IR (on a case of
 its own with one node at 20 mV), flat timing (on the flow's own extraction with the core clock cut

@@ -78,8 +78,9 @@ rewires the routed slice of s5 in metal only, and e9 is the routed top of e8 wit
 layout in its four places. Their WNS and hold come from their whole sign-off runs and equal those
 of s5 and e8.
 
-(11) The commit that adds ``learn_wait_1.rst``. The whole sign-off runs of s6 and e9 were made on
-that commit's tree.
+(11) Commit 35389b4 holds the configurations and the ``--record`` rows of these runs. Their
+layouts were built by the rules of commits 149b64f and 68fbe90, which later commits leave as they
+are.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option: the slice's rows by the
 whole run of s5, the top's by the whole run of e8, and the rows of the two ECO configurations

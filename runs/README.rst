@@ -87,4 +87,5 @@ whole run of s5, the top's by the whole run of e8, and the rows of the two ECO c
 (rpm_slice_learn_wait, rpm_engine_learn_wait) by the whole runs of s6 and e9.
 
 ``make signoff`` on a clean checkout is recorded in ``release_1.rst`` and ``release_2.rst``, and
-``make release`` in ``release_3.rst`` (release 1.0) and ``release_4.rst`` (release 1.1).
+``make release`` in ``release_3.rst`` (release 1.0), ``release_4.rst`` (release 1.1) and
+``release_5.rst`` (release 1.2).

@@ -9,81 +9,101 @@ descriptor paths, the crossbar, an AHB-Lite register slave, a chain map and a 64
 buffer. It places one hardened partition, rpm_slice, four times. Each slice holds a 4-way table of
 1,024 bindings and a table of pending learns.
 
-![Slice floorplan, run s5](runs/rpm_slice_layout.png)
+![Slice floorplan, run s6](runs/rpm_slice_layout.png)
 
-The picture shows the routed rpm_slice of run s5 with its wires and supply grid left out: the
+The picture shows the routed rpm_slice of release 1.2 (run s6, the ECO of run s5, which changed
+four nets and no cell) with its wires and supply grid left out: the
 eight table macros upright along the north edge, back to back in pairs around the three channels,
 and every port on the south edge. Checks and figures come from the sign-off command `signoff` and
 the project's own scripts, which are listed in the specification's section on verification.
 
 ## Status
 
-Release 1.1 is commit 6d0ae87. Both levels are routed, streamed to GDS and signed off on the
-outline of about 2:3: the whole sign-off run of each gives SIGNOFF PASS, the slice's on run s5 and
-the top's on run e8, and both pass again with the release bars on a clean checkout, where the
-project's own checks and `make handoff` pass too (`runs/release_4.rst`). `signoff/pending` lists no
-open item. Release 1.0 is commit f7b9886 (`runs/release_3.rst`).
+Release 1.2 is commit 312f766, and later commits change only documents and records. It changes
+the slice's lrn_wait threshold from 16 to 8 lost cycles, as a functional ECO on the routed
+databases of release 1.1, for finding B4 of the review at release 1.0 in `doc/design_review.rst`.
+With one slice taking a lookup in every cycle (test=hot_slice), the forward path had passed only
+0.103 descriptors a cycle. The record of the ECO is `runs/learn_wait_1.rst`.
 
-Release 1.1 changes the top's layout, its views and the make rules, for the findings B1 to B3 of
-the review at release 1.0 in `doc/design_review.rst`. The RTL of both levels, the slice's layout
-and views, the locked limits, and the engine's die, pins and bumps are as in 1.0, so a chip
-floorplan made for 1.0 holds.
+* `rtl/`, the flow scripts and the constraints stay as released, and `make` still rebuilds the 1.1
+  databases of both levels from them. The RTL change and the slice testbench's wait limit are
+  patches in `eco/learn_wait/`, which make applies to a copy of the sources in the build folder.
+* The slice's ECO stage (`flow/rpm_slice/learn_wait_eco.tcl`) works on the routed slice of release
+  1.1. It moves the two enable pins of the wait count from bit 4 to bit 3 and the lrn_wait port
+  to an inverter of bit 3 that the count's adder already had. No cell is added, removed, resized
+  or moved, and four nets are routed again. Bit 4's register stays in the layout and its scan
+  chain, unread. The ECO'd netlist is proved equal to the patched RTL.
+* The top takes the ECO'd slice's views. Its lrn_wait paths keep +578.2 ps of setup at SS and
+  +48.4 ps of hold at FF (+591.3 and +41.8 ps before), so its own layout needs no repair and its
+  DEF, abstract and timing models are those of release 1.1.
+* Under one hot slice the engine now passes 0.188 forward and 0.917 reverse descriptors a cycle
+  (0.103 and 0.950 in release 1.1). The storm still runs at one of each a cycle with no stall, and
+  the reverse latency stays 10 cycles.
 
-* The neighbouring engines' bus stripes on M6 are open from the block's west edge to its east
-  edge over both slice rows. The top keeps its straps and wires off them in the channels, routing
-  blockages cover them from the floorplan on, and the abstract leaves M6 open there and nowhere
-  else (B1, `runs/rpm_engine_7.rst`). `make check-engine` fails on the layout and the abstract of
-  1.0.
-* The hand-off constraints are plain SDC files, one per mode and corner, with every port budget as
-  a number and its reference register named, and they need nothing from the sign-off install. The
-  sign-off SDC picks the register nearest the mean clock arrival at each corner, and port slacks
-  follow that register's place in the tree, so one file per mode could not give sign-off's slacks.
-  `make check-handoff-sdc` shows every port agreeing to 0.000 ps in all six (B2).
-* Every layout stage of both levels is redone only when the content of its inputs changes (B3).
-* Hold at the top is repaired on the clock tree and in the routed ECO, no longer on global routes,
-  where the repair padded 607 ends that met hold.
+The slice's ECO configuration (`signoff/rpm_slice_learn_wait.toml`) gives SIGNOFF PASS, its frozen
+table holding ports, pins, pin order, outline, clock tree, placement and base layers equal to
+release 1.1. The top's ECO configuration (`signoff/rpm_engine_learn_wait.toml`) passes every check
+but frozen, which the sign-off command cannot judge here: it stops with "frozen.start is the final
+layout itself" whenever the final DEF equals its start in content, and the top's DEF of release
+1.2 is byte-identical to the one of release 1.1. That item stands in `signoff/pending` as a fault
+of the command, and `make check-engine-frozen` compares the two DEFs in its place. `make release`
+on a clean checkout of 312f766 (`runs/release_5.rst`) gives SIGNOFF PASS for the slice with the
+release bars, 32 passed checks and the failed frozen check for the top, and passes every own check
+and `make handoff`. The top of release 1.2 is therefore not signed off. Without the release bars
+the frozen item counts as open (`signoff run ... --only frozen` gives OPEN), and every other check
+of the top passed in the release run.
 
-Still open from the same review: one hot slice holds the forward path to 0.103 descriptors a cycle
-(B4), which is the engine's behaviour outside the even-hash condition until the slice's lrn_wait
-threshold changes in a release of its own; and engines cannot abut on the bump checkerboard
-(B5). The block must stand in R0 with its origin 25 um to the lower left of a VDD bump, so the next
-engine east stands 400 um on, or 350 um on and 50 um higher or lower (integration notes).
+Engines are placed with the gap between them left as the channel that the edge ports need. The
+block must stand in R0 with its origin 25 um to the lower left of a VDD bump, so the next engine
+east stands 400 um on, or 350 um on and 50 um higher or lower, which leaves 97.33 or 47.33 um for
+the roughly 1,250 wires of the facing west and east ports (finding C2, integration notes). Still
+open from the review at release 1.1: a bus stripe gives a chip router 30 usable M6 tracks over the
+north row and 31 over the south row, not 32 (C1), and the layout has no spare cells (C3).
+
+Release 1.1 is commit 6d0ae87 (`runs/release_4.rst`): the neighbouring engines' M6 bus stripes
+open from the block's west edge to its east edge, plain hand-off SDC files per mode and corner,
+content-stamped make rules, and hold repair at the top on the clock tree and in the routed ECO
+only (findings B1 to B3). Release 1.0 is commit f7b9886 (`runs/release_3.rst`).
 
 The RTL was frozen at commit da31a2e. The slice's RTL is unchanged since. The top's RTL changed
 once after the freeze, at commit d1297aa (the last RTL change), for two findings of the review of
 the design as built in `doc/design_review.rst`: the reverse buffer no longer relies on the register
 file holding its read data (A1, commit d3f694a), and EPOCH_LENGTH stores 32 for any smaller value
 (A11, commit d1297aa). From there an RTL change needs a reason from a report, a review or a failing
-test.
+test. The lrn_wait threshold of release 1.2 is such a change, made as an ECO patch in
+`eco/learn_wait/` with finding B4 as its reason, so `rtl/` still holds the frozen 16.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Core clock 1.125 GHz (889 ps) at SS, slice | setup slack +43.3 ps, sign-off extraction | s5 sign-off, bdeb0e7 |
-| Hold at FF, slice | +9.5 ps | s5 sign-off, bdeb0e7 |
-| Core clock at SS, top | setup slack +53.5 ps | e8 sign-off, 200e4b7 |
-| Hold at FF, top | +6.4 ps | e8 sign-off, 200e4b7 |
-| Flat timing across the hierarchy | func SS +36.4 ps, hold +23.6 ps at SS and +3.3 ps at FF; shift met | e8, `make flat-timing` |
-| Setup and hold uncertainty 27 ps and 8 ps | in both levels' SDC, held by the sdc check | e8 sign-off |
-| Port budgets: forward 355/400 ps, reverse 445/320 ps, AHB-Lite 1.0 ns | in the top's SDC and the hand-off SDC files, sdc and slack checks pass | e8 sign-off, `make check-handoff-sdc` |
-| SLVT at most 25% of instances | slice 17.5%, top 0%, engine 12.4% | e8, `make check-engine` |
-| Partition outline about 2:3, 54% utilization | 146.34 x 97.47 um (1.50:1), 53.1% | s5, `make check-floorplan-final` |
-| Plain channels at most 10 um | 9.948 um | e8, `make check-engine` |
-| Die area at most the locked goals | slice 14,264 um2 (goal 15,400), engine 85,725 um2 (goal 89,900) | s5 and e8 sign-off, goals check |
-| Reverse latency at most 12 cycles | 10 cycles (FIGURE rev_latency_max) | test=latency, s5 sign-off |
-| One forward and one reverse descriptor a cycle | 2,400 and 2,400 in 2,400 cycles, no stall cycle (storm, keys at random) | test=workload, s5 sign-off |
-| Static IR, slice share 0.6% at storm power | VDD 0.44%, VSS 0.39% | s5 sign-off, bdeb0e7 |
-| Static IR, top share 1.8% at storm power | VDD 1.38%, VSS 1.51% | e8 sign-off, 200e4b7 |
-| Static IR at most 3% per rail at 1.25 x storm, each instance | worst 2.16% (u_slice2, VSS) | e8, `make engine-ir-instances` |
-| About 101,000 instances and 37 SRAMs | 101,460 instances as placed, 37 SRAMs (below) | s5 and e8 |
+| Core clock 1.125 GHz (889 ps) at SS, slice | setup slack +43.3 ps, sign-off extraction | s6 sign-off, 35389b4 |
+| Hold at FF, slice | +9.5 ps | s6 sign-off, 35389b4 |
+| Core clock at SS, top | setup slack +53.5 ps | e9 sign-off, 35389b4 |
+| Hold at FF, top | +6.4 ps | e9 sign-off, 35389b4 |
+| Flat timing across the hierarchy | func SS +36.4 ps, hold +23.6 ps at SS and +3.3 ps at FF; shift met | e9, `make learn-wait-checks` |
+| Setup and hold uncertainty 27 ps and 8 ps | in both levels' SDC, held by the sdc check | e9 sign-off |
+| Port budgets: forward 355/400 ps, reverse 445/320 ps, AHB-Lite 1.0 ns | in the top's SDC and the hand-off SDC files, sdc and slack checks pass | e9 sign-off, `make learn-wait-checks` |
+| SLVT at most 25% of instances | slice 17.5%, top 0%, engine 12.4% | e9, `make learn-wait-checks` |
+| Partition outline about 2:3, 54% utilization | 146.34 x 97.47 um (1.50:1), 53.1% | s6, `make learn-wait-checks` |
+| Plain channels at most 10 um | 9.948 um | e9, `make learn-wait-checks` |
+| Die area at most the locked goals | slice 14,264 um2 (goal 15,400), engine 85,725 um2 (goal 89,900) | s6 and e9 sign-off, goals check |
+| Reverse latency at most 12 cycles | 10 cycles (FIGURE rev_latency_max) | test=latency, s6 and e9 sign-off |
+| One forward and one reverse descriptor a cycle | 2,400 and 2,400 in 2,400 cycles, no stall cycle (storm, keys at random) | test=workload, s6 and e9 sign-off |
+| Hot slice, release 1.2's goals of 0.18 forward and 0.85 reverse a cycle | 0.188 forward, 0.917 reverse (0.103 and 0.950 in release 1.1) | test=hot_slice, s6 and e9 sign-off |
+| Static IR, slice share 0.6% at storm power | VDD 0.44%, VSS 0.39% | s6 sign-off, 35389b4 |
+| Static IR, top share 1.8% at storm power | VDD 1.38%, VSS 1.51% | e9 sign-off, 35389b4 |
+| Static IR at most 3% per rail at 1.25 x storm, each instance | worst 2.16% (u_slice2, VSS) | e9, `make learn-wait-checks` |
+| About 101,000 instances and 37 SRAMs | 101,460 instances as placed, 37 SRAMs (below) | s6 and e9 |
 
-Outside the even-hash condition, one slice taking a lookup every cycle (test=hot_slice) lets 0.103
-forward and 0.950 reverse descriptors a cycle through. The specification states this as the
-engine's behaviour there.
+Outside the even-hash condition, one slice taking a lookup every cycle (test=hot_slice) lets 0.188
+forward and 0.917 reverse descriptors a cycle through with lrn_wait at 8 (0.103 and 0.950 at 16 in
+release 1.1). The specification states this as the engine's behaviour there.
 
 Paths through the SRAMs and their power rest on typical-only views, so the figures that involve
 them are estimates. The DRC deck ran on the windows that the sign-off command draws at the top,
-not on the whole die. At a release the slice's mutant score counts only the top's bench, which
-catches 29 of 30 (96.7% against 85%) and 20 of 20 in the control draw. The top's own check
+not on the whole die. At a release the slice's mutant score counts only the top's bench. On the
+patched copy of release 1.2 it catches 26 of 30 (86.7% against 85%) and 20 of 20 in the control
+draw, and with the slice's own bench, whose copy gained test=invalidate_entries for the one
+mutant that survived both, 30 of 30 (run s6 and `runs/learn_wait_1.rst`). The top's own check
 catches 30 of 30 and 19 of 20. Its one survivor, the row 0 side-flop gate of the reverse buffer
 held open, cannot change an output since the buffer keeps R9's row in use (specification, section
 Verification).
@@ -121,9 +141,10 @@ open, and in the channels as the top's routing blockages.
 | tb/, refmodel/, tests/cases/ | testbench, reference model and the cases it generates |
 | murphi/ | protocol models of learns and lookups (`make model`) |
 | constraints/ | SDC per level and mode |
-| flow/, scripts/ | layout flow per level (Tcl, one script per stage) and analysis scripts |
+| flow/, scripts/ | layout flow per level (Tcl, one script per stage), the ECO stages of release 1.2 (`flow/learn_wait.mk`) and analysis scripts |
+| eco/ | the RTL and testbench patches of release 1.2, applied to a copy of the sources |
 | tools/ | the tool layer: make include, synthesis script, versions and which tool runs each step |
-| signoff/, designs/ | sign-off configuration, locked limits and open items |
+| signoff/, designs/ | sign-off configurations (as released and of the ECO), locked limits and open items |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | table of runs and a record of each run that decided something |
 | views/ | the engine's released abstract and timing models, generated by `make release-views` |
@@ -136,22 +157,31 @@ The test command is
     make ci
 
 which `.ci/run` calls from an empty HOME. It runs the function checks of both levels (lock, design,
-testbench, coverage, mutants), the slice's flow through placement with its equivalence proof and its
-floorplan check, the early sign-off of both levels, and the check of the IR feed points against
-the top's grid. `make signoff` builds both levels to GDS and their views from the committed files,
-runs the whole sign-off of the slice and then of the top, and then the project's own checks
-(floorplan checks and their failing cases, per-instance IR, flat timing, scan shift and reset X
-checks, the count of hold buffers by cause, and the hand-off SDC check and its failing case).
-`make release` runs the same with the sign-off's release bars, as releases 1.0 and 1.1 were made. `make bench` and `make model` run the testbench and the protocol models.
+testbench, coverage, mutants), as released and in the patched copy of release 1.2, the slice's flow
+through placement with its equivalence proof and its floorplan check, the early sign-off of both
+levels, and the check of the IR feed points against the top's grid.
 
-After `make signoff`, `make handoff` collects the views for the chip in `build/handoff` with a
-MANIFEST, as the integration notes describe. Its constraints are plain SDC files, one per mode
-and corner, written by `make handoff-sdc`, and `make check-handoff-sdc` shows that each of them
-gives every port the slacks of the sign-off SDC. `make release-views` copies the engine's abstract
-and timing models into `views/`, where the sign-off's rebuilt check holds them, and
+`make signoff` builds both levels' databases of release 1.1 to GDS and their views from the
+committed files, applies the ECO of release 1.2 to them (`make learn-wait`, in
+`build/eco/learn_wait`), runs the whole sign-off of the ECO'd slice and then of the ECO'd top,
+and then the project's own checks on the ECO'd layouts (`make learn-wait-checks`: floorplan checks
+and their failing cases, per-instance IR, flat timing, scan shift and reset X checks, the count of
+hold buffers by cause, and the hand-off SDC check and its failing case), with `make
+check-engine-frozen` and its failing case. `make release` runs the same with the sign-off's release
+bars. `make signoff-base` and `make release-base` sign off the databases of release 1.1 as built,
+with the configurations `signoff/rpm_slice.toml` and `signoff/rpm_engine.toml`. `make bench` and
+`make model` run the testbench and the protocol models on `rtl/`.
+
+After `make signoff`, `make handoff` collects the views of release 1.2 for the chip in
+`build/handoff` with a MANIFEST that names the ECO, as the integration notes describe
+(`make handoff-base` collects those of release 1.1). Its constraints are plain SDC files, one per
+mode and corner, written by `make handoff-sdc`, and `make check-handoff-sdc` shows that each of
+them gives every port the slacks of the sign-off SDC. `make release-views` copies the engine's
+abstract and timing models into `views/`, where the sign-off's rebuilt check holds them, and
 `make release-pictures` draws the labelled floorplan pictures of both levels into `runs/`.
 
-Each stage of both levels keeps a stamp in `build/rpm_slice/stamps` or `build/rpm_engine/stamps`,
+Each stage of both levels keeps a stamp in `build/rpm_slice/stamps` or `build/rpm_engine/stamps`
+(the ECO's in `build/eco/learn_wait/stamps`),
 a digest of what the stage reads: its scripts, the constraints, the database of the stage before,
 the libraries and slice views, and the make settings that reach it. A stage is redone only when its
 stamp changes, so a fresh checkout over a kept build folder redoes nothing. The flow writes the same
@@ -161,5 +191,5 @@ run the stamps. `make check-stamps`, which CI runs, checks the stamp script itse
 
 The project needs the installed sign-off command `signoff`, which is its sign-off, and the tools
 named in `tools/README.rst` (synthesis, place and route, the simulator and the equivalence
-checker), with OpenROAD, KLayout, Verilator, Python 3 and the ASAP7 platform of
+checker), with OpenROAD, KLayout, Verilator, Python 3, patch and the ASAP7 platform of
 OpenROAD-flow-scripts. `make model` needs the Debian package rumur.

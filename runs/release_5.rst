@@ -147,6 +147,16 @@ of 1.1 with the ECO learn_wait.
 What was not run
 ----------------
 
-The top's frozen check, as above. The databases of release 1.1 were not signed off again in this
-run (``make release-base`` does that), and their figures are those of ``release_4.rst``. The top's
-DRC deck ran on the windows that the sign-off command draws, as in release 1.1.
+The top's frozen check, as above. The top's DRC deck ran on the windows that the sign-off command
+draws, as in release 1.1.
+
+The base configurations stay valid. ``make release-base`` on the same clone and build, after the
+run above, signed off the databases of release 1.1 as built with the release bars (SIGNOFF PASS
+rpm_slice, 30 checks, and SIGNOFF PASS rpm_engine, 32 checks, records within their bars) and passed
+the own checks on them, in 42 minutes.
+
+.. code-block:: text
+
+   make release-base
+   SIGNOFF PASS rpm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS rpm_engine: 32 passed; not applicable: frozen, antenna

@@ -289,9 +289,9 @@ release-views: learn-wait-engine
 release-pictures: learn-wait
 	$(LW_MAKE) release-pictures-base
 
-# The top's layout of release 1.2 against the routed 1.1 database. Sign-off's frozen check stops
-# when the two DEFs are equal in content (signoff/pending), so this comparison stands in for it.
-# Its failing case moves one cell of a copy by one site.
+# The top's layout of release 1.2 against the routed 1.1 database. Release 1.2 leaves the top byte
+# for byte as in 1.1, so its sign-off configuration has no frozen table and this comparison shows
+# the level unchanged. Its failing case moves one cell of a copy by one site.
 .PHONY: check-engine-frozen check-engine-frozen-fails
 check-engine-frozen: $(LW_ENGINE_OUT)/final.odb
 	$(PYTHON) scripts/check_frozen_def.py $(ENGINE_OUT)/final.def $(LW_ENGINE_OUT)/final.def

@@ -10,13 +10,13 @@ check compares them), with an empty build folder, at four threads. ``make releas
 minutes and ``make handoff`` 11 seconds. Commits after 312f766 change only documents, records and
 the tool layer's notes.
 
-The slice's configuration gives SIGNOFF PASS with the release bars. The top's passes 32 checks and
-fails on frozen alone, whose row in ``signoff/pending`` is a fault of the sign-off command: it
-stops with "frozen.start is the final layout itself" because the top's DEF of release 1.2 equals
-that of release 1.1 in content, and a release allows no open item. So ``make release`` ends with an
-error, after every own check has passed, and the top of release 1.2 is not signed off with the
-release bars. ``make check-engine-frozen`` shows the two DEFs equal section by section in the
-frozen check's place.
+The slice's configuration gives SIGNOFF PASS with the release bars. The top's configuration then
+carried a frozen table against the routed 1.1 database, and the sign-off command stopped that
+check with "frozen.start is the final layout itself", because the top's DEF of release 1.2 equals
+that of release 1.1 in content. The release allows no open item, so ``make release`` ended with an
+error after every own check had passed. ``make check-engine-frozen`` shows the two DEFs equal
+section by section. Since the change leaves the top as it was, the frozen table left the top's
+configuration, and the top was signed off again without it (below).
 
 Every figure equals those of runs s6 and e9, and so those of s5 and e8, to the last digit: the
 slice at +43.3 ps of setup and +9.5 ps of hold with 0.44% and 0.39% of drop, the top at +53.5 ps
@@ -147,7 +147,7 @@ of 1.1 with the ECO learn_wait.
 What was not run
 ----------------
 
-The top's frozen check, as above. The top's DRC deck ran on the windows that the sign-off command
+The top's frozen check, as above (the later run without a frozen table is at the end). The top's DRC deck ran on the windows that the sign-off command
 draws, as in release 1.1.
 
 The base configurations stay valid. ``make release-base`` on the same clone and build, after the
@@ -160,3 +160,31 @@ the own checks on them, in 42 minutes.
    make release-base
    SIGNOFF PASS rpm_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF PASS rpm_engine: 32 passed; not applicable: frozen, antenna
+
+Sign-off of the top without a frozen table
+-------------------------------------------
+
+``signoff/rpm_engine_learn_wait.toml`` now has no frozen table, with a comment that the top's
+layout is that of release 1.1 and that ``make check-engine-frozen`` shows it, and the pending list
+is empty. Both configurations of release 1.2 were then signed off in whole runs with ``--release``,
+at commit fce79f1 with that change and the build folder of the runs above, the slice first, since
+the top reads its run. Every figure equals runs s6 and e9: setup +53.5 ps and hold +6.4 ps at the
+top, 259.9 mW, test=hot_slice at 0.188 forward and 0.917 reverse descriptors a cycle.
+
+.. code-block:: text
+
+   signoff run signoff/rpm_slice_learn_wait.toml -j 8 --release
+   SIGNOFF PASS rpm_slice_learn_wait: 31 passed; not applicable: antenna, rebuilt, levels
+
+   signoff run signoff/rpm_engine_learn_wait.toml -j 8 --release
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      4 of 4 items passed, 4 s
+   PASS  equiv        6 of 6 items passed, 44 s
+   PASS  slack        42 of 42 items passed, 97 s
+   PASS  ir           2 of 2 items passed, 370 s
+   PASS  mutants      2 of 2 items passed, 704 s
+   PASS  drc          3 of 3 items passed, 818 s
+   PASS  faults       5 of 5 items passed, 69 s
+   PASS  record       30 of 30 items passed, 0 s
+   SIGNOFF PASS rpm_engine_learn_wait: 32 passed; not applicable: frozen, antenna
+

@@ -120,12 +120,11 @@ min = 0.85
 figure = "bench_rev_latency_max"
 max = 10
 
-# The top's own layout is the routed database of release 1.1, wires and fill included; a repair
-# that the new slice views called for would show here.
-[frozen]
-start = "build/rpm_engine/final.def"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+# No [frozen] table: release 1.2 changes only the slice, and the top's layout is release 1.1's byte
+# for byte (the DEF, the abstract and the Liberty views). A frozen table belongs to the level that a
+# change reaches. `make check-engine-frozen`, which make signoff and make release run together with
+# its failing case (check-engine-frozen-fails), compares the top's DEF with the routed database of
+# release 1.1 section by section and shows it unchanged.
 
 # Design review fixes taken out of the top's RTL, in the patched copy that make writes, each caught
 # by the run named

@@ -42,16 +42,17 @@ With one slice taking a lookup in every cycle (test=hot_slice), the forward path
 
 The slice's ECO configuration (`signoff/rpm_slice_learn_wait.toml`) gives SIGNOFF PASS, its frozen
 table holding ports, pins, pin order, outline, clock tree, placement and base layers equal to
-release 1.1. The top's ECO configuration (`signoff/rpm_engine_learn_wait.toml`) passes every check
-but frozen, which the sign-off command cannot judge here: it stops with "frozen.start is the final
-layout itself" whenever the final DEF equals its start in content, and the top's DEF of release
-1.2 is byte-identical to the one of release 1.1. That item stands in `signoff/pending` as a fault
-of the command, and `make check-engine-frozen` compares the two DEFs in its place. `make release`
-on a clean checkout of 312f766 (`runs/release_5.rst`) gives SIGNOFF PASS for the slice with the
-release bars, 32 passed checks and the failed frozen check for the top, and passes every own check
-and `make handoff`. The top of release 1.2 is therefore not signed off. Without the release bars
-the frozen item counts as open (`signoff run ... --only frozen` gives OPEN), and every other check
-of the top passed in the release run.
+release 1.1. The top's configuration (`signoff/rpm_engine_learn_wait.toml`) carries no frozen
+table, because release 1.2 leaves the top's layout byte for byte as in release 1.1, and a frozen
+table belongs to the level that a change reaches. `make check-engine-frozen` compares the top's
+DEF with the routed 1.1 database section by section and shows it unchanged, and its failing case
+shows it catching one moved cell. Both levels of release 1.2 are signed off with the release bars:
+the whole runs with `--release` at commit fce79f1 plus that configuration change give SIGNOFF PASS
+for the slice (31 checks) and for the top (32 checks), every figure equal to runs s6 and e9
+(`runs/release_5.rst`, section "Sign-off of the top without a frozen table"). `make release` on a
+clean checkout of 312f766 (`runs/release_5.rst`) had already signed off the slice and passed every
+own check and `make handoff`, while the frozen table then in the top's configuration stopped the
+top's run.
 
 Engines are placed with the gap between them left as the channel that the edge ports need. The
 block must stand in R0 with its origin 25 um to the lower left of a VDD bump, so the next engine

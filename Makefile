@@ -13,13 +13,15 @@ include tools/tools.mk
 -include flow/checks_engine.mk
 -include flow/handoff.mk
 -include flow/learn_wait.mk
+-include flow/spares.mk
 -include tb/bench.mk
 -include tb/checks.mk
 -include murphi/model.mk
 
-# Landing check, run by .ci/run: function checks of both levels, as released and with the ECO of
-# release 1.2, the slice's flow through placement with its equivalence proof, the early sign-off of
-# both levels, and the IR feed points against the top's grid as built
+# Landing check, run by .ci/run: function checks of both levels, as released in 1.1 and in
+# release 1.3 (whose RTL and bench are release 1.2's), the slice's flow through placement with its
+# equivalence proof, the early sign-off of both levels, and the IR feed points against the top's
+# grid as built
 CI_OUT := $(BUILD)/ci
 
 ci: ci-function ci-flow engine-early-synth check-sources check-sources-fails
@@ -27,35 +29,47 @@ ci: ci-function ci-flow engine-early-synth check-sources check-sources-fails
 ci-function: learn-wait-src
 	signoff run signoff/rpm_engine.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/engine_function
 	signoff run signoff/rpm_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slice_function
-	signoff run signoff/rpm_engine_learn_wait.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
-	  --out $(CI_OUT)/engine_learn_wait_function
-	signoff run signoff/rpm_slice_learn_wait.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out $(CI_OUT)/slice_learn_wait_function
+	signoff run signoff/rpm_engine_spares.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(CI_OUT)/engine_spares_function
+	signoff run signoff/rpm_slice_spares.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(CI_OUT)/slice_spares_function
 
 # Sign-off from the committed files: both levels' 1.1 databases to GDS, views and routed timing, the
-# ECO of release 1.2 on them, the whole sign-off of the ECO'd slice, then of the ECO'd top, which
-# reads the slice's run, then the project's own checks on the ECO'd layouts. A release runs the
-# same with the sign-off's release bars. signoff-base signs off the 1.1 databases as released.
+# ECO of release 1.2 on them, the spare stages of release 1.3, the whole sign-off of the slice of
+# release 1.3, then of its top, which reads the slice's run, then the project's own checks on the
+# layouts of release 1.3. A release runs the same with the sign-off's release bars.
+# signoff-1.2 and signoff-base sign off the databases of releases 1.2 and 1.1 as they were released.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan-final check-engine check-engine-fails check-sources engine-ir-instances flat-timing \
   scan-sim-slice scan-sim-engine reset-xcheck hold-causes check-handoff-sdc check-handoff-sdc-fails
 
-.PHONY: signoff-base release-base
+.PHONY: signoff-1.2 release-1.2 signoff-base release-base
 # Every part runs when one fails, and the target fails at the end.
-signoff: route-slice engine-final engine-bumps engine-views learn-wait
+signoff: route-slice engine-final engine-bumps engine-views learn-wait spares
+	@status=0; \
+	signoff run signoff/rpm_slice_spares.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rpm_engine_spares.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) spares-checks || status=1; \
+	exit $$status
+
+# The own checks of releases 1.1 and 1.2 stay runnable (make learn-wait-checks, make $(OWN_CHECKS)),
+# and their check-engine now fails on the bus tracks of their abstract, which release 1.3 fixes.
+signoff-1.2: route-slice engine-final engine-bumps engine-views learn-wait
 	@status=0; \
 	signoff run signoff/rpm_slice_learn_wait.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rpm_engine_learn_wait.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) learn-wait-checks check-engine-frozen check-engine-frozen-fails || status=1; \
+	$(MAKE) check-engine-frozen check-engine-frozen-fails || status=1; \
 	exit $$status
 
 signoff-base: route-slice engine-final engine-bumps engine-views
 	signoff run signoff/rpm_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/rpm_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) $(OWN_CHECKS)
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+release-1.2:
+	$(MAKE) signoff-1.2 SIGNOFF_FLAGS=--release
 
 release-base:
 	$(MAKE) signoff-base SIGNOFF_FLAGS=--release

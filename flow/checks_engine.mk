@@ -3,15 +3,24 @@
 
 .PHONY: check-engine check-engine-fails check-sources check-sources-fails
 
+# The layouts of releases 1.1 and 1.2 share an abstract whose bus openings stop at the stripes, an
+# open item of their own list. Release 1.3 is checked against the project's pending list.
+CHECK_ENGINE_PENDING ?= signoff/pending-1.2
+
 check-engine: $(BUILD)/rpm_engine/final.def
 	$(PYTHON) scripts/check_engine.py $(BUILD)/rpm_engine/final.def --slice-def $(BUILD)/rpm_slice/final.def \
 	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef --abstract $(BUILD)/rpm_engine/views/rpm_engine.lef \
-	  --pending signoff/pending
+	  --pending $(CHECK_ENGINE_PENDING)
 
 # The bad case has u_slice3 upright, wide channels (12 um with the first outline), an SLVT cell, and M6 and M8 wires where they may not run.
 # With its north row lowered, the spine leaves no M4 track beside the chain map. A wire of the slice
 # on the middle bus stripe shows at all four instances, and an abstract without M6 obstruction opens
-# M6 off the stripes.
+# M6 off the stripes. The abstract of release 1.2 stops its openings at the stripes, and a router
+# keeps 72 nm from its tall obstruction bands, so no whole stripe gives 32 tracks. An opened abstract
+# whose band below the south row's middle stripe is lowered by 50 nm takes in the slice wires on the
+# track below it at both south instances.
+BUS_RELEASE_ABSTRACT ?= views/release-1.2/rpm_engine.lef
+
 check-engine-fails:
 	@! $(PYTHON) scripts/check_engine.py tests/cases/check_engine_bad.def --slice-def $(BUILD)/rpm_slice/final.def \
 	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef > $(BUILD)/check_engine_bad.out
@@ -39,7 +48,27 @@ check-engine-fails:
 	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef --abstract $(BUILD)/check_engine_open_m6.lef \
 	  > $(BUILD)/check_engine_open_m6.out
 	@grep -q "FAIL bus_tracks: the abstract leaves M6 open at" $(BUILD)/check_engine_open_m6.out
-	@echo "check_engine fails on tests/cases/check_engine_bad.def, on it with the north row lowered, on a slice wire on a bus stripe and on an abstract with M6 open, as it should"
+	@! $(PYTHON) scripts/check_engine.py $(BUILD)/rpm_engine/final.def --slice-def $(BUILD)/rpm_slice/final.def \
+	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef --abstract $(BUS_RELEASE_ABSTRACT) \
+	  > $(BUILD)/check_engine_release_abstract.out
+	@grep -q "FAIL bus_openings: 15 of 15 whole stripes over the south row give fewer than 32 usable M6 tracks (29)" \
+	  $(BUILD)/check_engine_release_abstract.out
+	@grep -q "FAIL bus_openings: 15 of 15 whole stripes over the north row give fewer than 32 usable M6 tracks (29)" \
+	  $(BUILD)/check_engine_release_abstract.out
+	@$(PYTHON) scripts/bus_abstract.py $(BUILD)/rpm_engine/views/rpm_engine.lef --out $(BUILD)/check_engine_opened.lef \
+	  --def $(BUILD)/rpm_engine/final.def --slice-def $(BUILD)/rpm_slice/final.def \
+	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef > /dev/null
+	@$(PYTHON) -c "import sys; lines = open(sys.argv[1]).read().split('\n'); \
+	  k = max((n for n, l in enumerate(lines) if l.startswith('     RECT ') and 0 < float(l.split()[2]) and float(l.split()[4]) <= 47.711), \
+	    key=lambda n: float(lines[n].split()[4])); \
+	  w = lines[k].split(); w[4] = '%.3f' % (float(w[4]) - 0.05); lines[k] = '     ' + ' '.join(w); sys.stdout.write('\n'.join(lines))" \
+	  $(BUILD)/check_engine_opened.lef > $(BUILD)/check_engine_wide.lef
+	@! $(PYTHON) scripts/check_engine.py $(BUILD)/rpm_engine/final.def --slice-def $(BUILD)/rpm_slice/final.def \
+	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef --abstract $(BUILD)/check_engine_wide.lef \
+	  > $(BUILD)/check_engine_wide.out
+	@grep -q "FAIL bus_openings: [0-9]* slice shapes inside the abstract's M6 openings, spacing included, such as u_slice[23]/" \
+	  $(BUILD)/check_engine_wide.out
+	@echo "check_engine fails on tests/cases/check_engine_bad.def, on it with the north row lowered, on a slice wire on a bus stripe, on an abstract with M6 open, on the abstract of release 1.2 and on an opening widened past a slice wire, as it should"
 
 # The IR feed points that sign-off reads must be those of the grid as built.
 ENGINE_CONFIG ?= signoff/rpm_engine.toml

@@ -262,7 +262,7 @@ LW_MAKE = $(MAKE) --no-print-directory BUILD=$(LW_DIR) $(LW_KEEP) \
   XCHECK_ENGINE_DESIGN=designs/rpm_engine_learn_wait.json XCHECK_SLICE_DESIGN=designs/rpm_slice_learn_wait.json \
   ENGINE_CONFIG=signoff/rpm_engine_learn_wait.toml
 
-.PHONY: learn-wait-checks handoff release-views release-pictures
+.PHONY: learn-wait-checks handoff-1.2 release-views-1.2 release-pictures-1.2
 learn-wait-checks:
 	$(LW_MAKE) $(LW_OWN_CHECKS)
 
@@ -270,7 +270,7 @@ learn-wait-checks:
 LW_HANDOFF_SIGNOFF := $(LW_SIGNOFF_ENGINE)/ir/VDD.voltage.csv $(LW_SIGNOFF_ENGINE)/ir/VSS.voltage.csv \
   $(LW_SIGNOFF_SLICE)/report.json
 
-handoff: learn-wait
+handoff-1.2: learn-wait
 	$(call handoff_collect,$(LW_DIR),$(LW_HANDOFF_SIGNOFF),$(LW_MAKE),release 1.2: the layouts of 1.1 with the ECO learn_wait (lrn_wait at 8 lost cycles; eco/learn_wait))
 
 # Slack of the touched paths in the released and in the ECO'd slice, for the run record
@@ -283,10 +283,10 @@ learn-wait-paths: $(LW_SLICE_OUT)/reports/final_summary.txt
 	done
 
 # Released views and the pictures in runs/, from the ECO'd layouts
-release-views: learn-wait-engine
+release-views-1.2: learn-wait-engine
 	$(LW_MAKE) release-views-base
 
-release-pictures: learn-wait
+release-pictures-1.2: learn-wait
 	$(LW_MAKE) release-pictures-base
 
 # The top's layout of release 1.2 against the routed 1.1 database. Release 1.2 leaves the top byte

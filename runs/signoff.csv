@@ -55,6 +55,34 @@ rpm_engine_learn_wait,setup_slack_ns,0.053453
 rpm_engine_learn_wait,synth_cells,16948
 rpm_engine_learn_wait,timed_endpoints,31574
 rpm_engine_learn_wait,wire_length_um,455729
+rpm_engine_spares,bench_cycles,2400
+rpm_engine_spares,bench_fwd_descriptors,2400
+rpm_engine_spares,bench_fwd_per_cycle,1
+rpm_engine_spares,bench_fwd_stall_cycles,0
+rpm_engine_spares,bench_hot_cycles,1500
+rpm_engine_spares,bench_hot_fwd_descriptors,282
+rpm_engine_spares,bench_hot_fwd_per_cycle,0.188
+rpm_engine_spares,bench_hot_fwd_stall_cycles,1217
+rpm_engine_spares,bench_hot_rev_descriptors,1375
+rpm_engine_spares,bench_hot_rev_per_cycle,0.916667
+rpm_engine_spares,bench_hot_rev_stall_cycles,125
+rpm_engine_spares,bench_rev_descriptors,2400
+rpm_engine_spares,bench_rev_latency_max,10
+rpm_engine_spares,bench_rev_per_cycle,1
+rpm_engine_spares,bench_rev_stall_cycles,0
+rpm_engine_spares,cell_area_um2,4046.11
+rpm_engine_spares,core_area_um2,85725.2
+rpm_engine_spares,die_area_um2,85725.2
+rpm_engine_spares,excepted_endpoints,328
+rpm_engine_spares,exceptions,17
+rpm_engine_spares,hold_slack_ns,0.006396
+rpm_engine_spares,max_delays_ns,12.889
+rpm_engine_spares,period_ns,0.889
+rpm_engine_spares,power_mw,259.916
+rpm_engine_spares,setup_slack_ns,0.053453
+rpm_engine_spares,synth_cells,16948
+rpm_engine_spares,timed_endpoints,31574
+rpm_engine_spares,wire_length_um,455930
 rpm_slice,bench_cycles,2400
 rpm_slice,bench_fwd_descriptors,2400
 rpm_slice,bench_fwd_per_cycle,1
@@ -109,3 +137,30 @@ rpm_slice_learn_wait,setup_slack_ns,0.043346
 rpm_slice_learn_wait,synth_cells,12304
 rpm_slice_learn_wait,timed_endpoints,13174
 rpm_slice_learn_wait,wire_length_um,195963
+rpm_slice_spares,bench_cycles,2400
+rpm_slice_spares,bench_fwd_descriptors,2400
+rpm_slice_spares,bench_fwd_per_cycle,1
+rpm_slice_spares,bench_fwd_stall_cycles,0
+rpm_slice_spares,bench_hot_cycles,1500
+rpm_slice_spares,bench_hot_fwd_descriptors,282
+rpm_slice_spares,bench_hot_fwd_per_cycle,0.188
+rpm_slice_spares,bench_hot_fwd_stall_cycles,1217
+rpm_slice_spares,bench_hot_rev_descriptors,1375
+rpm_slice_spares,bench_hot_rev_per_cycle,0.916667
+rpm_slice_spares,bench_hot_rev_stall_cycles,125
+rpm_slice_spares,bench_rev_descriptors,2400
+rpm_slice_spares,bench_rev_latency_max,10
+rpm_slice_spares,bench_rev_per_cycle,1
+rpm_slice_spares,bench_rev_stall_cycles,0
+rpm_slice_spares,cell_area_um2,2404.13
+rpm_slice_spares,core_area_um2,14263.8
+rpm_slice_spares,die_area_um2,14263.8
+rpm_slice_spares,excepted_endpoints,0
+rpm_slice_spares,exceptions,4
+rpm_slice_spares,hold_slack_ns,0.009828
+rpm_slice_spares,period_ns,0.889
+rpm_slice_spares,power_mw,51.5428
+rpm_slice_spares,setup_slack_ns,0.043345
+rpm_slice_spares,synth_cells,12304
+rpm_slice_spares,timed_endpoints,13174
+rpm_slice_spares,wire_length_um,196121

@@ -1,202 +1,219 @@
 #!/usr/bin/env python3
-"""Usable M6 tracks on the neighbouring engines' bus stripes."""
+"""Usable M6 tracks on the neighbouring engines' bus stripes, against the engine's abstract or against
+the real M6 shapes of the top and its placed slices."""
 
 import argparse
-import re
 import sys
 
+import check_engine as ce
+
 DEFAULT_LEF = "views/rpm_engine.lef"
-DEFAULT_TECH = "/opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef"
 
 
 def fail(message):
     sys.exit(f"bus_tracks: {message}")
 
 
-def read(path):
-    try:
-        with open(path) as handle:
-            return handle.read()
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
+def um(value):
+    return f"{value / 1000:.3f}"
 
 
-# Technology LEF rules, in um
-def tech_rules(path, layer):
-    text = read(path)
-    block = re.search(rf"^LAYER {layer}\s*$(.*?)^END {layer}\s*$", text, re.M | re.S)
-    if not block:
-        fail(f"no LAYER {layer} in {path}")
-    width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", block.group(1), re.M)
-    spacing = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", block.group(1), re.M)
-    if not width or not spacing:
-        fail(f"no WIDTH or SPACING for {layer} in {path}")
-    return float(width.group(1)), float(spacing.group(1))
+def span(low, high):
+    return f"{um(low)}-{um(high)}"
 
 
-# Abstract outline and obstructions
-def abstract(path, layer):
-    text = read(path)
-    units = re.search(r"DATABASE\s+MICRONS\s+(\d+)", text)
-    dbu = int(units.group(1)) if units else 1000
-    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
-    if not size:
-        fail(f"no SIZE in {path}")
-    width, height = (round(float(value) * dbu) for value in size.groups())
-    obstructions = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S)
-    if not obstructions:
-        fail(f"no OBS in {path}")
-
-    spans = []
-    current = None
-    for line in obstructions.group(1).splitlines():
-        words = line.replace(";", " ").split()
-        if not words:
-            continue
-        if words[0] == "LAYER":
-            current = words[1]
-        elif words[0] == "RECT" and current == layer:
-            x0, y0, x1, y1 = (round(float(value) * dbu) for value in words[1:5])
-            if min(x0, x1) > 0 or max(x0, x1) < width:
-                fail(f"{layer} obstruction {words[1:5]} does not span the block; "
-                     "only full-width stripes are handled")
-            spans.append((min(y0, y1), max(y0, y1)))
-    if not spans:
-        fail(f"no {layer} obstruction in {path}")
-    return dbu, width, height, sorted(spans)
-
-
-# Openings between obstructions
-def openings(spans, height):
-    result = []
-    y = 0
-    bounded = any(lo < 0 <= hi for lo, hi in spans)
-    for lo, hi in spans:
-        if lo > y:
-            top = min(lo, height)
-            if top > y:
-                result.append((y, top, bounded, lo <= height))
-        if hi > y:
-            y = hi
-            bounded = True
-        if y >= height:
-            break
-    if y < height:
-        result.append((y, height, bounded, False))
+def layout(args, with_slice):
+    """The top's layout, its slice rows and stripes, the layer's rules and, for a measurement, every real
+    shape on the layer."""
+    lefs = ce.platform_lefs(args.slice_lef)
+    masters, widths, _pitches, vias = ce.read_lef(lefs)
+    if "rpm_slice" not in masters:
+        raise ce.Unreadable(f"{args.slice_lef}: no rpm_slice macro")
+    bus = ce.read_flow(args.flow)["bus"]
+    layer = bus["layer"]
+    rules = ce.read_layer_rules([args.tech or lefs[0]], layer)
+    top = ce.read_def(args.def_path, masters)
+    boxes = {n: c["box"] for n, c in top["components"].items() if n in ce.SLICES and c["master"] == "rpm_slice"}
+    if len(boxes) != len(ce.SLICES) or None in boxes.values():
+        raise ce.Unreadable(f"{args.def_path}: not all of {' '.join(ce.SLICES)} are placed rpm_slice instances")
+    group = int(bus["tracks"]) * float(bus["pitch"])
+    rows = []
+    for low, high in sorted({(b[1], b[3]) for b in boxes.values()}):
+        name = next(ce.SLICES[n][1] for n, b in boxes.items() if (b[1], b[3]) == (low, high))
+        stripes = [(ce.nm(a), ce.nm(b)) for a, b in ce.stripes_of_row(low, high, group, 3 * group)]
+        rows.append({"name": name, "low": ce.nm(low), "high": ce.nm(high), "stripes": stripes})
+    grid = sorted(ce.nm(y) for y in top["tracks"].get(layer, []))
+    if len(grid) < 2:
+        raise ce.Unreadable(f"{args.def_path}: no TRACKS Y of {layer}")
+    result = {"layer": layer, "rules": rules, "top": top, "rows": rows, "grid": grid, "group": ce.nm(group)}
+    if with_slice:
+        slice_design = ce.read_def(args.slice_def, masters)
+        result["shapes"] = ce.bus_shapes(top, slice_design, boxes, masters, widths, vias, layer,
+                                         {"top": args.def_path, "slice": args.slice_def})
     return result
 
 
-# DEF track positions
-def grid(path, layer):
-    text = read(path)
-    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
-    dbu = int(units.group(1)) if units else 1000
-    pattern = (rf"^TRACKS\s+Y\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)"
-               rf"(?:\s+MASK\s+\d+(?:\s+SAMEMASK)?)?\s+LAYER\s+{layer}\s*;")
-    tracks = set()
-    for start, count, step in re.findall(pattern, text, re.M):
-        tracks.update(int(start) + int(step) * n for n in range(int(count)))
-    if not tracks:
-        fail(f"no TRACKS Y ... LAYER {layer} in {path}")
-    return dbu, sorted(tracks)
+def describe_rules(rules):
+    table = ", ".join(f"{row[-1][1]} nm beside a shape wider than {width} nm" for width, row in rules["table"][1:])
+    return (f"{rules['layer']}: wire {rules['width']} nm, pitch {rules['pitch']} nm, spacing "
+            f"{ce.layer_spacing(rules, rules['width'])} nm{', ' + table if table else ''}, USEMINSPACING OBS "
+            f"{'ON' if rules['min_spacing_obs'] else 'OFF'} ({rules['source']})")
 
 
-# A row ends where the gap to the next stripe is more than twice the longest stripe period so far
-# in the row. Over this block that happens only at the spine.
-def group_rows(stripes):
-    rows = [[stripes[0]]]
-    for previous, stripe in zip(stripes, stripes[1:]):
-        row = rows[-1]
-        periods = [b["lo"] - a["lo"] for a, b in zip(row, row[1:])]
-        if periods and stripe["lo"] - previous["hi"] > 2 * max(periods):
-            rows.append([stripe])
-        else:
-            row.append(stripe)
-    return rows
+def grid_phase(grid, pitch):
+    return f"y = {um(grid[0] % pitch)} + {um(pitch)}n um in the block's frame"
 
 
-def distinct(group, key):
-    values = sorted({stripe[key] for stripe in group})
-    return "/".join(str(value) for value in values) if values else "-"
+# Totals per row, each beside a third of the row's tracks
+def row_totals(data, counts):
+    half = data["rules"]["width"] // 2
+    for row in data["rows"]:
+        whole = [s for s in row["stripes"] if s[1] - s[0] == data["group"]]
+        part = [s for s in row["stripes"] if s not in whole]
+        total = sum(counts[s][0] for s in row["stripes"])
+        tracks = sum(1 for y in data["grid"] if y - half >= row["low"] and y + half <= row["high"])
+        spread = sorted({counts[s][0] for s in whole})
+        each = str(spread[0]) if len(spread) == 1 else f"{spread[0]} to {spread[-1]}"
+        least = min(counts[s][1] for s in whole)
+        print(f"{row['name']} row (y {um(row['low'])} to {um(row['high'])} um): {len(whole)} whole stripes "
+              f"{each} usable tracks each ({least} or more at any grid phase), part stripes "
+              f"{' and '.join(str(counts[s][0]) for s in part)}; {total} in the row, beside a third of its "
+              f"{tracks} {data['layer']} tracks, {tracks / 3:.1f}")
+
+
+def count(args):
+    data = layout(args, with_slice=False)
+    rules, grid = data["rules"], data["grid"]
+    abstract = ce.read_abstract(args.lef, args.name)
+    bands = ce.obstruction_bands(abstract, data["layer"], data["top"]["die"], rules,
+                                 True if args.use_min_spacing_obs else None)
+    if not bands:
+        fail(f"no {data['layer']} obstruction in {args.lef}")
+    openings = ce.bus_openings(bands, data["top"]["die"])
+    half = rules["width"] // 2
+
+    print(describe_rules(rules))
+    if args.use_min_spacing_obs:
+        print("obstructions counted as minimum-width wires (USEMINSPACING OBS ON), in place of the library's rule")
+    stated = sorted({" ".join(str(v) for v in rule) if rule else "no rule stated"
+                     for rule in abstract["obs_rules"].get(data["layer"], [])})
+    print(f"abstract: {args.lef}, {len(abstract['obs'][data['layer']])} {data['layer']} obstruction rectangles "
+          f"({', '.join(stated)}); grid: {len(grid)} tracks of {args.def_path}, {grid_phase(grid, rules['pitch'])}")
+    print()
+    header = (f"{'row':<6} {'no.':>3} {'kind':<6} {'stripe um':>19} {'opening um':>19} {'spacing nm':>10} "
+              f"{'wire edges um':>19} {'usable':>6} {'any phase':>9} {'in stripe':>9}")
+    print(header)
+    print("-" * len(header))
+    counts = {}
+    for row in data["rows"]:
+        for number, (low, high) in enumerate(row["stripes"]):
+            holding = [o for o in openings if o["low"] <= low and high <= o["high"]]
+            if len(holding) != 1:
+                fail(f"the stripe at y {um(low)} is not inside one opening of {args.lef}")
+            opening = holding[0]
+            fits, least, most = ce.track_count(grid, opening["floor"], opening["ceiling"], half, rules["pitch"])
+            inner = ce.track_count(grid, low, high, half, rules["pitch"])[0]
+            counts[(low, high)] = (fits, least)
+            kind = "whole" if high - low == data["group"] else "part"
+            spacing = f"{opening['floor'] - opening['low']}/{opening['high'] - opening['ceiling']}"
+            print(f"{row['name']:<6} {number:>3} {kind:<6} {span(low, high):>19} "
+                  f"{span(opening['low'], opening['high']):>19} {spacing:>10} "
+                  f"{span(opening['floor'], opening['ceiling']):>19} {fits:>6} {f'{least}-{most}':>9} {inner:>9}")
+    print()
+    print("spacing: what a wire of the layer's width keeps from the obstruction below and above the opening, or 0 at a "
+          "die edge with no obstruction beyond; usable: tracks of the grid whose wire lies within the wire edges; "
+          "any phase: fewest and most tracks of that pitch at any offset of the grid; in stripe: tracks whose wire "
+          "lies inside the stripe")
+    print()
+    row_totals(data, counts)
+
+
+def measure(args):
+    data = layout(args, with_slice=True)
+    rules, grid, shapes = data["rules"], data["grid"], data["shapes"]
+    half = rules["width"] // 2
+    stripes = [s for row in data["rows"] for s in row["stripes"]]
+    limits = ce.stripe_limits(stripes, shapes, rules, data["top"]["die"])
+
+    print(describe_rules(rules))
+    print(f"shapes: {sum(1 for s in shapes if s[0] == 'top')} {data['layer']} shapes of the top "
+          f"({args.def_path}), {sum(1 for s in shapes if s[0] == 'slice')} of the four slices as placed "
+          f"({args.slice_def}); grid: {grid_phase(grid, rules['pitch'])}")
+    print()
+
+    def shape(index, side):
+        if index is None:
+            return f"{'die edge':<34} {'':>8} {'':>4}"
+        _level, owner, box = shapes[index]
+        edge = box[3] if side == "below" else box[1]
+        width = limits[0]["widths"].get(index, min(box[2] - box[0], box[3] - box[1]))
+        return f"{owner[:34]:<34} {um(edge):>8} {width:>4}"
+
+    header = (f"{'row':<6} {'no.':>3} {'kind':<6} {'stripe um':>19} {'side':<5} {'nearest slice shape':<34} "
+              f"{'edge um':>8} {'nm':>4} {'nearest top shape':<34} {'edge um':>8} {'nm':>4} {'wire edge':>9} "
+              f"{'usable':>6} {'any phase':>9}")
+    print(header)
+    print("-" * len(header))
+    counts = {}
+    close = []
+    at = 0
+    for row in data["rows"]:
+        for number, (low, high) in enumerate(row["stripes"]):
+            limit = limits[at]
+            at += 1
+            fits, least, most = ce.track_count(grid, limit["floor"], limit["ceiling"], half, rules["pitch"])
+            counts[(low, high)] = (fits, least)
+            kind = "whole" if high - low == data["group"] else "part"
+            for side, edge, label in (("below", limit["floor"], f"{row['name']:<6} {number:>3} {kind:<6} "
+                                                                 f"{span(low, high):>19}"),
+                                      ("above", limit["ceiling"], " " * 36)):
+                tail = f"{fits:>6} {f'{least}-{most}':>9}" if side == "below" else ""
+                print(f"{label} {side:<5} {shape(limit[side]['slice'], side)} {shape(limit[side]['top'], side)} "
+                      f"{um(edge):>9} {tail}")
+            for index in limit["inside"]:
+                close.append(f"{shapes[index][1]} at y {um(shapes[index][2][1])} to {um(shapes[index][2][3])} "
+                             f"lies on the stripe at y {um(low)}")
+            for key, side in (("floor_shape", "below"), ("ceiling_shape", "above")):
+                index = limit[key]
+                if index is not None and (limit["floor"] > low if side == "below" else limit["ceiling"] < high):
+                    close.append(f"{shapes[index][1]} at y {um(shapes[index][2][1])} to {um(shapes[index][2][3])} "
+                                 f"stands within its spacing of the stripe at y {um(low)}")
+    print()
+    print("nm: the shape's width for the spacing table; wire edge: the lowest or highest edge of a bus wire that "
+          "keeps the spacing to every shape (at a die edge, the edge itself); usable: tracks of the grid between "
+          "the wire edges; any phase: fewest and most tracks of that pitch at any offset of the grid")
+    print()
+    row_totals(data, counts)
+    print()
+    if close:
+        for text in close:
+            print(f"within spacing: {text}")
+        return 1
+    print("within spacing: no real shape stands on a stripe or within its spacing of one")
+    return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_path", required=True,
-                        help="the top's routed DEF, for the M6 track grid")
-    parser.add_argument("--lef", default=DEFAULT_LEF,
-                        help=f"the engine's abstract (default {DEFAULT_LEF})")
-    parser.add_argument("--tech", default=DEFAULT_TECH,
-                        help="technology LEF with the layer's WIDTH and SPACING")
-    parser.add_argument("--layer", default="M6")
+    parser.add_argument("--def", dest="def_path", required=True, help="the top's routed DEF")
+    parser.add_argument("--lef", default=DEFAULT_LEF, help=f"the engine's abstract (default {DEFAULT_LEF})")
+    parser.add_argument("--measure", action="store_true",
+                        help="measure against the real shapes of the top and the placed slices, not the abstract")
+    parser.add_argument("--slice-def", help="the slice's routed DEF, for --measure")
+    parser.add_argument("--slice-lef", default="build/rpm_slice/views/rpm_slice.lef")
+    parser.add_argument("--tech", help="technology LEF with the layer's rules (default the platform's)")
+    parser.add_argument("--flow", default="flow/rpm_engine", help="the top's flow scripts, for the bus settings")
+    parser.add_argument("--name", default="rpm_engine")
+    parser.add_argument("--use-min-spacing-obs", action="store_true",
+                        help="count obstructions without a stated rule as minimum-width wires")
     args = parser.parse_args()
-
-    wire, space = tech_rules(args.tech, args.layer)
-    dbu, _, height, spans = abstract(args.lef, args.layer)
-    def_dbu, tracks = grid(args.def_path, args.layer)
-    if def_dbu != dbu:
-        fail(f"the DEF has {def_dbu} units a micron and the abstract {dbu}")
-    half = round(wire * dbu) / 2
-    gap = round(space * dbu)
-
-    def um(value):
-        return f"{value / dbu:.3f}"
-
-    # Tracks per stripe
-    stripes = []
-    for lo, hi, below, above in openings(spans, height):
-        floor = lo + (gap if below else 0)
-        ceiling = hi - (gap if above else 0)
-        inside = [y for y in tracks if y - half >= lo and y + half <= hi]
-        usable = [y for y in tracks if y - half >= floor and y + half <= ceiling]
-        first = next((y for y in tracks if y >= lo), None)
-        stripes.append({"lo": lo, "hi": hi, "inside": len(inside), "usable": len(usable),
-                        "phase": None if first is None or first > hi else first - lo})
-    if not stripes:
-        fail(f"no opening in the {args.layer} obstruction of {args.lef}")
-    rows = group_rows(stripes)
-
-    # Stripe table
-    pitch = um(tracks[1] - tracks[0]) if len(tracks) > 1 else "?"
-    print(f"{args.layer}: wire {wire * 1000:.0f} nm, spacing {space * 1000:.0f} nm "
-          f"(from {args.tech})")
-    print(f"stripes: openings of the {args.layer} obstruction in {args.lef}; tracks: {len(tracks)} "
-          f"TRACKS Y positions of {args.layer} in {args.def_path}, y = {um(tracks[0])} + "
-          f"{pitch}n um")
-    print()
-    header = (f"{'row':<4} {'stripe':>6} {'lower um':>9} {'upper um':>9} {'width um':>9} "
-              f"{'first track nm':>15} {'usable':>7} {'inside':>7}")
-    print(header)
-    print("-" * len(header))
-    for number, row in enumerate(rows, 1):
-        for index, stripe in enumerate(row):
-            phase = "-" if stripe["phase"] is None else str(stripe["phase"])
-            print(f"{number:<4} {index:>6} {um(stripe['lo']):>9} {um(stripe['hi']):>9} "
-                  f"{um(stripe['hi'] - stripe['lo']):>9} {phase:>15} {stripe['usable']:>7} "
-                  f"{stripe['inside']:>7}")
-    print()
-    print("usable: the wire keeps the spacing to the obstruction on both sides; "
-          "inside: the wire lies in the opening")
-    print("first track nm: the lowest track centre above the stripe's lower edge, from that edge")
-    print("rows are numbered from the block's south edge")
-    print()
-
-    # Totals per row
-    for number, row in enumerate(rows, 1):
-        widest = max(stripe["hi"] - stripe["lo"] for stripe in row)
-        whole = [stripe for stripe in row if stripe["hi"] - stripe["lo"] == widest]
-        part = [stripe for stripe in row if stripe not in whole]
-        row_usable = sum(stripe["usable"] for stripe in row)
-        row_inside = sum(stripe["inside"] for stripe in row)
-        print(f"row {number} (y {um(row[0]['lo'])} to {um(row[-1]['hi'])} um): "
-              f"{len(row)} stripes, {len(whole)} whole and {len(part)} part; usable {row_usable} "
-              f"(whole {distinct(whole, 'usable')} each, part {distinct(part, 'usable')} each), "
-              f"inside {row_inside} "
-              f"(whole {distinct(whole, 'inside')} each, part {distinct(part, 'inside')} each)")
-    total_usable = sum(stripe["usable"] for stripe in stripes)
-    total_inside = sum(stripe["inside"] for stripe in stripes)
-    print(f"all rows: usable {total_usable}, inside {total_inside}")
+    if args.measure and not args.slice_def:
+        parser.error("--measure needs --slice-def")
+    try:
+        return measure(args) if args.measure else count(args)
+    except ce.Unreadable as error:
+        fail(str(error))
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -2,6 +2,7 @@
 """Hold the top's layout, its abstract and its flow settings to the engine's floorplan targets."""
 
 import argparse
+import bisect
 import fnmatch
 import gzip
 import os
@@ -163,13 +164,23 @@ def read_abstract(path, name):
     obs = re.search(r"^\s*OBS\b(.*?)^\s*END\s*$", body, re.S | re.M)
     if not size or not obs:
         raise Unreadable(f"{path}: no SIZE or OBS in {name}")
-    abstract = {"size": (float(size.group(1)), float(size.group(2))), "obs": {}, "pins": []}
-    for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)*)", obs.group(1)):
-        for rect in re.findall(r"RECT\s+([^;]*);", rects):
-            values = rect.split()
-            if len(values) != 4:
-                raise Unreadable(f"{path}: unparsed obstruction RECT {rect.strip()}")
-            abstract["obs"].setdefault(layer, []).append(tuple(float(v) for v in values))
+    abstract = {"size": (float(size.group(1)), float(size.group(2))), "obs": {}, "obs_rules": {}, "pins": []}
+
+    # Obstructions, each with the DESIGNRULEWIDTH or SPACING of its LAYER statement
+    layer = rule = None
+    for statement in re.sub(r"#[^\n]*", "", obs.group(1)).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and (len(words) == 2 or len(words) == 4 and words[2] in ("DESIGNRULEWIDTH", "SPACING")
+                                    and re.fullmatch(r"[\d.]+", words[3])):
+            layer = words[1]
+            rule = (words[2], float(words[3])) if len(words) == 4 else None
+        elif words[0] == "RECT" and layer and len(words) == 5:
+            abstract["obs"].setdefault(layer, []).append(tuple(float(v) for v in words[1:]))
+            abstract["obs_rules"].setdefault(layer, []).append(rule)
+        else:
+            raise Unreadable(f"{path}: unparsed obstruction statement {' '.join(words)[:80]}")
     for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
         for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)*)", pin_body):
             for rect in re.findall(r"RECT\s+([^;]*);", rects):
@@ -425,7 +436,226 @@ def placed(box, component, size):
     return (turned[0] + dx, turned[1] + dy, turned[2] + dx, turned[3] + dy)
 
 
-def check_bus(top, slice_design, boxes, masters, widths, tech_vias, abstract, bus, paths, figures, fail):
+# Bus geometry, in integer nm
+def nm(value):
+    return round(value * 1000)
+
+
+def platform_lefs(slice_lef):
+    folder = os.path.join(os.environ.get("PLATFORM_DIR") or
+                          os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"), "lef")
+    return [os.path.join(folder, f) for f in (
+        "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+        "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef", "fakeram_256x128.lef",
+        "fakeregfile_64x64.lef")] + [slice_lef]
+
+
+def read_layer_rules(paths, layer):
+    """Width, pitch and spacing table of a routing layer, and the library's USEMINSPACING OBS."""
+    min_spacing_obs = None
+    rules = None
+    for path in paths:
+        text = re.sub(r"#[^\n]*", "", re.sub(r'"[^"]*"', '""', read_text(path)))
+        found = re.search(r"^\s*USEMINSPACING\s+OBS\s+(ON|OFF)\s*;", text, re.M)
+        if found and min_spacing_obs is None:
+            min_spacing_obs = found.group(1) == "ON"
+        block = re.search(rf"^\s*LAYER\s+{re.escape(layer)}\s*$(.*?)^\s*END\s+{re.escape(layer)}\s*$", text, re.M | re.S)
+        if rules or not block or not re.search(r"\bTYPE\s+ROUTING\s*;", block.group(1)):
+            continue
+        rules = {"layer": layer, "source": path, "width": None, "pitch": None, "spacing": None, "table": []}
+        for statement in block.group(1).split(";"):
+            words = statement.split()
+            try:
+                if words[:1] == ["WIDTH"] and len(words) == 2:
+                    rules["width"] = nm(float(words[1]))
+                elif words[:1] == ["PITCH"]:
+                    rules["pitch"] = nm(float(words[1]))
+                elif words[:1] == ["SPACING"] and len(words) == 2:
+                    rules["spacing"] = nm(float(words[1]))
+                elif words[:1] == ["SPACINGTABLE"]:
+                    if words[1] != "PARALLELRUNLENGTH" or "WIDTH" not in words:
+                        raise Unreadable(f"{path}: LAYER {layer} has a SPACINGTABLE {words[1]}, which is not read")
+                    runs = [nm(float(v)) for v in words[2:words.index("WIDTH")]]
+                    rows = " ".join(words[words.index("WIDTH"):]).split("WIDTH")[1:]
+                    for row in rows:
+                        values = [nm(float(v)) for v in row.split()]
+                        if len(values) != len(runs) + 1:
+                            raise Unreadable(f"{path}: LAYER {layer} SPACINGTABLE row WIDTH{row} does not match its runs")
+                        rules["table"].append((values[0], list(zip(runs, values[1:]))))
+            except (IndexError, ValueError):
+                raise Unreadable(f"{path}: LAYER {layer}: unparsed statement {' '.join(words)[:80]}")
+    if rules is None:
+        raise Unreadable(f"no routing LAYER {layer} in {' '.join(paths)}")
+    if not rules["width"] or not rules["pitch"] or not (rules["spacing"] or rules["table"]):
+        raise Unreadable(f"{rules['source']}: LAYER {layer} has no WIDTH, PITCH or spacing")
+    # LEF takes obstructions as minimum-width wires unless the library says otherwise.
+    rules["min_spacing_obs"] = True if min_spacing_obs is None else min_spacing_obs
+    return rules
+
+
+def layer_spacing(rules, width, run=None):
+    """Spacing that a shape of this width needs from a wire of the layer's width that runs past it."""
+    wider = max(width, rules["width"])
+    spacing = rules["spacing"] or 0
+    if rules["table"]:
+        row = rules["table"][0][1]
+        for row_width, columns in rules["table"][1:]:
+            if wider > row_width:
+                row = columns
+        value = row[0][1]
+        for column_run, column_value in row[1:]:
+            if run is None or run > column_run:
+                value = column_value
+        spacing = max(spacing, value)
+    return spacing
+
+
+def widest_spacing(rules):
+    return max([layer_spacing(rules, rules["width"])] + [row[-1][1] for _width, row in rules["table"]])
+
+
+def obstruction_bands(abstract, layer, die, rules, min_spacing_obs=None):
+    """The layer's obstructions across the die as (low, high, spacing) in nm, where spacing is what a
+    wire of the layer's width keeps from the band."""
+    use_min = rules["min_spacing_obs"] if min_spacing_obs is None else min_spacing_obs
+    x0, x1 = nm(die[0]), nm(die[2])
+    groups = {}
+    for box, rule in zip(abstract["obs"].get(layer, []), abstract["obs_rules"].get(layer, [])):
+        box = tuple(nm(v) for v in box)
+        if box[0] < x1 and box[2] > x0:
+            groups.setdefault((box[0], box[2], rule), []).append((box[1], box[3]))
+
+    # Touching rectangles of one extent and rule merge, and the merged shape sets the width.
+    bands = []
+    for (left, right, rule), spans in groups.items():
+        merged = []
+        for low, high in sorted(spans):
+            if merged and low <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], high)
+            else:
+                merged.append([low, high])
+        for low, high in merged:
+            if rule and rule[0] == "SPACING":
+                spacing = nm(rule[1])
+            elif rule:
+                spacing = layer_spacing(rules, nm(rule[1]))
+            elif use_min:
+                spacing = layer_spacing(rules, rules["width"])
+            else:
+                spacing = layer_spacing(rules, min(right - left, high - low))
+            bands.append((low, high, spacing))
+    return sorted(bands)
+
+
+def bus_openings(bands, die):
+    """Gaps between the bands inside the die, each with the lowest and highest edge that a wire may reach."""
+    bottom, top = nm(die[1]), nm(die[3])
+    openings = []
+    low = bottom
+    for band_low, band_high, _spacing in sorted(bands) + [(top, top, 0)]:
+        if band_low > low and low < top:
+            high = min(band_low, top)
+            floor = max([b[1] + b[2] for b in bands if b[1] <= low] + [bottom])
+            ceiling = min([b[0] - b[2] for b in bands if b[0] >= high] + [top])
+            openings.append({"low": low, "high": high, "floor": floor, "ceiling": ceiling})
+        low = max(low, band_high)
+    return openings
+
+
+def track_count(tracks, floor, ceiling, half, pitch):
+    """Tracks whose wire fits between floor and ceiling, and the fewest and most at any grid phase."""
+    fits = sum(1 for y in tracks if y - half >= floor and y + half <= ceiling)
+    room = ceiling - floor - 2 * half
+    if room < 0:
+        return fits, 0, 0
+    return fits, room // pitch, room // pitch + 1
+
+
+def bus_shapes(top, slice_design, boxes, masters, widths, tech_vias, layer, paths):
+    """Every real shape on the layer, the top's and each placed slice's: (level, owner, box in nm)."""
+    shapes = [("top", owner, tuple(nm(v) for v in box))
+              for owner, box in layer_shapes(top, layer, widths, tech_vias, paths["top"])]
+    size = masters["rpm_slice"]["size"]
+    own = layer_shapes(slice_design, layer, widths, tech_vias, paths["slice"])
+    for name in sorted(boxes):
+        component = top["components"][name]
+        shapes += [("slice", f"{name}/{owner}", tuple(nm(v) for v in placed(box, component, size))) for owner, box in own]
+    return shapes
+
+
+def shape_widths(shapes, chosen):
+    """Width of each chosen shape for the spacing table: its shorter side, or more where another
+    rectangle of the same owner widens it."""
+    by_owner = {}
+    for index, (_level, owner, _box) in enumerate(shapes):
+        by_owner.setdefault(owner, []).append(index)
+    result = {}
+    for index in chosen:
+        _level, owner, box = shapes[index]
+        width = min(box[2] - box[0], box[3] - box[1])
+        for other in by_owner[owner]:
+            near = shapes[other][2]
+            run = min(box[2], near[2]) - max(box[0], near[0])
+            if other != index and run > 0 and near[1] <= box[3] and near[3] >= box[1]:
+                width = max(width, min(run, max(box[3], near[3]) - min(box[1], near[1])))
+        result[index] = width
+    return result
+
+
+def stripe_limits(stripes, shapes, rules, die):
+    """For each stripe (low, high in nm): the shapes that overlap it, the nearest shape of each level
+    below and above, and the lowest and highest edge a wire may reach beside the shapes."""
+    most = widest_spacing(rules)
+
+    def area(box):
+        return (box[2] - box[0]) * (box[3] - box[1])
+
+    # On equal edges the larger shape is named, which for a strap is the strap and not a via on it.
+    by_top = sorted(range(len(shapes)), key=lambda i: (shapes[i][2][3], area(shapes[i][2])))
+    tops = [shapes[i][2][3] for i in by_top]
+    by_bottom = sorted(range(len(shapes)), key=lambda i: (shapes[i][2][1], -area(shapes[i][2])))
+    bottoms = [shapes[i][2][1] for i in by_bottom]
+    bottom, top = nm(die[1]), nm(die[3])
+
+    # Shapes within reach of a stripe, with their widths
+    reach = set()
+    for low, high in stripes:
+        nearest = bisect.bisect_right(tops, low)
+        if nearest:
+            reach.update(by_top[bisect.bisect_left(tops, tops[nearest - 1] - most):nearest])
+        nearest = bisect.bisect_left(bottoms, high)
+        if nearest < len(bottoms):
+            reach.update(by_bottom[nearest:bisect.bisect_right(bottoms, bottoms[nearest] + most)])
+    widths = shape_widths(shapes, reach)
+
+    def nearest_of(order, start, step, level):
+        index = start
+        while 0 <= index < len(order):
+            if shapes[order[index]][0] == level:
+                return order[index]
+            index += step
+        return None
+
+    result = []
+    for low, high in stripes:
+        limit = {"low": low, "high": high, "below": {}, "above": {}, "widths": widths,
+                 "inside": [i for i in by_bottom[:bisect.bisect_left(bottoms, high)] if shapes[i][2][3] > low]}
+        below = bisect.bisect_right(tops, low)
+        above = bisect.bisect_left(bottoms, high)
+        for level in ("slice", "top"):
+            limit["below"][level] = nearest_of(by_top, below - 1, -1, level)
+            limit["above"][level] = nearest_of(by_bottom, above, 1, level)
+        floors = [(shapes[i][2][3] + layer_spacing(rules, widths[i]), i) for i in reach
+                  if shapes[i][2][3] <= low]
+        ceilings = [(shapes[i][2][1] - layer_spacing(rules, widths[i]), i) for i in reach
+                    if shapes[i][2][1] >= high]
+        limit["floor"], limit["floor_shape"] = max(floors) if floors else (bottom, None)
+        limit["ceiling"], limit["ceiling_shape"] = min(ceilings) if ceilings else (top, None)
+        result.append(limit)
+    return result
+
+
+def check_bus(top, slice_design, boxes, masters, widths, tech_vias, abstract, bus, rules, paths, figures, fail):
     layer, group, pitch = bus["layer"], bus["tracks"] * bus["pitch"], bus["pitch"]
     period = 3 * group
     die = top["die"]
@@ -471,7 +701,16 @@ def check_bus(top, slice_design, boxes, masters, widths, tech_vias, abstract, bu
                            f"{die[2] - die[0]:.3f} x {die[3] - die[1]:.3f}")
     closed = [s for s in stripes for r in abstract["obs"].get(layer, []) if
               r[0] < die[2] and r[2] > die[0] and r[1] < s[1] - 5e-4 and r[3] > s[0] + 5e-4]
-    opened = uncovered(abstract["obs"].get(layer, []), die, skip=stripes)
+
+    # An opening may reach past its stripe towards the nearest real shapes, but holds one stripe.
+    openings = bus_openings(obstruction_bands(abstract, layer, die, rules), die)
+    held = {}
+    for opening in openings:
+        opening["stripes"] = [i for i, (a, b) in enumerate(stripes) if opening["low"] <= nm(a) and nm(b) <= opening["high"]]
+        if len(opening["stripes"]) == 1:
+            held[opening["stripes"][0]] = opening
+    opened = uncovered(abstract["obs"].get(layer, []), die,
+                       skip=stripes + [(held[i]["low"] / 1000, held[i]["high"] / 1000) for i in held])
     pins = [(p, b) for p, l, b in abstract["pins"] if l == layer and on_stripe(b)]
     other = {}
     for number in range(1, 10):
@@ -492,6 +731,62 @@ def check_bus(top, slice_design, boxes, masters, widths, tech_vias, abstract, bu
         fail("bus_tracks", f"{len(pins)} pin shapes of the abstract on {layer} bus stripes, such as {pins[0][0]}")
     for name, gap in other.items():
         fail("bus_tracks", f"the abstract leaves {name} open at ({gap[0]:.3f}, {gap[1]:.3f})")
+
+    # Usable tracks of the top's grid in each opening, with the spacing the abstract states
+    grid = sorted(nm(y) for y in top["tracks"].get(layer, []))
+    half, step, need = rules["width"] // 2, nm(pitch), bus["tracks"]
+    names = {(b[1], b[3]): SLICES[n][1] for n, b in boxes.items()}
+    for low, high in rows:
+        row = [i for i, s in enumerate(stripes) if low <= s[0] and s[1] <= high]
+        counts = {i: track_count(grid, held[i]["floor"], held[i]["ceiling"], half, step)[0] if i in held else 0
+                  for i in row}
+        whole = [i for i in row if nm(stripes[i][1]) - nm(stripes[i][0]) == nm(group)]
+        part = [i for i in row if i not in whole]
+        short = [i for i in whole if counts[i] < need]
+        row_tracks = sum(1 for y in grid if y - half >= nm(low) and y + half <= nm(high))
+        spread = sorted({counts[i] for i in whole})
+        figures.append(("bus_openings", f"bus_usable_{names[(low, high)]}",
+                        f"{len(whole)} whole stripes {'/'.join(map(str, spread))} each, part stripes "
+                        f"{' and '.join(str(counts[i]) for i in part)}, {sum(counts.values())} in the row beside a third "
+                        f"of its {row_tracks} {layer} tracks, {row_tracks / 3:.1f}", bool(whole) and not short))
+        if not whole:
+            fail("bus_openings", f"no whole stripe over the {names[(low, high)]} row")
+        if short:
+            fail("bus_openings", f"{len(short)} of {len(whole)} whole stripes over the {names[(low, high)]} row give fewer "
+                               f"than {need} usable {layer} tracks ({'/'.join(str(c) for c in sorted({counts[i] for i in short}))}), "
+                               f"such as the stripe at y {stripes[short[0]][0]:.3f}")
+
+    # Real shapes of either level within spacing of an opening's reach
+    shapes = bus_shapes(top, slice_design, boxes, masters, widths, tech_vias, layer, paths)
+    most = widest_spacing(rules)
+    reach = sorted(held.values(), key=lambda opening: opening["floor"])
+    floors = [opening["floor"] for opening in reach]
+    left, right = nm(die[0]), nm(die[2])
+    near = {}
+    for index, (_level, _owner, box) in enumerate(shapes):
+        if box[0] >= right or box[2] <= left:
+            continue
+        for opening in reach[max(0, bisect.bisect_left(floors, box[1] - most) - 1):]:
+            if opening["floor"] - most >= box[3]:
+                break
+            if box[1] < opening["ceiling"] + most:
+                near[index] = opening
+    sizes = shape_widths(shapes, near)
+    hits = {"top": [], "slice": []}
+    for index, opening in near.items():
+        level, owner, box = shapes[index]
+        spacing = layer_spacing(rules, sizes[index])
+        if box[1] < opening["ceiling"] + spacing and box[3] > opening["floor"] - spacing:
+            hits[level].append((owner, box, opening))
+    figures.append(("bus_openings", "bus_opening_shapes", f"{len(hits['top'])} of the top, {len(hits['slice'])} of the "
+                    f"slices within spacing of {len(held)} openings", not hits["top"] and not hits["slice"]))
+    for level, found in hits.items():
+        if found:
+            owner, box, opening = min(found, key=lambda hit: hit[1][1])
+            fail("bus_openings", f"{len(found)} {level} shapes inside the abstract's {layer} openings, spacing included, "
+                               f"such as {owner} at ({box[0] / 1000:.3f}, {box[1] / 1000:.3f}) to ({box[2] / 1000:.3f}, "
+                               f"{box[3] / 1000:.3f}) in the opening at y {opening['low'] / 1000:.3f} to "
+                               f"{opening['high'] / 1000:.3f}")
 
 
 # SLVT share
@@ -740,8 +1035,8 @@ def check(top, slice_design, masters, widths, pitches, flow, limits, figures, fa
     if flow["bus"] != extra["slice_bus"]:
         fail("bus_tracks", f"the top's bus stripes {flow['bus']} differ from the slice's reserved stripes {extra['slice_bus']}")
     bus = {"layer": flow["bus"]["layer"], "tracks": int(flow["bus"]["tracks"]), "pitch": float(flow["bus"]["pitch"])}
-    check_bus(top, slice_design, boxes, masters, widths, extra["tech_vias"], extra["abstract"], bus, extra["paths"],
-              figures, fail)
+    check_bus(top, slice_design, boxes, masters, widths, extra["tech_vias"], extra["abstract"], bus,
+              read_layer_rules(extra["lefs"], bus["layer"]), extra["paths"], figures, fail)
 
 
 def main():
@@ -761,14 +1056,9 @@ def main():
     parser.add_argument("--name", default="rpm_engine")
     args = parser.parse_args()
 
-    platform = os.path.join(os.environ.get("PLATFORM_DIR") or
-                            os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"), "lef")
-    lefs = args.lef or [os.path.join(platform, f) for f in (
-        "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef", "fakeram_256x128.lef",
-        "fakeregfile_64x64.lef")]
-    lefs.append(args.slice_lef)
-    checks = ("slvt_share", "channels", "pin_sides", "orientation", "layers", "m6_over_slices", "die", "bus_tracks")
+    lefs = args.lef + [args.slice_lef] if args.lef else platform_lefs(args.slice_lef)
+    checks = ("slvt_share", "channels", "pin_sides", "orientation", "layers", "m6_over_slices", "die", "bus_tracks",
+              "bus_openings")
     figures = []
     failures = []
     try:
@@ -782,7 +1072,7 @@ def main():
         slice_design = read_def(args.slice_def, masters)
         top = read_def(args.def_file, masters)
         extra = {"slice_bus": read_slice_bus(args.slice_settings), "tech_vias": tech_vias,
-                 "abstract": read_abstract(args.abstract, args.name),
+                 "abstract": read_abstract(args.abstract, args.name), "lefs": lefs,
                  "paths": {"top": args.def_file, "slice": args.slice_def}}
         check(top, slice_design, masters, widths, pitches, flow, args, figures, failures, extra)
     except Unreadable as error:

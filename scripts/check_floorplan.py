@@ -393,6 +393,15 @@ def check_chains(design, masters, settings, figures):
 
     scan_flops = {n for n, c in components.items() if c["master"].startswith("SDF")}
     plain_flops = [n for n, c in components.items() if re.match(r"DFF", c["master"])]
+
+    # A spare flop has its clock tied low until a change wires it in, so it joins no chain.
+    def clock_tied(inst):
+        net = pin_net.get((inst, "CLK"))
+        return net in driver and components[driver[net][0]]["master"].startswith("TIE")
+
+    tied = [n for n in plain_flops if clock_tied(n)]
+    plain_flops = [n for n in plain_flops if n not in tied]
+    figures["flops_clock_tied"] = len(tied)
     if plain_flops:
         failures.append(f"scan: {len(plain_flops)} flops without scan, such as {plain_flops[0]}")
     chains = int(settings["scan_chains"])

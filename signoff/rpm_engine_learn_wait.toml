@@ -90,21 +90,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops and the slices' chains are stitched into eight chains after global placement; the RTL ties scan_out and the slices' scan_in low, and functional mode never reads them"
 
-# Released views: the committed copies must equal the views of the ECO'd top (make release-views)
+# Released views of releases 1.1 and 1.2, which are equal: the committed copies must equal the
+# views of the ECO'd top (make release-views-1.2)
 [[rebuilt]]
-committed = "views/rpm_engine.lef"
+committed = "views/release-1.2/rpm_engine.lef"
 built = "build/eco/learn_wait/rpm_engine/views/rpm_engine.lef"
 
 [[rebuilt]]
-committed = "views/rpm_engine_SS.lib"
+committed = "views/release-1.2/rpm_engine_SS.lib"
 built = "build/eco/learn_wait/rpm_engine/views/rpm_engine_SS.lib"
 
 [[rebuilt]]
-committed = "views/rpm_engine_TT.lib"
+committed = "views/release-1.2/rpm_engine_TT.lib"
 built = "build/eco/learn_wait/rpm_engine/views/rpm_engine_TT.lib"
 
 [[rebuilt]]
-committed = "views/rpm_engine_FF.lib"
+committed = "views/release-1.2/rpm_engine_FF.lib"
 built = "build/eco/learn_wait/rpm_engine/views/rpm_engine_FF.lib"
 
 # The ECO's own targets under one hot slice, and the storm and latency as released

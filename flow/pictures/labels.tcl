@@ -67,3 +67,21 @@ proc label_unit {text group prefixes square {offset {0 0}} {size 12}} {
   gui::add_label [expr {$sum_x / $near + $dx}] [expr {$sum_y / $near + $dy}] $text center white $size
   return [llength $points]
 }
+
+# Spare cells get a mark at the middle of each cluster, and a highlight where a group is free.
+# Layouts without spares draw as before.
+proc mark_spares {group {size 10}} {
+  set clusters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_(?:tie_)?(c\d+)_} [$inst getName] -> cluster]} continue
+    if {$group ne ""} { gui::highlight_inst [$inst getName] $group }
+    set box [$inst getBBox]
+    dict lappend clusters $cluster [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  }
+  dict for {cluster points} $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    gui::add_label $x $y S center yellow $size
+  }
+  return [dict size $clusters]
+}

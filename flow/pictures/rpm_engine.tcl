@@ -67,6 +67,10 @@ proc draw {} {
 
   set spine_y [expr {($north_y + $south_y) / 2.0}]
   gui::add_label [expr {$east_x + 60}] $spine_y "spine" center white 14
+
+  # Spare clusters, if any
+  mark_spares ""
+
   save_image -resolution $::env(PICTURE_RESOLUTION) [file normalize $::env(PICTURE_OUT)]
 }
 # Display controls and labels work only in the GUI, which runs here without a window.

@@ -44,6 +44,10 @@ proc draw {} {
 
   set die [$block getDieArea]
   gui::add_label [ord::dbu_to_microns [expr {[$die xMax] / 2}]] -2.0 "port edge: every pin" center white 11
+
+  # Spare clusters, if any
+  mark_spares 6
+
   save_image -resolution $::env(PICTURE_RESOLUTION) [file normalize $::env(PICTURE_OUT)]
 }
 # Display controls and labels work only in the GUI, which runs here without a window.

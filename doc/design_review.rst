@@ -602,7 +602,9 @@ as in 1.1.
      - scripts/bus_tracks.py on the released abstract and the top's DEF of release 1.1 (run e8)
        gives 30 usable tracks in each whole stripe over the north row and 31 over the south row,
        466 and 481 a row
-     - open, minor. Fix in a later release that lays out the top again
+     - fixed in release 1.3 by D2 below, with no layout moved: the opened abstract gives 34 usable
+       tracks on every whole stripe of both rows. The count of 30 and 31 rested on a spacing of
+       32 nm to the obstruction, and a router keeps 72 nm from the tall bands, which gave 29
    * - C2
      - B5 counts the gap between engines on the bump checkerboard as a defect. The west and east
        edges carry the descriptor ports, each 256 bits with valid and ready, about 520 pins a
@@ -619,5 +621,57 @@ as in 1.1.
      - A spare-cell set placed after global placement with its inputs tied, in the slices and in
        the spine, and counted in the instance table. The ECO of release 1.2 needed no new cell,
        because the count's adder already had an inverter of wait_q[3].
-     - none yet
-     - open, candidate for a later layout release
+     - make check-spares and its fault spares_open_input, in release 1.3 (D3 below)
+     - fixed in release 1.3 (D3 below)
+
+Review at release 1.2
+---------------------
+
+Release 1.2 was read as a hand-off, with no flow run. B4 is fixed as its record shows. Release 1.3
+takes up D1 to D3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 24 24 20
+
+   * - No.
+     - Finding
+     - Fix
+     - Test
+     - Status
+   * - D1
+     - The top of release 1.2 is not signed off, only because its configuration freezes a level
+       that the change leaves as it was. The sign-off command stops the frozen check when the
+       final layout equals its start in content, and the top's DEF of release 1.2 is that of
+       release 1.1.
+     - The top's configuration of release 1.2 has no frozen table, with a comment that its layout
+       is release 1.1's, and the pending row is gone. From release 1.3 on, a level that a change
+       reaches has a frozen table against its last release, and a level left byte-identical has
+       the project's own comparison in its place.
+     - Whole runs of both configurations of release 1.2 with --release (SIGNOFF PASS, 31 and 32
+       checks, release record of 1.2), make check-engine-frozen and its failing case
+     - fixed
+   * - D2
+     - C1 refined: the stripe openings stop at the slices' routing blockages, not at their real
+       M6 shapes, which stand further off, so a chip router loses tracks that it could use.
+     - The engine's abstract opens M6 on each stripe out to the nearest real M6 shape of either
+       level (40 nm short of a wide strap) and states a design-rule width of 32 nm on its bands
+       (scripts/bus_abstract.py in the top's views stage). The real shapes stand 95 nm or more
+       from every stripe edge, so no net had to move and the south row keeps its place.
+     - make check-engine fails on a whole stripe with fewer than 32 usable tracks and on a real
+       shape of either level within an opening, with failing cases on the abstract of release 1.2
+       (29 a stripe) and on an opening widened past a slice wire. Run record of the bus tracks:
+       34 usable tracks on every whole stripe, 530 and 532 a row.
+     - fixed in release 1.3
+   * - D3
+     - C3 stands: no spare cells at either level. A change that needs a gate or a flop would
+       change the base layers.
+     - A spare-cell stage at each level on its routed database of release 1.2: 20 clusters in the
+       slice and 32 in the top's spine, each a flop with its clock tied, XOR2, XNOR2, AOI22,
+       OAI22, AO22, NAND2, NOR2 and two inverters with their inputs tied through two tie cells,
+       placed in filler space with every other cell in place (specification, section Release 1.3).
+     - The frozen tables of signoff/rpm_slice_spares.toml and signoff/rpm_engine_spares.toml
+       against release 1.2 with the spares under except, make check-spares and its failing
+       cases, and the fault spares_open_input
+     - fixed in release 1.3
+

@@ -146,9 +146,9 @@ channels, where routing blockages cover them from the floorplan on. The channels
 cross the stripes on M5 and M7, and any M6 that they need lands between two stripes. The top
 routes no M6 over the slices at all.
 
-The abstract (rpm_engine.lef) obstructs every layer over the whole block, except M6 on these
-stripes, so a chip router that reads it can put the bus there and nowhere else on M6. The open
-stripes, in block coordinates (um):
+The abstract (rpm_engine.lef) obstructs every layer over the whole block, except M6 over these
+stripes, so a chip router that reads it can put the bus there and nowhere else on M6. The
+reserved stripes, in block coordinates (um):
 
 ============================ ========================================================== =====
 Row                          Stripes, lower and upper edge                              Count
@@ -159,12 +159,38 @@ North (y 185.76 to 283.23)   185.76 to 186.367, then 190.463 + 6.144k to 192.511
                              6.144k for k = 0 to 14, then 282.623 to 283.23
 ============================ ========================================================== =====
 
-For example, the stripe on the south row's mid-line runs from y 47.711 to 49.759 um. A chip
-router keeps the M6 spacing of 32 nm to the abstract's obstruction on both sides of a stripe, so
-the centre of a 32 nm wire must lie at least 48 nm inside each edge, and a whole stripe gives at
-most 31 usable tracks, not 32. ``scripts/bus_tracks.py`` counts the tracks of the block's own M6
-grid (y = 0.016 + 0.064n um) in each stripe, from the released abstract and the top's DEF of
-release 1.1 (run e8), which release 1.2 keeps byte for byte:
+Each opening in the abstract's M6 obstruction reaches past its stripe to the nearest real M6
+shape of the slices or of the top, wherever that shape stands across the block's width. Both
+levels' routers keep their own wires well off the routing blockages on the stripes, so the
+nearest shapes stand 95 nm or more from a stripe edge. A bus wire must keep 32 nm from a shape
+up to 33 nm wide and 72 nm from a wider one, such as a supply strap 0.288 um wide. Where the
+nearest shape is wide, the obstruction therefore stops 40 nm short of it. The openings of the
+whole stripes reach 94 to 127 nm past the stripe edges.
+
+The bands of the M6 obstruction inside the die are stated with a design-rule width:
+
+.. code-block:: text
+
+   LAYER M6 DESIGNRULEWIDTH 0.032 ;
+     RECT 0 43.742 302.67 47.614 ;
+
+A router then treats each band as a wire of the minimum width and keeps the minimum spacing of
+32 nm from it. Without the statement, the technology LEF's ``USEMINSPACING OBS OFF`` makes a
+router take a band's own height (3.87 um or more) as its width and keep 72 nm. The 23 nm margin
+that the abstract has outside the die's south and north edges on every layer stays as it was
+written. The abstract's second line names ``scripts/bus_abstract.py`` and the two DEFs that it
+opened the stripes from.
+
+For example, the stripe on the south row's mid-line runs from y 47.711 to 49.759 um, and its
+opening from 47.614 to 49.886 um, between a slice wire on either side. A bus wire may reach from
+47.646 to 49.854 um, which holds the block's tracks 745 to 778, 34 in all. The stripe itself
+holds only the 31 whole tracks 746 to 776, since track 777 reaches 1 nm past its upper edge.
+
+``scripts/bus_tracks.py`` counts the tracks of the block's own M6 grid (y = 0.016 + 0.064n um)
+that keep the spacing to the obstruction. The counts below are for the released abstract of
+release 1.3, opened from the DEFs of runs e10 (the top) and s7 (the slice). Those of release 1.2
+(e9, s6), whose M6 is the same, give the same counts. The part stripes are given from south to
+north.
 
 .. list-table::
    :header-rows: 1
@@ -173,30 +199,52 @@ release 1.1 (run e8), which release 1.2 keeps byte for byte:
      - Usable tracks, each whole stripe
      - Usable tracks, each part stripe
      - Usable tracks in the row
-     - Inside the opening without spacing
+     - A third of the row's M6 tracks
+     - Tracks inside the stripes
    * - South (y 0 to 97.47)
-     - 31
-     - 8
-     - 481
-     - 31 and 9 a stripe, 483 in the row
+     - 34
+     - 10 and 10
+     - 530
+     - 507.7 of 1,523
+     - 483
    * - North (y 185.76 to 283.23)
-     - 30
-     - 8
-     - 466
-     - 32 and 9 a stripe, 498 in the row
+     - 34
+     - 12 and 10
+     - 532
+     - 507.3 of 1,522
+     - 498
 
-Over the north row the lowest track stands 17 nm above a whole stripe's lower edge, so 32 wires
-lie inside the opening but only 30 keep the spacing. Over the south row it stands 49 nm above,
-and 31 fit either way. How many of the chip's tracks fall inside a stripe depends on where the
-chip's grid stands against the block's origin, and these counts hold for a chip grid in the phase
-of the block's.
+Both rows give more than a third of their tracks, because every opening adds one or two tracks
+beyond its stripe. The stripes alone hold a little less than a third. They take 32 tracks in
+every 96, but the row is 1,523 tracks tall and each of its edges holds only a 0.607 um part of a
+stripe, so the stripes cover 32.8 % of its height. The chip should plan the bus on 32 tracks a
+whole stripe, 480 a row, and the part stripes. The tracks beyond the stripes are not reserved: a
+later layout of either level may route there, and its abstract would then give fewer, but never
+fewer than 32 on a whole stripe, which the check below holds.
 
-The chip router must keep the neighbours' bus on the stripes and must add no via down into the
-block on them, since the slices' own M5 and the top's M5 and M7 run beneath and above. The bus
+The counts assume that the chip's M6 tracks lie at y = 0.016 + 0.064n um in the block's frame,
+in the phase of the block's own grid. At any other phase every whole stripe still gives 33 tracks
+or more, and the part stripes 9 and 10 (south) and 11 and 9 (north). Note that two engines whose
+origins differ by 50 um in y see the chip's grid 16 nm apart, since 50 um is 781.25 pitches, so a
+bus that passes more than one engine should be planned on the counts at any phase.
+
+The end-of-line, end-of-line keep-out and corner rules of M6 add nothing to these spacings for a
+bus wire that crosses the whole block, because such a wire has no line end or corner inside the
+block and runs alongside every shape of it (run record Bus stripes opened to the real M6 shapes,
+section Spacing rules).
+
+The abstract of release 1.2 stopped each opening at its stripe and stated no design-rule width.
+A router keeps 72 nm from its bands, which leaves 29 tracks on every whole stripe of both rows, 7
+on each part stripe and 449 a row. The counts of 31 and 30 given for it before assumed 32 nm.
+
+The chip router must keep the neighbours' bus in the openings and must add no via down into the
+block there, since the slices' own M5 and the top's M5 and M7 run beneath and above. The bus
 needs its own repeaters outside the block, since the block has none on these tracks. The
 floorplan check of the top (``make check-engine``) fails on any shape of the top or of a slice on
-a stripe anywhere across a row, on a stripe without routing blockage, and on an abstract that
-closes a stripe or leaves M6 open elsewhere.
+a stripe anywhere across a row, on a stripe without routing blockage, on an abstract that closes
+a stripe or leaves M6 open off the openings, on a whole stripe with fewer than 32 usable tracks,
+and on a real shape of either level that stands within its spacing of the reach of a bus wire in
+an opening.
 
 
 Clocks
@@ -360,6 +408,20 @@ have typical views only. Every path through an SRAM is timed from those views wi
 those paths. The SRAMs' power comes from the same views, which charge each clock pin at every
 edge. The block's power and the static drop in the IR reports rest on it, so they are estimates
 as far as the macros go.
+
+
+Changes since release 1.2
+-------------------------
+
+The die, the pins, the bumps, the function and the timing models are as in release 1.2, so a chip
+floorplan made for 1.2 holds. The abstract opens M6 on each bus stripe out to the nearest real M6
+shape and states a design-rule width on its bands, so a chip router gets 34 tracks on each whole
+stripe in place of 29 (section on the bus stripes above). Both levels carry spare cells for a
+later metal-only change: 20 clusters in each slice and 32 in the top's spine, each a flop with its
+clock tied low, XOR2, XNOR2, AOI22, OAI22, AO22, NAND2, NOR2 and two inverters, with every input
+tied low through two tie cells and every output open. Their names begin with spare_, so a chip
+flow must keep them (they carry dont_touch, the flops aside) and must not count their tie nets as
+constant logic to remove. The hand-off's merged layout, netlists and parasitics carry them.
 
 
 Changes since release 1.1

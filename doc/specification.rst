@@ -1567,10 +1567,9 @@ at 8. The patched RTL's netlist has no such register.
 Two sign-off configurations cover the ECO, signoff/rpm_slice_learn_wait.toml for the slice and
 signoff/rpm_engine_learn_wait.toml for the top. The slice's frozen check holds its ports, pins,
 pin order, outline, clock tree, placement and base layers equal to release 1.1, and its equiv and
-rtl checks prove the ECO'd netlist against the patched RTL, synthesized again. The top's frozen
-table names its netlist, placement, clock tree and every layer, but the sign-off command stops on
-it because the top's DEF equals its start in content (signoff/pending), so make
-check-engine-frozen compares the two DEFs section by section in its place. Two faults
+rtl checks prove the ECO'd netlist against the patched RTL, synthesized again. The top's layout
+is that of release 1.1 byte for byte, so its configuration has no frozen table, and make
+check-engine-frozen compares the two DEFs section by section to show it unchanged. Two faults
 are planted for the ECO. The ECO script without the rewire of the output
 (tests/faults/learn_wait_no_output.patch) must fail the equivalence, and a patched copy whose
 wait count never sees a lost cycle (tests/faults/learn_wait_r3_never_blocked.patch) must fail
@@ -1579,7 +1578,7 @@ test=hot_slice.
 The top takes the ECO'd slice's views. The slice's abstract is as in release 1.1, and only its
 Liberty arcs of lrn_wait change. The top's ECO stage (flow/rpm_engine/learn_wait_eco.tcl) finds
 no miss, so nothing is repaired, the top's DEF is byte for byte that of release 1.1, and the
-engine's released views under views/ come out the same too. The flow's own timer gives these
+engine's views come out the same too (now kept under views/release-1.2). The flow's own timer gives these
 slacks in the build of runs s6 and e9:
 
 .. list-table::
@@ -1601,3 +1600,104 @@ and 0.85 reverse descriptors a cycle there. The storm still moves 2,400 forward 
 reverse descriptors in 2,400 cycles with no stall cycle, and test=latency gives a largest L of 10.
 The protocol models were not run again, because they stand for the threshold with 2 cycles and
 nothing that they model changed.
+
+
+Release 1.3: spare cells and the bus openings
+---------------------------------------------
+
+Release 1.3 changes no function. It adds spare cells at both levels, so that a later change of a
+count, a state or a compare can be made in metal only, and it opens the engine's abstract on the
+bus stripes out to the real M6 shapes. rtl/, eco/learn_wait, the testbench and the constraints
+are those of release 1.2, and make still rebuilds releases 1.1 and 1.2 before the spare stages.
+
+Spare cells
+^^^^^^^^^^^
+
+The mix follows the changes that this block has needed or is likely to need. The lrn_wait change
+of release 1.2 needed an inverter and two gate inputs and found them by luck in the count's
+adder. A changed count, threshold, state or compare needs a flop, XOR and XNOR gates for the
+compare and the increment, AOI and OAI gates for the decode, a mux, and inverters. ASAP7 has no
+mux cell, so an AO22 with one of the inverters stands in for one. The spares are placed in
+clusters, so that one cluster holds a whole small change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Slice (20 clusters)
+     - Top (32 clusters)
+   * - DFFHQNx1 (flop, clock tied low)
+     - 1
+     - 20
+     - 32
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - 20 each
+     - 32 each
+   * - AOI22x1, OAI22x1, AO22x1
+     - 1 each
+     - 20 each
+     - 32 each
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - 20 each
+     - 32 each
+   * - INVx2
+     - 2
+     - 40
+     - 64
+   * - Spares in all
+     - 10
+     - 200 (1.42% of 14,122 logic cells)
+     - 320 (1.43% of 22,342 logic cells)
+   * - TIELOx1 tie cells
+     - 2
+     - 40
+     - 64
+
+All are LVT cells, so the top's SLVT share stays at zero. Every input is tied low through one of
+its cluster's two tie cells, which keeps each tie net at 14 inputs or fewer, and every output is
+left open. The flop's clock is tied as well, so it is neither a sink of the clock tree nor a link
+of a scan chain, and it carries no dont_touch, because a dont_touch flop stops the tree builder if
+a later change rebuilds the tree. The gates and tie cells are marked dont_touch. A change that
+takes a spare cuts its inputs from the tie net and routes the new nets in metal.
+
+The clusters are spread evenly over the standard-cell area: over the slice's front strip and its
+three channels between the macro columns, and over the top's spine between the two slice rows,
+where the top's units are. The cluster centres come from Lloyd's iterations over samples of the
+row area on a 2 um grid, so each centre serves an equal share of the rows and the 8 um channels
+get their share too (4, 5 and 4 clusters in the slice's channels, 7 in its front strip). Each
+cell then takes the free run of fill nearest its centre, on the row's site grid and in the row's
+orientation. Every other cell keeps its place.
+
+The spare stages (flow/rpm_slice/spares.tcl and flow/rpm_engine/spares.tcl, with the shared
+procedures of flow/spares.tcl) run on the routed slice of run s6 and the routed top of run e9.
+The fill under the new cells goes, filler_placement closes the gaps, and only the tie nets are
+routed anew. The router also moved wires of a few neighbouring nets on M1 to M5. Extraction,
+timing, GDS, pictures and views follow as for release 1.2, and the top reads the slice of release
+1.3. The equivalence proof shows that the slice's netlist with its spares still equals the patched
+RTL of release 1.2, and sign-off's equiv and rtl checks compare both levels with release 1.2's
+synthesized netlists.
+
+The configurations signoff/rpm_slice_spares.toml and signoff/rpm_engine_spares.toml hold each
+level to its database of release 1.2 in a frozen table: ports, netlist, logic, pins, pin order,
+outline, clock tree and placement, and every layer from V5 up. The spare and tie cells (spare_*)
+are listed under except. make check-spares holds every spare input to a tie cell of its own
+cluster, every output open and the same mix in every cluster, and the planted fault
+spares_open_input (tests/faults/spares_open_input.patch), a spare stage that leaves one input of
+a spare unconnected, must fail it.
+
+Bus openings
+^^^^^^^^^^^^
+
+The abstract of releases 1.1 and 1.2 opened M6 exactly on the reserved stripes. A router treats
+its obstruction bands at their own height and keeps 72 nm from them, so a whole stripe gave 29
+usable tracks of the block's M6 grid. Neither level's router puts a wire that close to its own
+blockages, and the nearest real M6 shape stands 95 nm or more from every stripe edge. Release 1.3
+opens each stripe out to the nearest real shape of either level, 40 nm short of a wide strap,
+and states a design-rule width of 32 nm on the bands, so that a chip router keeps the layer's
+minimum spacing to them. scripts/bus_abstract.py writes the opened abstract in the top's views
+stage. Every whole stripe then gives 34 usable tracks in the phase of the block's own grid, and
+33 or more at any phase. Integration notes, section on the bus stripes, gives the counts per row.
+

@@ -26,6 +26,8 @@ e7    fa94b89  route         +53.5     0        +5.8      4        0     4,039 (
 e8    200e4b7  route         +53.5     0        +6.4      5        0     4,000 (2)
 s6    (11)     ECO of s5     +43.3     0        +9.5      n/a      0     2,375
 e9    (11)     e8, s6 views  +53.5     0        +6.4      n/a      0     4,000 (2)
+s7    7a14d88  spares on s6  +43.3     0        +9.8      n/a      0     2,404
+e10   7a14d88  spares on e9  +53.5     0        +6.4      n/a      0     4,046 (2)
 ===== ======== ============= ========= ======== ========= ======== ===== ==========
 
 Runs s1 and s2 are recorded in ``rpm_slice_s1.rst``.
@@ -82,10 +84,18 @@ of s5 and e8.
 layouts were built by the rules of commits 149b64f and 68fbe90, which later commits leave as they
 are.
 
+The bus stripes' openings in the engine's abstract, measured against the real M6 shapes of runs
+e9 and s6 and opened out to them, are recorded in ``bus_tracks_1.rst``. No layout changed.
+
+Runs s7 and e10 are release 1.3, recorded in ``spares_1.rst``: the spare cells placed in the fill
+of s6 and e9 with every other cell in place, the tie nets routed, and the top's abstract opened
+on the bus stripes. Their WNS and hold come from their whole sign-off runs.
+
 ``signoff.csv`` is written by the sign-off command's ``--record`` option: the slice's rows by the
 whole run of s5, the top's by the whole run of e8, and the rows of the two ECO configurations
-(rpm_slice_learn_wait, rpm_engine_learn_wait) by the whole runs of s6 and e9.
+(rpm_slice_learn_wait, rpm_engine_learn_wait) by the whole runs of s6 and e9, and those of
+release 1.3 (rpm_slice_spares, rpm_engine_spares) by the whole runs of s7 and e10.
 
 ``make signoff`` on a clean checkout is recorded in ``release_1.rst`` and ``release_2.rst``, and
 ``make release`` in ``release_3.rst`` (release 1.0), ``release_4.rst`` (release 1.1) and
-``release_5.rst`` (release 1.2).
+``release_5.rst`` (release 1.2) and ``release_6.rst`` (release 1.3).

@@ -47,7 +47,9 @@ The configurations of release 1.3, `signoff/rpm_slice_spares.toml` and
 table (ports, netlist, logic, pins, pin order, outline, clock tree, placement, and every layer from
 V5 up), with the spare and tie cells under except. Their whole runs s7 and e10 give SIGNOFF PASS
 with 30 and 32 checks, and every figure of release 1.2 holds, as the table below shows. `make
-release && make handoff` on a clean checkout of 7a14d88 is recorded in `runs/release_6.rst`. The
+release && make handoff` on a clean checkout of 91ef42c (the flow of 7a14d88 and the tool layer's
+notes) signs off both levels with the release bars (SIGNOFF PASS, 31 and 33 checks), passes every
+own check and collects 25 views (`runs/release_6.rst`). The
 pending list is empty. Still open: no chip router has been run on the opened abstract, so the 34
 tracks rest on the technology LEF's rules as read by the project's count, and the top's clusters
 are spread over the spine by area, so its eastern quarter, where few of the top's cells are, has

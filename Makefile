@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/learn_wait.mk
 -include flow/spares.mk
+-include flow/grade_1200.mk
 -include tb/bench.mk
 -include tb/checks.mk
 -include murphi/model.mk

@@ -19,10 +19,10 @@ include tools/tools.mk
 -include tb/checks.mk
 -include murphi/model.mk
 
-# Landing check, run by .ci/run: function checks of both levels, as released in 1.1 and in
-# release 1.3 (whose RTL and bench are release 1.2's), the slice's flow through placement with its
-# equivalence proof, the early sign-off of both levels, and the IR feed points against the top's
-# grid as built
+# Landing check, run by .ci/run: function checks of both levels, as released in 1.1, in release
+# 1.3 (whose RTL and bench are release 1.2's) and in the 1.2 GHz grade (with its own cases), the
+# slice's flow through placement with its equivalence proof, the early sign-off of both levels,
+# and the IR feed points against the top's grid as built
 CI_OUT := $(BUILD)/ci
 
 ci: ci-function ci-flow engine-early-synth check-sources check-sources-fails
@@ -34,6 +34,11 @@ ci-function: learn-wait-src
 	  --out $(CI_OUT)/engine_spares_function
 	signoff run signoff/rpm_slice_spares.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_OUT)/slice_spares_function
+	$(MAKE) grade-1200-src
+	signoff run signoff/rpm_engine_1200.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(CI_OUT)/engine_1200_function
+	signoff run signoff/rpm_slice_1200.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(CI_OUT)/slice_1200_function
 
 # Sign-off from the committed files: both levels' 1.1 databases to GDS, views and routed timing, the
 # ECO of release 1.2 on them, the spare stages of release 1.3, the whole sign-off of the slice of
@@ -44,7 +49,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan-final check-engine check-engine-fails check-sources engine-ir-instances flat-timing \
   scan-sim-slice scan-sim-engine reset-xcheck hold-causes check-handoff-sdc check-handoff-sdc-fails
 
-.PHONY: signoff-1.2 release-1.2 signoff-base release-base
+.PHONY: signoff-1.2 release-1.2 signoff-base release-base signoff-1200 release-1200
 # Every part runs when one fails, and the target fails at the end.
 signoff: route-slice engine-final engine-bumps engine-views learn-wait spares
 	@status=0; \
@@ -66,8 +71,20 @@ signoff-base: route-slice engine-final engine-bumps engine-views
 	signoff run signoff/rpm_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/rpm_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# Release 1.4, the 1.2 GHz grade: release 1.3's layouts, whose interface its frozen tables hold, then
+# the grade's layouts of both levels, their sign-off and the own checks on them.
+signoff-1200: spares grade-1200
+	@status=0; \
+	signoff run signoff/rpm_slice_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rpm_engine_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) grade-1200-checks || status=1; \
+	exit $$status
+
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+release-1200:
+	$(MAKE) signoff-1200 SIGNOFF_FLAGS=--release
 
 release-1.2:
 	$(MAKE) signoff-1.2 SIGNOFF_FLAGS=--release

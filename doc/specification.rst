@@ -1701,3 +1701,198 @@ minimum spacing to them. scripts/bus_abstract.py writes the opened abstract in t
 stage. Every whole stripe then gives 34 usable tracks in the phase of the block's own grid, and
 33 or more at any phase. Integration notes, section on the bus stripes, gives the counts per row.
 
+
+
+Release 1.4: the 1.2 GHz speed grade
+------------------------------------
+
+Release 1.4 closes the same engine with core_clk at 1.2 GHz (833 ps) instead of 1.125 GHz
+(889 ps). The function is that of releases 1.2 and 1.3, with lrn_wait raised at 8 lost cycles by
+the patch in eco/learn_wait. The floorplan of release 1.3 stays at both levels: the die
+(302.67 x 283.23 um), the slice outline (146.34 x 97.47 um), the places and orientations of the
+slices, the channels, the macro places, the pin places and pin order, the bump offset, and the bus
+stripes with their blockages and 34 usable tracks in every whole stripe. A chip can therefore take
+either grade into the same floorplan, and a block that meets 833 ps gives the 1.125 GHz part 56 ps
+more margin. Both levels are laid out again from synthesis at 833 ps, and the top reads the
+grade's slice. Release 1.3 stays as released and still rebuilds unchanged. The specification's
+limits for the grade (signoff/rpm_slice_1200.toml and signoff/rpm_engine_1200.toml) are those of
+release 1.3 except for the core period and the SRAM power figures that follow it, and the die
+areas may still shrink but never grow.
+
+Clock and ports
+^^^^^^^^^^^^^^^
+
+Only the core period and the budgets taken from it change (constraints/rpm_slice_1200_func.sdc
+and constraints/rpm_engine_1200_func.sdc):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - core_clk in mode func
+     - 889 ps
+     - 833 ps
+   * - scan ports in func, 30% of the period each way
+     - 267 ps
+     - 250 ps
+   * - the top's bounds between fab_clk and core_clk and from core_rst_n, one period
+     - 889 ps
+     - 833 ps
+   * - slice ports, the slice's side
+     - 489 ps
+     - 433 ps
+
+The rest of section Timing budgets holds as it stands. That includes the uncertainty (27 ps for
+setup, 8 ps for hold), the derates (5%, and 10% on the typical-only macros) and the top's port
+budgets in picoseconds (forward input 355 and output 400 ps, reverse input 445 and output 320 ps).
+The AHB-Lite ports keep 1.0 ns each way on fab_clk at 2.0 ns, and scan shift still runs at
+100 MHz.
+
+Every slice port is registered on both sides. Of the 889 ps the top took 400 ps on each side for
+its launch register (about 60 ps), the crossbar trip from the spine with its repeaters (about
+250 ps) and 90 ps of skew between the two trees, and the slice kept 489 ps. The top's side is the
+same wire at either grade, so it keeps its 400 ps and the slice is left 433 ps. We checked the
+split before laying out the grade. The run record Release 1.3 at 833 ps times release 1.3's
+layouts at the grade's clock, and every crossing between the top and a slice keeps more than
+60 ps of slack there, apart from the paths from the slice pins into the answer regfile's write
+data (+21.0 ps). Neither side is short, so the split holds.
+
+Latency and throughput in nanoseconds
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The function is unchanged, so latency and rates in cycles are those of release 1.3 and only their
+times follow the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reverse path, without contention
+     - Cycles
+     - At 889 ps
+     - At 833 ps
+   * - requirement, port to port
+     - 12
+     - 10.67 ns
+     - 10.0 ns
+   * - largest L on the bench in release 1.3 (rev_latency_max)
+     - 10
+     - 8.89 ns
+     - 8.33 ns
+
+The engine still takes one forward and one reverse descriptor every cycle on the storm, which is
+1.2 G descriptors/s each way at the grade against 1.125 G before.
+
+Power and static drop, estimated
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The specification's SRAM figures at full rate rise with the clock by 1.2/1.125 = 1.0667, to
+3.2 mW per 256x128 SRAM (3.0 before), 1.92 mW per 256x64 SRAM (1.8) and 1.28 mW per 64x64
+regfile (1.2).
+
+The grade's power and drop below are estimates, scaled from release 1.3's sign-off figures at
+889 ps on the storm (test=workload). Leakage stays and the rest rises with the clock. Sign-off
+counts each SRAM with its Liberty power at the workload's activity plus the specification's
+figure. The figure rises by exactly 1.0667 and the Liberty part, charged at every clock edge, by
+889/833 = 1.0672, so the table takes 1.067 for the SRAMs and the cells alike. Of the slice's
+50.46 mW of dynamic power, 43.77 mW is in its eight SRAMs (sign-off's macro figure of 44.80 mW
+less their leakage). At the top, sign-off counts each slice with the total of the slice's own
+run, so the four slices take the slice's ratio and their leakage stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 889 ps, release 1.3 (mW)
+     - Factor
+     - 833 ps, estimate (mW)
+   * - slice, SRAMs and cells, dynamic
+     - 50.46
+     - 1.067
+     - 53.84
+   * - slice, leakage (SRAMs included)
+     - 1.08
+     - 1
+     - 1.08
+   * - slice, total
+     - 51.54
+     - 1.066
+     - 54.9
+   * - top, four slices
+     - 206.17
+     - 1.066
+     - 219.7
+   * - top, its own cells and five macros, dynamic
+     - 53.07
+     - 1.067
+     - 56.63
+   * - top, leakage
+     - 0.68
+     - 1
+     - 0.68
+   * - engine, total
+     - 259.92
+     - 1.066
+     - 277.0, or 3.2 W/mm2 on the die
+
+Static drop follows current, and the grids are those of release 1.3, so each level's drop is
+scaled by its power ratio, estimate over release 1.3 (1.066 at both levels). The per-instance
+figure adds the top's drop to the slice's and takes the same factor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop (VDD, VSS)
+     - Share
+     - 889 ps, release 1.3
+     - 833 ps, estimate
+   * - slice at storm power
+     - 0.6%
+     - 0.44%, 0.39%
+     - 0.47%, 0.42%
+   * - the top's grid at storm power
+     - 1.8%
+     - 1.38%, 1.51%
+     - 1.47%, 1.61%
+   * - worst instance rail at 1.25 times storm power (u_slice2 VSS)
+     - 3%
+     - 2.16%
+     - 2.30%
+
+The shares are locked as before, so the grade has less margin on drop, 0.19% on the top's VSS
+against 0.29% and 0.70% per instance against 0.84%.
+
+What else stays
+^^^^^^^^^^^^^^^
+
+The grade's own checks hold it to release 1.3's targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.4
+     - Release 1.3
+   * - SLVT share
+     - at most 25% of instances
+     - 17.2% in the slice, 12.25% at the top
+   * - slice utilization of the rows left by macros and halos
+     - 54%
+     - 53.8%
+   * - scan chains
+     - 4 in the slice, 8 at the top
+     - 705, 705, 705 and 704 flops in the slice
+   * - spare cells in the mix of section Spare cells
+     - 20 clusters in the slice, 32 at the top
+     - the same
+   * - hold buffers
+     - no more than release 1.3
+     - 1,258 in the slice, 2,687 at the top
+
+The cell ceilings stay at 42,000 in the slice and 34,000 of the top's own. The top places its
+spare clusters differently. In release 1.3 the centres came from Lloyd's iterations over the
+spine's row area, and about a fifth of the top's clusters stood east of x = 250 um, where the top
+has almost no logic. The grade runs the iterations over the positions of the top's logic cells in
+the spine, so that each cluster serves an equal share of the logic rather than of the area. The
+slice keeps its centres over the row area.

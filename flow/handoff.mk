@@ -62,8 +62,9 @@ handoff-sdc: $(HANDOFF_SDC_FILES)
 # Every port's worst setup and hold slack on the released views, under the sign-off SDC and under
 # each hand-off file alone, must agree within 0.5 ps.
 HANDOFF_SDC_CHECK := $(BUILD)/check_handoff_sdc
+HANDOFF_SIGNOFF_SDCS = --signoff constraints --signoff-sdc func=$(SIGNOFF_SDC_func) --signoff-sdc shift=$(SIGNOFF_SDC_shift)
 check-handoff-sdc: $(HANDOFF_SDC_FILES)
-	@$(PYTHON) scripts/check_handoff_sdc.py --signoff constraints --handoff $(HANDOFF_SDC_OUT) \
+	@$(PYTHON) scripts/check_handoff_sdc.py $(HANDOFF_SIGNOFF_SDCS) --handoff $(HANDOFF_SDC_OUT) \
 	  $(HANDOFF_SDC_SESSIONS) --script scripts/port_slacks.tcl --work $(HANDOFF_SDC_CHECK)
 
 # A copy of the func SS file whose scan_in[7] input budget is 10 ps longer must fail on that port
@@ -71,13 +72,15 @@ check-handoff-sdc: $(HANDOFF_SDC_FILES)
 # sign-off SDC itself, as the hand-off folder used to carry it, times the same but must fail on
 # its source line, the procedure it calls and its variables.
 HANDOFF_SDC_BAD := $(BUILD)/check_handoff_sdc_bad
+HANDOFF_SCAN_BUDGET ?= 267
+HANDOFF_SCAN_LONGER = $(shell echo $$(($(HANDOFF_SCAN_BUDGET) + 10)))
 check-handoff-sdc-fails: $(HANDOFF_SDC_OUT)/rpm_engine_func_SS.sdc
 	@rm -rf $(HANDOFF_SDC_BAD) && mkdir -p $(HANDOFF_SDC_BAD)/sdc
-	@sed 's/ -max 267 \[get_ports {scan_in\[7\]}\]$$/ -max 277 [get_ports {scan_in[7]}]/' $< \
+	@sed 's/ -max $(HANDOFF_SCAN_BUDGET) \[get_ports {scan_in\[7\]}\]$$/ -max $(HANDOFF_SCAN_LONGER) [get_ports {scan_in[7]}]/' $< \
 	  > $(HANDOFF_SDC_BAD)/sdc/rpm_engine_func_SS.sdc
 	@test "$$(diff $< $(HANDOFF_SDC_BAD)/sdc/rpm_engine_func_SS.sdc | grep -c '^>')" = 1 \
 	  || { echo "check-handoff-sdc-fails: the scan_in[7] budget line was not found in $<"; exit 1; }
-	@! $(PYTHON) scripts/check_handoff_sdc.py --modes func --corners SS --signoff constraints \
+	@! $(PYTHON) scripts/check_handoff_sdc.py --modes func --corners SS $(HANDOFF_SIGNOFF_SDCS) \
 	  --handoff $(HANDOFF_SDC_BAD)/sdc $(HANDOFF_SDC_SESSIONS) --script scripts/port_slacks.tcl \
 	  --work $(HANDOFF_SDC_BAD)/sessions > $(HANDOFF_SDC_BAD)/check.log 2>&1
 	@cat $(HANDOFF_SDC_BAD)/check.log
@@ -85,7 +88,7 @@ check-handoff-sdc-fails: $(HANDOFF_SDC_OUT)/rpm_engine_func_SS.sdc
 	@test "$$(grep -c '^MISS' $(HANDOFF_SDC_BAD)/check.log)" = 1
 	@mkdir -p $(HANDOFF_SDC_BAD)/signoff
 	@cp $(ENGINE_FUNC_SDC) $(HANDOFF_SDC_BAD)/signoff/rpm_engine_func_SS.sdc
-	@! $(PYTHON) scripts/check_handoff_sdc.py --modes func --corners SS --signoff constraints \
+	@! $(PYTHON) scripts/check_handoff_sdc.py --modes func --corners SS $(HANDOFF_SIGNOFF_SDCS) \
 	  --handoff $(HANDOFF_SDC_BAD)/signoff $(HANDOFF_SDC_SESSIONS) --script scripts/port_slacks.tcl \
 	  --work $(HANDOFF_SDC_BAD)/signoff_sessions > $(HANDOFF_SDC_BAD)/signoff.log 2>&1
 	@grep -v '^MISS' $(HANDOFF_SDC_BAD)/signoff.log | grep -q 'largest difference 0.000 ps'
@@ -172,6 +175,7 @@ engine-final: engine-picture
 
 # The copies in the run records are made from the layouts of the signed-off run, by
 # release-pictures from the ECO'd release (flow/learn_wait.mk).
+RELEASED_PICTURES ?= runs/rpm_slice_layout.png runs/rpm_engine_layout.png
 release-pictures-base: pictures
-	cp $(SLICE_OUT)/pictures/floorplan.png runs/rpm_slice_layout.png
-	cp $(ENGINE_OUT)/pictures/floorplan.png runs/rpm_engine_layout.png
+	cp $(SLICE_OUT)/pictures/floorplan.png $(word 1,$(RELEASED_PICTURES))
+	cp $(ENGINE_OUT)/pictures/floorplan.png $(word 2,$(RELEASED_PICTURES))

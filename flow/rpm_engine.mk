@@ -1,7 +1,12 @@
 # rpm_engine: the top level, with rpm_slice placed four times as a hardened block
 
-ENGINE_OUT := $(BUILD)/rpm_engine
-ENGINE_SCRIPTS := flow/rpm_engine
+ENGINE_OUT ?= $(BUILD)/rpm_engine
+ENGINE_SCRIPTS ?= flow/rpm_engine
+# A variant of the flow keeps its own settings in ENGINE_SCRIPTS and takes every script that it
+# doesn't hold from flow/rpm_engine.
+ENGINE_BASE_SCRIPTS := flow/rpm_engine
+engine_script = $(firstword $(wildcard $(ENGINE_SCRIPTS)/$(1)) $(ENGINE_BASE_SCRIPTS)/$(1))
+ENGINE_VARIANT_FILES ?=
 
 # Slice views
 # ENGINE_STUB=1 builds against the stub abstract in $(BUILD)/rpm_engine_stub until the slice has views.
@@ -35,16 +40,19 @@ ENGINE_LIBS_TT = $(call engine_cells,TT) $(ENGINE_MACRO_LIBS) $(SLICE_LIB_TT)
 # DFFHQx4 has no scan twin, and the ICGs stay as the RTL instantiates them.
 ENGINE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
 
-ENGINE_FUNC_SDC := constraints/rpm_engine_func.sdc
+ENGINE_FUNC_SDC ?= constraints/rpm_engine_func.sdc
+ENGINE_SYNTH_SDC ?= $(ENGINE_FUNC_SDC)
 ENGINE_SHIFT_SDC := constraints/rpm_engine_shift.sdc
 
-ENGINE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOOL_THREADS=$(TOOL_THREADS) \
+ENGINE_VARIANT_ENV ?=
+ENGINE_ENV = $(strip PLATFORM_DIR=$(PLATFORM_DIR) TOOL_THREADS=$(TOOL_THREADS) \
   ENGINE_RESULTS=$(ENGINE_OUT) ENGINE_SCRIPTS=$(ENGINE_SCRIPTS) \
   SLICE_LEF=$(SLICE_LEF) ENGINE_LIBS="$(ENGINE_LIBS_SS)" ENGINE_LIBS_FF="$(ENGINE_LIBS_FF)" \
-  ENGINE_LIBS_TT="$(ENGINE_LIBS_TT)" ENGINE_SDC=$(ENGINE_FUNC_SDC) ENGINE_SHIFT_SDC=$(ENGINE_SHIFT_SDC) SLICE_SCAN_LOG=$(SLICE_SCAN_LOG)
+  ENGINE_LIBS_TT="$(ENGINE_LIBS_TT)" ENGINE_SDC=$(ENGINE_FUNC_SDC) ENGINE_SHIFT_SDC=$(ENGINE_SHIFT_SDC) SLICE_SCAN_LOG=$(SLICE_SCAN_LOG) \
+  $(ENGINE_VARIANT_ENV))
 
 engine_stage = @echo "rpm_engine $(1)" && mkdir -p $(ENGINE_OUT)/logs && \
-  $(ENGINE_ENV) $(2) $(PNR_RUN) $(ENGINE_SCRIPTS)/$(1).tcl > $(ENGINE_OUT)/logs/$(1).log 2>&1 || \
+  $(ENGINE_ENV) $(2) $(PNR_RUN) $(call engine_script,$(1).tcl) > $(ENGINE_OUT)/logs/$(1).log 2>&1 || \
   { tail -20 $(ENGINE_OUT)/logs/$(1).log; exit 1; }
 
 # Stamps
@@ -54,7 +62,7 @@ ENGINE_STAMPS := $(ENGINE_OUT)/stamps
 ENGINE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(SLICE_LEF)
 ENGINE_SETUP = $(ENGINE_SCRIPTS)/setup.tcl $(ENGINE_LEFS) $(ENGINE_LIBS_SS) $(ENGINE_FUNC_SDC) $(SDC_PROCS) \
-  $(PLATFORM_DIR)/setRC.tcl
+  $(PLATFORM_DIR)/setRC.tcl $(ENGINE_VARIANT_FILES)
 ENGINE_CORNERS_ENV := ENGINE_CORNERS="SS FF"
 engine_stamp = @$(PYTHON) scripts/stamp.py $@ --words '$(PNR_RUN)' '$(ENGINE_ENV)' '$(strip $(1))' -- $(2)
 
@@ -62,7 +70,7 @@ engine_stamp = @$(PYTHON) scripts/stamp.py $@ --words '$(PNR_RUN)' '$(ENGINE_ENV
 # another stage writes beside its own output
 define engine_layout
 $(ENGINE_STAMPS)/$(1): $(3) $$(ENGINE_SETUP) FORCE
-	$$(call engine_stamp,$(4),$(3) $(ENGINE_SCRIPTS)/$(1).tcl $$(ENGINE_SETUP) $(5))
+	$$(call engine_stamp,$(4),$(3) $$(call engine_script,$(1).tcl) $$(ENGINE_SETUP) $(5))
 
 $(2): $(ENGINE_STAMPS)/$(1)
 	$$(call engine_stage,$(1),$(4))
@@ -84,11 +92,11 @@ engine-bumps: $(ENGINE_OUT)/bumps/bump_map.csv
 # Synthesis, with the slice a black box from its Liberty
 $(ENGINE_STAMPS)/synth: $(ENGINE_RTL) $(ENGINE_LIBS_SS) FORCE
 	@$(PYTHON) scripts/stamp.py $@ --words '$(SYNTH_RUN)' "$(ENGINE_LIBS_SS)" "$(ENGINE_DONT_USE)" $(TOOL_THREADS) -- \
-	  $(ENGINE_RTL) $(ENGINE_FUNC_SDC) $(SDC_PROCS) tools/synth.tcl $(ENGINE_LIBS_SS) $(SYNTH_LEFS)
+	  $(ENGINE_RTL) $(ENGINE_SYNTH_SDC) $(SDC_PROCS) tools/synth.tcl $(ENGINE_LIBS_SS) $(SYNTH_LEFS)
 
 $(ENGINE_OUT)/synth/synth.v: $(ENGINE_STAMPS)/synth
 	@echo "rpm_engine synthesis" && mkdir -p $(ENGINE_OUT)/synth
-	@DESIGN_TOP=rpm_engine RTL_FILES="$(ENGINE_RTL)" SYNTH_SDC=$(ENGINE_FUNC_SDC) \
+	@DESIGN_TOP=rpm_engine RTL_FILES="$(ENGINE_RTL)" SYNTH_SDC=$(ENGINE_SYNTH_SDC) \
 	  SYNTH_LIBS="$(ENGINE_LIBS_SS)" SYNTH_DONT_USE="$(ENGINE_DONT_USE)" SYNTH_RESULTS=$(ENGINE_OUT)/synth \
 	  PLATFORM_DIR=$(PLATFORM_DIR) TOOL_THREADS=$(TOOL_THREADS) \
 	  $(SYNTH_RUN) > $(ENGINE_OUT)/synth/synth.log 2>&1 || { tail -20 $(ENGINE_OUT)/synth/synth.log; exit 1; }
@@ -167,7 +175,7 @@ ir-instances-case: $(IR_CASE)/VSS.voltage.csv
 
 # Pictures, drawn by OpenROAD from the DEF
 engine-pictures: $(ENGINE_OUT)/6_place.odb
-	$(ENGINE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) $(ENGINE_SCRIPTS)/pictures.tcl \
+	$(ENGINE_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) $(call engine_script,pictures.tcl) \
 	  > $(ENGINE_OUT)/logs/pictures.log 2>&1
 
 # Slice views
@@ -199,7 +207,7 @@ $(eval $(call engine_layout,route,$(ENGINE_OUT)/10_route.odb,$(ENGINE_OUT)/9_grt
 define engine_routed_timing
 $(ENGINE_STAMPS)/$(1)_timing: $(ENGINE_OUT)/$(1).odb $(ENGINE_LIBS_FF) $$(ENGINE_SETUP) FORCE
 	$$(call engine_stamp,$(ENGINE_CORNERS_ENV) TIMING_STAGE=$(1),$(ENGINE_OUT)/$(1).odb $(ENGINE_LIBS_FF) \
-	  $(ENGINE_SCRIPTS)/routed_timing.tcl $(ENGINE_SHIFT_SDC) $(PLATFORM_DIR)/rcx_patterns.rules $$(ENGINE_SETUP))
+	  $(call engine_script,routed_timing.tcl) $(ENGINE_SHIFT_SDC) $(PLATFORM_DIR)/rcx_patterns.rules $$(ENGINE_SETUP))
 
 $(ENGINE_OUT)/reports/$(1)_shift_summary.txt: $(ENGINE_STAMPS)/$(1)_timing
 	$$(call engine_stage,routed_timing,$(ENGINE_CORNERS_ENV) TIMING_STAGE=$(1) TIMING_MODE=func)
@@ -234,21 +242,21 @@ ENGINE_PICTURE_ENV = PICTURE_DEF=$(ENGINE_OUT)/final.def QT_QPA_PLATFORM=offscre
 
 $(ENGINE_STAMPS)/pictures: $(ENGINE_OUT)/final.odb $(SLICE_LEF) FORCE
 	@$(PYTHON) scripts/stamp.py $@ --words '$(OPENROAD_RUN)' '$(ENGINE_ENV)' '$(ENGINE_PICTURE_ENV)' -- \
-	  $(ENGINE_OUT)/final.def $(ENGINE_SCRIPTS)/pictures.tcl $(ENGINE_LEFS)
+	  $(ENGINE_OUT)/final.def $(call engine_script,pictures.tcl) $(ENGINE_LEFS) $(ENGINE_VARIANT_FILES)
 
 $(ENGINE_OUT)/pictures/final.png: $(ENGINE_STAMPS)/pictures
 	$(ENGINE_ENV) $(ENGINE_PICTURE_ENV) $(OPENROAD_RUN) \
-	  $(ENGINE_SCRIPTS)/pictures.tcl > $(ENGINE_OUT)/logs/pictures.log 2>&1 || { tail -20 $(ENGINE_OUT)/logs/pictures.log; exit 1; }
+	  $(call engine_script,pictures.tcl) > $(ENGINE_OUT)/logs/pictures.log 2>&1 || { tail -20 $(ENGINE_OUT)/logs/pictures.log; exit 1; }
 
 # Hand-off views of the top for the chip, one corner a session, since with several corners loaded
 # the fast model takes the slow clock-to-output
 ENGINE_VIEWS_OUT := $(ENGINE_OUT)/views
 engine_view = echo "rpm_engine views $(1)" && $(ENGINE_ENV) ENGINE_LIBS="$(ENGINE_LIBS_$(1))" VIEW_CORNER=$(1) \
-  VIEW_DIR=$(ENGINE_VIEWS_OUT) $(PNR_RUN) $(ENGINE_SCRIPTS)/views.tcl > $(ENGINE_OUT)/logs/views_$(1).log 2>&1 \
+  VIEW_DIR=$(ENGINE_VIEWS_OUT) $(PNR_RUN) $(call engine_script,views.tcl) > $(ENGINE_OUT)/logs/views_$(1).log 2>&1 \
   || { tail -20 $(ENGINE_OUT)/logs/views_$(1).log; exit 1; }
 
 $(ENGINE_STAMPS)/views: $(ENGINE_OUT)/final.odb $(ENGINE_LIBS_TT) $(ENGINE_LIBS_FF) $(ENGINE_SETUP) FORCE
-	$(call engine_stamp,,$(ENGINE_OUT)/final.odb $(ENGINE_SCRIPTS)/views.tcl $(ENGINE_SHIFT_SDC) $(ENGINE_LIBS_TT) \
+	$(call engine_stamp,,$(ENGINE_OUT)/final.odb $(call engine_script,views.tcl) $(ENGINE_SHIFT_SDC) $(ENGINE_LIBS_TT) \
 	  $(ENGINE_LIBS_FF) $(PLATFORM_DIR)/rcx_patterns.rules $(ENGINE_SETUP))
 
 $(ENGINE_VIEWS_OUT)/rpm_engine_FF.lib: $(ENGINE_STAMPS)/views

@@ -1,10 +1,17 @@
 # rpm_slice: synthesis, layout through placement, equivalence and the early sign-off
 
 SLICE_OUT ?= $(BUILD)/rpm_slice
-SLICE_FLOW := flow/rpm_slice
+SLICE_FLOW ?= flow/rpm_slice
+# A variant of the flow (a speed grade) keeps its own settings in SLICE_FLOW and takes every script
+# that it doesn't hold from flow/rpm_slice.
+SLICE_BASE_FLOW := flow/rpm_slice
+slice_script = $(firstword $(wildcard $(SLICE_FLOW)/$(1)) $(SLICE_BASE_FLOW)/$(1))
+SLICE_VARIANT_FILES ?=
+SLICE_FUNC_SDC ?= constraints/rpm_slice_func.sdc
+SLICE_SYNTH_SDC ?= $(SLICE_FUNC_SDC)
 SLICE_RTL ?= rtl/rpm_pkg.sv rtl/rpm_clock_gate.sv rtl/rpm_sram_256x128.sv rtl/rpm_sram_256x64.sv \
              $(sort $(wildcard rtl/rpm_slice*.sv))
-SLICE_SDC := constraints/rpm_slice_func.sdc constraints/rpm_slice_shift.sdc
+SLICE_SDC := $(SLICE_FUNC_SDC) constraints/rpm_slice_shift.sdc
 SLICE_STAMPS := $(SLICE_OUT)/stamps
 
 # Slow corner libraries: LVT first, SLVT for critical cells, macros last
@@ -20,7 +27,8 @@ SLICE_LIBS := $(call ASAP7_SS,LVT SLVT) $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7
 # clock gates come later, from the layout's scripts and the RTL's wrapper.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
 
-SLICE_ENV = SLICE_OUT=$(SLICE_OUT) FLOW_DIR=$(SLICE_FLOW) PLATFORM_DIR=$(PLATFORM_DIR)
+SLICE_VARIANT_ENV ?=
+SLICE_ENV = $(strip SLICE_OUT=$(SLICE_OUT) FLOW_DIR=$(SLICE_FLOW) PLATFORM_DIR=$(PLATFORM_DIR) $(SLICE_VARIANT_ENV))
 
 # Libraries and LEFs that settings.tcl names, for the stamps. The macros have one Liberty file for
 # every corner.
@@ -42,11 +50,11 @@ FORCE:
 # Synthesis
 $(SLICE_STAMPS)/synth: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl FORCE
 	@$(PYTHON) scripts/stamp.py $@ --words '$(SYNTH_RUN)' "$(SLICE_LIBS)" "$(SLICE_DONT_USE)" $(TOOL_THREADS) -- \
-	  $(SLICE_RTL) constraints/rpm_slice_func.sdc $(SDC_PROCS) tools/synth.tcl $(SLICE_LIBS) $(SYNTH_LEFS)
+	  $(SLICE_RTL) $(SLICE_SYNTH_SDC) $(SDC_PROCS) tools/synth.tcl $(SLICE_LIBS) $(SYNTH_LEFS)
 
 $(SLICE_OUT)/synth.v: $(SLICE_STAMPS)/synth
 	@mkdir -p $(SLICE_OUT)/logs
-	DESIGN_TOP=rpm_slice RTL_FILES="$(SLICE_RTL)" SYNTH_SDC=constraints/rpm_slice_func.sdc \
+	DESIGN_TOP=rpm_slice RTL_FILES="$(SLICE_RTL)" SYNTH_SDC=$(SLICE_SYNTH_SDC) \
 	SYNTH_LIBS="$(SLICE_LIBS)" SYNTH_DONT_USE="$(SLICE_DONT_USE)" SYNTH_RESULTS=$(SLICE_OUT) \
 	TOOL_THREADS=$(TOOL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(SYNTH_RUN) > $(SLICE_OUT)/logs/1_synth.log 2>&1 || (tail -20 $(SLICE_OUT)/logs/1_synth.log; exit 1)
@@ -56,17 +64,17 @@ synth-slice: $(SLICE_OUT)/synth.v
 # Layout stages: each reads the database of the one before and is redone only when the content of
 # its inputs changes. The stamp takes the database that the script reads, not the DEF that make
 # names as the stage's output. Stages with both corners also read the fast libraries.
-SLICE_SCRIPTS_COMMON := $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/load.tcl constraints/rpm_slice_func.sdc \
-  $(SDC_PROCS) $(SLICE_LEFS) $(SLICE_LIBS) $(PLATFORM_DIR)/setRC.tcl
+SLICE_SCRIPTS_COMMON := $(SLICE_FLOW)/settings.tcl $(SLICE_FLOW)/load.tcl $(SLICE_FUNC_SDC) \
+  $(SDC_PROCS) $(SLICE_LEFS) $(SLICE_LIBS) $(PLATFORM_DIR)/setRC.tcl $(SLICE_VARIANT_FILES)
 
 define slice_stage
 $(SLICE_STAMPS)/$(1): $(2) FORCE
 	@$(PYTHON) scripts/stamp.py $$@ --words '$$(PNR_RUN)' '$$(SLICE_ENV)' -- $(patsubst %.def,%.odb,$(2)) $(5) \
-	  $(SLICE_FLOW)/$(3).tcl $$(SLICE_SCRIPTS_COMMON)
+	  $$(call slice_script,$(3).tcl) $$(SLICE_SCRIPTS_COMMON)
 
 $(SLICE_OUT)/$(4): $(SLICE_STAMPS)/$(1)
 	@mkdir -p $(SLICE_OUT)/logs $(SLICE_OUT)/reports
-	$(SLICE_ENV) $(PNR_RUN) -log $(SLICE_OUT)/logs/$(1).log $(SLICE_FLOW)/$(3).tcl > /dev/null 2>&1 \
+	$(SLICE_ENV) $(PNR_RUN) -log $(SLICE_OUT)/logs/$(1).log $$(call slice_script,$(3).tcl) > /dev/null 2>&1 \
 	  || (tail -30 $(SLICE_OUT)/logs/$(1).log; exit 1)
 	@test -s $$@
 endef
@@ -86,11 +94,11 @@ $(eval $(call slice_stage,11_route,$(SLICE_OUT)/10_grt.def,route,11_route.def,$(
 define slice_routed_timing
 $(SLICE_STAMPS)/$(1)_timing: $(SLICE_OUT)/$(1).def FORCE
 	@$(PYTHON) scripts/stamp.py $$@ --words '$$(PNR_RUN)' '$$(SLICE_ENV)' TIMING_STAGE=$(1) -- $(SLICE_OUT)/$(1).odb \
-	  $(SLICE_FLOW)/routed_timing.tcl $(PLATFORM_DIR)/rcx_patterns.rules $$(SLICE_LIBS_FF) $$(SLICE_SCRIPTS_COMMON)
+	  $$(call slice_script,routed_timing.tcl) $(PLATFORM_DIR)/rcx_patterns.rules $$(SLICE_LIBS_FF) $$(SLICE_SCRIPTS_COMMON)
 
 $(SLICE_OUT)/reports/$(1)_summary.txt: $(SLICE_STAMPS)/$(1)_timing
 	$(SLICE_ENV) TIMING_STAGE=$(1) $(PNR_RUN) -log $(SLICE_OUT)/logs/$(1)_timing.log \
-	  $(SLICE_FLOW)/routed_timing.tcl > /dev/null 2>&1 || (tail -30 $(SLICE_OUT)/logs/$(1)_timing.log; exit 1)
+	  $$(call slice_script,routed_timing.tcl) > /dev/null 2>&1 || (tail -30 $(SLICE_OUT)/logs/$(1)_timing.log; exit 1)
 	@cat $$@
 endef
 $(eval $(call slice_routed_timing,11_route))
@@ -100,11 +108,11 @@ $(eval $(call slice_routed_timing,final))
 
 # GDS from the final DEF, with the cells' own layouts
 $(SLICE_STAMPS)/13_gds: $(SLICE_OUT)/final.def FORCE
-	@$(PYTHON) scripts/stamp.py $@ -- $(SLICE_OUT)/final.def $(SLICE_FLOW)/gds.py \
+	@$(PYTHON) scripts/stamp.py $@ -- $(SLICE_OUT)/final.def $(call slice_script,gds.py) \
 	  $(SLICE_LEFS) $(SLICE_CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(SLICE_OUT)/final.gds: $(SLICE_STAMPS)/13_gds
-	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r $(SLICE_FLOW)/gds.py -rd def_file=$(SLICE_OUT)/final.def \
+	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r $(call slice_script,gds.py) -rd def_file=$(SLICE_OUT)/final.def \
 	  -rd gds_file=$@ -rd top=rpm_slice > $(SLICE_OUT)/logs/13_gds.log 2>&1 || (tail -20 $(SLICE_OUT)/logs/13_gds.log; rm -f $@; exit 1)
 
 # Picture of the final layout; runs/rpm_slice_layout.png is a copy
@@ -112,12 +120,12 @@ SLICE_PICTURE_ENV = PICTURE_DEF=$(SLICE_OUT)/final.def PICTURE_OUT=$(SLICE_OUT)/
 
 $(SLICE_STAMPS)/13_picture: $(SLICE_OUT)/final.def FORCE
 	@$(PYTHON) scripts/stamp.py $@ --words '$(OPENROAD_RUN)' '$(SLICE_ENV)' '$(SLICE_PICTURE_ENV)' -- \
-	  $(SLICE_OUT)/final.def $(SLICE_FLOW)/picture.tcl $(SLICE_FLOW)/settings.tcl $(SLICE_LEFS)
+	  $(SLICE_OUT)/final.def $(call slice_script,picture.tcl) $(SLICE_FLOW)/settings.tcl $(SLICE_LEFS) $(SLICE_VARIANT_FILES)
 
 $(SLICE_OUT)/pictures/final.png: $(SLICE_STAMPS)/13_picture
 	@mkdir -p $(SLICE_OUT)/pictures
 	$(SLICE_ENV) $(SLICE_PICTURE_ENV) \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) $(SLICE_FLOW)/picture.tcl > $(SLICE_OUT)/logs/13_picture.log 2>&1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) $(call slice_script,picture.tcl) > $(SLICE_OUT)/logs/13_picture.log 2>&1 \
 	  || (tail -20 $(SLICE_OUT)/logs/13_picture.log; exit 1)
 
 # Hand-off views for the top: abstract, timing model by corner, GDS. Each corner's model is written
@@ -126,14 +134,14 @@ SLICE_VIEWS_OUT := $(SLICE_OUT)/views
 
 $(SLICE_STAMPS)/14_views: $(SLICE_OUT)/final.def $(SLICE_OUT)/final.gds FORCE
 	@$(PYTHON) scripts/stamp.py $@ --words '$(PNR_RUN)' '$(SLICE_ENV)' -- $(SLICE_OUT)/final.odb $(SLICE_OUT)/final.gds \
-	  $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/settings.tcl constraints/rpm_slice_func.sdc $(SDC_PROCS) $(SLICE_LEFS) \
-	  $(SLICE_LIBS) $(SLICE_LIBS_TT) $(SLICE_LIBS_FF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+	  $(call slice_script,views.tcl) $(SLICE_FLOW)/settings.tcl $(SLICE_FUNC_SDC) $(SDC_PROCS) $(SLICE_LEFS) \
+	  $(SLICE_LIBS) $(SLICE_LIBS_TT) $(SLICE_LIBS_FF) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(SLICE_VARIANT_FILES)
 
 $(SLICE_VIEWS_OUT)/rpm_slice.gds: $(SLICE_STAMPS)/14_views
 	@mkdir -p $(SLICE_VIEWS_OUT)
 	@for corner in SS TT FF; do \
 	  $(SLICE_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEWS_OUT) $(PNR_RUN) -log $(SLICE_OUT)/logs/14_views_$$corner.log \
-	    $(SLICE_FLOW)/views.tcl > /dev/null 2>&1 || { tail -20 $(SLICE_OUT)/logs/14_views_$$corner.log; exit 1; }; \
+	    $(call slice_script,views.tcl) > /dev/null 2>&1 || { tail -20 $(SLICE_OUT)/logs/14_views_$$corner.log; exit 1; }; \
 	done
 	cp $(SLICE_OUT)/final.gds $@
 

@@ -5,6 +5,11 @@
 SP_DIR := $(BUILD)/eco/spares
 SP_STAMPS := $(SP_DIR)/stamps
 SP_PROCS := flow/spares.tcl
+# The routed databases that the spare stages start from; a speed grade gives its own.
+SP_SLICE_BASE ?= $(LW_SLICE_OUT)
+SP_ENGINE_BASE ?= $(LW_ENGINE_OUT)
+SP_SLICE_LOGIC ?= 14122
+SP_ENGINE_LOGIC ?= 22342
 
 .PHONY: spares-slice spares-engine spares
 
@@ -13,19 +18,19 @@ SP_PROCS := flow/spares.tcl
 SP_SLICE_OUT := $(SP_DIR)/rpm_slice
 SP_SLICE_ENV = SLICE_OUT=$(SP_SLICE_OUT) FLOW_DIR=$(SLICE_FLOW) PLATFORM_DIR=$(PLATFORM_DIR)
 
-$(SP_STAMPS)/slice_spares: $(LW_SLICE_OUT)/final.def FORCE
-	@$(PYTHON) scripts/stamp.py $@ --words '$(PNR_RUN)' '$(SP_SLICE_ENV)' -- $(LW_SLICE_OUT)/final.odb \
-	  $(SLICE_FLOW)/spares.tcl $(SP_PROCS) $(SLICE_SCRIPTS_COMMON) $(SLICE_LIBS_FF)
+$(SP_STAMPS)/slice_spares: $(SP_SLICE_BASE)/final.def FORCE
+	@$(PYTHON) scripts/stamp.py $@ --words '$(PNR_RUN)' '$(SP_SLICE_ENV)' -- $(SP_SLICE_BASE)/final.odb \
+	  $(call slice_script,spares.tcl) $(SP_PROCS) $(SLICE_SCRIPTS_COMMON) $(SLICE_LIBS_FF)
 
 $(SP_SLICE_OUT)/final.def: $(SP_STAMPS)/slice_spares
 	@mkdir -p $(SP_SLICE_OUT)/logs $(SP_SLICE_OUT)/reports
-	$(SP_SLICE_ENV) ECO_BASE=$(LW_SLICE_OUT)/final.odb $(PNR_RUN) -log $(SP_SLICE_OUT)/logs/19_spares.log \
-	  $(SLICE_FLOW)/spares.tcl > /dev/null 2>&1 || (tail -30 $(SP_SLICE_OUT)/logs/19_spares.log; exit 1)
+	$(SP_SLICE_ENV) ECO_BASE=$(SP_SLICE_BASE)/final.odb $(PNR_RUN) -log $(SP_SLICE_OUT)/logs/19_spares.log \
+	  $(call slice_script,spares.tcl) > /dev/null 2>&1 || (tail -30 $(SP_SLICE_OUT)/logs/19_spares.log; exit 1)
 	@grep '^spares: [0-9-]' $(SP_SLICE_OUT)/logs/19_spares.log
 	@test -s $@
 
-$(SP_SLICE_OUT)/logs/9_cts.log: $(SP_SLICE_OUT)/final.def $(LW_SLICE_OUT)/logs/9_cts.log
-	cp $(LW_SLICE_OUT)/logs/9_cts.log $@
+$(SP_SLICE_OUT)/logs/9_cts.log: $(SP_SLICE_OUT)/final.def $(SP_SLICE_BASE)/logs/9_cts.log
+	cp $(SP_SLICE_BASE)/logs/9_cts.log $@
 
 # The spares change no function: the netlist with them still equals the patched RTL of release 1.2.
 $(SP_SLICE_OUT)/eq/report.json: $(SP_SLICE_OUT)/final.def $(LW_SRC)/rtl/rpm_slice_credit.sv
@@ -36,19 +41,19 @@ $(SP_SLICE_OUT)/eq/report.json: $(SP_SLICE_OUT)/final.def $(LW_SRC)/rtl/rpm_slic
 
 $(SP_STAMPS)/slice_timing: $(SP_SLICE_OUT)/final.def FORCE
 	@$(PYTHON) scripts/stamp.py $@ --words '$(PNR_RUN)' '$(SP_SLICE_ENV)' TIMING_STAGE=final -- $(SP_SLICE_OUT)/final.odb \
-	  $(SLICE_FLOW)/routed_timing.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(SLICE_LIBS_FF) $(SLICE_SCRIPTS_COMMON)
+	  $(call slice_script,routed_timing.tcl) $(PLATFORM_DIR)/rcx_patterns.rules $(SLICE_LIBS_FF) $(SLICE_SCRIPTS_COMMON)
 
 $(SP_SLICE_OUT)/reports/final_summary.txt: $(SP_STAMPS)/slice_timing
 	$(SP_SLICE_ENV) TIMING_STAGE=final $(PNR_RUN) -log $(SP_SLICE_OUT)/logs/final_timing.log \
-	  $(SLICE_FLOW)/routed_timing.tcl > /dev/null 2>&1 || (tail -30 $(SP_SLICE_OUT)/logs/final_timing.log; exit 1)
+	  $(call slice_script,routed_timing.tcl) > /dev/null 2>&1 || (tail -30 $(SP_SLICE_OUT)/logs/final_timing.log; exit 1)
 	@cat $@
 
 $(SP_STAMPS)/slice_gds: $(SP_SLICE_OUT)/final.def FORCE
-	@$(PYTHON) scripts/stamp.py $@ -- $(SP_SLICE_OUT)/final.def $(SLICE_FLOW)/gds.py \
+	@$(PYTHON) scripts/stamp.py $@ -- $(SP_SLICE_OUT)/final.def $(call slice_script,gds.py) \
 	  $(SLICE_LEFS) $(SLICE_CELL_GDS) $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(SP_SLICE_OUT)/final.gds: $(SP_STAMPS)/slice_gds
-	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r $(SLICE_FLOW)/gds.py -rd def_file=$(SP_SLICE_OUT)/final.def \
+	PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r $(call slice_script,gds.py) -rd def_file=$(SP_SLICE_OUT)/final.def \
 	  -rd gds_file=$@ -rd top=rpm_slice > $(SP_SLICE_OUT)/logs/21_gds.log 2>&1 \
 	  || (tail -20 $(SP_SLICE_OUT)/logs/21_gds.log; rm -f $@; exit 1)
 
@@ -56,12 +61,12 @@ SP_SLICE_PICTURE_ENV = PICTURE_DEF=$(SP_SLICE_OUT)/final.def PICTURE_OUT=$(SP_SL
 
 $(SP_STAMPS)/slice_picture: $(SP_SLICE_OUT)/final.def FORCE
 	@$(PYTHON) scripts/stamp.py $@ --words '$(OPENROAD_RUN)' '$(SP_SLICE_ENV)' '$(SP_SLICE_PICTURE_ENV)' -- \
-	  $(SP_SLICE_OUT)/final.def $(SLICE_FLOW)/picture.tcl $(SLICE_FLOW)/settings.tcl $(SLICE_LEFS)
+	  $(SP_SLICE_OUT)/final.def $(call slice_script,picture.tcl) $(SLICE_FLOW)/settings.tcl $(SLICE_LEFS) $(SLICE_VARIANT_FILES)
 
 $(SP_SLICE_OUT)/pictures/final.png: $(SP_STAMPS)/slice_picture
 	@mkdir -p $(SP_SLICE_OUT)/pictures
 	$(SP_SLICE_ENV) $(SP_SLICE_PICTURE_ENV) \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) $(SLICE_FLOW)/picture.tcl > $(SP_SLICE_OUT)/logs/21_picture.log 2>&1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) $(call slice_script,picture.tcl) > $(SP_SLICE_OUT)/logs/21_picture.log 2>&1 \
 	  || (tail -20 $(SP_SLICE_OUT)/logs/21_picture.log; exit 1)
 
 # Views for the top, one corner a session
@@ -69,7 +74,7 @@ SP_SLICE_VIEWS := $(SP_SLICE_OUT)/views
 
 $(SP_STAMPS)/slice_views: $(SP_SLICE_OUT)/final.def $(SP_SLICE_OUT)/final.gds FORCE
 	@$(PYTHON) scripts/stamp.py $@ --words '$(PNR_RUN)' '$(SP_SLICE_ENV)' -- $(SP_SLICE_OUT)/final.odb \
-	  $(SP_SLICE_OUT)/final.gds $(SLICE_FLOW)/views.tcl $(SLICE_FLOW)/settings.tcl constraints/rpm_slice_func.sdc \
+	  $(SP_SLICE_OUT)/final.gds $(call slice_script,views.tcl) $(SLICE_FLOW)/settings.tcl $(SLICE_FUNC_SDC) \
 	  $(SDC_PROCS) $(SLICE_LEFS) $(SLICE_LIBS) $(SLICE_LIBS_TT) $(SLICE_LIBS_FF) $(PLATFORM_DIR)/setRC.tcl \
 	  $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -77,7 +82,7 @@ $(SP_SLICE_VIEWS)/rpm_slice.gds: $(SP_STAMPS)/slice_views
 	@mkdir -p $(SP_SLICE_VIEWS)
 	@for corner in SS TT FF; do \
 	  $(SP_SLICE_ENV) VIEW_CORNER=$$corner VIEW_DIR=$(SP_SLICE_VIEWS) $(PNR_RUN) -log $(SP_SLICE_OUT)/logs/22_views_$$corner.log \
-	    $(SLICE_FLOW)/views.tcl > /dev/null 2>&1 || { tail -20 $(SP_SLICE_OUT)/logs/22_views_$$corner.log; exit 1; }; \
+	    $(call slice_script,views.tcl) > /dev/null 2>&1 || { tail -20 $(SP_SLICE_OUT)/logs/22_views_$$corner.log; exit 1; }; \
 	done
 	cp $(SP_SLICE_OUT)/final.gds $@
 
@@ -104,29 +109,29 @@ SP_ENGINE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOOL_THREADS=$(TOOL_THREADS) \
   ENGINE_LIBS_TT="$(SP_ENGINE_LIBS_TT)" ENGINE_SDC=$(ENGINE_FUNC_SDC) ENGINE_SHIFT_SDC=$(ENGINE_SHIFT_SDC) \
   SLICE_SCAN_LOG=$(SLICE_SCAN_LOG)
 SP_ENGINE_SETUP = $(ENGINE_SCRIPTS)/setup.tcl $(SP_ENGINE_LEFS) $(SP_ENGINE_LIBS_SS) $(ENGINE_FUNC_SDC) $(SDC_PROCS) \
-  $(PLATFORM_DIR)/setRC.tcl
+  $(PLATFORM_DIR)/setRC.tcl $(ENGINE_VARIANT_FILES)
 sp_engine_stage = @echo "rpm_engine spares $(1)" && mkdir -p $(SP_ENGINE_OUT)/logs $(SP_ENGINE_OUT)/reports && \
-  $(SP_ENGINE_ENV) $(2) $(PNR_RUN) $(ENGINE_SCRIPTS)/$(1).tcl > $(SP_ENGINE_OUT)/logs/$(3).log 2>&1 || \
+  $(SP_ENGINE_ENV) $(2) $(PNR_RUN) $(call engine_script,$(1).tcl) > $(SP_ENGINE_OUT)/logs/$(3).log 2>&1 || \
   { tail -20 $(SP_ENGINE_OUT)/logs/$(3).log; exit 1; }
 sp_engine_stamp = @$(PYTHON) scripts/stamp.py $@ --words '$(PNR_RUN)' '$(SP_ENGINE_ENV)' '$(strip $(1))' -- $(2)
 
-$(SP_STAMPS)/engine_spares: $(LW_ENGINE_OUT)/final.odb $(SP_SLICE_VIEWS)/rpm_slice.gds FORCE
-	$(call sp_engine_stamp,,$(LW_ENGINE_OUT)/final.odb $(ENGINE_SCRIPTS)/spares.tcl $(SP_PROCS) $(SP_ENGINE_SETUP))
+$(SP_STAMPS)/engine_spares: $(SP_ENGINE_BASE)/final.odb $(SP_SLICE_VIEWS)/rpm_slice.gds FORCE
+	$(call sp_engine_stamp,,$(SP_ENGINE_BASE)/final.odb $(call engine_script,spares.tcl) $(SP_PROCS) $(SP_ENGINE_SETUP))
 
 $(SP_ENGINE_OUT)/final.odb: $(SP_STAMPS)/engine_spares
-	$(call sp_engine_stage,spares,ECO_BASE=$(LW_ENGINE_OUT)/final.odb,spares)
+	$(call sp_engine_stage,spares,ECO_BASE=$(SP_ENGINE_BASE)/final.odb,spares)
 	@grep '^spares: [0-9-]' $(SP_ENGINE_OUT)/logs/spares.log
 
-$(SP_ENGINE_OUT)/bumps/bump_map.csv: $(SP_ENGINE_OUT)/final.odb $(LW_ENGINE_OUT)/bumps/bump_map.csv
-	rm -rf $(@D) && cp -r $(LW_ENGINE_OUT)/bumps $(@D)
+$(SP_ENGINE_OUT)/bumps/bump_map.csv: $(SP_ENGINE_OUT)/final.odb $(SP_ENGINE_BASE)/bumps/bump_map.csv
+	rm -rf $(@D) && cp -r $(SP_ENGINE_BASE)/bumps $(@D)
 
-$(SP_ENGINE_OUT)/scan_chains.txt: $(SP_ENGINE_OUT)/final.odb $(LW_ENGINE_OUT)/scan_chains.txt
-	cp $(LW_ENGINE_OUT)/scan_chains.txt $@
+$(SP_ENGINE_OUT)/scan_chains.txt: $(SP_ENGINE_OUT)/final.odb $(SP_ENGINE_BASE)/scan_chains.txt
+	cp $(SP_ENGINE_BASE)/scan_chains.txt $@
 
 # Routed timing in both modes; the func session writes the SPEF.
 $(SP_STAMPS)/engine_timing: $(SP_ENGINE_OUT)/final.odb FORCE
 	$(call sp_engine_stamp,$(ENGINE_CORNERS_ENV) TIMING_STAGE=final,$(SP_ENGINE_OUT)/final.odb $(SP_ENGINE_LIBS_FF) \
-	  $(ENGINE_SCRIPTS)/routed_timing.tcl $(ENGINE_SHIFT_SDC) $(PLATFORM_DIR)/rcx_patterns.rules $(SP_ENGINE_SETUP))
+	  $(call engine_script,routed_timing.tcl) $(ENGINE_SHIFT_SDC) $(PLATFORM_DIR)/rcx_patterns.rules $(SP_ENGINE_SETUP))
 
 $(SP_ENGINE_OUT)/reports/final_shift_summary.txt: $(SP_STAMPS)/engine_timing
 	$(call sp_engine_stage,routed_timing,$(ENGINE_CORNERS_ENV) TIMING_STAGE=final TIMING_MODE=func,final_func_timing)
@@ -145,21 +150,21 @@ $(SP_ENGINE_OUT)/final.gds: $(SP_STAMPS)/engine_gds
 
 $(SP_STAMPS)/engine_picture: $(SP_ENGINE_OUT)/final.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ --words '$(OPENROAD_RUN)' '$(SP_ENGINE_ENV)' -- \
-	  $(SP_ENGINE_OUT)/final.def $(ENGINE_SCRIPTS)/pictures.tcl $(SP_ENGINE_LEFS)
+	  $(SP_ENGINE_OUT)/final.def $(call engine_script,pictures.tcl) $(SP_ENGINE_LEFS)
 
 $(SP_ENGINE_OUT)/pictures/final.png: $(SP_STAMPS)/engine_picture
 	$(SP_ENGINE_ENV) PICTURE_DEF=$(SP_ENGINE_OUT)/final.def QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) \
-	  $(ENGINE_SCRIPTS)/pictures.tcl > $(SP_ENGINE_OUT)/logs/pictures.log 2>&1 \
+	  $(call engine_script,pictures.tcl) > $(SP_ENGINE_OUT)/logs/pictures.log 2>&1 \
 	  || { tail -20 $(SP_ENGINE_OUT)/logs/pictures.log; exit 1; }
 
 # Hand-off views, one corner a session
 SP_ENGINE_VIEWS := $(SP_ENGINE_OUT)/views
 sp_engine_view = echo "rpm_engine spares views $(1)" && $(SP_ENGINE_ENV) ENGINE_LIBS="$(SP_ENGINE_LIBS_$(1))" \
-  VIEW_CORNER=$(1) VIEW_DIR=$(SP_ENGINE_VIEWS) $(PNR_RUN) $(ENGINE_SCRIPTS)/views.tcl \
+  VIEW_CORNER=$(1) VIEW_DIR=$(SP_ENGINE_VIEWS) $(PNR_RUN) $(call engine_script,views.tcl) \
   > $(SP_ENGINE_OUT)/logs/views_$(1).log 2>&1 || { tail -20 $(SP_ENGINE_OUT)/logs/views_$(1).log; exit 1; }
 
 $(SP_STAMPS)/engine_views: $(SP_ENGINE_OUT)/final.odb FORCE
-	$(call sp_engine_stamp,,$(SP_ENGINE_OUT)/final.odb $(ENGINE_SCRIPTS)/views.tcl $(ENGINE_SHIFT_SDC) \
+	$(call sp_engine_stamp,,$(SP_ENGINE_OUT)/final.odb $(call engine_script,views.tcl) $(ENGINE_SHIFT_SDC) \
 	  scripts/bus_abstract.py scripts/bus_tracks.py scripts/check_engine.py $(SP_SLICE_OUT)/final.def \
 	  $(SP_ENGINE_LIBS_TT) $(SP_ENGINE_LIBS_FF) $(PLATFORM_DIR)/rcx_patterns.rules $(SP_ENGINE_SETUP))
 
@@ -186,10 +191,10 @@ spares: spares-slice spares-engine
 check-spares: check-spares-slice check-spares-engine
 
 check-spares-slice:
-	$(PYTHON) scripts/check_spares.py $(SP_SLICE_OUT)/final.def --clusters 20 --logic-cells 14122
+	$(PYTHON) scripts/check_spares.py $(SP_SLICE_OUT)/final.def --clusters 20 --logic-cells $(SP_SLICE_LOGIC)
 
 check-spares-engine:
-	$(PYTHON) scripts/check_spares.py $(SP_ENGINE_OUT)/final.def --clusters 32 --logic-cells 22342
+	$(PYTHON) scripts/check_spares.py $(SP_ENGINE_OUT)/final.def --clusters 32 --logic-cells $(SP_ENGINE_LOGIC)
 
 # Bad inputs: a copy of the slice whose first spare XOR2 has input B cut from its tie net must fail
 # the spare check, and one whose spare flop has its clock cut must fail the floorplan check, which
@@ -198,7 +203,7 @@ SP_BAD_DIR := $(SP_DIR)/check_bad
 check-spares-fails:
 	@mkdir -p $(SP_BAD_DIR)
 	@sed 's/ ( spare_c00_xor2 B )//' $(SP_SLICE_OUT)/final.def > $(SP_BAD_DIR)/open_input.def
-	@! $(PYTHON) scripts/check_spares.py $(SP_BAD_DIR)/open_input.def --clusters 20 --logic-cells 14122 \
+	@! $(PYTHON) scripts/check_spares.py $(SP_BAD_DIR)/open_input.def --clusters 20 --logic-cells $(SP_SLICE_LOGIC) \
 	  > $(SP_BAD_DIR)/open_input.out
 	@grep -q "FAIL 1 spare inputs not tied in their cluster, such as spare_c00_xor2/B" $(SP_BAD_DIR)/open_input.out
 	@sed 's/ ( spare_c00_dff CLK )//' $(SP_SLICE_OUT)/final.def > $(SP_BAD_DIR)/open_clock.def

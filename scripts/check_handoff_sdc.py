@@ -112,6 +112,8 @@ def main():
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--signoff", required=True, help="folder with rpm_engine_MODE.sdc")
+    parser.add_argument("--signoff-sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="a mode's sign-off SDC, in place of the one in --signoff")
     parser.add_argument("--handoff", required=True, help="folder with rpm_engine_MODE_CORNER.sdc")
     parser.add_argument("--views", required=True, help="folder with rpm_engine.v and rpm_engine_CORNER.spef")
     parser.add_argument("--libs", nargs=2, action="append", default=[], metavar=("CORNER", "FILES"))
@@ -121,6 +123,12 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the sessions' tables and logs")
     args = parser.parse_args()
     libs = dict(args.libs)
+    signoff_sdc = {mode: Path(args.signoff) / f"rpm_engine_{mode}.sdc" for mode in MODES}
+    for item in args.signoff_sdc:
+        mode, _, path = item.partition("=")
+        if mode not in MODES or not path:
+            sys.exit(f"check-handoff-sdc: FAIL, bad --signoff-sdc {item}")
+        signoff_sdc[mode] = Path(path)
     pairs = [(mode, corner) for mode in args.modes for corner in args.corners]
 
     # Plain SDC
@@ -136,7 +144,7 @@ def main():
     # Two sessions per mode and corner
     jobs = []
     for mode, corner in pairs:
-        for side, sdc in (("signoff", Path(args.signoff) / f"rpm_engine_{mode}.sdc"),
+        for side, sdc in (("signoff", signoff_sdc[mode]),
                           ("handoff", Path(args.handoff) / f"rpm_engine_{mode}_{corner}.sdc")):
             table = Path(args.work) / f"{mode}_{corner}_{side}.tsv"
             table.unlink(missing_ok=True)

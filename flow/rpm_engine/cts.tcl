@@ -431,7 +431,7 @@ puts "scan restitch: [llength $core_order] core and [llength $fab_order] fab flo
 
 # Repair at both corners
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 # The inputs land on skid registers with no logic between and need about 50 ps each (the 5%
 # derates on the whole latency against a reference at the mean), and the SRAM inputs their 50 ps
 # of hold, which takes more than the default share of new buffers. The margin stays at 4 ps over

@@ -34,7 +34,7 @@ if {$setup < 0 || $hold < 0.5} {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin -0.1 -max_buffer_percent 2
   foreach inst [$block getInsts] {
     set name [$inst getName]

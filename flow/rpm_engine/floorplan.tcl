@@ -154,6 +154,9 @@ dict for {row_low row_high} [slice_rows $block] {
       [$die_box xMax] [ord::microns_to_dbu $high]
   }
 }
+# A speed grade that shares another grade's floorplan also keeps out of that grade's openings,
+# which reach past the stripes to its own nearest shapes.
+if {[info exists ::env(BUS_KEEPOUT)]} { source $::env(BUS_KEEPOUT) }
 
 # Rows and taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

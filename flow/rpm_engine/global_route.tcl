@@ -28,7 +28,7 @@ report_tns -digits 1 >> $report
 # Hold is left to the ECO on extracted wires. Here, on the routes' estimates, hold repair chased two
 # ends at -1 ps that met once routed, and padded 607 others on its way.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $results/reports/9_grt_congestion_repair.rpt

@@ -44,6 +44,11 @@ set_io_pin_constraint -region bottom:$channel_low-$channel_high \
 # than the wires need.
 global_placement -skip_io -density 0.45
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5}
+# A speed grade that shares another grade's floorplan takes that grade's pins as they are.
+if {[info exists ::env(PINS_FROM)]} {
+  source $::env(ENGINE_SCRIPTS)/../pins_from_def.tcl
+  pins_from_def [ord::get_db_block] $::env(PINS_FROM)
+}
 global_placement -density 0.45 -timing_driven -routability_driven
 
 save_stage 5_gplace

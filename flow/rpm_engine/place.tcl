@@ -28,7 +28,7 @@ puts "port buffers: $port_buffers"
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement

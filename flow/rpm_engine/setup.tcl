@@ -24,6 +24,9 @@ unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
+# Setup repair target
+set setup_margin 0
+
 # M5 straps of the grid, shared with the floorplan
 set m5_width 0.12
 set m5_spacing 0.072

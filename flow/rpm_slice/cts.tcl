@@ -151,7 +151,7 @@ estimate_parasitics -placement
 
 report_clock_skew -digits 1
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 # Hold repair with delay cells leaves the SLVT cells that setup repair chose, about 30% of the
 # slice against the 25% allowed. Cells with slack to spare go back to LVT.

@@ -32,7 +32,7 @@ if {$setup < 0 || $hold < $hold_margin} {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -67,6 +67,15 @@ if {$setup < 0 || $hold < $hold_margin} {
   filler_placement $fill_masters
   global_connect
   check_placement
+}
+
+# A speed grade whose setup repair took SLVT past its share turns SLVT cells with slack to spare
+# back into LVT ones. The footprints match, so no wire moves.
+if {[info exists vt_target_pct]} {
+  source $::env(FLOW_DIR)/../vt_recover.tcl
+  foreach corner {SS FF} { read_spef -corner $corner $results/11_route.spef }
+  set_propagated_clock [all_clocks]
+  vt_recover SS $vt_margin $vt_target_pct
 }
 
 save_stage final

@@ -51,6 +51,8 @@ set free_needed [expr {$final_area / $utilization_target}]
 set channel_area [expr {(2 * $key_channel + $bind_channel) * ($key_height + $macro_halo)}]
 set front_strip [expr {($free_needed - $channel_area) / $core_width}]
 set core_rows [expr {int(ceil(($front_strip + $macro_halo + $key_height + 0.048) / $row_height))}]
+# A speed grade that shares another grade's floorplan fixes the rows to that grade's outline.
+if {[info exists outline_rows]} { set core_rows $outline_rows }
 set core_height [expr {$core_rows * $row_height}]
 puts [format "outline: cells %.0f um2 synthesized, %.0f expected final, %.0f um2 free needed" \
   $synth_area $final_area $free_needed]
@@ -148,6 +150,11 @@ for {set x $m5_strap_offset} {$x < $core_width} {set x [expr {$x + $m5_strap_pit
 # neighbouring pins are reached from the same row of M4 tracks, so they stand four tracks apart.
 place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2 -min_distance 4 -min_distance_in_tracks \
   {*}$keep_clear
+# A speed grade that shares another grade's floorplan takes that grade's pins as they are.
+if {[info exists ::env(PINS_FROM)]} {
+  source $::env(FLOW_DIR)/../pins_from_def.tcl
+  pins_from_def $block $::env(PINS_FROM)
+}
 
 report_design_area
 save_stage 2_floorplan

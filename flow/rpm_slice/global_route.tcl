@@ -21,7 +21,7 @@ report_worst_slack -min -digits 1
 # Repair on the routed estimates
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -recover_power $recover_power_pct -setup_margin $recover_setup_margin
 detailed_placement

@@ -30,7 +30,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement

@@ -39,8 +39,8 @@ G12_RELEASE_ENGINE := $(BUILD)/eco/spares/rpm_engine
 # Blockages over the M6 openings of release 1.3's committed abstract
 G12_KEEPOUT := $(G12_DIR)/bus_keepout.tcl
 # Logic cells of each level's routed layout before its spares, for the spares' share
-G12_SLICE_LOGIC := 14122
-G12_ENGINE_LOGIC := 22342
+G12_SLICE_LOGIC := 14111
+G12_ENGINE_LOGIC := 22467
 G12_VARS = SLICE_OUT=$(G12_FLOW)/rpm_slice SLICE_FLOW=flow/rpm_slice_1200 SLICE_RTL="$(LW_SLICE_RTL)" \
   SLICE_FUNC_SDC=$(G12_SLICE_SDC) SLICE_VARIANT_ENV=PINS_FROM=$(G12_RELEASE_SLICE)/final.def \
   SLICE_VARIANT_FILES="flow/rpm_slice/settings.tcl flow/rpm_slice/load.tcl flow/pins_from_def.tcl flow/vt_recover.tcl $(G12_RELEASE_SLICE)/final.def" \

@@ -27,6 +27,34 @@ rpm_engine,setup_slack_ns,0.053453
 rpm_engine,synth_cells,16948
 rpm_engine,timed_endpoints,31574
 rpm_engine,wire_length_um,455729
+rpm_engine_1200,bench_cycles,2400
+rpm_engine_1200,bench_fwd_descriptors,2400
+rpm_engine_1200,bench_fwd_per_cycle,1
+rpm_engine_1200,bench_fwd_stall_cycles,0
+rpm_engine_1200,bench_hot_cycles,1500
+rpm_engine_1200,bench_hot_fwd_descriptors,282
+rpm_engine_1200,bench_hot_fwd_per_cycle,0.188
+rpm_engine_1200,bench_hot_fwd_stall_cycles,1217
+rpm_engine_1200,bench_hot_rev_descriptors,1375
+rpm_engine_1200,bench_hot_rev_per_cycle,0.916667
+rpm_engine_1200,bench_hot_rev_stall_cycles,125
+rpm_engine_1200,bench_rev_descriptors,2400
+rpm_engine_1200,bench_rev_latency_max,10
+rpm_engine_1200,bench_rev_per_cycle,1
+rpm_engine_1200,bench_rev_stall_cycles,0
+rpm_engine_1200,cell_area_um2,4068.91
+rpm_engine_1200,core_area_um2,85725.2
+rpm_engine_1200,die_area_um2,85725.2
+rpm_engine_1200,excepted_endpoints,328
+rpm_engine_1200,exceptions,17
+rpm_engine_1200,hold_slack_ns,0.002415
+rpm_engine_1200,max_delays_ns,12.833
+rpm_engine_1200,period_ns,0.833
+rpm_engine_1200,power_mw,277.547
+rpm_engine_1200,setup_slack_ns,0.022338
+rpm_engine_1200,synth_cells,16923
+rpm_engine_1200,timed_endpoints,31574
+rpm_engine_1200,wire_length_um,456640
 rpm_engine_learn_wait,bench_cycles,2400
 rpm_engine_learn_wait,bench_fwd_descriptors,2400
 rpm_engine_learn_wait,bench_fwd_per_cycle,1
@@ -110,6 +138,33 @@ rpm_slice,setup_slack_ns,0.043346
 rpm_slice,synth_cells,12287
 rpm_slice,timed_endpoints,13174
 rpm_slice,wire_length_um,195960
+rpm_slice_1200,bench_cycles,2400
+rpm_slice_1200,bench_fwd_descriptors,2400
+rpm_slice_1200,bench_fwd_per_cycle,1
+rpm_slice_1200,bench_fwd_stall_cycles,0
+rpm_slice_1200,bench_hot_cycles,1500
+rpm_slice_1200,bench_hot_fwd_descriptors,282
+rpm_slice_1200,bench_hot_fwd_per_cycle,0.188
+rpm_slice_1200,bench_hot_fwd_stall_cycles,1217
+rpm_slice_1200,bench_hot_rev_descriptors,1375
+rpm_slice_1200,bench_hot_rev_per_cycle,0.916667
+rpm_slice_1200,bench_hot_rev_stall_cycles,125
+rpm_slice_1200,bench_rev_descriptors,2400
+rpm_slice_1200,bench_rev_latency_max,10
+rpm_slice_1200,bench_rev_per_cycle,1
+rpm_slice_1200,bench_rev_stall_cycles,0
+rpm_slice_1200,cell_area_um2,2437.4
+rpm_slice_1200,core_area_um2,14263.8
+rpm_slice_1200,die_area_um2,14263.8
+rpm_slice_1200,excepted_endpoints,0
+rpm_slice_1200,exceptions,4
+rpm_slice_1200,hold_slack_ns,0.008683
+rpm_slice_1200,period_ns,0.833
+rpm_slice_1200,power_mw,55.1511
+rpm_slice_1200,setup_slack_ns,0.025295
+rpm_slice_1200,synth_cells,12386
+rpm_slice_1200,timed_endpoints,13170
+rpm_slice_1200,wire_length_um,200238
 rpm_slice_learn_wait,bench_cycles,2400
 rpm_slice_learn_wait,bench_fwd_descriptors,2400
 rpm_slice_learn_wait,bench_fwd_per_cycle,1

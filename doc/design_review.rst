@@ -675,3 +675,33 @@ takes up D1 to D3.
        cases, and the fault spares_open_input
      - fixed in release 1.3
 
+
+Review at release 1.3
+---------------------
+
+Release 1.3 was read as a hand-off, with no flow run. D1 to D3 are fixed as its records show. One
+minor finding remained, taken up by the next layout of the top, which is release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 24 24 20
+
+   * - No.
+     - Finding
+     - Fix
+     - Test
+     - Status
+   * - E1
+     - The top's spare clusters follow the spine's row area, not its logic. The centres come from
+       Lloyd's iterations over the rows, so they spread evenly from x = 5 to 291 um, while the
+       top's logic ends near x = 250 um, and eight of the 32 clusters serve fewer than 1% of the
+       top's logic cells.
+     - In release 1.4 the centres come from Lloyd's iterations over the positions of the top's
+       logic cells in the spine (flow/spares_logic.tcl, the grade's spare stage of the top).
+       Release 1.3's spare stage is unchanged.
+     - make spare-distances on both releases and its failing case on a top without spares. Run
+       record of the grade's layout: the clusters under 1% of the logic cells fall from 8 to 1
+       and the mean distance from a logic cell to its nearest cluster from 10.9 to 7.9 um. The
+       worst distance rises from 22.6 to 50.4 um, at the repair buffers of the east ports, which
+       one cluster now serves.
+     - fixed in release 1.4

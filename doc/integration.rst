@@ -410,6 +410,20 @@ edge. The block's power and the static drop in the IR reports rest on it, so the
 as far as the macros go.
 
 
+The 1.2 GHz grade (release 1.4)
+-------------------------------
+
+The grade is a second part for the same slot. Its die, pins and pin order, bump offset, bus
+stripes and openings are those of release 1.3, so a chip floorplan made for release 1.3 takes
+either grade, and a block that meets 833 ps gives the 1.125 GHz part 56 ps more margin. The
+grade's M6 wiring keeps out of release 1.3's openings, and its own abstract opens every whole
+stripe to 34 tracks again. Its views (abstract, timing models at 833 ps, netlists, parasitics and
+GDS) differ from release 1.3's, since both levels were laid out again, and come from
+``make handoff-1200`` with hand-off SDC files at 833 ps. The function, registers and interface are
+those of release 1.3. The top's hold at FF is +2.4 ps in the grade's sign-off (+6.4 ps in release
+1.3), which is the margin left on the block's own paths.
+
+
 Changes since release 1.2
 -------------------------
 

@@ -1776,7 +1776,7 @@ times follow the period:
      - 12
      - 10.67 ns
      - 10.0 ns
-   * - largest L on the bench in release 1.3 (rev_latency_max)
+   * - worst on the bench in release 1.3 (rev_latency_max)
      - 10
      - 8.89 ns
      - 8.33 ns
@@ -1861,7 +1861,10 @@ figure adds the top's drop to the slice's and takes the same factor:
      - 2.30%
 
 The shares are locked as before, so the grade has less margin on drop, 0.19% on the top's VSS
-against 0.29% and 0.70% per instance against 0.84%.
+against 0.29% and 0.70% per instance against 0.84%. The grade's own sign-off came close to the
+estimates at the top (277.5 mW, 1.48% and 1.61%, and 2.05% for the worst instance rail) and lower
+in the slice (55.15 mW, 0.25% and 0.20%), whose new layout has its own hot spot. The run records
+of the grade give these figures.
 
 What else stays
 ^^^^^^^^^^^^^^^
@@ -1896,3 +1899,16 @@ spine's row area, and about a fifth of the top's clusters stood east of x = 250 
 has almost no logic. The grade runs the iterations over the positions of the top's logic cells in
 the spine, so that each cluster serves an equal share of the logic rather than of the area. The
 slice keeps its centres over the row area.
+
+Testbench cases
+^^^^^^^^^^^^^^^
+
+The cases are cycle-exact, and a register access on fab_clk takes 2.4 core cycles a fab cycle at
+833 ps against 2.25 at 889 ps. Two scenarios that the planted faults rely on moved with it: the
+ager's walk in ager_pending_fabric stopped on a set with no key, and the fabric reset of
+fab_reset's chain map commit landed before the core took the request. The grade's copy of the
+reference model takes the core period as an option and retimes just those two scenarios (the
+lookups on slice 0 start after 196 records instead of 216, and a wait of five core cycles comes
+after the low word of the commit). With the default period it writes every case as released, and
+the grade's copy of the testbench reads the grade's cases. Neither the RTL nor what any case checks
+at the ports changes.

@@ -28,6 +28,8 @@ s6    (11)     ECO of s5     +43.3     0        +9.5      n/a      0     2,375
 e9    (11)     e8, s6 views  +53.5     0        +6.4      n/a      0     4,000 (2)
 s7    7a14d88  spares on s6  +43.3     0        +9.8      n/a      0     2,404
 e10   7a14d88  spares on e9  +53.5     0        +6.4      n/a      0     4,046 (2)
+s8    c60635e  833 ps, ECO   +25.3     0        +8.7      n/a      0     2,437
+e11   c60635e  833 ps, ECO   +22.3     0        +2.4      n/a      0     4,069 (2)
 ===== ======== ============= ========= ======== ========= ======== ===== ==========
 
 Runs s1 and s2 are recorded in ``rpm_slice_s1.rst``.
@@ -91,11 +93,19 @@ Runs s7 and e10 are release 1.3, recorded in ``spares_1.rst``: the spare cells p
 of s6 and e9 with every other cell in place, the tie nets routed, and the top's abstract opened
 on the bus stripes. Their WNS and hold come from their whole sign-off runs.
 
+Runs s8 and e11 are the 1.2 GHz grade of release 1.4, both levels laid out again from synthesis at
+833 ps, recorded in ``grade_1200_2.rst`` with the attempts that led to them. Their WNS and hold
+come from their whole sign-off runs. The slack of release 1.3's layouts at 833 ps by class of path,
+measured before any of it, is in ``grade_1200_1.rst``, and the grade's testbench cases in
+``grade_1200_3.rst``.
+
 ``signoff.csv`` is written by the sign-off command's ``--record`` option: the slice's rows by the
 whole run of s5, the top's by the whole run of e8, and the rows of the two ECO configurations
 (rpm_slice_learn_wait, rpm_engine_learn_wait) by the whole runs of s6 and e9, and those of
-release 1.3 (rpm_slice_spares, rpm_engine_spares) by the whole runs of s7 and e10.
+release 1.3 (rpm_slice_spares, rpm_engine_spares) by the whole runs of s7 and e10, and those of
+the grade (rpm_slice_1200, rpm_engine_1200) by the whole runs of s8 and e11.
 
 ``make signoff`` on a clean checkout is recorded in ``release_1.rst`` and ``release_2.rst``, and
 ``make release`` in ``release_3.rst`` (release 1.0), ``release_4.rst`` (release 1.1) and
-``release_5.rst`` (release 1.2) and ``release_6.rst`` (release 1.3).
+``release_5.rst`` (release 1.2) and ``release_6.rst`` (release 1.3), and ``make release-1200``
+in ``release_7.rst`` (release 1.4).

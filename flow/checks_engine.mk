@@ -12,7 +12,8 @@ check-engine: $(BUILD)/rpm_engine/final.def
 	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef --abstract $(BUILD)/rpm_engine/views/rpm_engine.lef \
 	  --pending $(CHECK_ENGINE_PENDING)
 
-# The bad case has u_slice3 upright, wide channels (12 um with the first outline), an SLVT cell, and M6 and M8 wires where they may not run.
+# Each case names its abstract, since the script's default is the base build's, which a release of
+# a later layout need not build. The bad case has u_slice3 upright, wide channels (12 um with the first outline), an SLVT cell, and M6 and M8 wires where they may not run.
 # With its north row lowered, the spine leaves no M4 track beside the chain map. A wire of the slice
 # on the middle bus stripe shows at all four instances, and an abstract without M6 obstruction opens
 # M6 off the stripes. The abstract of release 1.2 stops its openings at the stripes, and a router
@@ -23,7 +24,8 @@ BUS_RELEASE_ABSTRACT ?= views/release-1.2/rpm_engine.lef
 
 check-engine-fails:
 	@! $(PYTHON) scripts/check_engine.py tests/cases/check_engine_bad.def --slice-def $(BUILD)/rpm_slice/final.def \
-	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef > $(BUILD)/check_engine_bad.out
+	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef --abstract $(BUILD)/rpm_engine/views/rpm_engine.lef \
+	  > $(BUILD)/check_engine_bad.out
 	@grep -q "FAIL orientation: u_slice3 is R0, required MX" $(BUILD)/check_engine_bad.out
 	@grep -q "FAIL channels: north channel .* um, limit 10.0 um" $(BUILD)/check_engine_bad.out
 	@grep -q "FAIL slvt_share: top 50.00% SLVT" $(BUILD)/check_engine_bad.out
@@ -31,7 +33,8 @@ check-engine-fails:
 	@grep -q "FAIL m6_over_slices: 2 top signal shapes on M6" $(BUILD)/check_engine_bad.out
 	@sed 's/ 176040 ) N ;/ 130000 ) N ;/' tests/cases/check_engine_bad.def > $(BUILD)/check_engine_low.def
 	@! $(PYTHON) scripts/check_engine.py $(BUILD)/check_engine_low.def --slice-def $(BUILD)/rpm_slice/final.def \
-	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef > $(BUILD)/check_engine_low.out
+	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef --abstract $(BUILD)/rpm_engine/views/rpm_engine.lef \
+	  > $(BUILD)/check_engine_low.out
 	@grep -q "FAIL channels: 0.000 um of M4 beside the chain map gives 0 tracks for 1 fwd_in and rev_out wires" \
 	  $(BUILD)/check_engine_low.out
 	@$(PYTHON) -c "import sys; t = open(sys.argv[1]).read(); i = t.index('+ ROUTED ', t.index('\nNETS ')); \

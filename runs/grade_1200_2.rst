@@ -69,7 +69,7 @@ slice static drop, VDD and VSS       0.44%, 0.39%        0.47%, 0.42% est.  0.25
 top static drop, VDD and VSS         1.38%, 1.51%        1.47%, 1.61% est.  1.48%, 1.61%
 worst instance at 1.25 x storm       2.16% u_slice2 VSS  2.30% estimate     2.05% u_slice2 VSS
 slice cell area                      2,404 um2           as released        2,437 um2
-slice utilization (own check)        53.8%               as released        54.2%
+slice utilization (own check)        53.8%               as released        54.5%
 usable tracks, each whole stripe     34                  as released        34 (own abstract)
 ===================================  ==================  =================  ==================
 

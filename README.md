@@ -1,7 +1,7 @@
 # Bajada-RPM
 
 Bajada-RPM is the chain-termination and reverse-path mapping engine of a service-chaining gateway,
-hardened in ASAP7 at 1.125 GHz. Forward descriptors arrive with a Network Service Header (RFC 8300).
+hardened in ASAP7 at 1.125 GHz and, as release 1.4, at a 1.2 GHz speed grade on the same floorplan. Forward descriptors arrive with a Network Service Header (RFC 8300).
 The engine strips it, forms the reverse key from the inner IPv4 5-tuple and the VRF, and learns a
 binding to the reverse service path. Return descriptors look that key up and leave with a new header
 in front, so that they re-enter the same chain in reverse. The top level, rpm_engine, holds both
@@ -19,8 +19,69 @@ the project's own scripts, which are listed in the specification's section on ve
 
 ## Status
 
-Release 1.3 is commit 7a14d88, and later commits change only documents, records and the tool
-layer's notes. It changes no function: rtl/, eco/learn_wait, the testbench and the constraints are
+Release 1.4 is commit e42db6f: the engine at a faster speed grade, core_clk at 1.2 GHz (833 ps),
+on release 1.3's floorplan. Its function is release 1.2's, and its die, slice outline, places and
+orientations, macro places, pins and pin order at both levels, bump offset and bus openings are
+release 1.3's, so a chip can take either grade into the same floorplan. Release 1.3 stays as
+released: `make release` still builds it, and its final DEF and GDS at both levels rebuild
+byte-identical from this tree (`make check-release-1.3`).
+
+* Measured first (`runs/grade_1200_1.rst`): release 1.3's layouts at 833 ps miss by 19.7 ps in the
+  slice, on the pending table's age compare (15 endpoints, all in one cone), and by 3.1 ps at the
+  top, on the hit counter. Every crossing between the levels keeps over 60 ps.
+* Both levels laid out again from synthesis at 833 ps with release 1.3's rules
+  (`flow/grade_1200.mk`, settings in `flow/rpm_slice_1200` and `flow/rpm_engine_1200`), runs s8 and
+  e11 (`runs/grade_1200_2.rst`). Synthesis and repair at 833 ps closed the compare with no RTL
+  change. The grade takes release 1.3's pins from its DEFs, keeps the top's M6 wiring out of
+  release 1.3's openings, and swaps SLVT cells with 15 ps to spare back to LVT on the routed slice
+  (28.5% to 22%).
+* The top's spare clusters are centred on its logic cells (E1): clusters serving under 1% of them
+  fall from 8 to 1, and the mean distance from a logic cell to a cluster from 10.9 to 7.9 um.
+* The grade has its own testbench cases (`runs/grade_1200_3.rst`). Two of the planted faults slipped
+  through at 833 ps because the cases are cycle-exact and the register accesses on fab_clk take
+  more core cycles. The patches in `eco/grade_1200` retime those two scenarios in a copy for the
+  faster clock, and every fault is caught again.
+
+| Target (specification), 1.2 GHz grade | Measured | Run, commit |
+|---|---|---|
+| Core clock 1.2 GHz (833 ps) at SS, slice | setup slack +25.3 ps | s8 sign-off, c60635e |
+| Hold at FF, slice | +8.7 ps | s8 sign-off, c60635e |
+| Core clock at SS, top | setup slack +22.3 ps | e11 sign-off, c60635e |
+| Hold at FF, top | +2.4 ps | e11 sign-off, c60635e |
+| Flat timing across the hierarchy | func SS +22.1 ps, hold +22.3 ps at SS and +4.4 ps at FF; shift met | s8, e11, `make grade-1200-checks` |
+| Port budgets as at 1.125 GHz, scan 250 ps | in both levels' SDC and the hand-off SDC files at 833 ps | e11 sign-off, `make grade-1200-checks` |
+| SLVT at most 25% of instances | slice 21.78%, top 0%, engine 15.50% | s8, e11, `make check-engine-1200` |
+| Outline, pins, pin order, die as release 1.3 | frozen check against release 1.3's DEFs passes at both levels | s8 and e11 sign-off |
+| 54% slice utilization, channels at most 10 um | 54.5%, 9.948 um | `make grade-1200-checks` |
+| 32 usable tracks on each whole bus stripe | 34 against the grade's abstract; no grade shape in release 1.3's openings | `make check-engine-1200` |
+| Static IR, slice share 0.6% at storm power | VDD 0.25%, VSS 0.20% | s8 sign-off |
+| Static IR, top share 1.8% at storm power | VDD 1.48%, VSS 1.61% | e11 sign-off |
+| Static IR at most 3% per rail at 1.25 x storm, each instance | worst 2.05% (u_slice2, VSS) | e11, `make grade-1200-checks` |
+| Reverse latency at most 12 cycles (10.0 ns) | 10 cycles (8.33 ns) | test=latency, s8 and e11 |
+| One forward and one reverse descriptor a cycle | 2,400 and 2,400 in 2,400 cycles | test=workload, s8 and e11 |
+| Hot slice goals of release 1.2 | 0.188 forward, 0.917 reverse | test=hot_slice, s8 and e11 |
+| Spares as in release 1.3 | 200 in 20 clusters (1.42% of 14,111), 320 in 32 (1.42% of 22,467) | `make grade-1200-checks` |
+| Hold buffers no more than release 1.3's | slice 1,356 (1,258), top 2,582 (2,687); the slice's rise is explained in its record | s8, e11 |
+| Power at storm | slice 55.15 mW, engine 277.5 mW (estimates 54.9 and 277.0) | s8 and e11 sign-off |
+
+`make release-1200` on a clean checkout of e42db6f signs off both levels with the release bars
+(SIGNOFF PASS, 31 and 33 checks, record included), and the pending list is empty. Its own checks
+stopped at a failing case that read the base build's abstract, fixed in 6694e7b, after which
+`make grade-1200-checks` and `make handoff-1200` (25 views) passed on the same clone
+(`runs/release_7.rst`). A whole new release run on 6694e7b was not finished.
+
+Open in release 1.4: the top's hold at FF is +2.4 ps (6.4 in release 1.3), the slice has 98
+more hold buffers than release 1.3, the worst distance from a top logic cell to a spare cluster
+rose to 50 um at the east ports' repair buffers, and the retimed cases catch their faults at one
+point of each scenario. As before, no chip router has been run on either abstract, and the SRAM
+figures rest on typical-only views.
+
+![Top floorplan of the grade, run e11](runs/rpm_engine_1200_layout.png)
+
+Release 1.3 is the hand-off at 1.125 GHz, described below.
+
+Release 1.3 is commit 7a14d88, and later commits up to 0c838ee changed only documents, records
+and the tool layer's notes. It changes no function: rtl/, eco/learn_wait, the testbench and the constraints are
 those of release 1.2, and make still rebuilds releases 1.1 and 1.2 first. It does what a chip team
 asks of a block before taking it in, for findings C1, C3 and D1 to D3 of `doc/design_review.rst`.
 
@@ -155,13 +216,13 @@ blockages.
 | tb/, refmodel/, tests/cases/ | testbench, reference model and the cases it generates |
 | murphi/ | protocol models of learns and lookups (`make model`) |
 | constraints/ | SDC per level and mode |
-| flow/, scripts/ | layout flow per level (Tcl, one script per stage), the ECO stages of release 1.2 (`flow/learn_wait.mk`), the spare stages of release 1.3 (`flow/spares.mk`) and analysis scripts |
-| eco/ | the RTL and testbench patches of release 1.2, applied to a copy of the sources |
+| flow/, scripts/ | layout flow per level (Tcl, one script per stage), the ECO stages of release 1.2 (`flow/learn_wait.mk`), the spare stages of release 1.3 (`flow/spares.mk`), the 1.2 GHz grade's settings and rules (`flow/*_1200`, `flow/grade_1200.mk`) and analysis scripts |
+| eco/ | the RTL and testbench patches of release 1.2, and the grade's testbench and case patches, applied to a copy of the sources |
 | tools/ | the tool layer: make include, synthesis script, versions and which tool runs each step |
-| signoff/, designs/ | sign-off configurations (releases 1.1, 1.2 and 1.3), locked limits and open items (`pending`, and `pending-1.2` for the own checks of releases 1.1 and 1.2) |
+| signoff/, designs/ | sign-off configurations (releases 1.1 to 1.3 and the 1.2 GHz grade), locked limits and open items (`pending`, and `pending-1.2` for the own checks of releases 1.1 and 1.2) |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | table of runs and a record of each run that decided something |
-| views/ | the engine's abstract and timing models of release 1.3 (`make release-views`), and those of releases 1.1 and 1.2 in views/release-1.2 |
+| views/ | the engine's abstract and timing models of release 1.3 (`make release-views`), those of the grade in views/release-1.4 (`make release-views-1200`), and those of releases 1.1 and 1.2 in views/release-1.2 |
 | tests/faults/ | deliberate bugs that sign-off's faults check plants, one for each serious review finding |
 
 ## Building and testing
@@ -171,8 +232,8 @@ The test command is
     make ci
 
 which `.ci/run` calls from an empty HOME. It runs the function checks of both levels (lock, design,
-testbench, coverage, mutants), as released in 1.1 and in release 1.3, whose patched copy of the
-sources is that of release 1.2, the slice's flow through placement with its equivalence proof and
+testbench, coverage, mutants), as released in 1.1, in release 1.3, whose patched copy of the
+sources is that of release 1.2, and in the 1.2 GHz grade with its own cases, the slice's flow through placement with its equivalence proof and
 its floorplan check, the early sign-off of both levels, and the check of the IR feed points
 against the top's grid.
 
@@ -190,6 +251,15 @@ sign off the databases of release 1.1. Their own checks stay runnable (`make lea
 for release 1.2), and their check-engine lists the bus count of their abstract as open in
 `signoff/pending-1.2`. `make bench` and `make model` run the testbench and the protocol models on
 `rtl/`.
+
+`make signoff-1200` builds release 1.3 where the grade's frozen tables need it, lays out both
+levels of the grade (`make grade-1200`, in `build/grade_1200`), runs the whole sign-off of its
+slice and then of its top, and then the own checks on its layouts (`make grade-1200-checks`: those
+of release 1.3 on the grade's constraints, the bus check against the grade's abstract and release
+1.3's committed one, the spare checks, the spare distances, and `make check-release-1.3`).
+`make release-1200` runs the same with the release bars, and `make handoff-1200` collects the
+grade's views in `build/handoff_1200`, with hand-off SDC files at 833 ps. `make
+grade-1200-measure` times release 1.3's layouts at the grade's clock by class of path.
 
 After `make signoff`, `make handoff` collects the views of release 1.3 for the chip in
 `build/handoff` with a MANIFEST that names the ECO of release 1.2 and the changes of release 1.3,

@@ -16,8 +16,9 @@ script's default abstract under ``build/rpm_engine/views``. A clean release of t
 build the base top's views, so that file was missing and the failing case could not run. Commit
 6694e7b names the abstract in each case. On the same clone, updated to 6694e7b,
 ``make grade-1200-checks`` passed every own check, and ``make handoff-1200`` collected 25 views
-with a MANIFEST that names the grade and its interface as release 1.3's. A whole new run of
-``make release-1200`` on 6694e7b was started and stopped unfinished, so the release bars were
+with a MANIFEST that names the grade and its interface as release 1.3's. ``make check-release-1.3`` on the same clone then found release 1.3's final DEF and GDS of both
+levels byte-identical to its release run. It is not part of ``make grade-1200-checks``. A whole new
+run of ``make release-1200`` on 6694e7b was started and stopped unfinished, so the release bars were
 last judged on e42db6f and the own checks on 6694e7b.
 
 Check lines
@@ -49,5 +50,4 @@ Check lines
    check_engine: PASS
    func SS wns_ps 22.1 tns_ps 0.0 hold_ps 22.3
    func FF wns_ps 160.8 tns_ps 0.0 hold_ps 4.4
-   check-release-1.3: the final DEF and GDS of both levels of release 1.3 rebuild byte-identical
    handoff: 25 views in build/handoff_1200, listed in build/handoff_1200/MANIFEST

@@ -256,7 +256,8 @@ for release 1.2), and their check-engine lists the bus count of their abstract a
 levels of the grade (`make grade-1200`, in `build/grade_1200`), runs the whole sign-off of its
 slice and then of its top, and then the own checks on its layouts (`make grade-1200-checks`: those
 of release 1.3 on the grade's constraints, the bus check against the grade's abstract and release
-1.3's committed one, the spare checks, the spare distances, and `make check-release-1.3`).
+1.3's committed one, the spare checks and the spare distances). `make check-release-1.3` compares release 1.3's
+rebuilt final layouts with its release run.
 `make release-1200` runs the same with the release bars, and `make handoff-1200` collects the
 grade's views in `build/handoff_1200`, with hand-off SDC files at 833 ps. `make
 grade-1200-measure` times release 1.3's layouts at the grade's clock by class of path.

@@ -15,6 +15,7 @@ include tools/tools.mk
 -include flow/learn_wait.mk
 -include flow/spares.mk
 -include flow/grade_1200.mk
+-include flow/abstract_route.mk
 -include tb/bench.mk
 -include tb/checks.mk
 -include murphi/model.mk
@@ -56,6 +57,7 @@ signoff: route-slice engine-final engine-bumps engine-views learn-wait spares
 	signoff run signoff/rpm_slice_spares.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rpm_engine_spares.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) spares-checks || status=1; \
+	$(MAKE) check-abstract-route || status=1; \
 	exit $$status
 
 # The own checks of releases 1.1 and 1.2 stay runnable (make learn-wait-checks, make $(OWN_CHECKS)),
@@ -78,6 +80,7 @@ signoff-1200: spares grade-1200
 	signoff run signoff/rpm_slice_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rpm_engine_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) grade-1200-checks || status=1; \
+	$(MAKE) check-abstract-route || status=1; \
 	exit $$status
 
 release:

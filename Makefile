@@ -28,16 +28,29 @@ CI_OUT := $(BUILD)/ci
 
 ci: ci-function ci-flow engine-early-synth check-sources check-sources-fails
 
+# The function checks of the six configurations are independent: they run three at a time, each
+# with its own folder, once the patched sources that they read are written.
+CI_FUNCTION_PARTS := ci-function-engine ci-function-slice ci-function-engine-spares ci-function-slice-spares \
+  ci-function-engine-1200 ci-function-slice-1200
+.PHONY: $(CI_FUNCTION_PARTS)
 ci-function: learn-wait-src
+	$(MAKE) grade-1200-src
+	$(MAKE) -j 3 $(CI_FUNCTION_PARTS)
+
+ci-function-engine:
 	signoff run signoff/rpm_engine.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/engine_function
+ci-function-slice:
 	signoff run signoff/rpm_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/slice_function
+ci-function-engine-spares:
 	signoff run signoff/rpm_engine_spares.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(CI_OUT)/engine_spares_function
+ci-function-slice-spares:
 	signoff run signoff/rpm_slice_spares.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_OUT)/slice_spares_function
-	$(MAKE) grade-1200-src
+ci-function-engine-1200:
 	signoff run signoff/rpm_engine_1200.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 	  --out $(CI_OUT)/engine_1200_function
+ci-function-slice-1200:
 	signoff run signoff/rpm_slice_1200.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_OUT)/slice_1200_function
 

@@ -158,11 +158,10 @@ if {![info exists ::env(ROUTE_THROUGH)]} {
 set e1_east [expr {$e1_x + $block_w}]
 # Global routes of the bus, as a chip's bus plan gives them: each bit on its stripe over the
 # engines (M6 over the stripe's opening) and its jog in a column of the narrow gap. The router's
-# own global route of the whole bus, with the bits held to the openings, overflowed on every try:
-# its gcells (0.57 um) are a quarter of an opening, and it gave about 26 bits a stripe where its
-# detailed router fits 34 (run record Abstract routing, section Global routing of the bus). The
-# detailed router routes the bus inside these guides; the ports' stage is globally routed by the
-# router.
+# own global route of the bus, with the bits held to the openings, overflowed from about 26 bits
+# a stripe on: its gcells (0.57 um) are a quarter of an opening, while its detailed router fits 34
+# (run record Abstract routing, section Why the fixture took this form). The detailed router
+# routes the bus inside these guides; the ports' stage is globally routed by the router.
 set guides {}
 proc guide {net rects} {
   set lines [list $net "("]
@@ -397,12 +396,12 @@ if {$stage eq "bus"} {
   set routed [open $out/bus_routed.def]
   set text [read $routed]
   close $routed
-  if {![regexp {\nNETS (\d+) ;\n(.*?)\nEND NETS} $text whole routed_count routed_nets]} {
+  if {![regexp {\nNETS (\d+) ;\n(.*?)\nEND NETS} $text -> routed_count routed_nets]} {
     error "fixture: no NETS in $out/bus_routed.def"
   }
   if {$routed_count != $bus_net_count} { error "fixture: $out/bus_routed.def has $routed_count nets, not $bus_net_count" }
   set vias {}
-  regexp {\n(VIAS \d+ ;\n.*?\nEND VIAS)} $text whole vias
+  regexp {\n(VIAS \d+ ;\n.*?\nEND VIAS)} $text -> vias
   write_fixture_def $out/fixture.def $pins [lrange $nets $bus_net_count end] $routed_nets $routed_count $vias
   read_def $out/fixture.def
   source $platform/openRoad/make_tracks.tcl

@@ -705,3 +705,54 @@ minor finding remained, taken up by the next layout of the top, which is release
        worst distance rises from 22.6 to 50.4 um, at the repair buffers of the east ports, which
        one cluster now serves.
      - fixed in release 1.4
+
+
+Review at release 1.4
+---------------------
+
+Release 1.4 was read as a hand-off, with no flow run and none of its figures reproduced for the
+review. No serious fault was found. Four minor findings: F1 and F2 wait for a later release (a new
+testbench lock and the next layout of the top); F3 and F4 are closed by release 1.5's record and
+CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 24 24 20
+
+   * - No.
+     - Finding
+     - Fix
+     - Test
+     - Status
+   * - F1
+     - The grade's function rests on two cases whose catch depends on one phase of the core and
+       fabric clocks. second2_ager_clears_claimed and second5_payload_reset pass on their faults at
+       833 ps unless retimed, and the retimed cases (eco/grade_1200) catch them only in windows of
+       the walk's start and the reset's wait; the new walk no longer catches its fault at 889 ps,
+       and the locked cases are not run on the grade.
+     - In a release that renews the testbench lock: scenarios that catch their faults at any core
+       period from 0.80 to 0.95 ns, one set of cases for both grades.
+     - The faults run at 889, 833 and one period between.
+     - open: needs the renewed testbench lock
+   * - F2
+     - E1's fix doubled the worst distance to a spare cluster at the top: rebuffer3317 of the east
+       ports stands 50.35 um from its cluster (22.64 um in release 1.3).
+     - At the next layout of the top: centres weighted by the logic cells with a bound on the
+       worst distance, mean at most 8 um and worst at most 25 um.
+     - make spare-distances failing above the bound.
+     - open: release 1.5 changes no layout
+   * - F3
+     - The release bars and the own checks of release 1.4 were judged on different commits
+       (e42db6f and 6694e7b).
+     - The release record is one whole clean run on the release commit.
+     - Release 1.5's record (runs/abstract_route_1.rst, section Release run) is one clean clone of
+       its release commit, with make check-abstract-route, make check-release-1.3, make
+       check-release-1.4 and CI on it.
+     - closed in release 1.5
+   * - F4
+     - CI was at 17.8 of its 20 minutes, so the next check added to it would take it over.
+     - The six function checks run three at a time (make ci-function), and a new check joins CI
+       only with its time measured: make check-abstract-route runs in make release and make
+       release-1200, not in CI.
+     - CI's time on the release commit, in the release record.
+     - closed in release 1.5

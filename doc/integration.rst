@@ -39,10 +39,25 @@ That gap is the channel that the edge ports need. Forward in and reverse out are
 edge, and reverse in and forward out on the east edge, each a 256-bit port with valid and ready.
 Each facing edge thus has about 520 pins for its two ports, and 692 (west) or 558 (east) with
 the side fields (section Pins). The 1,250 wires to two facing edges, about 1,040 of them for the
-ports' data, valid and ready, need a channel of about 40 um on two upright layers at a 64 nm
-pitch. Both gaps hold it, and engines that abutted would leave no room to reach these pins. In the
-350 um case the reserved M6 stripes of the two engines are 50 um apart in y, and the bus between
-them must jog in the gap.
+ports' data, valid and ready, were estimated to need a channel of about 40 um on two upright
+layers at a 64 nm pitch. The router has since routed them from the abstract alone, every pin of
+both facing edges to a point beyond one end of its gap, with the bus across the gap (run record
+Abstract routing, runs r13_32 and r14_32 of ``make check-abstract-route``). At the densest cut of
+the 97.33 um gap 1,271 wires cross on the upright layers: 440 of its 2,704 M3 tracks, 469 of 2,028
+on M5 and 362 of 1,521 on M7. In the 47.33 um gap, where the bus's jogs cross the same cut, 1,538
+cross: 565 of 1,315 on M3, 565 of 986 on M5 and 408 of 740 on M7. Both gaps route with zero
+violations on release 1.3's abstract and the grade's, and engines that abutted would leave no
+room to reach these pins. In the 350 um case the reserved M6 stripes of the two engines are 50 um
+apart in y, and the bus between them must jog in the gap.
+
+The 50 um offset of that case is no multiple of the M4 and M6 pitches (48 and 64 nm), so the
+higher engine's edge pins lie 32 nm (M4) and 16 nm (M6) off a chip grid that holds the lower
+engine's pins on its tracks. A router that reaches a block's pin only on a track, as the one used
+here does, then reaches none of the higher engine's edge pins (692 of its west edge in the
+fixture). The chip's router needs M4 and M6 tracks in the phase of each engine whose pins it
+reaches, as the fixture adds for its edge ports, or must reach a pin off its tracks. The bus is
+best routed before those tracks are added: with M6 tracks in both phases the bus over the
+engines' edges did not route clean.
 
 The spine is 88.29 um, so that the sixth row of bumps (y = 275 um) and its 16 um pads lie wholly
 inside the block, 0.23 um from the north edge.
@@ -228,6 +243,23 @@ or more, and the part stripes 9 and 10 (south) and 11 and 9 (north). Note that t
 origins differ by 50 um in y see the chip's grid 16 nm apart, since 50 um is 781.25 pitches, so a
 bus that passes more than one engine should be planned on the counts at any phase.
 
+The router has routed the bus over three engines placed by the bump rule, reading each released
+abstract alone (run record Abstract routing). On both abstracts it routes the planning count with
+zero violations and every bit on M6 in its stripe's opening over each engine: 32 a whole stripe,
+and 9 and 10 on the south row's part stripes and 11 and 8 on the north row's. The north row's
+upper part stripe is planned on 8, not the 9 given above for any phase: over the engine at the
+other phase, release 1.3's abstract took only 8 of its 9 bits there, and the ninth moved to the
+next whole stripe. At 34 a whole stripe and each abstract's own part-stripe counts, the grade's
+abstract routes clean at both phases, while release 1.3's leaves 5 violations in the bus and one
+at the ports, since at the other phase its north row's whole stripes hold 33. Release 1.2's
+abstract at 34 a whole stripe leaves 2,468 violations in the bus. The router's global stage does
+not hold the bus in the openings: its gcells of 0.57 um are a quarter of an opening, and with the
+bits held to the engines it overflowed from about 26 bits a stripe on. The chip should route the
+bus from its own plan (guides or a bus router) and leave the router's global stage the rest.
+
+Unbuffered, a bus bit across one engine (331 um of M6, repeater to repeater) has an Elmore delay
+of 172 ps on the router's extraction, so the bus needs a repeater in each gap.
+
 The end-of-line, end-of-line keep-out and corner rules of M6 add nothing to these spacings for a
 bus wire that crosses the whole block, because such a wire has no line end or corner inside the
 block and runs alongside every shape of it (run record Bus stripes opened to the real M6 shapes,
@@ -366,7 +398,12 @@ sign-off SDC, and requires every port's worst setup and hold slack to agree with
      - 3,000
 
 An input budget is the time the neighbour may take from the clock edge to the pin, and an output
-budget the time the neighbour needs from the pin to its register, setup included. The minimum
+budget the time the neighbour needs from the pin to its register, setup included. The wire alone
+takes a good part of these outside shares when the neighbour's register sits beyond the gap's
+end: in the routed fixture the longest port wire, from the pin along the gap to a point 69 um
+beyond its end (about 280 um), has an Elmore delay of 231 ps (release 1.3) to 240 ps (the grade),
+against 320 ps for rev_out_* and 355 to 445 ps for the other ports, so such a wire needs a buffer
+near the gap's end. The minimum
 delay of every port is 0, so an input may change from the clock edge on and an output holds
 until the edge. core_rst_n and fab_rst_n must reach the block within one period of their own
 clock.
@@ -422,6 +459,16 @@ GDS) differ from release 1.3's, since both levels were laid out again, and come 
 ``make handoff-1200`` with hand-off SDC files at 833 ps. The function, registers and interface are
 those of release 1.3. The top's hold at FF is +2.4 ps in the grade's sign-off (+6.4 ps in release
 1.3), which is the margin left on the block's own paths.
+
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 changes no view: the abstracts, timing models and layouts of releases 1.3 and 1.4 stay
+as released, and ``make check-release-1.3`` and ``make check-release-1.4`` rebuild them byte for
+byte. It routes the released abstracts with the router, which gave the routed figures of sections
+Placement on the bump array, Bus of the neighbouring engines and Port budgets, and one change of
+plan: the north row's upper part stripe is planned on 8 bits.
 
 
 Changes since release 1.2

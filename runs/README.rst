@@ -99,6 +99,12 @@ come from their whole sign-off runs. The slack of release 1.3's layouts at 833 p
 measured before any of it, is in ``grade_1200_1.rst``, and the grade's testbench cases in
 ``grade_1200_3.rst``.
 
+Release 1.5 routes the released abstracts of releases 1.3 and 1.4 over with the router, in a
+fixture of three engines placed by the bump rule (``make check-abstract-route``): runs r13_32,
+r14_32, r13_34, r14_34, r12_34 and closed, with the attempts that shaped the fixture, are recorded
+in ``abstract_route_1.rst``, with its pictures ``abstract_route_layout.png`` and
+``abstract_route_gap.png``. No layout of the engine changed.
+
 ``signoff.csv`` is written by the sign-off command's ``--record`` option: the slice's rows by the
 whole run of s5, the top's by the whole run of e8, and the rows of the two ECO configurations
 (rpm_slice_learn_wait, rpm_engine_learn_wait) by the whole runs of s6 and e9, and those of

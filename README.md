@@ -19,6 +19,51 @@ the project's own scripts, which are listed in the specification's section on ve
 
 ## Status
 
+Release 1.5 (its commit is named in its release record, `runs/abstract_route_1.rst`) changes no view: the abstracts, timing models and layouts of
+releases 1.3 and 1.4 stay as released, and rebuild byte for byte from this tree (`make
+check-release-1.3`, `make check-release-1.4`). It routes the released abstracts with the router,
+reading them alone, as a chip would before it takes the block in (`make check-abstract-route`,
+`runs/abstract_route_1.rst`): three engines placed by the bump rule, so that both gaps (97.33 and
+47.33 um) are tried, the neighbours' bus on the reserved M6 stripes with its 50 um jog in the narrow
+gap, and every pin of the facing edges through each gap.
+
+* Release 1.3's abstract and the grade's route the bus at the planning count (32 bits a whole
+  stripe, 9, 10, 11 and 8 on the part stripes) and all 2,500 port wires with zero violations, every
+  net connected and every bit on M6 in its stripe's opening over each engine. The grade's also
+  routes 34 bits a whole stripe at both phases of the chip's grid; release 1.3's leaves 5 violations
+  there. Release 1.2's abstract at 34 fails (2,468 violations), as does an abstract with one stripe
+  closed, and the check fails on six planted faults.
+* Found by the router and now in the integration notes: the engine placed 50 um higher has its edge
+  pins 32 nm (M4) and 16 nm (M6) off the chip's grid, which this router cannot reach, so the chip
+  needs M4 and M6 tracks in each engine's phase; the router's global stage cannot hold the bus in
+  the 2.27 um openings (gcells of 0.57 um), so the chip routes the bus from its own plan; release
+  1.3's north row upper part stripe took 8 bits, not 9, at the other phase, so it is planned on 8.
+* Routed use of the gaps at their densest cut: 1,271 wires on the upright layers of the wide gap
+  (20% of their tracks) and 1,538 in the narrow one with the jogs (51%, M5 57%). An unbuffered bus
+  bit across one engine has 172 ps of Elmore wire delay, and the longest port wire, run 69 um past
+  its gap's end, up to 240 ps against an outside share of 320 to 445 ps.
+* CI runs its six function checks three at a time; the new check runs in `make release` and `make
+  release-1200`. The review at release 1.4 (F1 to F4) is in the design review: F3 and F4 are closed
+  by this release's record and CI, F1 and F2 wait for a new testbench lock and the next layout of
+  the top.
+
+| Target (issue of release 1.5) | Measured | Run, commit |
+|---|---|---|
+| Bus at the planning count, release 1.3's abstract | no overflow, 0 violations, 0 open, 0 bus faults | r13_32 |
+| Bus at the planning count, the grade's abstract | no overflow, 0 violations, 0 open, 0 bus faults | r14_32 |
+| Bus at 34 a whole stripe | grade: clean; release 1.3: 5 and 1 violations | r14_34, r13_34 |
+| Both gaps' ports, 1,250 wires each | routed clean in both gaps on both abstracts | r13_32, r14_32 |
+| Failing cases (release 1.2 at 34, closed stripe, six plants) | all fail with their reason | `make check-abstract-route` |
+| Releases 1.3 and 1.4 rebuild as released | final DEF and GDS of both levels byte-identical | `make check-release-1.3`, `make check-release-1.4` |
+| CI within 20 minutes | see the release record | `runs/abstract_route_1.rst` |
+
+Open in release 1.5: the router's global stage does not hold the bus, so the fixture plans it;
+release 1.3's abstract does not route 34 bits a whole stripe at the other phase; F1 and F2 of the
+review at release 1.4 stay open; the fixture has no chip supply grid, cells or other wiring in the
+gaps; and as before the SRAM figures rest on typical-only views.
+
+![Routed fixture on M6, run r13_32](runs/abstract_route_layout.png)
+
 Release 1.4 is commit e42db6f: the engine at a faster speed grade, core_clk at 1.2 GHz (833 ps),
 on release 1.3's floorplan. Its function is release 1.2's, and its die, slice outline, places and
 orientations, macro places, pins and pin order at both levels, bump offset and bus openings are
@@ -73,8 +118,8 @@ stopped at a failing case that read the base build's abstract, fixed in 6694e7b,
 Open in release 1.4: the top's hold at FF is +2.4 ps (6.4 in release 1.3), the slice has 98
 more hold buffers than release 1.3, the worst distance from a top logic cell to a spare cluster
 rose to 50 um at the east ports' repair buffers, and the retimed cases catch their faults at one
-point of each scenario. As before, no chip router has been run on either abstract, and the SRAM
-figures rest on typical-only views.
+point of each scenario. The SRAM figures rest on typical-only views. Release 1.5 routes both
+abstracts with the router.
 
 ![Top floorplan of the grade, run e11](runs/rpm_engine_1200_layout.png)
 
@@ -232,7 +277,7 @@ The test command is
     make ci
 
 which `.ci/run` calls from an empty HOME. It runs the function checks of both levels (lock, design,
-testbench, coverage, mutants), as released in 1.1, in release 1.3, whose patched copy of the
+testbench, coverage, mutants), three configurations at a time, as released in 1.1, in release 1.3, whose patched copy of the
 sources is that of release 1.2, and in the 1.2 GHz grade with its own cases, the slice's flow through placement with its equivalence proof and
 its floorplan check, the early sign-off of both levels, and the check of the IR feed points
 against the top's grid.
@@ -257,7 +302,11 @@ levels of the grade (`make grade-1200`, in `build/grade_1200`), runs the whole s
 slice and then of its top, and then the own checks on its layouts (`make grade-1200-checks`: those
 of release 1.3 on the grade's constraints, the bus check against the grade's abstract and release
 1.3's committed one, the spare checks and the spare distances). `make check-release-1.3` compares release 1.3's
-rebuilt final layouts with its release run.
+rebuilt final layouts with its release run, and `make check-release-1.4` the grade's with its sums
+and its released views. `make check-abstract-route` routes the released abstracts of releases 1.3
+and 1.4 over with the router (release 1.5, `flow/abstract_route.mk`), from the committed views
+alone; `make release` and `make release-1200` run it too, and `make abstract-route-picture` draws
+its pictures.
 `make release-1200` runs the same with the release bars, and `make handoff-1200` collects the
 grade's views in `build/handoff_1200`, with hand-off SDC files at 833 ps. `make
 grade-1200-measure` times release 1.3's layouts at the grade's clock by class of path.

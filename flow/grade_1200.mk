@@ -179,6 +179,7 @@ release-1.3-sums:
 	@cat $(R13_SUMS)
 
 check-release-1.3: spares
+	@mkdir -p $(G12_DIR)
 	@cd $(BUILD) && sha256sum -c $(abspath $(R13_SUMS)) > $(abspath $(G12_DIR))/release_1.3.out 2>&1; \
 	  status=$$?; cat $(abspath $(G12_DIR))/release_1.3.out; \
 	  test $$status = 0 && test "$$(grep -c ': OK$$' $(abspath $(G12_DIR))/release_1.3.out)" = 4 \
@@ -213,6 +214,7 @@ release-1.4-sums: grade-1200
 	@cat $(R14_SUMS)
 
 check-release-1.4: grade-1200
+	@mkdir -p $(G12_DIR)
 	@status=0; \
 	for view in $(R14_VIEWS); do \
 	  cmp -s $(G12_DIR)/rpm_engine/views/$$view views/release-1.4/$$view \

@@ -251,7 +251,9 @@ upper part stripe is planned on 8, not the 9 given above for any phase: over the
 other phase, release 1.3's abstract took only 8 of its 9 bits there, and the ninth moved to the
 next whole stripe. At 34 a whole stripe and each abstract's own part-stripe counts, the grade's
 abstract routes clean at both phases, while release 1.3's leaves 5 violations in the bus and one
-at the ports, since at the other phase its north row's whole stripes hold 33. Release 1.2's
+at the ports: its north row's upper part stripe took 9 of its 10 bits over the engine in the
+block's own phase, and the next whole stripe one more than its 34 (a short), and four end-of-line
+keep-outs stand at the fixture's own pin columns. Release 1.2's
 abstract at 34 a whole stripe leaves 2,468 violations in the bus. The router's global stage does
 not hold the bus in the openings: its gcells of 0.57 um are a quarter of an opening, and with the
 bits held to the engines it overflowed from about 26 bits a stripe on. The chip should route the

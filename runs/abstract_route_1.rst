@@ -8,8 +8,9 @@ gaps that the integration notes' bump rule allows. It reads the abstracts alone
 for the failing case, ``views/release-1.2/rpm_engine.lef``), never a DEF or database of either
 level. ``make check-abstract-route`` builds the fixture (``flow/abstract_route/fixture.tcl``),
 routes it with the router at four threads, and checks it (``scripts/abstract_route.py``). The
-figures below come from that target on commit 537e4f0 in the working build, and the pictures from
-``make abstract-route-picture`` on the same runs. No view of the engine changed.
+figures below come from that target on commit 537e4f0 in the working build, equal to those of the
+release run (section Release run), and the pictures from ``make abstract-route-picture`` on the
+same runs. No view of the engine changed.
 
 The fixture
 -----------
@@ -103,12 +104,15 @@ closed   1.3, stripe 8 closed      32        no ovfl. 1,260,     0           145
 ======== ========================= ========= ======== ========== ============ ========= ====== ======
 
 The global route column is the ports' stage; the bus's global routes are the plan. In r13_32,
-r14_32 and r14_34 every stripe carries exactly its planned bits over each engine. In r13_34 the
-north row's last whole stripe took one bit too many over e1 (35) and its upper part stripe one too
-few (9 of 10), the bus kept 5 violations (4 end-of-line keep-outs, 1 short) and the ports 1 short,
-so extraction refused the layout. At e2's phase release 1.3's north whole stripes hold 33, as the
-notes give, and the fixture leaves the 34th bit of those stripes in the narrow gap, where its jog
-ends at the gap's north end. Where each of the six violations stands was not read further.
+r14_32 and r14_34 every stripe carries exactly its planned bits over each engine. At e2's phase
+release 1.3's north whole stripes hold 33, as the notes give, so r13_34 leaves the 34th bit of
+those 11 stripes and one of the upper part stripe's (13 in all) in the narrow gap, where its jog
+ends beyond the gap's north end. Even so, over e1, in the block's own phase, the north row's upper
+part stripe took 9 of its 10 bits and the whole stripe below it 35: two of its bits share a track
+across e1 (a short, x 419.08 to 722.00 um), as in r13_32, where the same part stripe took one bit
+fewer over e2. The other four violations of the bus are end-of-line keep-outs at the fixture's own
+pin columns (2 um east of e1, and the die's east edge), where 34 pins stand on neighbouring
+tracks; the ports kept one short. Extraction refused the layout.
 
 Failing cases
 -------------
@@ -179,12 +183,57 @@ pins at the die's edges. ``abstract_route_gap.png`` shows the narrow gap on M2 t
 columns between e1's stripes (left) and e2's (right), 50 um higher, and the ports' wires running
 south past them.
 
+Release run
+-----------
+
+Release 1.5 is commit 6245b04. On a fresh clone of it beside the locked limits, with an empty
+build folder, ``make check-abstract-route check-release-1.3 check-release-1.3-fails
+check-release-1.4 check-release-1.4-fails`` ran in one go at four threads and passed in 16
+minutes:
+
+.. code-block:: text
+
+   check-abstract-route: r12_34 fails, as it should
+   check-abstract-route: closed fails, as it should
+   abstract-route: the check fails on a planted violation (routing violations), as it should
+   abstract-route: the check fails on a planted open (nets not connected), as it should
+   abstract-route: the check fails on a planted off-opening (M6 off the openings), as it should
+   abstract-route: the check fails on a planted via-inside (via VIA56 inside e0), as it should
+   abstract-route: the check fails on a planted missing-report (drt_ports.rpt: missing), as it should
+   abstract-route: the check fails on a planted unparsed-report (drt_bus.rpt: unparsed line), as it should
+   check-abstract-route: PASS (figures in build/abstract_route/summary.txt)
+   check-release-1.3: the final DEF and GDS of both levels of release 1.3 rebuild byte-identical
+   check-release-1.3 fails on a slice DEF one row shorter, as it should
+   check-release-1.4: the grade's views, and its final DEF and GDS of both levels, rebuild byte-identical
+   check-release-1.4 fails on a top DEF 0.23 um shorter, as it should
+
+Its routed DEFs of all six runs equal those of the working build above byte for byte, and its
+summary equals that build's but for the run times, so the figures of this record are the release
+run's. CI (``.ci/run``) on another fresh clone of 6245b04 passed in 9 minutes 57 seconds, beside
+the release run (10 minutes 10 seconds on 537e4f0, 17.8 minutes at release 1.4).
+
+The first such run, on 52775d9, stopped at ``make check-release-1.3``: on a clean build that
+holds release 1.3 but not the grade, the check had no folder to write its result into. 6245b04
+makes the folder, and the whole run was done again on it. Release 1.5's documents are in 52775d9
+and its records in the commits after 6245b04, which change nothing else.
+
 Open
 ----
 
 * The router's global stage cannot hold the bus in the openings; the fixture's plan does. A chip
   that global-routes the bus with this router would see overflow and bits off their stripes.
-* Release 1.3's abstract does not route 34 bits a whole stripe with e2 at the other phase; the
-  grade's does.
+* Release 1.3's abstract does not route 34 bits a whole stripe with its part stripes' own counts
+  (r13_34); the grade's does. Why the north row's upper part stripe of release 1.3 takes one bit
+  fewer than its usable tracks, at either phase, was not found.
+* At 34 bits a stripe the fixture's pin columns, on neighbouring tracks, give end-of-line
+  keep-outs of their own (r13_34); the pins were not staggered.
+* The engine 50 um higher cannot have its edge pins on the chip's grid in either phase of the
+  other, since 50 um is no multiple of the M4 and M6 pitches. This is the bump rule's, not a fault
+  that the block can mend in its abstract: pins that hold a track at any phase would need to be
+  0.16 um tall on M6 and 0.12 um on M4 (the layers' width tables allow no size between), at a
+  pitch of about 0.23 and 0.19 um, twice the present one, so the west edge's 692 pins would take
+  most of the spine's 88 um, and the change would move the pins that releases 1.3 and 1.4 freeze
+  and that chip floorplans of both hold. The notes tell the chip to add tracks in each engine's
+  phase instead; a later release could weigh taller pins.
 * The fixture holds no supply grid of the chip in the gaps, no other chip wiring, and no cell: the
   repeaters are pins.

@@ -19,7 +19,7 @@ the project's own scripts, which are listed in the specification's section on ve
 
 ## Status
 
-Release 1.5 (its commit is named in its release record, `runs/abstract_route_1.rst`) changes no view: the abstracts, timing models and layouts of
+Release 1.5 is commit 6245b04 (documents in 52775d9, records after it). It changes no view: the abstracts, timing models and layouts of
 releases 1.3 and 1.4 stay as released, and rebuild byte for byte from this tree (`make
 check-release-1.3`, `make check-release-1.4`). It routes the released abstracts with the router,
 reading them alone, as a chip would before it takes the block in (`make check-abstract-route`,
@@ -27,6 +27,9 @@ reading them alone, as a chip would before it takes the block in (`make check-ab
 47.33 um) are tried, the neighbours' bus on the reserved M6 stripes with its 50 um jog in the narrow
 gap, and every pin of the facing edges through each gap.
 
+* `make check-abstract-route`, `make check-release-1.3` and `make check-release-1.4` with their
+  failing cases passed in one clean run of 6245b04 (16 minutes), whose routed results equal the
+  working build's byte for byte (`runs/abstract_route_1.rst`, section Release run).
 * Release 1.3's abstract and the grade's route the bus at the planning count (32 bits a whole
   stripe, 9, 10, 11 and 8 on the part stripes) and all 2,500 port wires with zero violations, every
   net connected and every bit on M6 in its stripe's opening over each engine. The grade's also
@@ -49,13 +52,13 @@ gap, and every pin of the facing edges through each gap.
 
 | Target (issue of release 1.5) | Measured | Run, commit |
 |---|---|---|
-| Bus at the planning count, release 1.3's abstract | no overflow, 0 violations, 0 open, 0 bus faults | r13_32 |
-| Bus at the planning count, the grade's abstract | no overflow, 0 violations, 0 open, 0 bus faults | r14_32 |
+| Bus at the planning count, release 1.3's abstract | no overflow, 0 violations, 0 open, 0 bus faults | r13_32, 6245b04 |
+| Bus at the planning count, the grade's abstract | no overflow, 0 violations, 0 open, 0 bus faults | r14_32, 6245b04 |
 | Bus at 34 a whole stripe | grade: clean; release 1.3: 5 and 1 violations | r14_34, r13_34 |
 | Both gaps' ports, 1,250 wires each | routed clean in both gaps on both abstracts | r13_32, r14_32 |
 | Failing cases (release 1.2 at 34, closed stripe, six plants) | all fail with their reason | `make check-abstract-route` |
 | Releases 1.3 and 1.4 rebuild as released | final DEF and GDS of both levels byte-identical | `make check-release-1.3`, `make check-release-1.4` |
-| CI within 20 minutes | see the release record | `runs/abstract_route_1.rst` |
+| CI within 20 minutes | 9 min 57 s on a fresh clone (17.8 min at release 1.4) | `.ci/run`, 6245b04 |
 
 Open in release 1.5: the router's global stage does not hold the bus, so the fixture plans it;
 release 1.3's abstract does not route 34 bits a whole stripe at the other phase; F1 and F2 of the

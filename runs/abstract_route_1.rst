@@ -53,7 +53,7 @@ last form.
 1. One net per bit from the die's west edge to its east edge across all three engines, bus and
    ports in one stage. The router's global route overflowed over the engines (13,737 gcells at
    32 bits a stripe, and still at 14), and the detailed router stopped on e2's edge pins with no
-   access point for all 692 of its west edge (DRT-0073: pins on no track of their layer). Cause of
+   access point for all 692 of its west edge (pins on no track of their layer; tools/log_excerpts.rst). Cause of
    the second: 50 um is no multiple of the M4 and M6 pitches, so e2's pins lie 32 nm (M4) and
    16 nm (M6) off the grid that holds e0's and e1's on its tracks. With e2 at the same height the
    bus alone routed with zero violations at 32 bits a stripe (its global route two gcell edges

@@ -50,7 +50,7 @@ gap, and every pin of the facing edges through each gap.
   by this release's record and CI, F1 and F2 wait for a new testbench lock and the next layout of
   the top.
 
-| Target (issue of release 1.5) | Measured | Run, commit |
+| Target (release 1.5) | Measured | Run, commit |
 |---|---|---|
 | Bus at the planning count, release 1.3's abstract | no overflow, 0 violations, 0 open, 0 bus faults | r13_32, 6245b04 |
 | Bus at the planning count, the grade's abstract | no overflow, 0 violations, 0 open, 0 bus faults | r14_32, 6245b04 |

@@ -6,9 +6,11 @@ check RUN: reads the fixture's plan, the router's stage summaries and violation 
 DEF and its SPEF, the abstract and the technology LEF. It fails on a global route with overflow, on
 any violation left by the detailed router, on a net whose pins the routed metal does not join, on a
 bus wire off M6 or off an opening over an engine, on a via inside an engine's outline on a bus net,
-on a bus net that does not cross an engine that it must cross in an opening, and on any missing or
-unparsed input. It writes RUN/check.txt with the figures of the record: the tracks used in each gap
-by layer against those there, the tracks used on each stripe over each engine, and the wire delays.
+on a bus net that does not cross an engine that it must cross in an opening, on an engine's signal
+pin that is in no net or off the chip's tracks, and on any missing or unparsed input. It writes
+RUN/check.txt with the figures of the record: the pins of each engine by edge and layer (off the
+tracks, not connected), the tracks used in each gap by layer against those there, the tracks used
+on each stripe over each engine, and the wire delays.
 
 close-stripe LEF OUT: a copy of an abstract with one whole stripe's opening closed on M6.
 plant RUN OUT CASE: a copy of a checked run with one fault planted, for the check's failing cases.
@@ -81,7 +83,10 @@ def read_abstract(path):
         raise Fault(f"{path}: no SIZE")
     width, height = nm(size.group(1)), nm(size.group(2))
     pins = {}
+    supplies = set()
     for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.S | re.M):
+        if re.search(r"^\s*USE (POWER|GROUND) ;", body, re.M):
+            supplies.add(name)
         shapes = []
         layer = None
         for line in body.split("\n"):
@@ -114,7 +119,7 @@ def read_abstract(path):
         reach = max(reach, high)
     if reach < height:
         openings.append((reach, height))
-    return {"width": width, "height": height, "pins": pins, "openings": openings}
+    return {"width": width, "height": height, "pins": pins, "supplies": supplies, "openings": openings}
 
 
 # Routed DEF: components, pins, nets with their wiring
@@ -311,7 +316,7 @@ def connected(pin_shapes, shapes, cuts):
 
 
 def read_plan(path):
-    plan = {"engines": {}, "stripes": [], "gaps": []}
+    plan = {"engines": {}, "stripes": [], "gaps": [], "edges": {}}
     for line in read_text(path).split("\n"):
         fields = line.split()
         if not fields:
@@ -326,12 +331,16 @@ def read_plan(path):
         elif fields[0] == "gap":
             plan["gaps"].append({"name": fields[1], "left": fields[2], "right": fields[3], "end": fields[4],
                                  "x0": nm(fields[5]), "x1": nm(fields[6]), "pins": int(fields[7]) + int(fields[8])})
-        elif fields[0] in ("abstract", "die_um", "exits", "nets"):
+        elif fields[0] == "edge":
+            plan["edges"][fields[1]] = (int(fields[2]), int(fields[3]))
+        elif fields[0] in ("abstract", "die_um", "exits", "nets", "placement"):
             plan[fields[0]] = fields[1:]
         else:
             raise Fault(f"{path}: unparsed line: {line}")
     if len(plan["engines"]) != 3 or not plan["stripes"]:
         raise Fault(f"{path}: no engines or stripes")
+    if sorted(plan["edges"]) != ["east", "north", "south", "west"] or "placement" not in plan:
+        raise Fault(f"{path}: not every edge or no placement")
     return plan
 
 
@@ -341,20 +350,23 @@ def read_summary(path):
         if not line.strip():
             continue
         key, _, value = line.partition(" ")
-        if key not in ("global_route", "global_route_seconds", "detailed_route_seconds", "detailed_route_calls", "extraction"):
+        if key not in ("global_route", "global_route_seconds", "detailed_route_seconds", "detailed_route_calls",
+                       "detailed_route", "extraction"):
             raise Fault(f"{path}: unparsed line: {line}")
         summary[key] = value
-    for key in ("global_route", "detailed_route_seconds", "extraction"):
+    for key in ("global_route", "detailed_route_seconds", "detailed_route", "extraction"):
         if key not in summary:
             raise Fault(f"{path}: no {key}")
     return summary
 
 
 def count_violations(path):
-    """Violations of a detailed routing report; every line must be one of its four kinds."""
+    """Violations of a detailed routing report by kind and by the group of their first net; every
+    line must be one of its four kinds."""
     text = read_text(path)
     count = 0
     kinds = {}
+    groups = defaultdict(int)
     for line in text.split("\n"):
         if not line.strip():
             continue
@@ -362,9 +374,14 @@ def count_violations(path):
         if found:
             count += 1
             kinds[found.group(1)] = kinds.get(found.group(1), 0) + 1
-        elif not re.match(r"\s+(srcs:|comment:|bbox = )", line):
+            continue
+        found = re.match(r"\s+srcs:\s*(\S*)", line)
+        if found:
+            net = re.match(r"net:([a-z]+)_", found.group(1))
+            groups[net.group(1) if net else "other"] += 1
+        elif not re.match(r"\s+(comment:|bbox = )", line):
             raise Fault(f"{path}: unparsed line: {line[:80]}")
-    return count, kinds
+    return count, kinds, groups
 
 
 # Wire delay: Elmore delay of the extracted wire from one node to another, couplings taken to ground
@@ -443,12 +460,16 @@ def check(args):
     # Router's own summaries and reports
     for stage in ("bus", "ports"):
         summary = read_summary(os.path.join(run, f"route_{stage}.txt"))
-        violations, kinds = count_violations(os.path.join(run, f"drt_{stage}.rpt"))
+        violations, kinds, groups = count_violations(os.path.join(run, f"drt_{stage}.rpt"))
         lines.append(f"{stage}_global_route {summary['global_route']}")
         lines.append(f"{stage}_detailed_route_seconds {summary['detailed_route_seconds']}")
         lines.append(f"{stage}_violations {violations}" + (f" ({', '.join(f'{k}: {v}' for k, v in sorted(kinds.items()))})" if kinds else ""))
+        if groups:
+            lines.append(f"{stage}_violations_by_net " + " ".join(f"{k} {v}" for k, v in sorted(groups.items())))
         if summary["global_route"] != "ok" and not (stage == "bus" and summary["global_route"] == "planned"):
             failures.append(f"{stage} stage: global route with overflow ({summary['global_route']})")
+        if summary["detailed_route"] != "ok":
+            failures.append(f"{stage} stage: the detailed router {summary['detailed_route']} (log_{stage}.txt)")
         if violations:
             failures.append(f"{stage} stage: {violations} routing violations")
         if stage == "ports" and summary["extraction"] != "ok":
@@ -532,6 +553,42 @@ def check(args):
         failures.append(f"{len(bus_faults)} bus faults: {'; '.join(bus_faults[:5])}")
     lines.append(f"nets {len(design['nets'])} bus {bus_nets} not_connected {len(opens)} bus_faults {len(bus_faults)}")
 
+    # Every signal pin of every edge: in a net, on the chip's tracks, and reached
+    net_of = {}
+    for name, net in design["nets"].items():
+        for kind, pin in net["terms"]:
+            if kind in engines:
+                net_of[(kind, pin)] = name
+    open_nets = set(opens)
+    tally = defaultdict(lambda: [0, 0, 0, 0])
+    for engine, (x0, y0, _x1, _y1) in sorted(engines.items()):
+        for pin, shapes in sorted(abstract["pins"].items()):
+            if pin in abstract["supplies"]:
+                continue
+            for layer, a, b, c, d in shapes:
+                edge = ("west" if a == 0 else "east" if c == abstract["width"] else
+                        "south" if b == 0 else "north" if d == abstract["height"] else None)
+                if edge is None:
+                    raise Fault(f"abstract: pin {pin} is on no edge")
+                if layer not in TRACKS:
+                    raise Fault(f"abstract: pin {pin} on {layer}, which has no track grid here")
+                offset, pitch = TRACKS[layer]
+                centre = x0 + (a + c) // 2 if layer in VERTICAL else y0 + (b + d) // 2
+                counts = tally[(engine, edge, layer)]
+                counts[0] += 1
+                counts[1] += (centre - offset) % pitch != 0
+                counts[2] += (engine, pin) not in net_of
+                counts[3] += net_of.get((engine, pin)) in open_nets
+    for (engine, edge, layer), counts in sorted(tally.items()):
+        lines.append(f"pins {engine} {edge} {layer} total {counts[0]} off_track {counts[1]} in_no_net {counts[2]} "
+                     f"not_connected {counts[3]}")
+    off_track = sum(counts[1] for counts in tally.values())
+    unrouted = sum(counts[2] for counts in tally.values())
+    if unrouted:
+        failures.append(f"{unrouted} engine pins in no net")
+    if off_track:
+        failures.append(f"{off_track} engine pins off the chip's tracks")
+
     # Tracks used on each stripe over each engine
     for index, stripe in sorted(stripes.items()):
         used = [len(stripe_tracks[(engine, index)]) for engine in ("e0", "e1", "e2")]
@@ -582,7 +639,7 @@ def check(args):
     # and from the engine's pin to the fixture's pin beyond the gap's end for a port
     lengths = {name: sum(max(c - a, d - b) for layer, a, b, c, d in shapes if layer in TRACKS)
                for name, shapes in all_shapes}
-    port_nets = [name for name in design["nets"] if re.match(r"(wide|narrow)_e\d_", name)]
+    port_nets = [name for name in design["nets"] if re.match(r"(wide|narrow|north|south|west|east)_e\d_", name)]
     cross_nets = [name for name in design["nets"] if re.match(r"bus_s\d+_n\d+_c$", name)]
     try:
         spef, names = read_spef(os.path.join(run, "routed.spef"), set(port_nets + cross_nets))
@@ -669,7 +726,7 @@ def plant(args):
         if not wires:
             die(f"plant {args.case}: bus_s8_n0 has no long M6 wire")
         x0, y, x1 = wires[0]
-        middle = 170000  # over e0, which spans x 19.2 to 321.87 um
+        middle = 170000  # over e0, which spans x 19.15 to 321.82 um
         if not x0 < middle < x1:
             die(f"plant {args.case}: bus_s8_n0's wire does not reach x 170 um")
         if args.case == "off-opening":
@@ -678,6 +735,12 @@ def plant(args):
             addition = f"\n      NEW M6 ( {middle} {y} ) VIA56"
         end = block.end()
         text = text[:end].rstrip(" ;\n") + addition + " ;" + text[end:]
+    elif args.case == "no-net":
+        # the north edge's core_clk of e0 leaves the fixture
+        found = re.search(r"\n    - north_e0_core_clk \( .*?;(?=\n)", text, re.S)
+        if not found:
+            die("plant no-net: no net north_e0_core_clk")
+        text = text[:found.start()] + text[found.end():]
     elif args.case == "missing-report":
         os.remove(os.path.join(args.out, "drt_ports.rpt"))
     elif args.case == "unparsed-report":
@@ -703,8 +766,8 @@ def main():
     planting = sub.add_parser("plant")
     planting.add_argument("run")
     planting.add_argument("out")
-    planting.add_argument("case", choices=["violation", "open", "off-opening", "via-inside", "missing-report",
-                                           "unparsed-report"])
+    planting.add_argument("case", choices=["violation", "open", "off-opening", "via-inside", "no-net",
+                                           "missing-report", "unparsed-report"])
     args = parser.parse_args()
     try:
         if args.command == "check":

@@ -1,18 +1,20 @@
 # Routing fixture of the engine's abstract: three engines on the bump array, the neighbours' bus on
-# the reserved M6 stripes and the edge ports through both gaps, routed from the abstract alone.
+# the reserved M6 stripes and every signal pin of the four edges, routed from the abstract alone.
 #
 # Environment: PLATFORM_DIR, ROUTE_ABSTRACT (the engine's LEF), ROUTE_OUT (result folder),
 # ROUTE_STAGE (bus or ports, each a session of its own, bus first), ROUTE_BUS_WHOLE (bits on each
 # whole stripe), ROUTE_BUS_PARTS (bits on the four part stripes: the south row's lower and upper,
-# then the north row's), and optionally ROUTE_PLAN_ABSTRACT (the abstract whose openings set the
-# plan, where it is not the routed one), ROUTE_THROUGH (stripes whose bits cross e1 and e2 in one
-# net), ROUTE_END_ITER and ROUTE_DRT_CALLS (bounds of the detailed router, for failing cases) and
-# ROUTE_BUS_GRT (the bus's global routes by the router instead of the plan's guides).
+# then the north row's), and optionally ROUTE_PLACEMENT (grid, the default, or bump),
+# ROUTE_PLAN_ABSTRACT (the abstract whose openings set the plan, where it is not the routed one),
+# ROUTE_THROUGH (stripes whose bits cross e1 and e2 in one net), ROUTE_END_ITER and ROUTE_DRT_CALLS
+# (bounds of the detailed router, for failing cases) with ROUTE_BOUNDED (the stages they bound,
+# both by default) and ROUTE_BUS_GRT (the bus's global routes by the router instead of the plan's
+# guides).
 #
-# The engines stand in R0 as the integration notes' bump rule places them: e1 400 um east of e0 at
-# the same height (a gap of 97.33 um) and e2 350 um east of e1 and 50 um higher (47.33 um). The
-# chip's M6 grid is the platform's, at y = 0.016 + 0.064n um from the die's origin, which e0 and e1
-# see in the phase of the block's own grid and e2 16 nm off it.
+# The chip's tracks are the platform's, from the die's origin. On the placement grid every engine
+# sees them in the phase of the block's own tracks. At the bump rule's own places e0, e1 and e2 see
+# them off that phase: e2's M4 and M6 pins by 16 nm, and the M3 and M5 pins of the north and south
+# edges by up to 16 nm.
 
 set platform $::env(PLATFORM_DIR)
 set out $::env(ROUTE_OUT)
@@ -32,12 +34,31 @@ if {$master eq "NULL"} { error "fixture: no rpm_engine in $abstract" }
 set block_w [$master getWidth]
 set block_h [$master getHeight]
 
-# Placement, in database units: a margin of 19.2 um (300 M6 pitches) round the three engines
+# Placement, in database units: a margin of 19.2 um (300 M6 pitches) round the three engines. The
+# bump rule puts e1 400 um east of e0 and e2 350 um east of e1 and 50 um higher. Each engine then
+# goes to the nearest point of the placement grid, 0.144 x 0.192 um from the die's origin, where
+# every pin layer's tracks of the block fall on the chip's (integration notes, section Placement on
+# the bump array); a tie in y goes up, which moves the bumps down in the block's frame and keeps the
+# north row's pads inside it. ROUTE_PLACEMENT=bump keeps the bump rule's own places.
 set margin 19200
-set engines [list e0 [list $margin $margin] e1 [list [expr {$margin + 400000}] $margin] \
+set bump_places [list e0 [list $margin $margin] e1 [list [expr {$margin + 400000}] $margin] \
   e2 [list [expr {$margin + 750000}] [expr {$margin + 50000}]]]
-set die_w [expr {$margin + 750000 + $block_w + $margin}]
-set die_h [expr {$margin + 50000 + $block_h + $margin}]
+set placement [expr {[info exists ::env(ROUTE_PLACEMENT)] ? $::env(ROUTE_PLACEMENT) : "grid"}]
+set grid_x 144
+set grid_y 192
+set engines {}
+foreach {name place} $bump_places {
+  lassign $place x y
+  if {$placement eq "grid"} {
+    set x [expr {int(floor($x / double($grid_x) + 0.5)) * $grid_x}]
+    set y [expr {int(floor($y / double($grid_y) + 0.5)) * $grid_y}]
+  } elseif {$placement ne "bump"} {
+    error "fixture: ROUTE_PLACEMENT is grid or bump, not $placement"
+  }
+  lappend engines $name [list $x $y]
+}
+set die_w [expr {[lindex [dict get $engines e2] 0] + $block_w + $margin}]
+set die_h [expr {[lindex [dict get $engines e2] 1] + $block_h + $margin}]
 
 # Layers: the chip routes signals on M2 to M7 and keeps M8 and M9 for its supply.
 set m6 [$tech findLayer M6]
@@ -142,7 +163,8 @@ proc def_name {name} { return [string map {[ _ ] _} $name] }
 # The bus. Each bit enters at the die's west edge and crosses e0, the wide gap and e1 on its stripe
 # to a pin 2 um east of e1. A pin 4 um east of e1 starts its jog of 50 um to a pin 4 um west of e2,
 # at the same stripe of e2, and a pin 2 um west of e2 starts its way across e2 to the die's east
-# edge. The integration notes give the bus its own repeaters outside the block: the pin pairs in
+# edge. Every other bit's pins stand 0.5 um further from the engine: line ends aligned on
+# neighbouring tracks break the M6 end-of-line keep-out. The integration notes give the bus its own repeaters outside the block: the pin pairs in
 # the narrow gap stand for them, so that each net has one stripe to take over each engine and the
 # jog is a net of its own. The bits of the stripes in ROUTE_THROUGH (by default the middle stripe
 # of each row) have no repeater at e2: one net takes them from e1's side through the jog and across
@@ -156,8 +178,8 @@ if {![info exists ::env(ROUTE_THROUGH)]} {
   }
 }
 set e1_east [expr {$e1_x + $block_w}]
-# Global routes of the bus, as a chip's bus plan gives them: each bit on its stripe over the
-# engines (M6 over the stripe's opening) and its jog in a column of the narrow gap. The router's
+# Global routes of the bus, as a chip's bus plan gives them: each bit on its track over the
+# engines and its jog in a column of the narrow gap. The router's
 # own global route of the bus, with the bits held to the openings, overflowed from about 26 bits
 # a stripe on: its gcells (0.57 um) are a quarter of an opening, while its detailed router fits 34
 # (run record Abstract routing, section Why the fixture took this form). The detailed router
@@ -168,6 +190,13 @@ proc guide {net rects} {
   foreach rect $rects { lappend lines [join $rect " "] }
   lappend lines ")"
   lappend ::guides [join $lines \n]
+}
+# A bit's way across e0 and e1, and across e2 from its repeater, is its pins' own M6 track. With the
+# whole opening as its guide, the detailed router chose the tracks itself and left one track of a
+# full part stripe empty (release 1.3's north row's upper part stripe, over e2 at 9 bits and over
+# e1 at 10), moving that bit to the next stripe.
+proc lane {y x0 x1} {
+  return [list $x0 [expr {$y - $::m6_width / 2}] $x1 [expr {$y + $::m6_width / 2}] M6]
 }
 proc band {engine_y opening x0 x1} {
   lassign $opening low high
@@ -238,23 +267,24 @@ foreach stripe $stripes {
     set name bus_s${index}_n$k
     set y1 [stripe_pin_y $e0_y $opening $kind $count $k]
     add_pin ${name}_w $name INPUT M6 0 $y1 [list 0 -$half 100 $half]
-    add_pin ${name}_a $name OUTPUT M6 [expr {$e1_east + 2000}] $y1 [list 0 -$half 100 $half]
+    set stagger [expr {$k % 2 * 500}]
+    add_pin ${name}_a $name OUTPUT M6 [expr {$e1_east + 2000 + $stagger}] $y1 [list 0 -$half 100 $half]
     lappend nets "- $name ( PIN ${name}_w ) ( PIN ${name}_a ) ;"
-    guide $name [list [band $e0_y $opening 0 [expr {$e1_east + 2200}]]]
-    add_pin ${name}_a2 ${name}_j INPUT M6 [expr {$e1_east + 4000}] $y1 [list 0 -$half 100 $half]
+    guide $name [list [lane $y1 0 [expr {$e1_east + 2200 + $stagger}]]]
+    add_pin ${name}_a2 ${name}_j INPUT M6 [expr {$e1_east + 4000 + $stagger}] $y1 [list 0 -$half 100 $half]
     if {$k < $through} {
       set y2 [stripe_pin_y $e2_y $opening $kind $through $k]
       add_pin ${name}_e ${name}_[expr {$whole_through ? "j" : "c"}] OUTPUT M6 $die_w $y2 [list -100 -$half 0 $half]
       if {$whole_through} {
         lappend nets "- ${name}_j ( PIN ${name}_a2 ) ( PIN ${name}_e ) ;"
-        guide ${name}_j [jog_rects [band $e0_y $opening [expr {$e1_east + 3800}] 0] [band $e2_y $opening 0 $die_w] $y1 $y2]
+        guide ${name}_j [jog_rects [band $e0_y $opening [expr {$e1_east + 3800 + $stagger}] 0] [band $e2_y $opening 0 $die_w] $y1 $y2]
       } else {
-        add_pin ${name}_b ${name}_j OUTPUT M6 [expr {$e2_x - 4000}] $y2 [list -100 -$half 0 $half]
-        add_pin ${name}_b2 ${name}_c INPUT M6 [expr {$e2_x - 2000}] $y2 [list -100 -$half 0 $half]
+        add_pin ${name}_b ${name}_j OUTPUT M6 [expr {$e2_x - 4000 - $stagger}] $y2 [list -100 -$half 0 $half]
+        add_pin ${name}_b2 ${name}_c INPUT M6 [expr {$e2_x - 2000 - $stagger}] $y2 [list -100 -$half 0 $half]
         lappend nets "- ${name}_j ( PIN ${name}_a2 ) ( PIN ${name}_b ) ;"
         lappend nets "- ${name}_c ( PIN ${name}_b2 ) ( PIN ${name}_e ) ;"
-        guide ${name}_j [jog_rects [band $e0_y $opening [expr {$e1_east + 3800}] 0] [band $e2_y $opening 0 [expr {$e2_x - 3800}]] $y1 $y2]
-        guide ${name}_c [list [band $e2_y $opening [expr {$e2_x - 2200}] $die_w]]
+        guide ${name}_j [jog_rects [band $e0_y $opening [expr {$e1_east + 3800 + $stagger}] 0] [band $e2_y $opening 0 [expr {$e2_x - 3800 - $stagger}]] $y1 $y2]
+        guide ${name}_c [list [lane $y2 [expr {$e2_x - 2200 - $stagger}] $die_w]]
       }
     } else {
       # Leaves in the narrow gap, at the north end for the north row and the south end for the south
@@ -268,7 +298,7 @@ foreach stripe $stripes {
         add_pin ${name}_x ${name}_j OUTPUT M3 $x 0 [list -9 0 9 100]
       }
       lappend nets "- ${name}_j ( PIN ${name}_a2 ) ( PIN ${name}_x ) ;"
-      guide ${name}_j [jog_rects [band $e0_y $opening [expr {$e1_east + 3800}] 0] {} $y1 [expr {$row eq "north" ? $die_h : 0}] 1 [expr {$x - 285}]]
+      guide ${name}_j [jog_rects [band $e0_y $opening [expr {$e1_east + 3800 + $stagger}] 0] {} $y1 [expr {$row eq "north" ? $die_h : 0}] 1 [expr {$x - 285}]]
     }
   }
 }
@@ -286,9 +316,15 @@ proc edge_pins {master side} {
     if {[$mterm getSigType] ne "SIGNAL"} continue
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        if {($side eq "west" && [$box xMin] == 0) || ($side eq "east" && [$box xMax] == [$master getWidth])} {
-          lappend result [list [$mterm getName] [expr {([$box yMin] + [$box yMax]) / 2}] [$mterm getIoType]]
+        switch $side {
+          west { set found [expr {[$box xMin] == 0}] }
+          east { set found [expr {[$box xMax] == [$master getWidth]}] }
+          south { set found [expr {[$box yMin] == 0}] }
+          north { set found [expr {[$box yMax] == [$master getHeight]}] }
         }
+        if {!$found} continue
+        set centre [expr {$side in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+        lappend result [list [$mterm getName] $centre [$mterm getIoType] [[$box getTechLayer] getName]]
       }
     }
   }
@@ -337,8 +373,74 @@ foreach {gap left right end} $gaps {
     [llength $left_pins] [llength $right_pins]]
 }
 
+# The other edges: each pin to a pin at the die's edge on its own layer, on the chip's track
+# nearest to it. The north and south pins of every engine go through the chip's channel over the
+# block's channel between the slices, where the fixture's blockages are open (x 146.34 to
+# 156.29 um in the block's frame). The west pins of e0 and the east pins of e2 go straight to the
+# die's west and east edges.
+set channel_low 146340
+set channel_high 156290
+set tracks {M3 {9 36} M4 {12 48} M5 {12 48} M6 {16 64}}
+set edge_report {}
+foreach {side side_engines} {north {e0 e1 e2} south {e0 e1 e2} west e0 east e2} {
+  set side_pins [edge_pins $master $side]
+  foreach engine $side_engines {
+    lassign [dict get $engines $engine] ex ey
+    foreach pin $side_pins {
+      lassign $pin term centre io layer
+      if {![dict exists $tracks $layer]} { error "fixture: $side pin $term on $layer" }
+      lassign [dict get $tracks $layer] offset pitch
+      set place [expr {$side in {north south} ? $ex + $centre : $ey + $centre}]
+      set place [expr {$offset + int(floor(($place - $offset) / double($pitch) + 0.5)) * $pitch}]
+      set half [expr {[[$tech findLayer $layer] getWidth] / 2}]
+      set name ${side}_${engine}_[def_name $term]
+      set direction [expr {$io eq "OUTPUT" ? "OUTPUT" : "INPUT"}]
+      switch $side {
+        north { add_pin $name $name $direction $layer $place $die_h [list -$half -100 $half 0] }
+        south { add_pin $name $name $direction $layer $place 0 [list -$half 0 $half 100] }
+        west { add_pin $name $name $direction $layer 0 $place [list 0 -$half 100 $half] }
+        east { add_pin $name $name $direction $layer $die_w $place [list -100 -$half 0 $half] }
+      }
+      lappend nets "- $name ( PIN $name ) ( $engine $term ) ;"
+    }
+  }
+  lappend edge_report [list $side [llength $side_pins] [llength $side_engines]]
+}
+
 # DEF of a stage: the engines, the given pins and nets, and the nets' text of a routed DEF if any
-proc write_fixture_def {file pins nets {routed_nets {}} {routed_count 0} {vias {}}} {
+# The bus's corridors: M6 blockages in the gaps and margins outside the openings' heights, so that
+# the bus's tracks across them are the plan's, as over the engines. Without them a bit of a part
+# stripe at the north edge took the track that the outline cuts, 2 nm outside it, and the router
+# spread the bits in the gaps and squeezed them back at each engine's edge. A blockage counts as a
+# wide shape (72 nm of spacing), so it stands off each opening's edge by what that adds to the
+# edge's own spacing (40 nm beside the abstract's obstruction, 72 nm at the outline).
+proc corridor_blockages {} {
+  set result {}
+  set wide [$::m6 getSpacing [expr {10 * $::m6_width}]]
+  lassign [dict get $::engines e0] e0_x e0_y
+  lassign [dict get $::engines e1] e1_x
+  lassign [dict get $::engines e2] e2_x e2_y
+  foreach {west east heights} [list 0 $e0_x $e0_y [expr {$e0_x + $::block_w}] $e1_x $e0_y \
+      [expr {$e1_x + $::block_w}] $e2_x [list $e0_y $e2_y] [expr {$e2_x + $::block_w}] $::die_w $e2_y] {
+    set bands {}
+    foreach height $heights {
+      foreach opening $::openings {
+        lassign $opening low high below above
+        lappend bands [list [expr {$height + $low - $wide + $below}] [expr {$height + $high + $wide - $above}]]
+      }
+    }
+    set low 0
+    foreach band [lsort -integer -index 0 $bands] {
+      lassign $band band_low band_high
+      if {$band_low > $low} { lappend result "- LAYER M6 RECT ( $west $low ) ( $east $band_low ) ;" }
+      set low [expr {max($low, $band_high)}]
+    }
+    if {$low < $::die_h} { lappend result "- LAYER M6 RECT ( $west $low ) ( $east $::die_h ) ;" }
+  }
+  return $result
+}
+
+proc write_fixture_def {file pins nets {routed_nets {}} {routed_count 0} {vias {}} {extra_blockages {}}} {
   set def [open $file w]
   puts $def "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN fixture ;"
   puts $def "UNITS DISTANCE MICRONS $::dbu ;\nDIEAREA ( 0 0 ) ( $::die_w $::die_h ) ;"
@@ -348,7 +450,7 @@ proc write_fixture_def {file pins nets {routed_nets {}} {routed_count 0} {vias {
   puts $def "END COMPONENTS"
   # Routing blockages from each engine's south and north edges to the die's edge stand for the
   # chip's own blocks there, so that the bus passes the engines through their openings and not
-  # round them.
+  # round them. They leave the chip's channel to the north and south pins open.
   set blockages {}
   foreach {name place} $::engines {
     lassign $place x y
@@ -358,10 +460,13 @@ proc write_fixture_def {file pins nets {routed_nets {}} {routed_count 0} {vias {
     foreach layer {M2 M3 M4 M5 M6 M7} {
       set clear [expr {$layer eq "M6" ? 120 : 0}]
       foreach {low high} [list 0 [expr {$y - $clear}] [expr {$y + $::block_h + $clear}] $::die_h] {
-        lappend blockages "- LAYER $layer RECT ( $x $low ) ( [expr {$x + $::block_w}] $high ) ;"
+        foreach {west east} [list $x [expr {$x + $::channel_low}] [expr {$x + $::channel_high}] [expr {$x + $::block_w}]] {
+          lappend blockages "- LAYER $layer RECT ( $west $low ) ( $east $high ) ;"
+        }
       }
     }
   }
+  lappend blockages {*}$extra_blockages
   puts $def "BLOCKAGES [llength $blockages] ;\n[join $blockages \n]\nEND BLOCKAGES\nPINS [llength $pins] ;\n[join $pins \n]\nEND PINS"
   puts $def "NETS [expr {[llength $nets] + $routed_count}] ;"
   if {$routed_nets ne {}} { puts $def $routed_nets }
@@ -377,19 +482,19 @@ puts $plan "die_um [expr {$die_w / double($dbu)}] [expr {$die_h / double($dbu)}]
 foreach {name place} $engines { puts $plan "engine $name [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]" }
 foreach line $bus_report { puts $plan "stripe [join $line { }]" }
 foreach line $gap_report { puts $plan "gap [join $line { }]" }
+foreach line $edge_report { puts $plan "edge [join $line { }]" }
+puts $plan "placement $placement"
 puts $plan "exits north [dict get $exits north] south [dict get $exits south]"
 puts $plan "nets [llength $nets] pins [llength $pins]"
 close $plan
 
-# Two stages, each a session of its own (ROUTE_STAGE). The bus is routed first, alone, on the
-# chip's grid. The integration notes place e2 50 um higher than e1, which is no multiple of the M4
-# and M6 pitches (48 and 64 nm), so e2's edge pins lie 32 nm (M4) and 16 nm (M6) off the grid that
-# e0 and e1 see, and the router reaches a block's pin only on a track. The ports' stage therefore
-# adds M4 and M6 tracks in e2's phase, and routes the edge ports round the routed bus, whose wires
-# the detailed router keeps.
+# Two stages, each a session of its own (ROUTE_STAGE). The bus is routed first, alone, and the
+# ports' stage routes every edge pin round the routed bus, whose wires the detailed router keeps.
+# Both see the chip's tracks only, from the die's origin.
 set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "bus"}]
 if {$stage eq "bus"} {
-  write_fixture_def $out/bus.def [lrange $pins 0 [expr {$bus_pin_count - 1}]] [lrange $nets 0 [expr {$bus_net_count - 1}]]
+  write_fixture_def $out/bus.def [lrange $pins 0 [expr {$bus_pin_count - 1}]] [lrange $nets 0 [expr {$bus_net_count - 1}]] \
+    {} 0 {} [corridor_blockages]
   read_def $out/bus.def
   source $platform/openRoad/make_tracks.tcl
 } else {
@@ -405,10 +510,6 @@ if {$stage eq "bus"} {
   write_fixture_def $out/fixture.def $pins [lrange $nets $bus_net_count end] $routed_nets $routed_count $vias
   read_def $out/fixture.def
   source $platform/openRoad/make_tracks.tcl
-  set e2_m4 [expr {(($e2_y - $e0_y) % 48 + 12) % 48}]
-  set e2_m6 [expr {(($e2_y - $e0_y) % 64 + $m6_offset) % 64}]
-  make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset [expr {$e2_m4 / 1000.0}] -y_pitch 0.048
-  make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset [expr {$e2_m6 / 1000.0}] -y_pitch 0.064
 }
 set_routing_layers -signal M2-M7
 
@@ -430,21 +531,29 @@ set grt_seconds [expr {[clock seconds] - $start}]
 
 set start [clock seconds]
 set drt_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/drt_$stage.rpt -verbose 1]
-if {[info exists ::env(ROUTE_END_ITER)]} { lappend drt_args -droute_end_iter $::env(ROUTE_END_ITER) }
+set bounded [expr {[info exists ::env(ROUTE_BOUNDED)] ? $::env(ROUTE_BOUNDED) : {bus ports}}]
+set bounded [expr {$stage in $bounded}]
+if {$bounded && [info exists ::env(ROUTE_END_ITER)]} { lappend drt_args -droute_end_iter $::env(ROUTE_END_ITER) }
 # The router stops a call whose violations fall too slowly, and a further call goes on from its
-# wires: up to three calls.
+# wires: up to three calls. A router that finds no access to a pin stops; the stage then writes
+# its DEF unrouted, and the check reads the pins off the tracks from it.
 set drt_calls 0
-set most_calls [expr {[info exists ::env(ROUTE_DRT_CALLS)] ? $::env(ROUTE_DRT_CALLS) : 3}]
+set drt_status ok
+set most_calls [expr {$bounded && [info exists ::env(ROUTE_DRT_CALLS)] ? $::env(ROUTE_DRT_CALLS) : 3}]
 while {$drt_calls < $most_calls} {
-  detailed_route {*}$drt_args
   incr drt_calls
+  if {[catch {detailed_route {*}$drt_args}]} {
+    set drt_status stopped
+    break
+  }
   if {[detailed_route_num_drvs] == 0} break
 }
 set drt_seconds [expr {[clock seconds] - $start}]
 write_def $out/[expr {$stage eq "bus" ? "bus_routed.def" : "routed.def"}]
 
 set extraction skipped
-if {$stage ne "bus" && [catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules; write_spef $out/routed.spef} message]} {
+if {$drt_status eq "stopped"} {
+} elseif {$stage ne "bus" && [catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules; write_spef $out/routed.spef} message]} {
   set extraction "failed: [string map {\n { }} $message]"
 } elseif {$stage ne "bus"} {
   set extraction ok
@@ -455,5 +564,6 @@ puts $summary "global_route $grt_status"
 puts $summary "global_route_seconds $grt_seconds"
 puts $summary "detailed_route_seconds $drt_seconds"
 puts $summary "detailed_route_calls $drt_calls"
+puts $summary "detailed_route $drt_status"
 puts $summary "extraction $extraction"
 close $summary

@@ -15,6 +15,7 @@ include tools/tools.mk
 -include flow/learn_wait.mk
 -include flow/spares.mk
 -include flow/grade_1200.mk
+-include flow/ir_offset.mk
 -include flow/abstract_route.mk
 -include tb/bench.mk
 -include tb/checks.mk
@@ -101,6 +102,28 @@ release:
 
 release-1200:
 	$(MAKE) signoff-1200 SIGNOFF_FLAGS=--release
+
+# Release 1.6: releases 1.3 and 1.4 rebuilt as released, the abstracts of release 1.6 from their
+# layouts, the abstracts routed on the placement grid, and the top's static IR with the bumps off
+# their ideal place at both grades. The top's runs count each slice at the power of its own whole
+# sign-off run, so both slices are signed off first.
+.PHONY: release-1.6 slice-signoffs
+release-1.6:
+	@status=0; \
+	$(MAKE) --no-print-directory check-release-1.3 check-release-1.3-fails check-release-1.4 check-release-1.4-fails \
+	  || status=1; \
+	$(MAKE) --no-print-directory check-views-1.6 check-abstract-route || status=1; \
+	$(MAKE) --no-print-directory slice-signoffs || status=1; \
+	$(MAKE) --no-print-directory check-ir-offset check-ir-offset-fails || status=1; \
+	exit $$status
+
+slice-signoffs: spares grade-1200
+	@status=0; \
+	signoff run signoff/rpm_slice_spares.toml -j $(THREADS) > $(BUILD)/slice_spares_signoff.log 2>&1 & first=$$!; \
+	signoff run signoff/rpm_slice_1200.toml -j $(THREADS) > $(BUILD)/slice_1200_signoff.log 2>&1 || status=1; \
+	wait $$first || status=1; \
+	tail -1 $(BUILD)/slice_spares_signoff.log; tail -1 $(BUILD)/slice_1200_signoff.log; \
+	exit $$status
 
 release-1.2:
 	$(MAKE) signoff-1.2 SIGNOFF_FLAGS=--release

@@ -17,6 +17,16 @@ set first 25.0
 set pad 16.0
 set half [expr {$pad / 2.0}]
 
+# Offset of the bumps from their ideal place, in um. The chip places each engine on its placement
+# grid of 0.144 x 0.192 um, so the bumps can stand up to half a step off in either direction.
+set offset_x [expr {[info exists ::env(BUMP_OFFSET_X)] ? $::env(BUMP_OFFSET_X) : 0.0}]
+set offset_y [expr {[info exists ::env(BUMP_OFFSET_Y)] ? $::env(BUMP_OFFSET_Y) : 0.0}]
+if {$first + min($offset_x, $offset_y) - $half < 0} {
+  error [format "bump offset (%g, %g) puts the first pad outside the die" $offset_x $offset_y]
+}
+# The map gives the bump centres to 0.1 um on the ideal grid and to 1 nm once they are offset.
+set digits [expr {$offset_x == 0 && $offset_y == 0 ? 1 : 3}]
+
 # The IR analysis runs at the typical corner's supply, as sign-off does.
 set supply 0.7
 
@@ -33,7 +43,7 @@ foreach name {VDD VSS} {
   }
 }
 
-set out $results/bumps
+set out [expr {[info exists ::env(BUMP_OUT)] ? $::env(BUMP_OUT) : "$results/bumps"}]
 file mkdir $out
 set map [open $out/bump_map.csv w]
 set loc [dict create VDD [open $out/bumps_VDD.loc w] VSS [open $out/bumps_VSS.loc w]]
@@ -41,9 +51,9 @@ set sources [open $out/power_sources.toml w]
 puts $map "bump,net,x_um,y_um,strap_layer,strap_x_um,strap_width_um,feed_points"
 set feeds {VDD {} VSS {}}
 set row 0
-for {set y $first} {$y + $half <= $die_h} {set y [expr {$y + $pitch}]} {
+for {set y [expr {$first + $offset_y}]} {$y + $half <= $die_h} {set y [expr {$y + $pitch}]} {
   set column 0
-  for {set x $first} {$x + $half <= $die_w} {set x [expr {$x + $pitch}]} {
+  for {set x [expr {$first + $offset_x}]} {$x + $half <= $die_w} {set x [expr {$x + $pitch}]} {
     set name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
     set landed {}
     foreach strap $straps {
@@ -62,11 +72,11 @@ for {set y $first} {$y + $half <= $die_h} {set y [expr {$y + $pitch}]} {
       if {$points} { lappend landed [list $centre [expr {$x2 - $x1}] $points] }
     }
     if {![llength $landed]} {
-      error [format "bump at (%.1f, %.1f) lands on no M9 strap of %s" $x $y $name]
+      error [format "bump at (%.*f, %.*f) lands on no M9 strap of %s" $digits $x $digits $y $name]
     }
     foreach strap $landed {
       lassign $strap centre width points
-      puts $map [format "B%d_%d,%s,%.1f,%.1f,M9,%.3f,%.3f,%d" $column $row $name $x $y $centre $width $points]
+      puts $map [format "B%d_%d,%s,%.*f,%.*f,M9,%.3f,%.3f,%d" $column $row $name $digits $x $digits $y $centre $width $points]
     }
     puts [dict get $loc $name] [format "%.3f, %.3f, %.1f, %s" $x $y $pad [expr {$name eq "VDD" ? $supply : 0.0}]]
     incr column

@@ -106,7 +106,8 @@ release-1200:
 # Release 1.6: releases 1.3 and 1.4 rebuilt as released, the abstracts of release 1.6 from their
 # layouts, the abstracts routed on the placement grid, and the top's static IR with the bumps off
 # their ideal place at both grades. The top's runs count each slice at the power of its own whole
-# sign-off run, so both slices are signed off first.
+# sign-off run, so both slices are signed off first; release 1.3's slice reads the synthesized
+# netlist of release 1.2's ECO (make learn-wait).
 .PHONY: release-1.6 slice-signoffs
 release-1.6:
 	@status=0; \
@@ -117,7 +118,7 @@ release-1.6:
 	$(MAKE) --no-print-directory check-ir-offset check-ir-offset-fails || status=1; \
 	exit $$status
 
-slice-signoffs: spares grade-1200
+slice-signoffs: learn-wait spares grade-1200
 	@status=0; \
 	signoff run signoff/rpm_slice_spares.toml -j $(THREADS) > $(BUILD)/slice_spares_signoff.log 2>&1 & first=$$!; \
 	signoff run signoff/rpm_slice_1200.toml -j $(THREADS) > $(BUILD)/slice_1200_signoff.log 2>&1 || status=1; \

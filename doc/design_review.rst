@@ -740,7 +740,7 @@ CI.
      - At the next layout of the top: centres weighted by the logic cells with a bound on the
        worst distance, mean at most 8 um and worst at most 25 um.
      - make spare-distances failing above the bound.
-     - open: release 1.5 changes no layout
+     - open: releases 1.5 and 1.6 change no layout
    * - F3
      - The release bars and the own checks of release 1.4 were judged on different commits
        (e42db6f and 6694e7b).
@@ -756,3 +756,53 @@ CI.
        release-1200, not in CI.
      - CI's time on the release commit, in the release record.
      - closed in release 1.5
+
+
+Review at release 1.5
+---------------------
+
+Release 1.5 was read as a hand-off, with the pin layers and places counted from the abstract and
+the track phases computed from the platform's track table. G1 is serious and G2 minor. Release 1.6
+answers both, and its run on the north and south edges found G3, which it also fixes. F1 and F2
+stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 24 24 20
+
+   * - No.
+     - Finding
+     - Fix
+     - Test
+     - Status
+   * - G1
+     - The bump rule's steps (350 or 400 um in x, 50 um in y) are no multiple of the pin layers'
+       pitches, so most engines' pins lie off the chip's tracks (M3 4 to 12 nm, M5 16 or 32 nm, M4
+       32 nm, M6 16 nm), and the notes asked the chip for tracks in each engine's phase, which
+       covers neither upright layer.
+     - A placement grid of 0.144 x 0.192 um in the chip's track frame, the engine at the grid point
+       nearest the bump rule (a tie in y going up), and the bumps up to 72 x 96 nm off; the
+       per-engine tracks leave the notes.
+     - make check-placement-grid; the fixture on the grid with no added tracks routes all four
+       edges of both abstracts clean (r13_32, r14_32), the bump rule's own places fail on pin
+       access (run bump, 1,539 pins off the tracks); make check-ir-offset at both grades and four
+       corners (top drop within 0.002% of the released figure, worst instance 2.16% and 2.05%).
+     - closed in release 1.6
+   * - G2
+     - Release 1.3's north row's upper part stripe took 8 bits, not 9, for a cause not found.
+     - The fixture's bus guide gave each bit the whole opening, and the detailed router left one
+       track of the full stripe empty. Each bit is now guided on its own track, and the stripe is
+       planned on 9 again.
+     - r13_32 and r14_32 at 9, r13_34 at 10 over every engine (run record Placement grid,
+       section The north part stripe).
+     - closed in release 1.6 (why the router leaves that track empty was not found)
+   * - G3
+     - The released abstracts (releases 1.2 to 1.4) obstruct every layer 23 nm past the north and
+       south edges across the whole width, which shuts in all 135 north and south pins: a chip
+       router reaches none of them.
+     - Release 1.6's abstracts of the same layouts stop each obstruction at the outline and list
+       the layout's own shapes past it (rails and via stacks on M1 to M5, up to 23 nm).
+     - make check-views-1.6 (equal to a rebuild, true of the layout past the outline, failing on
+       the released abstracts and on a copy that hides M5); r13_rel and r14_rel fail with 351
+       north and 54 south violations, r13_32 and r14_32 pass.
+     - closed in release 1.6

@@ -24,44 +24,109 @@ Placement on the bump array
 ---------------------------
 
 The block sits on the die's bump array, VDD and VSS alternating as a checkerboard at a 50 um
-pitch, and must be placed in its R0 orientation with its origin 25 um to the lower left of a VDD
-bump. In the block's frame the bumps then sit at (25 + 50i, 25 + 50j) um for i and j from 0 to 5,
-36 bumps, with VDD where i + j is even. The bump-to-grid map, the IR reports and the sign-off's
-drop all assume this placement, so none of the eight engines may be mirrored or rotated.
+pitch, and must be placed in its R0 orientation. The bump-to-grid map, the IR reports and the
+sign-off's drop all assume this orientation, so none of the eight engines may be mirrored or
+rotated. In the bump rule the block's origin lies 25 um to the lower left of a VDD bump, so in
+the block's frame the bumps sit at (25 + 50i, 25 + 50j) um for i and j from 0 to 5, 36 bumps,
+with VDD where i + j is even. Two engines side by side then differ in origin by multiples of
+50 um whose sum is a multiple of 100 um. The nearest neighbour to the east has its origin 350 um
+further east and 50 um higher or lower, or 400 um further east at the same height, which leaves a
+gap of 47.33 um or 97.33 um between the two blocks.
 
-Two engines side by side must differ in origin by multiples of 50 um in x and y whose sum is a
-multiple of 100 um, or the checkerboard no longer matches. The nearest neighbour to the east
-therefore has its origin 350 um further east and 50 um higher or lower, or 400 um further east at
-the same height. The block is 302.67 um wide, so the gap between the two engines is 47.33 um or
-97.33 um.
+The chip keeps one track grid and places its blocks on it, so the block is placed on a grid of
+its own in the chip's track frame, where the chip's tracks follow the platform's track table from
+the chip's origin. Every signal pin of the block lies on a track of its layer in the block's own
+frame, in the platform's phase:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Edges and pins
+     - Tracks across
+     - Pitch (nm)
+     - Phase in the block's frame (nm)
+   * - M3
+     - north 68, south 9
+     - x
+     - 36
+     - 9
+   * - M5
+     - north 49, south 9
+     - x
+     - 48
+     - 12
+   * - M4
+     - west 431, east 344
+     - y
+     - 48
+     - 12
+   * - M6
+     - west 261, east 214
+     - y
+     - 64
+     - 16
+
+All of them are on the chip's tracks when the block's origin is a common multiple of the pitches
+across each axis from the chip's origin: 0.144 um in x (36 and 48 nm) and 0.192 um in y (48 and
+64 nm). That is the placement grid. The bump rule's own steps are not on it: 400 um lies 4 nm
+past an M3 track and 16 nm past an M5 track, 350 um 8 and 32 nm, and 50 um 32 nm past an M4
+track and 16 nm past an M6 track, so an engine placed by the bump rule alone has some or all of
+its pins off the chip's tracks. The router used here reaches a pin only on a track, and at the
+bump rule's own places it found no access to 1,530 pins of three engines (run bump of ``make
+check-abstract-route``, run record Placement grid).
+
+Each engine's origin is therefore the point of the placement grid nearest the bump rule's
+position, and a tie in y goes up. In the block's frame the bumps then sit at (25 + 50i + dx,
+25 + 50j + dy) um with dx and dy at most 0.072 and 0.096 um either way. The sixth row of pads (y
+275 um, 16 um pads) reaches 283.0 + dy um, which keeps at least 0.134 um inside the north edge
+(0.23 um with no offset). The sign-off's IR step of the top, with the bump sources at the four
+corners of that range, gives the released drop at both grades within 0.002% of the supply, and
+every pad stays on the same two or three straps of its net (run record Static IR with the bumps
+offset):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Top drop VDD, VSS at storm power (limit 1.8%)
+     - Worst instance at 1.25 times storm (limit 3%)
+   * - 1.125 GHz (release 1.3)
+     - 1.384 to 1.384%, 1.507 to 1.508%
+     - 2.16% (u_slice2, VSS) at every corner
+   * - 1.2 GHz (release 1.4)
+     - 1.475%, 1.611 to 1.613%
+     - 2.05% (u_slice2, VSS) at every corner
+
+On the grid the gaps change by up to 0.144 um. In the routing fixture, with e0 at (19.152,
+19.2) um, they are 97.36 and 47.39 um.
 
 That gap is the channel that the edge ports need. Forward in and reverse out are on the west
 edge, and reverse in and forward out on the east edge, each a 256-bit port with valid and ready.
 Each facing edge thus has about 520 pins for its two ports, and 692 (west) or 558 (east) with
-the side fields (section Pins). The 1,250 wires to two facing edges, about 1,040 of them for the
-ports' data, valid and ready, were estimated to need a channel of about 40 um on two upright
-layers at a 64 nm pitch. The router has since routed them from the abstract alone, every pin of
-both facing edges to a point beyond one end of its gap, with the bus across the gap (run record
-Abstract routing, runs r13_32 and r14_32 of ``make check-abstract-route``). At the densest cut of
-the 97.33 um gap 1,271 wires cross on the upright layers: 440 of its 2,704 M3 tracks, 469 of 2,028
-on M5 and 362 of 1,521 on M7. In the 47.33 um gap, where the bus's jogs cross the same cut, 1,538
-cross: 565 of 1,315 on M3, 565 of 986 on M5 and 408 of 740 on M7. Both gaps route with zero
-violations on release 1.3's abstract and the grade's, and engines that abutted would leave no
-room to reach these pins. In the 350 um case the reserved M6 stripes of the two engines are 50 um
-apart in y, and the bus between them must jog in the gap.
+the side fields (section Pins). The router has routed them from the abstract alone, with three
+engines on the placement grid and no other tracks than the chip's: every pin of both facing
+edges to a point beyond one end of its gap, with the bus across the gap, and every pin of the
+north and south edges and of the outer west and east edges (run record Placement grid, runs
+r13_32 and r14_32). At the densest cut of the 97.36 um gap 1,255 wires cross on the upright layers
+(r13_32): 415 of its 2,704 M3 tracks, 498 of 2,028 on M5 and 342 of 1,521 on M7. In the 47.39 um
+gap, where the bus's jogs cross the same cut, 1,533 cross: 571 of 1,316 on M3, 558 of 987 on M5
+and 404 of 741 on M7. Both gaps route with zero violations on both abstracts of release 1.6, and engines that abutted would leave no room to reach these pins. In the 350 um case the
+reserved M6 stripes of the two engines are 50 um apart in y, and the bus between them must jog in
+the gap.
 
-The 50 um offset of that case is no multiple of the M4 and M6 pitches (48 and 64 nm), so the
-higher engine's edge pins lie 32 nm (M4) and 16 nm (M6) off a chip grid that holds the lower
-engine's pins on its tracks. A router that reaches a block's pin only on a track, as the one used
-here does, then reaches none of the higher engine's edge pins (692 of its west edge in the
-fixture). The chip's router needs M4 and M6 tracks in the phase of each engine whose pins it
-reaches, as the fixture adds for its edge ports, or must reach a pin off its tracks. The bus is
-best routed before those tracks are added: with M6 tracks in both phases the bus over the
-engines' edges did not route clean.
+The north pins (AHB-Lite, clocks and resets) and the south pins (scan and test) sit over the
+block's own channel between the slices. The chip must keep M2 to M7 clear beyond each of those
+edges over x 146.34 to 156.29 um of the block's frame, the same channel, from the edge out to its
+own wiring. Every pin then routes straight out on its own track (``runs/placement_grid_north.png``).
 
-The spine is 88.29 um, so that the sixth row of bumps (y = 275 um) and its 16 um pads lie wholly
-inside the block, 0.23 um from the north edge.
-
+The block's supply rails and their via stacks reach beyond the north and south edges: M1 and M2
+by 9 nm over seven spans an edge, and M3, M4 and M5 by 17, 12 and 23 nm at 28 places an edge.
+The abstract of release 1.6 lists each of them as an obstruction of its own, and the chip must
+keep its own shapes clear of them. The abstracts of releases 1.2 to 1.4 obstructed every layer
+23 nm beyond both edges across the whole width, which covers the outer end of every north and
+south pin: a chip router reaches none of them on those abstracts (section Changes in release
+1.6).
 
 Pins
 ----
@@ -191,9 +256,9 @@ The bands of the M6 obstruction inside the die are stated with a design-rule wid
 
 A router then treats each band as a wire of the minimum width and keeps the minimum spacing of
 32 nm from it. Without the statement, the technology LEF's ``USEMINSPACING OBS OFF`` makes a
-router take a band's own height (3.87 um or more) as its width and keep 72 nm. The 23 nm margin
-that the abstract has outside the die's south and north edges on every layer stays as it was
-written. The abstract's second line names ``scripts/bus_abstract.py`` and the two DEFs that it
+router take a band's own height (3.87 um or more) as its width and keep 72 nm. The abstracts of
+releases 1.2 to 1.4 also obstruct every layer 23 nm outside the die's south and north edges,
+which release 1.6's abstracts correct (section Placement on the bump array). The abstract's second line names ``scripts/bus_abstract.py`` and the two DEFs that it
 opened the stripes from.
 
 For example, the stripe on the south row's mid-line runs from y 47.711 to 49.759 um, and its
@@ -238,29 +303,27 @@ later layout of either level may route there, and its abstract would then give f
 fewer than 32 on a whole stripe, which the check below holds.
 
 The counts assume that the chip's M6 tracks lie at y = 0.016 + 0.064n um in the block's frame,
-in the phase of the block's own grid. At any other phase every whole stripe still gives 33 tracks
-or more, and the part stripes 9 and 10 (south) and 11 and 9 (north). Note that two engines whose
-origins differ by 50 um in y see the chip's grid 16 nm apart, since 50 um is 781.25 pitches, so a
-bus that passes more than one engine should be planned on the counts at any phase.
+in the phase of the block's own grid, which the placement grid gives every engine. At any other
+phase every whole stripe still gives 33 tracks or more, and the part stripes 9 and 10 (south) and
+11 and 9 (north). The abstracts of release 1.6 give one track more on each edge's part stripe
+(11 on the south row's lower one), since their obstruction no longer reaches past the outline.
 
-The router has routed the bus over three engines placed by the bump rule, reading each released
-abstract alone (run record Abstract routing). On both abstracts it routes the planning count with
-zero violations and every bit on M6 in its stripe's opening over each engine: 32 a whole stripe,
-and 9 and 10 on the south row's part stripes and 11 and 8 on the north row's. The north row's
-upper part stripe is planned on 8, not the 9 given above for any phase: over the engine at the
-other phase, release 1.3's abstract took only 8 of its 9 bits there, and the ninth moved to the
-next whole stripe. At 34 a whole stripe and each abstract's own part-stripe counts, the grade's
-abstract routes clean at both phases, while release 1.3's leaves 5 violations in the bus and one
-at the ports: its north row's upper part stripe took 9 of its 10 bits over the engine in the
-block's own phase, and the next whole stripe one more than its 34 (a short), and four end-of-line
-keep-outs stand at the fixture's own pin columns. Release 1.2's
-abstract at 34 a whole stripe leaves 2,468 violations in the bus. The router's global stage does
-not hold the bus in the openings: its gcells of 0.57 um are a quarter of an opening, and with the
-bits held to the engines it overflowed from about 26 bits a stripe on. The chip should route the
-bus from its own plan (guides or a bus router) and leave the router's global stage the rest.
+The router has routed the bus over three engines on the placement grid, reading each abstract of
+release 1.6 alone (run record Placement grid). On both it routes the planning count with zero
+violations and every bit on M6 in its stripe's opening over each engine: 32 a whole stripe, 9 and
+10 on the south row's part stripes and 11 and 9 on the north row's. It also routes each
+abstract's own count, 34 a whole stripe and 11, 10, 12 and 10 (release 1.3's layout) or 11, 13,
+14 and 10 (the grade's) on the part stripes. The fixture guides each bit on its own track and
+keeps M6 in the gaps to the openings' heights: with the whole opening as a bit's guide, the
+router left one track of a full part stripe empty and moved that bit to the next stripe, which is
+why release 1.5 planned the north row's upper part stripe on 8. Release 1.2's abstract at 34 a
+whole stripe leaves 3,059 violations in the bus. The router's global stage does not hold the bus
+in the openings: its gcells of 0.57 um are a quarter of an opening, and with the bits held to the
+engines it overflowed from about 26 bits a stripe on. The chip should route the bus from its own
+plan (guides or a bus router) and leave the router's global stage the rest.
 
-Unbuffered, a bus bit across one engine (331 um of M6, repeater to repeater) has an Elmore delay
-of 172 ps on the router's extraction, so the bus needs a repeater in each gap.
+Unbuffered, a bus bit across one engine (325 um of M6, repeater to repeater) has an Elmore delay
+of 158 ps on the router's extraction, so the bus needs a repeater in each gap.
 
 The end-of-line, end-of-line keep-out and corner rules of M6 add nothing to these spacings for a
 bus wire that crosses the whole block, because such a wire has no line end or corner inside the
@@ -403,9 +466,10 @@ An input budget is the time the neighbour may take from the clock edge to the pi
 budget the time the neighbour needs from the pin to its register, setup included. The wire alone
 takes a good part of these outside shares when the neighbour's register sits beyond the gap's
 end: in the routed fixture the longest port wire, from the pin along the gap to a point 69 um
-beyond its end (about 280 um), has an Elmore delay of 231 ps (release 1.3) to 240 ps (the grade),
-against 320 ps for rev_out_* and 355 to 445 ps for the other ports, so such a wire needs a buffer
-near the gap's end. The minimum
+beyond its end (about 280 to 300 um), has an Elmore delay of up to 286 ps on the grid (runs
+r13_32 and r14_32 of release 1.6; 240 ps in release 1.5), against 320 ps for rev_out_* and 355 to
+445 ps for the other ports, so such a wire needs a buffer near the gap's end. A north pin's wire
+to a point 70 um out takes 12.5 ps. The minimum
 delay of every port is 0, so an input may change from the clock edge on and an output holds
 until the edge. core_rst_n and fab_rst_n must reach the block within one period of their own
 clock.
@@ -463,6 +527,20 @@ those of release 1.3. The top's hold at FF is +2.4 ps in the grade's sign-off (+
 1.3), which is the margin left on the block's own paths.
 
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 places the engine on a placement grid of 0.144 x 0.192 um in the chip's track frame,
+on which every signal pin of every edge is on a track, and drops the request for tracks in each
+engine's phase (section Placement on the bump array). Its abstracts, ``views/release-1.6/
+rpm_engine.lef`` for release 1.3's layout and ``rpm_engine_1200.lef`` for the grade's, replace
+the released ones for the chip: those obstruct every layer 23 nm past the north and south edges
+and shut in every north and south pin. Release 1.6's abstracts stop at the outline and list the
+block's own supply shapes past it. Pins, openings, timing models and layouts are unchanged, and
+``make check-release-1.3`` and ``make check-release-1.4`` rebuild the layouts byte for byte. The
+north row's upper part stripe is planned on 9 bits again.
+
+
 Changes in release 1.5
 ----------------------
 
@@ -470,7 +548,7 @@ Release 1.5 changes no view: the abstracts, timing models and layouts of release
 as released, and ``make check-release-1.3`` and ``make check-release-1.4`` rebuild them byte for
 byte. It routes the released abstracts with the router, which gave the routed figures of sections
 Placement on the bump array, Bus of the neighbouring engines and Port budgets, and one change of
-plan: the north row's upper part stripe is planned on 8 bits.
+plan: the north row's upper part stripe is planned on 8 bits, and 9 again from release 1.6.
 
 
 Changes since release 1.2

@@ -105,6 +105,13 @@ r14_32, r13_34, r14_34, r12_34 and closed, with the attempts that shaped the fix
 in ``abstract_route_1.rst``, with its pictures ``abstract_route_layout.png`` and
 ``abstract_route_gap.png``. No layout of the engine changed.
 
+Release 1.6 places the engine on a placement grid of 0.144 x 0.192 um and routes release 1.6's
+abstracts on it, with every signal pin of the four edges (``make check-abstract-route``, runs
+r13_32 to r14_rel), in ``placement_grid_1.rst`` with its picture ``placement_grid_north.png``;
+the pictures of ``abstract_route_1.rst`` were drawn again from release 1.6's r13_32. The static
+drop of the top at both grades with the bumps offset by up to half a step of that grid (``make
+check-ir-offset``) is recorded in ``ir_offset_1.rst``. No layout changed.
+
 ``signoff.csv`` is written by the sign-off command's ``--record`` option: the slice's rows by the
 whole run of s5, the top's by the whole run of e8, and the rows of the two ECO configurations
 (rpm_slice_learn_wait, rpm_engine_learn_wait) by the whole runs of s6 and e9, and those of

@@ -177,6 +177,11 @@ across one engine takes about 170 ps, so the bus needs a repeater in each gap, a
 Pictures
 --------
 
+Since release 1.6, ``make abstract-route-picture`` draws the two pictures from release 1.6's
+r13_32, on the placement grid with every edge routed (record Placement grid); the description
+below is of release 1.5's, whose gaps were 97.33 and 47.33 um and whose pictures are in the
+history of commit 6245b04.
+
 ``abstract_route_layout.png`` shows r13_32 on M6 alone: the bus across the three engines through
 the openings of their obstruction (grey bands), the ports' M6 wires in the wide gap, and the bus
 pins at the die's edges. ``abstract_route_gap.png`` shows the narrow gap on M2 to M7: the jogs'

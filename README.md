@@ -19,6 +19,58 @@ the project's own scripts, which are listed in the specification's section on ve
 
 ## Status
 
+Release 1.6 is commit 543b5e8, with f22d27b (a make prerequisite) and documents after it. It gives the engine a placement grid on
+which every signal pin of every edge lies on the chip's tracks, shows that the offset to the bumps
+that the grid leaves costs nothing in static drop, and routes the abstract on the grid with all
+four edges (`runs/placement_grid_1.rst`, `runs/ir_offset_1.rst`). The layouts of releases 1.3 and
+1.4 do not change and rebuild byte for byte. Routing the north and south edges for the first time
+found that the released abstracts shut in their pins, so release 1.6 gives the chip new abstracts
+of the same two layouts (`views/release-1.6/`).
+
+* Placement grid: the origin at a multiple of 0.144 um in x (M3 and M5 pitches, 36 and 48 nm) and
+  0.192 um in y (M4 and M6, 48 and 64 nm) in the chip's track frame, each engine at the grid point
+  nearest the bump rule. The bumps then stand up to 72 nm (x) and 96 nm (y) off, and the north row
+  of pads keeps 0.134 um of its 0.23 um margin. The per-engine tracks leave the integration notes.
+* Static drop with the bump sources at the four corners of that range, at both grades: within
+  0.002% of the released figures (1.38/1.51% and 1.48/1.61% against 1.8%), worst instance at 1.25
+  times storm 2.16% and 2.05% against 3%, every pad on the same two or three straps.
+* The abstracts of releases 1.2 to 1.4 obstruct every layer 23 nm past the north and south edges
+  and shut in all 135 north and south pins (351 and 54 shorts over three engines). Release 1.6's
+  stop at the outline and list the block's own supply shapes past it (M1 to M5, up to 23 nm).
+* On the grid with only the chip's tracks, both abstracts of release 1.6 route the bus at the
+  planning count and all 4,155 edge pins of three engines with zero violations and every net
+  connected, and also the abstracts' own count of 34 a whole stripe. The bump rule's own places
+  fail on pin access (1,539 pins off the tracks, 1,530 without access). The north row's upper part
+  stripe is planned on 9 again: release 1.5's missing bit came from the fixture's bus guide.
+
+| Target (release 1.6) | Measured | Run, commit |
+|---|---|---|
+| Every signal pin of every edge on a track | placement grid 0.144 x 0.192 um; 0 pins off the tracks on the grid | `make check-placement-grid`, r13_32, r14_32 |
+| Top drop at the offset corners, 1.125 GHz (1.8%) | VDD 1.384%, VSS 1.508% at worst | `make check-ir-offset` |
+| Top drop at the offset corners, 1.2 GHz (1.8%) | VDD 1.475%, VSS 1.613% at worst | `make check-ir-offset` |
+| Per instance at 1.25 x storm (3%) | 2.16% and 2.05% (u_slice2, VSS) at every corner | `make check-ir-offset` |
+| Bus and four edges on the grid, release 1.3's layout | 0 violations, 0 open, 0 bus faults | r13_32 |
+| Bus and four edges on the grid, the grade's | 0 violations, 0 open, 0 bus faults | r14_32 |
+| Bump rule's own places fail on pin access | router stops, 1,539 pins off the tracks | run bump |
+| Releases 1.3 and 1.4 rebuild as released | final DEF and GDS of both levels byte-identical | `make check-release-1.3`, `make check-release-1.4` |
+| CI within 20 minutes | 12 min 54 s on a fresh clone | `.ci/run`, 543b5e8 |
+
+The release record is one clean clone of 543b5e8 beside the locked limits (`make release-1.6`,
+78 minutes): releases 1.3 and 1.4 rebuilt byte-identical with their failing cases, `make
+check-views-1.6`, `make check-abstract-route`, the grade's slice signed off whole (SIGNOFF PASS)
+and `make check-ir-offset` with its failing cases all passed. Release 1.3's slice sign-off in the
+same run failed (gatesim, size, equiv, record) because the new `make slice-signoffs` did not build
+release 1.2's ECO netlist that it reads. f22d27b adds that prerequisite; a whole clean run of
+f22d27b was not finished. The IR figures above come from that run, whose released rows equal the
+zero-offset rows.
+
+Open in release 1.6: release 1.3's slice sign-off in the release run (above); why the router leaves one track of a full part stripe empty under a guide
+over the whole opening was not found (the fixture guides each bit on its track); F1 and F2 of the
+review at release 1.4 stay open; the fixture has no chip supply grid, cells or other wiring in the
+gaps; and as before the SRAM figures rest on typical-only views.
+
+![North edge of e0 on the grid, run r13_32](runs/placement_grid_north.png)
+
 Release 1.5 is commit 6245b04 (documents in 52775d9, records after it). It changes no view: the abstracts, timing models and layouts of
 releases 1.3 and 1.4 stay as released, and rebuild byte for byte from this tree (`make
 check-release-1.3`, `make check-release-1.4`). It routes the released abstracts with the router,

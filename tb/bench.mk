@@ -49,8 +49,8 @@ bench-sim: $(BENCH_CASES)
 	@printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/sim/files.f
 	@failed=""; for t in $(BENCH_TESTS); do \
 	  log=$(BENCH_DIR)/sim/$$t.log; \
-	  $(SIM_POPPY) $(SIM_POPPY_CACHE) $(BENCH_DIR)/sim/cache -f $(BENCH_DIR)/sim/files.f --top rpm_tb \
-	    $(SIM_POPPY_SEED) 1 +test=$$t +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(SIM_RUN) $(SIM_CACHE) $(BENCH_DIR)/sim/cache -f $(BENCH_DIR)/sim/files.f --top rpm_tb \
+	    $(SIM_SEED) 1 +test=$$t +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && $(call BENCH_JUDGE,$$log); then echo "simulator $$t: pass"; \
 	  else echo "simulator $$t: FAIL ($$log)"; failed="$$failed $$t"; fi; \
@@ -75,8 +75,8 @@ bench-slice-sim:
 	@printf '%s\n' $(SLICE_FILES) > $(BENCH_DIR)/sim/slice_files.f
 	@failed=""; for t in $(SLICE_TESTS); do \
 	  log=$(BENCH_DIR)/sim/slice_$$t.log; \
-	  $(SIM_POPPY) $(SIM_POPPY_CACHE) $(BENCH_DIR)/sim/slice_cache -f $(BENCH_DIR)/sim/slice_files.f --top rpm_slice_tb \
-	    $(SIM_POPPY_SEED) 1 +test=$$t +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(SIM_RUN) $(SIM_CACHE) $(BENCH_DIR)/sim/slice_cache -f $(BENCH_DIR)/sim/slice_files.f --top rpm_slice_tb \
+	    $(SIM_SEED) 1 +test=$$t +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && $(call BENCH_JUDGE,$$log); then echo "simulator slice $$t: pass"; \
 	  else echo "simulator slice $$t: FAIL ($$log)"; failed="$$failed $$t"; fi; \

@@ -117,3 +117,52 @@ proc spare_targets_by_cells {block count regions} {
   }
   return [lsort -integer -index 0 [lsort -integer -index 1 $targets]]
 }
+
+# Logic cells in the regions
+# The cells that spare_targets_by_cells takes, as {x y} origins in the order of the block
+proc spare_logic_cells {block regions} {
+  global spare_not_logic
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] || ![$inst isPlaced]} continue
+    set master [[$inst getMaster] getName]
+    set logic 1
+    foreach pattern $spare_not_logic {
+      if {[string match $pattern $master]} {
+        set logic 0
+        break
+      }
+    }
+    if {!$logic} continue
+    lassign [$inst getLocation] x y
+    foreach region $regions {
+      lassign $region rx0 ry0 rx1 ry1
+      if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
+        lappend cells [list $x $y]
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+# Targets with a bound on the worst distance
+# The centres come from scripts/spare_targets.py, which takes the logic cells' origins: geometric
+# medians of the cells for the mean, then the far cells covered under the bound by moving the
+# centres that cost least, or where those moves can't cover them, by weighting the far cells.
+proc spare_targets_bounded {block count regions worst_um} {
+  global results
+  set cells_file $results/spare_cells.txt
+  set handle [open $cells_file w]
+  foreach cell [spare_logic_cells $block $regions] { puts $handle $cell }
+  close $handle
+  set output [exec python3 scripts/spare_targets.py $cells_file --count $count \
+    --bound [ord::microns_to_dbu $worst_um] 2> $results/spare_targets.log]
+  set log [open $results/spare_targets.log]
+  puts -nonewline [read $log]
+  close $log
+  set targets {}
+  foreach {x y} $output { lappend targets [list $x $y] }
+  if {[llength $targets] != $count} { error "spares: [llength $targets] targets for $count clusters" }
+  return [lsort -integer -index 0 [lsort -integer -index 1 $targets]]
+}

@@ -138,7 +138,12 @@ def main():
     parser.add_argument("--csv", help="one row per cluster")
     parser.add_argument("--few", type=float, default=1.0, help="share of the logic cells, in percent, "
                         "under which a cluster counts as serving few (default 1)")
+    parser.add_argument("--mean-bound", type=float, metavar="UM", help="fail if the mean distance is above UM")
+    parser.add_argument("--worst-bound", type=float, metavar="UM", help="fail if the worst distance is above UM")
     args = parser.parse_args()
+    for bound in (args.mean_bound, args.worst_bound):
+        if bound is not None and not 0 <= bound < math.inf:
+            parser.error(f"a bound must be a distance in um, not {bound:g}")
     try:
         region, outside, clusters, distances = measure(args.def_file, macro_sizes(args.lef))
     except Unreadable as error:
@@ -168,7 +173,18 @@ def main():
           f"most {served[-1]}")
     print(f"spare_distances: {len(few)} clusters serve fewer than {args.few:g}% of the logic cells"
           + (": " + ", ".join(f"{c['cluster']} ({c['served']})" for c in few) if few else ""))
-    return 0
+
+    # Bounds
+    failed = False
+    for name, figure, bound in (("mean", mean, args.mean_bound), ("worst", worst[0], args.worst_bound)):
+        if bound is None:
+            continue
+        if figure > bound:
+            print(f"spare_distances: FAIL {name} distance {figure:.2f} um above its bound of {bound:g} um")
+            failed = True
+        else:
+            print(f"spare_distances: {name} distance {figure:.2f} um within its bound of {bound:g} um")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

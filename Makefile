@@ -17,6 +17,8 @@ include tools/tools.mk
 -include flow/grade_1200.mk
 -include flow/ir_offset.mk
 -include flow/abstract_route.mk
+-include flow/release_1_7.mk
+-include flow/outline.mk
 -include tb/bench.mk
 -include tb/checks.mk
 -include murphi/model.mk

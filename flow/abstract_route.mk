@@ -9,6 +9,8 @@
 #   r13_32, r14_32  release 1.6's abstracts of release 1.3's layout and the grade's, at the planning
 #                   count: must pass
 #   r13_34, r14_34  the same at the abstracts' own count of 34 a whole stripe: recorded
+#   r17_32, r17_1200_32, r17_34, r17_1200_34  release 1.7's abstracts of both grades, whose layouts
+#                   lie inside their outlines, at the planning count and at 34: must pass
 #   r12_34          release 1.2's abstract at 34: must fail (29 usable tracks a whole stripe)
 #   closed          r13_32's abstract with the south row's middle stripe closed, planned on its
 #                   openings: must fail
@@ -22,6 +24,8 @@ AR_SCRIPT := flow/abstract_route/fixture.tcl
 AR_CHECK := scripts/abstract_route.py
 AR_LEF_13 := views/release-1.6/rpm_engine.lef
 AR_LEF_14 := views/release-1.6/rpm_engine_1200.lef
+AR_LEF_17 := views/release-1.7/rpm_engine.lef
+AR_LEF_17_1200 := views/release-1.7/rpm_engine_1200.lef
 # Bits a stripe. The planning count: 32 a whole stripe, and on the part stripes (the south row's
 # lower and upper, then the north row's) the integration notes' counts.
 AR_PLAN_WHOLE := 32
@@ -31,18 +35,25 @@ AR_PLAN := ROUTE_BUS_WHOLE=$(AR_PLAN_WHOLE) ROUTE_BUS_PARTS="$(AR_PLAN_PARTS)"
 AR_OWN_WHOLE := 34
 AR_OWN_PARTS_13 := 11 10 12 10
 AR_OWN_PARTS_14 := 11 13 14 10
+AR_OWN_PARTS_17 := 11 10 12 10
+AR_OWN_PARTS_17_1200 := 11 13 14 10
 # Failing cases are bounded: one call of the detailed router of three iterations a stage, or in the
 # ports' stage alone where the bus is the same as a passing run's
 AR_FAIL_BOUNDS := ROUTE_END_ITER=3 ROUTE_DRT_CALLS=1
 AR_PORT_BOUNDS := $(AR_FAIL_BOUNDS) ROUTE_BOUNDED=ports
 
-AR_RUNS := r13_32 r14_32 r13_34 r14_34 r12_34 closed bump r13_rel r14_rel
+AR_PASS := r13_32 r14_32 r17_32 r17_1200_32 r17_34 r17_1200_34
+AR_RUNS := $(AR_PASS) r13_34 r14_34 r12_34 closed bump r13_rel r14_rel
 AR_PLANTS := violation open off-opening via-inside no-net missing-report unparsed-report
 
 ar_abstract_r13_32 := $(AR_LEF_13)
 ar_abstract_r14_32 := $(AR_LEF_14)
 ar_abstract_r13_34 := $(AR_LEF_13)
 ar_abstract_r14_34 := $(AR_LEF_14)
+ar_abstract_r17_32 := $(AR_LEF_17)
+ar_abstract_r17_1200_32 := $(AR_LEF_17_1200)
+ar_abstract_r17_34 := $(AR_LEF_17)
+ar_abstract_r17_1200_34 := $(AR_LEF_17_1200)
 ar_abstract_r12_34 := views/release-1.2/rpm_engine.lef
 ar_abstract_closed := $(AR_DIR)/closed.lef
 ar_abstract_bump := $(AR_LEF_13)
@@ -52,6 +63,10 @@ ar_env_r13_32 := $(AR_PLAN)
 ar_env_r14_32 := $(AR_PLAN)
 ar_env_r13_34 := ROUTE_BUS_WHOLE=$(AR_OWN_WHOLE) ROUTE_BUS_PARTS="$(AR_OWN_PARTS_13)"
 ar_env_r14_34 := ROUTE_BUS_WHOLE=$(AR_OWN_WHOLE) ROUTE_BUS_PARTS="$(AR_OWN_PARTS_14)"
+ar_env_r17_32 := $(AR_PLAN)
+ar_env_r17_1200_32 := $(AR_PLAN)
+ar_env_r17_34 := ROUTE_BUS_WHOLE=$(AR_OWN_WHOLE) ROUTE_BUS_PARTS="$(AR_OWN_PARTS_17)"
+ar_env_r17_1200_34 := ROUTE_BUS_WHOLE=$(AR_OWN_WHOLE) ROUTE_BUS_PARTS="$(AR_OWN_PARTS_17_1200)"
 ar_env_r12_34 := ROUTE_BUS_WHOLE=$(AR_OWN_WHOLE) ROUTE_BUS_PARTS="$(AR_OWN_PARTS_13)" $(AR_FAIL_BOUNDS)
 ar_env_closed := $(AR_PLAN) ROUTE_PLAN_ABSTRACT=$(AR_LEF_13) $(AR_FAIL_BOUNDS)
 ar_env_bump := $(AR_PLAN) ROUTE_PLACEMENT=bump $(AR_PORT_BOUNDS)
@@ -115,13 +130,14 @@ abstract-route-plants: $(AR_DIR)/r13_32/check.status
 	  fi; \
 	done; exit $$status
 
-# The check: both abstracts at the planning count pass, the own-count runs give a result, the
+# The check: the abstracts of release 1.6 at the planning count and those of release 1.7 at both
+# counts pass, the other own-count runs give a result, the
 # failing cases fail, and every planted fault is caught. $(AR_DIR)/summary.txt collects the lines.
 check-abstract-route: $(AR_DIR)/closed.lef
-	@$(MAKE) --no-print-directory -j 3 abstract-route-runs
+	@$(MAKE) --no-print-directory -j 4 abstract-route-runs
 	@status=0; \
 	$(MAKE) --no-print-directory check-placement-grid || status=1; \
-	for run in r13_32 r14_32; do \
+	for run in $(AR_PASS); do \
 	  test "$$(cat $(AR_DIR)/$$run/check.status)" = 0 \
 	    || { echo "check-abstract-route: FAIL $$run"; grep "FAIL" $(AR_DIR)/$$run/check.out | head -5; status=1; }; \
 	done; \
@@ -147,7 +163,7 @@ AR_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 check-placement-grid:
 	@mkdir -p $(AR_GRID_DIR)
 	@status=0; \
-	for lef in $(AR_LEF_13) $(AR_LEF_14) views/rpm_engine.lef views/release-1.4/rpm_engine.lef; do \
+	for lef in $(AR_LEF_13) $(AR_LEF_14) $(AR_LEF_17) $(AR_LEF_17_1200) views/rpm_engine.lef views/release-1.4/rpm_engine.lef; do \
 	  name=$$(echo $$lef | tr / _); \
 	  $(PYTHON) scripts/placement_grid.py grid $$lef $(AR_TRACKS) > $(AR_GRID_DIR)/$$name.txt 2>&1 \
 	    && echo "check-placement-grid: $$lef: $$(grep '^grid' $(AR_GRID_DIR)/$$name.txt | tr '\n' ' ')" \

@@ -159,6 +159,14 @@ dict for {row_low row_high} [slice_rows $block] {
 if {[info exists ::env(BUS_KEEPOUT)]} { source $::env(BUS_KEEPOUT) }
 
 # Rows and taps
+# A release whose GDS lies inside its outline drops the rows on the north and south edges, whose
+# rails and via stacks would stand half a rail past the die. The core area and the grid stay.
+if {[info exists edge_rows_clear] && $edge_rows_clear} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [$die_box yMin] || [$box yMax] == [$die_box yMax]} { odb::dbRow_destroy $row }
+  }
+}
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $tap_halo -halo_width_y $tap_halo
 

@@ -97,6 +97,15 @@ foreach {inst x y orient} $placements {
 }
 
 # Rows and taps
+# A release whose GDS lies inside its outline drops the rows on the north and south edges, whose
+# rails and via stacks would stand half a rail past the die. The core area and the grid stay.
+if {[info exists edge_rows_clear] && $edge_rows_clear} {
+  set die [$block getDieArea]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} { odb::dbRow_destroy $row }
+  }
+}
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 

@@ -236,6 +236,18 @@ passing run is not met. The slice's power, which the top's IR reads, came from t
 whole run and equals the released figure (259.9 mW at the top). CI (``.ci/run``) passed on a
 fresh clone of 543b5e8 in 12 min 54 s.
 
+A second clean clone, of 0d06fd5 (f22d27b with this release's documents), ran ``make release-1.6``
+whole at four threads with an empty build folder and ended with exit status 0 in 85 min 27 s. Every
+part passed: ``check-release-1.3`` and ``check-release-1.4`` with their failing cases,
+``check-views-1.6``, ``check-abstract-route`` (r13_32, r14_32, r13_34 and r14_34 PASS, the five
+failing runs and seven plants failing as they should), both slices' whole sign-off runs::
+
+   SIGNOFF PASS rpm_slice_spares: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rpm_slice_1200: 31 passed; not applicable: antenna, rebuilt, levels
+
+and ``check-ir-offset`` (PASS, every row equal to the table of the section The offset's cost) with
+``check-ir-offset-fails``. This run is release 1.6's whole passing release run.
+
 
 Not checked
 -----------

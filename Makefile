@@ -4,7 +4,7 @@ BUILD ?= build
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: all bench model synth place signoff release ci ci-function clean
+.PHONY: all bench model synth place signoff release handoff ci ci-function clean
 all: place
 
 include tools/tools.mk
@@ -57,18 +57,30 @@ ci-function-slice-1200:
 	signoff run signoff/rpm_slice_1200.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_OUT)/slice_1200_function
 
-# Sign-off from the committed files: both levels' 1.1 databases to GDS, views and routed timing, the
-# ECO of release 1.2 on them, the spare stages of release 1.3, the whole sign-off of the slice of
-# release 1.3, then of its top, which reads the slice's run, then the project's own checks on the
-# layouts of release 1.3. A release runs the same with the sign-off's release bars.
+# Sign-off from the committed files: release 1.7 at both grades (flow/release_1_7.mk) with the
+# release bars when it is a release, after the check that releases 1.3 and 1.4 and release 1.6's
+# abstracts rebuild as released. signoff-1.3 is release 1.3's: both levels' 1.1 databases to GDS,
+# views and routed timing, the ECO of release 1.2 on them, the spare stages of release 1.3, the whole
+# sign-off of the slice, then of its top, which reads the slice's run, then the project's own checks.
 # signoff-1.2 and signoff-base sign off the databases of releases 1.2 and 1.1 as they were released.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan-final check-engine check-engine-fails check-sources engine-ir-instances flat-timing \
   scan-sim-slice scan-sim-engine reset-xcheck hold-causes check-handoff-sdc check-handoff-sdc-fails
 
-.PHONY: signoff-1.2 release-1.2 signoff-base release-base signoff-1200 release-1200
+signoff: signoff-1.7
+
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory check-release-1.3 check-release-1.3-fails check-release-1.4 check-release-1.4-fails \
+	  check-views-1.6 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.7 SIGNOFF_FLAGS=--release || status=1; \
+	exit $$status
+
+handoff: handoff-1.7 handoff-1.7-1200
+
+.PHONY: signoff-1.3 release-1.3 signoff-1.2 release-1.2 signoff-base release-base signoff-1200 release-1200
 # Every part runs when one fails, and the target fails at the end.
-signoff: route-slice engine-final engine-bumps engine-views learn-wait spares
+signoff-1.3: route-slice engine-final engine-bumps engine-views learn-wait spares
 	@status=0; \
 	signoff run signoff/rpm_slice_spares.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rpm_engine_spares.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -99,8 +111,8 @@ signoff-1200: spares grade-1200
 	$(MAKE) check-abstract-route || status=1; \
 	exit $$status
 
-release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+release-1.3:
+	$(MAKE) signoff-1.3 SIGNOFF_FLAGS=--release
 
 release-1200:
 	$(MAKE) signoff-1200 SIGNOFF_FLAGS=--release

@@ -35,7 +35,7 @@ AR_PLAN := ROUTE_BUS_WHOLE=$(AR_PLAN_WHOLE) ROUTE_BUS_PARTS="$(AR_PLAN_PARTS)"
 AR_OWN_WHOLE := 34
 AR_OWN_PARTS_13 := 11 10 12 10
 AR_OWN_PARTS_14 := 11 13 14 10
-AR_OWN_PARTS_17 := 11 10 12 10
+AR_OWN_PARTS_17 := 11 13 14 10
 AR_OWN_PARTS_17_1200 := 11 13 14 10
 # Failing cases are bounded: one call of the detailed router of three iterations a stage, or in the
 # ports' stage alone where the bus is the same as a passing run's

@@ -16,7 +16,7 @@ check-engine: $(BUILD)/rpm_engine/final.def
 # a later layout need not build. The bad case has u_slice3 upright, wide channels (12 um with the first outline), an SLVT cell, and M6 and M8 wires where they may not run.
 # With its north row lowered, the spine leaves no M4 track beside the chain map. A wire of the slice
 # on the middle bus stripe shows at all four instances, and an abstract without M6 obstruction opens
-# M6 off the stripes. The abstract of release 1.2 stops its openings at the stripes, and a router
+# M6 off the stripes (its M6 statement may carry a DESIGNRULEWIDTH). The abstract of release 1.2 stops its openings at the stripes, and a router
 # keeps 72 nm from its tall obstruction bands, so no whole stripe gives 32 tracks. An opened abstract
 # whose band below the south row's middle stripe is lowered by 50 nm takes in the slice wires on the
 # track below it at both south instances.
@@ -44,7 +44,8 @@ check-engine-fails:
 	  --slice-lef $(BUILD)/rpm_slice/views/rpm_slice.lef --abstract $(BUILD)/rpm_engine/views/rpm_engine.lef \
 	  > $(BUILD)/check_engine_slice_wire.out
 	@grep -q "FAIL bus_tracks: 4 slice shapes on M6 bus stripes" $(BUILD)/check_engine_slice_wire.out
-	@$(PYTHON) -c "import sys; t = open(sys.argv[1]).read(); i = t.index('LAYER M6 ;', t.index('\n  OBS')); \
+	@$(PYTHON) -c "import re, sys; t = open(sys.argv[1]).read(); o = t.index('\n  OBS'); \
+	  i = o + re.search(r'LAYER M6[ A-Z0-9.]*;', t[o:]).start(); \
 	  j = t.index('LAYER M7 ;', i); sys.stdout.write(t[:i] + t[j:])" \
 	  $(BUILD)/rpm_engine/views/rpm_engine.lef > $(BUILD)/check_engine_open_m6.lef
 	@! $(PYTHON) scripts/check_engine.py $(BUILD)/rpm_engine/final.def --slice-def $(BUILD)/rpm_slice/final.def \

@@ -111,7 +111,7 @@ check-engine-r17-1200:
 R17_OWN_CHECKS := $(filter-out check-engine,$(SP_OWN_CHECKS))
 r17-checks:
 	@status=0; \
-	$(R17_MAKE) $(R17_OWN_CHECKS) || status=1; \
+	$(R17_MAKE) -k $(R17_OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-engine-r17 || status=1; \
 	$(MAKE) --no-print-directory check-spares-slice-r17 check-spares-engine-r17 || status=1; \
 	$(R17_BUILD) check-spares-fails || status=1; \
@@ -119,7 +119,7 @@ r17-checks:
 
 r17-1200-checks:
 	@status=0; \
-	$(R17_1200_MAKE) $(R17_OWN_CHECKS) || status=1; \
+	$(R17_1200_MAKE) -k $(R17_OWN_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-engine-r17-1200 || status=1; \
 	$(MAKE) --no-print-directory check-spares-slice-r17-1200 check-spares-engine-r17-1200 || status=1; \
 	$(R17_1200_BUILD) check-spares-fails || status=1; \
@@ -192,15 +192,36 @@ release-pictures-1.7: r17 r17-1200
 	  RELEASED_PICTURES="runs/rpm_slice_r17_1200_layout.png runs/rpm_engine_r17_1200_layout.png"
 
 # Sign-off
-# Each slice first, since its top reads the slice's run. Every part runs when one fails.
-.PHONY: signoff-1.7 release-1.7-bars
-signoff-1.7: layouts-1.7
+# Each grade's slice first, since its top reads the slice's run. The two grades run side by side,
+# each at $(THREADS) threads, and every part runs when one fails.
+R17_LOGS := $(BUILD)/signoff_1.7_logs
+.PHONY: signoff-1.7 signoff-1.7-1125 signoff-1.7-1200
+signoff-1.7-1125:
 	@status=0; \
-	signoff run signoff/rpm_slice_r17.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/rpm_engine_r17.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/rpm_slice_r17_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/rpm_engine_r17_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks-1.7 check-gds-outline-fails spare-distances-bound-fails || status=1; \
+	signoff run signoff/rpm_slice_r17.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(R17_LOGS)/rpm_slice_r17.log 2>&1 || status=1; \
+	tail -1 $(R17_LOGS)/rpm_slice_r17.log; \
+	signoff run signoff/rpm_engine_r17.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(R17_LOGS)/rpm_engine_r17.log 2>&1 || status=1; \
+	tail -1 $(R17_LOGS)/rpm_engine_r17.log; \
+	exit $$status
+
+signoff-1.7-1200:
+	@status=0; \
+	signoff run signoff/rpm_slice_r17_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(R17_LOGS)/rpm_slice_r17_1200.log 2>&1 \
+	  || status=1; \
+	tail -1 $(R17_LOGS)/rpm_slice_r17_1200.log; \
+	signoff run signoff/rpm_engine_r17_1200.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(R17_LOGS)/rpm_engine_r17_1200.log 2>&1 \
+	  || status=1; \
+	tail -1 $(R17_LOGS)/rpm_engine_r17_1200.log; \
+	exit $$status
+
+signoff-1.7: layouts-1.7
+	@mkdir -p $(R17_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 signoff-1.7-1125 signoff-1.7-1200 || status=1; \
+	$(MAKE) --no-print-directory -j 2 r17-checks r17-1200-checks || status=1; \
+	$(MAKE) --no-print-directory spare-distances-1.7 spare-distances-bound-fails || status=1; \
+	$(MAKE) --no-print-directory check-gds-outline-1.7 check-abstract-outline-1.7 check-die-1.7 check-die-1.7-fails \
+	  measure-outline check-gds-outline-fails || status=1; \
 	$(MAKE) --no-print-directory check-abstract-route || status=1; \
 	exit $$status
 

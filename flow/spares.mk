@@ -228,7 +228,7 @@ SP_MAKE = $(MAKE) --no-print-directory BUILD=$(SP_DIR) $(SP_KEEP) \
   XCHECK_ENGINE_DESIGN=designs/rpm_engine_learn_wait.json XCHECK_SLICE_DESIGN=designs/rpm_slice_learn_wait.json \
   ENGINE_CONFIG=signoff/rpm_engine_spares.toml CHECK_ENGINE_PENDING=signoff/pending
 
-.PHONY: spares-checks check-engine-spares handoff release-views release-pictures
+.PHONY: spares-checks check-engine-spares handoff-1.3 release-views release-pictures
 check-engine-spares:
 	$(SP_MAKE) check-engine
 
@@ -242,7 +242,7 @@ spares-checks:
 SP_HANDOFF_SIGNOFF := $(SP_SIGNOFF_ENGINE)/ir/VDD.voltage.csv $(SP_SIGNOFF_ENGINE)/ir/VSS.voltage.csv \
   $(SP_SIGNOFF_SLICE)/report.json
 
-handoff: spares
+handoff-1.3: spares
 	$(call handoff_collect,$(SP_DIR),$(SP_HANDOFF_SIGNOFF),$(SP_MAKE),release 1.3: the layouts of release 1.2 (1.1 with the ECO learn_wait; lrn_wait at 8 lost cycles; eco/learn_wait) with spare cells at both levels and the bus stripes of the abstract opened to the real M6 shapes)
 
 # Released views and the pictures in runs/

@@ -180,7 +180,7 @@ needs = ["build/release_1.7_1200/rpm_engine/final.def", "build/release_1.7_1200/
 
 [[fault]]
 name = "abstract_closes_stripe"
-build = '''python3 -c "p = 'build/release_1.7_1200/rpm_engine/views/rpm_engine.lef'; t = open(p).read(); i = t.index('LAYER M6 ;', t.index('\n  OBS')) + 10; open(p, 'w').write(t[:i] + '\n     RECT 0 47.711 302.67 49.759 ;' + t[i:])"'''
+build = '''python3 -c "p = 'build/release_1.7_1200/rpm_engine/views/rpm_engine.lef'; t = open(p).read(); m = 'LAYER M6 DESIGNRULEWIDTH 0.032 ;'; i = t.index(m, t.index('\n  OBS')) + len(m); open(p, 'w').write(t[:i] + '\n     RECT 0 47.711 302.67 49.759 ;' + t[i:])"'''
 command = "make check-engine-r17-1200"
 says = "FAIL bus_tracks: the abstract obstructs M6 on the stripe at y 47.711"
 needs = ["build/release_1.7_1200/rpm_engine/final.def", "build/release_1.7_1200/rpm_slice/final.def",

@@ -83,6 +83,62 @@ rpm_engine_learn_wait,setup_slack_ns,0.053453
 rpm_engine_learn_wait,synth_cells,16948
 rpm_engine_learn_wait,timed_endpoints,31574
 rpm_engine_learn_wait,wire_length_um,455729
+rpm_engine_r17,bench_cycles,2400
+rpm_engine_r17,bench_fwd_descriptors,2400
+rpm_engine_r17,bench_fwd_per_cycle,1
+rpm_engine_r17,bench_fwd_stall_cycles,0
+rpm_engine_r17,bench_hot_cycles,1500
+rpm_engine_r17,bench_hot_fwd_descriptors,282
+rpm_engine_r17,bench_hot_fwd_per_cycle,0.188
+rpm_engine_r17,bench_hot_fwd_stall_cycles,1217
+rpm_engine_r17,bench_hot_rev_descriptors,1375
+rpm_engine_r17,bench_hot_rev_per_cycle,0.916667
+rpm_engine_r17,bench_hot_rev_stall_cycles,125
+rpm_engine_r17,bench_rev_descriptors,2400
+rpm_engine_r17,bench_rev_latency_max,10
+rpm_engine_r17,bench_rev_per_cycle,1
+rpm_engine_r17,bench_rev_stall_cycles,0
+rpm_engine_r17,cell_area_um2,4143.4
+rpm_engine_r17,core_area_um2,85561.8
+rpm_engine_r17,die_area_um2,85725.2
+rpm_engine_r17,excepted_endpoints,328
+rpm_engine_r17,exceptions,17
+rpm_engine_r17,hold_slack_ns,0.003142
+rpm_engine_r17,max_delays_ns,12.889
+rpm_engine_r17,period_ns,0.889
+rpm_engine_r17,power_mw,259.982
+rpm_engine_r17,setup_slack_ns,0.074535
+rpm_engine_r17,synth_cells,16940
+rpm_engine_r17,timed_endpoints,31574
+rpm_engine_r17,wire_length_um,459621
+rpm_engine_r17_1200,bench_cycles,2400
+rpm_engine_r17_1200,bench_fwd_descriptors,2400
+rpm_engine_r17_1200,bench_fwd_per_cycle,1
+rpm_engine_r17_1200,bench_fwd_stall_cycles,0
+rpm_engine_r17_1200,bench_hot_cycles,1500
+rpm_engine_r17_1200,bench_hot_fwd_descriptors,282
+rpm_engine_r17_1200,bench_hot_fwd_per_cycle,0.188
+rpm_engine_r17_1200,bench_hot_fwd_stall_cycles,1217
+rpm_engine_r17_1200,bench_hot_rev_descriptors,1375
+rpm_engine_r17_1200,bench_hot_rev_per_cycle,0.916667
+rpm_engine_r17_1200,bench_hot_rev_stall_cycles,125
+rpm_engine_r17_1200,bench_rev_descriptors,2400
+rpm_engine_r17_1200,bench_rev_latency_max,10
+rpm_engine_r17_1200,bench_rev_per_cycle,1
+rpm_engine_r17_1200,bench_rev_stall_cycles,0
+rpm_engine_r17_1200,cell_area_um2,4106.34
+rpm_engine_r17_1200,core_area_um2,85561.8
+rpm_engine_r17_1200,die_area_um2,85725.2
+rpm_engine_r17_1200,excepted_endpoints,328
+rpm_engine_r17_1200,exceptions,17
+rpm_engine_r17_1200,hold_slack_ns,0.004682
+rpm_engine_r17_1200,max_delays_ns,12.833
+rpm_engine_r17_1200,period_ns,0.833
+rpm_engine_r17_1200,power_mw,277.386
+rpm_engine_r17_1200,setup_slack_ns,0.030615
+rpm_engine_r17_1200,synth_cells,16951
+rpm_engine_r17_1200,timed_endpoints,31574
+rpm_engine_r17_1200,wire_length_um,456579
 rpm_engine_spares,bench_cycles,2400
 rpm_engine_spares,bench_fwd_descriptors,2400
 rpm_engine_spares,bench_fwd_per_cycle,1
@@ -192,6 +248,60 @@ rpm_slice_learn_wait,setup_slack_ns,0.043346
 rpm_slice_learn_wait,synth_cells,12304
 rpm_slice_learn_wait,timed_endpoints,13174
 rpm_slice_learn_wait,wire_length_um,195963
+rpm_slice_r17,bench_cycles,2400
+rpm_slice_r17,bench_fwd_descriptors,2400
+rpm_slice_r17,bench_fwd_per_cycle,1
+rpm_slice_r17,bench_fwd_stall_cycles,0
+rpm_slice_r17,bench_hot_cycles,1500
+rpm_slice_r17,bench_hot_fwd_descriptors,282
+rpm_slice_r17,bench_hot_fwd_per_cycle,0.188
+rpm_slice_r17,bench_hot_fwd_stall_cycles,1217
+rpm_slice_r17,bench_hot_rev_descriptors,1375
+rpm_slice_r17,bench_hot_rev_per_cycle,0.916667
+rpm_slice_r17,bench_hot_rev_stall_cycles,125
+rpm_slice_r17,bench_rev_descriptors,2400
+rpm_slice_r17,bench_rev_latency_max,10
+rpm_slice_r17,bench_rev_per_cycle,1
+rpm_slice_r17,bench_rev_stall_cycles,0
+rpm_slice_r17,cell_area_um2,2398.53
+rpm_slice_r17,core_area_um2,14184.7
+rpm_slice_r17,die_area_um2,14263.8
+rpm_slice_r17,excepted_endpoints,0
+rpm_slice_r17,exceptions,4
+rpm_slice_r17,hold_slack_ns,0.009702
+rpm_slice_r17,period_ns,0.889
+rpm_slice_r17,power_mw,51.5341
+rpm_slice_r17,setup_slack_ns,0.044278
+rpm_slice_r17,synth_cells,12304
+rpm_slice_r17,timed_endpoints,13170
+rpm_slice_r17,wire_length_um,196257
+rpm_slice_r17_1200,bench_cycles,2400
+rpm_slice_r17_1200,bench_fwd_descriptors,2400
+rpm_slice_r17_1200,bench_fwd_per_cycle,1
+rpm_slice_r17_1200,bench_fwd_stall_cycles,0
+rpm_slice_r17_1200,bench_hot_cycles,1500
+rpm_slice_r17_1200,bench_hot_fwd_descriptors,282
+rpm_slice_r17_1200,bench_hot_fwd_per_cycle,0.188
+rpm_slice_r17_1200,bench_hot_fwd_stall_cycles,1217
+rpm_slice_r17_1200,bench_hot_rev_descriptors,1375
+rpm_slice_r17_1200,bench_hot_rev_per_cycle,0.916667
+rpm_slice_r17_1200,bench_hot_rev_stall_cycles,125
+rpm_slice_r17_1200,bench_rev_descriptors,2400
+rpm_slice_r17_1200,bench_rev_latency_max,10
+rpm_slice_r17_1200,bench_rev_per_cycle,1
+rpm_slice_r17_1200,bench_rev_stall_cycles,0
+rpm_slice_r17_1200,cell_area_um2,2443.94
+rpm_slice_r17_1200,core_area_um2,14184.7
+rpm_slice_r17_1200,die_area_um2,14263.8
+rpm_slice_r17_1200,excepted_endpoints,0
+rpm_slice_r17_1200,exceptions,4
+rpm_slice_r17_1200,hold_slack_ns,0.008752
+rpm_slice_r17_1200,period_ns,0.833
+rpm_slice_r17_1200,power_mw,55.0986
+rpm_slice_r17_1200,setup_slack_ns,0.034715
+rpm_slice_r17_1200,synth_cells,12386
+rpm_slice_r17_1200,timed_endpoints,13170
+rpm_slice_r17_1200,wire_length_um,203970
 rpm_slice_spares,bench_cycles,2400
 rpm_slice_spares,bench_fwd_descriptors,2400
 rpm_slice_spares,bench_fwd_per_cycle,1

@@ -740,7 +740,7 @@ CI.
      - At the next layout of the top: centres weighted by the logic cells with a bound on the
        worst distance, mean at most 8 um and worst at most 25 um.
      - make spare-distances failing above the bound.
-     - open: releases 1.5 and 1.6 change no layout
+     - worst distance met in release 1.7, mean open (see the review at release 1.6)
    * - F3
      - The release bars and the own checks of release 1.4 were judged on different commits
        (e42db6f and 6694e7b).
@@ -806,3 +806,58 @@ stay open.
        the released abstracts and on a copy that hides M5); r13_rel and r14_rel fail with 351
        north and 54 south violations, r13_32 and r14_32 pass.
      - closed in release 1.6
+
+
+Review at release 1.6
+---------------------
+
+Release 1.6 was read as a hand-off, with no flow run and none of its figures reproduced for the
+review. H1 is serious, H2 to H4 minor. Release 1.7 answers all four. Of F2 (review at release
+1.4), the worst distance is met and the mean is not. F1 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 24 24 20
+
+   * - No.
+     - Finding
+     - Fix
+     - Test
+     - Status
+   * - H1
+     - Both floorplan scripts set the core area equal to the die, so the outer rows' supply rails lie
+       on the north and south edges, and the final GDS of both levels reaches 23 nm past them (rails,
+       via stacks and the cells of the outer rows). The notes asked the chip to keep clear of those
+       shapes.
+     - Release 1.7 drops the rows on the north and south edges of both levels before the taps, so
+       no rail, via stack or cell reaches the edge. Die, core grid, straps, pins, pin order, bus
+       openings, bump rule and placement grid are unchanged, and both levels are laid out again at
+       both grades.
+     - make check-gds-outline-1.7 (both levels, both grades, no shape outside) and
+       make check-abstract-outline-1.7; make check-gds-outline-fails (releases 1.3 and 1.4, the
+       abstracts of releases 1.3, 1.4 and 1.6, a planted shape 10 nm past an edge).
+     - closed in release 1.7
+   * - H2
+     - The README had grown into a 390-line release log.
+     - A short README with the hand-off release, its verdict and the targets table, and the history
+       of releases 1.0 to 1.7 in doc/history.rst.
+     - Read.
+     - closed in release 1.7
+   * - H3
+     - tb/bench.mk called the simulator through variables named after it.
+     - Neutral names (SIM_RUN, SIM_CACHE, SIM_SEED) defined in the tool layer.
+     - make -n of the bench targets gives the same commands byte for byte.
+     - closed in release 1.7
+   * - H4
+     - Release 1.6 had no whole passing release run.
+     - A clean clone of 0d06fd5 (with f22d27b) ran make release-1.6 whole.
+     - Exit status 0 in 85 min 27 s, recorded in runs/placement_grid_1.rst (section Release run).
+     - closed in release 1.7
+   * - F2
+     - E1's fix doubled the worst distance to a spare cluster at the top (50.35 um).
+     - The top's spare stage of release 1.7 bounds the farthest logic cell at 23 um from its
+       target (scripts/spare_targets.py).
+     - make spare-distances-1.7 with a mean bound of 8 um and a worst bound of 25 um, and
+       make spare-distances-bound-fails on release 1.4's top.
+     - worst met (23.16 and 23.33 um at 1.125 and 1.2 GHz); mean missed (8.44 and 9.05 um against 8 um) after three attempts, open (runs/outline_1.rst, section Spares)
+

@@ -16,7 +16,7 @@ below.
    y 0      x 0     146.34       156.29       302.67   south: test ports at the channel
 
 Every slice's port edge faces the spine. The channels between the slices are 9.95 um wide.
-``runs/rpm_engine_layout.png`` and ``runs/rpm_slice_layout.png`` show both levels with their
+``runs/rpm_engine_r17_layout.png`` and ``runs/rpm_slice_r17_layout.png`` show both levels with their
 macros and main units labelled.
 
 
@@ -120,13 +120,13 @@ block's own channel between the slices. The chip must keep M2 to M7 clear beyond
 edges over x 146.34 to 156.29 um of the block's frame, the same channel, from the edge out to its
 own wiring. Every pin then routes straight out on its own track (``runs/placement_grid_north.png``).
 
-The block's supply rails and their via stacks reach beyond the north and south edges: M1 and M2
-by 9 nm over seven spans an edge, and M3, M4 and M5 by 17, 12 and 23 nm at 28 places an edge.
-The abstract of release 1.6 lists each of them as an obstruction of its own, and the chip must
-keep its own shapes clear of them. The abstracts of releases 1.2 to 1.4 obstructed every layer
-23 nm beyond both edges across the whole width, which covers the outer end of every north and
-south pin: a chip router reaches none of them on those abstracts (section Changes in release
-1.6).
+Every shape of the block's GDS lies inside its outline, at both levels and both grades, from
+release 1.7 on: the rows on the north and south edges are left out, so no supply rail, via stack
+or cell reaches an edge, and the abstract's obstructions stop inside the outline too (``make
+check-gds-outline-1.7`` and ``make check-abstract-outline-1.7``, run record Outline). The chip may
+place its own rows and wires against the block's edges at the technology's spacing. The layouts of
+releases 1.3 and 1.4 reached 23 nm past the north and south edges (rails, via stacks and the
+outer rows' cells), and their abstracts, and release 1.6's, list shapes there.
 
 Pins
 ----
@@ -159,7 +159,8 @@ them, because the block takes its supply from the bumps over it.
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff`` with a MANIFEST that names, for each
+``make handoff`` writes every view of release 1.7 into ``build/handoff`` (1.125 GHz) and
+``build/handoff_1200`` (the grade), each with a MANIFEST that names, for each
 file, its corner or mode and the make target that wrote it. It needs the sign-off runs of both
 levels on the same layout (``make signoff``), because the IR reports scale their results, and it
 stops with the reason if they are missing or older than the layout.
@@ -200,11 +201,14 @@ stops with the reason if they are missing or older than the layout.
    * - ir_instances.csv
      - TT
      - static drop per rail of each slice instance at 1.25 times storm power
+   * - rpm_slice.gds, rpm_slice.lef
+     - all
+     - the slice's own layout, as merged into the top's, and its abstract
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same
 extraction. They are given per corner so that each corner's analysis reads its own file. The
-abstract and the three timing models are also committed under ``views/``, written there by
-``make release-views``. The sign-off compares them with every new build, so a change in the
+abstract and the three timing models of each grade are also committed under
+``views/release-1.7/``, written there by ``make release-views-1.7``. The sign-off compares them with every new build, so a change in the
 layout that moves them shows up as a failed rebuilt check until they are released again.
 
 
@@ -257,9 +261,10 @@ The bands of the M6 obstruction inside the die are stated with a design-rule wid
 A router then treats each band as a wire of the minimum width and keeps the minimum spacing of
 32 nm from it. Without the statement, the technology LEF's ``USEMINSPACING OBS OFF`` makes a
 router take a band's own height (3.87 um or more) as its width and keep 72 nm. The abstracts of
-releases 1.2 to 1.4 also obstruct every layer 23 nm outside the die's south and north edges,
-which release 1.6's abstracts correct (section Placement on the bump array). The abstract's second line names ``scripts/bus_abstract.py`` and the two DEFs that it
-opened the stripes from.
+releases 1.2 to 1.4 also obstruct every layer 23 nm outside the die's south and north edges;
+release 1.7's keep every obstruction inside the outline (section Placement on the bump array). The
+abstract's second line names ``scripts/bus_abstract.py`` and the two DEFs that it opened the
+stripes from.
 
 For example, the stripe on the south row's mid-line runs from y 47.711 to 49.759 um, and its
 opening from 47.614 to 49.886 um, between a slice wire on either side. A bus wire may reach from
@@ -525,6 +530,21 @@ GDS) differ from release 1.3's, since both levels were laid out again, and come 
 ``make handoff-1200`` with hand-off SDC files at 833 ps. The function, registers and interface are
 those of release 1.3. The top's hold at FF is +2.4 ps in the grade's sign-off (+6.4 ps in release
 1.3), which is the margin left on the block's own paths.
+
+
+Changes in release 1.7
+----------------------
+
+Release 1.7 is the hand-off at both grades. Every shape of the block's GDS and of its abstract lies
+inside the outline, so the request to keep the chip's shapes clear of the block's supply shapes
+past the north and south edges is withdrawn (section Placement on the bump array). The die, pins,
+pin order, bus openings, bump rule, placement grid and supply straps are release 1.3's, and the
+abstracts are ``views/release-1.7/rpm_engine.lef`` (1.125 GHz) and ``rpm_engine_1200.lef`` (the
+grade), with the timing models beside them. Inside the block the rows on the north and south edges
+are gone, so the standard-cell area (the rows' extent, which the DEF gives) now runs from y 0.27 to
+282.96 um at the top and from 0.27 to 97.2 um in the slice, and the outer rails lie 0.261 um
+inside each edge. A chip that takes the core area from the rows sees that change. The hand-off
+folder also carries the slice's own GDS and abstract.
 
 
 Changes in release 1.6

@@ -30,6 +30,10 @@ s7    7a14d88  spares on s6  +43.3     0        +9.8      n/a      0     2,404
 e10   7a14d88  spares on e9  +53.5     0        +6.4      n/a      0     4,046 (2)
 s8    c60635e  833 ps, ECO   +25.3     0        +8.7      n/a      0     2,437
 e11   c60635e  833 ps, ECO   +22.3     0        +2.4      n/a      0     4,069 (2)
+s9    46ca54b  route, ECO    +44.3     0        +9.7      n/a      0     2,399
+e12   46ca54b  route, ECO    +74.5     0        +3.1      n/a      0     4,143 (2)
+s10   46ca54b  833 ps, ECO   +34.7     0        +8.8      n/a      0     2,444
+e13   46ca54b  833 ps, ECO   +30.6     0        +4.7      n/a      0     4,106 (2)
 ===== ======== ============= ========= ======== ========= ======== ===== ==========
 
 Runs s1 and s2 are recorded in ``rpm_slice_s1.rst``.
@@ -112,11 +116,19 @@ the pictures of ``abstract_route_1.rst`` were drawn again from release 1.6's r13
 drop of the top at both grades with the bumps offset by up to half a step of that grid (``make
 check-ir-offset``) is recorded in ``ir_offset_1.rst``. No layout changed.
 
+Runs s9 and e12 (1.125 GHz) and s10 and e13 (the 1.2 GHz grade) are release 1.7: both levels laid
+out again from synthesis with the rows on the north and south edges left out, so that every shape of
+their GDS lies inside the outline, recorded in ``outline_1.rst`` with the pictures
+``rpm_slice_r17_layout.png``, ``rpm_engine_r17_layout.png`` and the grade's. Their WNS and hold come
+from their whole sign-off runs.
+
 ``signoff.csv`` is written by the sign-off command's ``--record`` option: the slice's rows by the
 whole run of s5, the top's by the whole run of e8, and the rows of the two ECO configurations
 (rpm_slice_learn_wait, rpm_engine_learn_wait) by the whole runs of s6 and e9, and those of
 release 1.3 (rpm_slice_spares, rpm_engine_spares) by the whole runs of s7 and e10, and those of
-the grade (rpm_slice_1200, rpm_engine_1200) by the whole runs of s8 and e11.
+the grade (rpm_slice_1200, rpm_engine_1200) by the whole runs of s8 and e11, and those of release
+1.7 (rpm_slice_r17, rpm_engine_r17, rpm_slice_r17_1200, rpm_engine_r17_1200) by the whole runs of
+s9, e12, s10 and e13.
 
 ``make signoff`` on a clean checkout is recorded in ``release_1.rst`` and ``release_2.rst``, and
 ``make release`` in ``release_3.rst`` (release 1.0), ``release_4.rst`` (release 1.1) and

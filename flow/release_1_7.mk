@@ -219,7 +219,7 @@ signoff-1.7: layouts-1.7
 	@status=0; \
 	$(MAKE) --no-print-directory -j 2 signoff-1.7-1125 signoff-1.7-1200 || status=1; \
 	$(MAKE) --no-print-directory -j 2 r17-checks r17-1200-checks || status=1; \
-	$(MAKE) --no-print-directory spare-distances-1.7 spare-distances-bound-fails || status=1; \
+	$(MAKE) --no-print-directory -k spare-distances-1.7 spare-distances-bound-fails || status=1; \
 	$(MAKE) --no-print-directory check-gds-outline-1.7 check-abstract-outline-1.7 check-die-1.7 check-die-1.7-fails \
 	  measure-outline check-gds-outline-fails || status=1; \
 	$(MAKE) --no-print-directory check-abstract-route || status=1; \

@@ -580,7 +580,7 @@ shape and states a design-rule width on its bands, so a chip router gets 34 trac
 stripe in place of 29 (section on the bus stripes above). Both levels carry spare cells for a
 later metal-only change: 20 clusters in each slice and 32 in the top's spine, each a flop with its
 clock tied low, XOR2, XNOR2, AOI22, OAI22, AO22, NAND2, NOR2 and two inverters, with every input
-tied low through two tie cells and every output open. Their names begin with spare_, so a chip
+tied low through two tie cells and every output open. Their names begin with ``spare_``, so a chip
 flow must keep them (they carry dont_touch, the flops aside) and must not count their tie nets as
 constant logic to remove. The hand-off's merged layout, netlists and parasitics carry them.
 

@@ -230,4 +230,30 @@ Failing cases and what was not checked
 Release run
 -----------
 
-RELEASE_RUN_RECORD
+One clean clone of b9b1129 beside the locked limits, with an empty build folder, ran ``make
+release`` at four threads in 87 min 6 s. It rebuilt releases 1.3 and 1.4 byte for byte
+(``check-release-1.3``, ``check-release-1.4`` and their failing cases) and release 1.6's abstracts
+(``check-views-1.6``), laid out release 1.7 at both grades with final DEF and GDS equal to those of
+the runs above, and signed off every level whole with the release bars::
+
+   SIGNOFF PASS rpm_slice_r17: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rpm_slice_r17_1200: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rpm_engine_r17: 33 passed; not applicable: antenna
+   SIGNOFF PASS rpm_engine_r17_1200: 33 passed; not applicable: antenna
+
+The frozen tables (3 of 3 items), the record (every figure within its tolerance of
+``signoff.csv``) and the seven faults of each top passed. Both grades' own checks passed with
+their failing cases, as did ``check-gds-outline-1.7``, ``check-abstract-outline-1.7``,
+``check-die-1.7`` and its failing case, ``measure-outline``, ``check-gds-outline-fails`` and
+``check-abstract-route`` (the four runs of release 1.7 PASS, the failing runs and the plants
+failing as they should). The run ended with exit status 2 for one listed miss alone,
+``spare-distances-1.7`` on the mean::
+
+   spare_distances: FAIL mean distance 8.44 um above its bound of 8 um
+   spare_distances: worst distance 23.16 um within its bound of 25 um
+   spare_distances: FAIL mean distance 9.05 um above its bound of 8 um
+   spare_distances: worst distance 23.33 um within its bound of 25 um
+
+That failure stopped the make of ``spare-distances-bound-fails`` before it ran. It was run on the
+same clone right after and failed release 1.4's top as it should, and the recipe now keeps going
+past the miss. CI (``.ci/run``) on a fresh clone of b9b1129 passed in 10 min 12 s.

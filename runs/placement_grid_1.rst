@@ -60,14 +60,14 @@ an offset, and the sign-off's power and ir checks of the top ran at both grades 
 the four corners of +-0.072 x +-0.096 um, on configurations of their own that take the slice's
 power from its report. At zero offset they give the released figures exactly:
 
-======================= ============ ============ =====================================
-Grade, corner           VDD (%)      VSS (%)      Worst instance at 1.25 x storm (%)
-======================= ============ ============ =====================================
-1.125 GHz, zero         1.3840       1.5083       2.16 (u_slice2, VSS)
+======================= ============= ============= =====================================
+Grade, corner           VDD (%)       VSS (%)       Worst instance at 1.25 x storm (%)
+======================= ============= ============= =====================================
+1.125 GHz, zero         1.3840        1.5083        2.16 (u_slice2, VSS)
 1.125 GHz, four corners 1.3841-1.3843 1.5066-1.5083 2.16 (u_slice2, VSS)
-1.2 GHz, zero           1.4750       1.6129       2.05 (u_slice2, VSS)
+1.2 GHz, zero           1.4750        1.6129        2.05 (u_slice2, VSS)
 1.2 GHz, four corners   1.4753-1.4754 1.6110-1.6129 2.05 (u_slice2, VSS)
-======================= ============ ============ =====================================
+======================= ============= ============= =====================================
 
 The limits are 1.8% for the top's share and 3% a rail for each instance. Every pad stays on the
 same two or three M9 straps of its net at every corner, with all three feed points on each. The

@@ -256,4 +256,5 @@ failing as they should). The run ended with exit status 2 for one listed miss al
 
 That failure stopped the make of ``spare-distances-bound-fails`` before it ran. It was run on the
 same clone right after and failed release 1.4's top as it should, and the recipe now keeps going
-past the miss. CI (``.ci/run``) on a fresh clone of b9b1129 passed in 10 min 12 s.
+past the miss. ``make handoff`` on the same clone then wrote 27 views a grade into
+``build/handoff`` and ``build/handoff_1200``, the slice's GDS and abstract among them. CI (``.ci/run``) on a fresh clone of b9b1129 passed in 10 min 12 s.

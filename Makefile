@@ -18,6 +18,9 @@ include tools/tools.mk
 -include flow/ir_offset.mk
 -include flow/abstract_route.mk
 -include flow/release_1_7.mk
+-include flow/release_1_8.mk
+-include flow/handoff_check.mk
+-include flow/power.mk
 -include flow/outline.mk
 -include tb/bench.mk
 -include tb/checks.mk

@@ -53,18 +53,62 @@ ir_offset_limits_1200 := signoff/rpm_engine_1200.limits.toml
 ir_offset_layout_1200 = $(G12_DIR)/rpm_engine
 ir_offset_slice_1200 = $(G12_SIGNOFF_SLICE)/report.json
 ir_offset_make_1200 = $(G12_BUILD)
+ir_offset_dir_1125 = $(IR_OFFSET_DIR)
+ir_offset_dir_1200 = $(IR_OFFSET_DIR)
+ir_offset_grade_1125 := 1125
+ir_offset_grade_1200 := 1200
+
+# Releases
+# From release 1.7 on, a top is named by its release and grade (r17_1125) and runs in the release's
+# own folder (build/ir_offset/r17), where grades, corners and files are named as above. It takes
+# the limits and constraints of its grade, and its folders, configurations and layout settings
+# are named after the release with a suffix for the grade.
+ir_offset_suffix_1125 :=
+ir_offset_suffix_1200 := _1200
+ir_offset_base_1125 := flow/rpm_engine
+ir_offset_base_1200 := flow/rpm_engine_1200
+ir_offset_sdc_1125 := constraints/rpm_engine_func.sdc
+ir_offset_sdc_1200 := $(G12_ENGINE_SDC)
+
+# $(call ir_offset_release,RELEASE,TAG,GRADE), as in $(call ir_offset_release,1.7,r17,1200)
+define ir_offset_release
+IR_OFFSET_TOPS_$(1) += $(2)_$(3)
+ir_offset_folder_$(1) = $$(IR_OFFSET_DIR)/$(2)
+ir_offset_dir_$(2)_$(3) = $$(IR_OFFSET_DIR)/$(2)
+ir_offset_grade_$(2)_$(3) := $(3)
+ir_offset_released_$(2)_$(3) := signoff/rpm_engine_$(2)$(ir_offset_suffix_$(3)).toml
+ir_offset_config_$(2)_$(3) := signoff/rpm_engine_$(2)$(ir_offset_suffix_$(3))_offset.toml
+ir_offset_limits_$(2)_$(3) := $(ir_offset_limits_$(3))
+ir_offset_layout_$(2)_$(3) = $$(BUILD)/release_$(1)$(ir_offset_suffix_$(3))/rpm_engine
+ir_offset_slice_$(2)_$(3) = $$(BUILD)/signoff/rpm_slice_$(2)$(ir_offset_suffix_$(3))/report.json
+ir_offset_signed_off_$(2)_$(3) = $$(BUILD)/signoff/rpm_engine_$(2)$(ir_offset_suffix_$(3))/report.json
+ir_offset_pdn_$(2)_$(3) = $$(BUILD)/release_$(1)$(ir_offset_suffix_$(3))/flow/rpm_engine/3_pdn.odb
+ir_offset_views_$(2)_$(3) = $$(BUILD)/release_$(1)$(ir_offset_suffix_$(3))/rpm_slice/views
+ir_offset_scripts_$(2)_$(3) := flow/rpm_engine_$(2)$(ir_offset_suffix_$(3))
+ir_offset_setup_$(2)_$(3) := $(sort flow/rpm_engine_$(2)$(ir_offset_suffix_$(3))/setup.tcl $(ir_offset_base_$(3))/setup.tcl \
+  flow/rpm_engine/setup.tcl)
+ir_offset_sdc_$(2)_$(3) := $(ir_offset_sdc_$(3))
+endef
+
+IR_OFFSET_RELEASES := 1.7 1.8
+$(eval $(call ir_offset_release,1.7,r17,1125))
+$(eval $(call ir_offset_release,1.7,r17,1200))
+$(eval $(call ir_offset_release,1.8,r18,1125))
+$(eval $(call ir_offset_release,1.8,r18,1200))
+IR_OFFSET_TOPS := $(IR_OFFSET_GRADES) $(foreach release,$(IR_OFFSET_RELEASES),$(IR_OFFSET_TOPS_$(release)))
 
 # Slice power
 # Sign-off counts each slice with the power of its own run only when that run was whole, which a
 # run of the slice with --only is not, and then leaves the slices' current out of the top's drop.
 # The offset configurations take the figure from the slice's report instead.
+ir_offset_slice_power_file = $(ir_offset_dir_$(1))/slice_power_$(ir_offset_grade_$(1)).toml
 define ir_offset_slice_power
-$(IR_OFFSET_DIR)/slice_power_$(1).toml: $$(ir_offset_slice_$(1))
+$(call ir_offset_slice_power_file,$(1)): $$(ir_offset_slice_$(1))
 	@mkdir -p $$(@D)
 	@$$(PYTHON) -c 'import json, sys; mw = json.load(open(sys.argv[1]))["figures"]["power_mw"]; \
 	  print(f"[power]\nmacro_mw.rpm_slice = {mw!r}")' $$< > $$@ || { rm -f $$@; exit 1; }
 endef
-$(foreach grade,$(IR_OFFSET_GRADES),$(eval $(call ir_offset_slice_power,$(grade))))
+$(foreach top,$(IR_OFFSET_TOPS),$(eval $(call ir_offset_slice_power,$(top))))
 
 # Bump stage of one grade and corner, in the grade's make
 define ir_offset_bumps
@@ -74,40 +118,70 @@ $(IR_OFFSET_BUMPS)/$(1)_$(2)/power.toml: FORCE
 IR_OFFSET_BUMP_STAGES += $(IR_OFFSET_BUMPS)/$(1)_$(2)/power.toml
 endef
 
-# Runs of one grade and corner
+# Bump stage of a release's top and corner
+# Runs here on the PDN database of the release's layout, which it only reads. The stage has no
+# rule back to that layout, so that a changed input can never start the release's layout stages
+# again. Its stamp redoes it when the database, the scripts or the offset change.
+ir_offset_bump_script = $(firstword $(wildcard $(ir_offset_scripts_$(1))/bumps.tcl) flow/rpm_engine/bumps.tcl)
+ir_offset_bump_env = PLATFORM_DIR=$(PLATFORM_DIR) TOOL_THREADS=$(TOOL_THREADS) \
+  ENGINE_RESULTS=$(patsubst %/,%,$(dir $(ir_offset_pdn_$(1)))) ENGINE_SCRIPTS=$(ir_offset_scripts_$(1)) \
+  SLICE_LEF=$(ir_offset_views_$(1))/rpm_slice.lef ENGINE_SDC=$(ir_offset_sdc_$(1)) \
+  ENGINE_LIBS="$(call engine_cells,SS) $(ENGINE_MACRO_LIBS) $(ir_offset_views_$(1))/rpm_slice_SS.lib"
+
+define ir_offset_release_bumps
+$(3)/stamp: FORCE
+	@$$(PYTHON) scripts/stamp.py $$@ --words '$$(PNR_RUN)' '$$(call ir_offset_bump_env,$(1))' '$$(ir_offset_$(2))' -- \
+	  $$(ir_offset_pdn_$(1)) $$(call ir_offset_bump_script,$(1)) $$(ir_offset_setup_$(1)) \
+	  $$(ir_offset_views_$(1))/rpm_slice.lef $$(ir_offset_sdc_$(1))
+
+$(3)/power.toml: $(3)/stamp
+	@echo "rpm_engine $(1) bumps at offset $$(ir_offset_$(2)) um in $(3)"
+	@$$(call ir_offset_bump_env,$(1)) BUMP_OFFSET_X=$$(word 1,$$(ir_offset_$(2))) BUMP_OFFSET_Y=$$(word 2,$$(ir_offset_$(2))) \
+	  BUMP_OUT=$(3) $$(PNR_RUN) $$(call ir_offset_bump_script,$(1)) > $(3)/bumps.log 2>&1 || \
+	  { tail -20 $(3)/bumps.log; exit 1; }
+	@{ echo "[power]"; cat $(3)/power_sources.toml; } > $$@
+
+IR_OFFSET_BUMP_STAGES_$(1) += $(3)/power.toml
+endef
+
+# Runs of one top and corner
 # Sign-off's power and ir checks of the top, then the drop of each slice instance at 1.25 times
 # storm power. A run that fails still leaves its report, and the summary judges every run, so
-# neither step stops the others. Arguments: grade, corner, configuration, and the files that the
+# neither step stops the others. Arguments: top, corner, configuration, and the files that the
 # offset configuration includes.
-define ir_offset_run
-$(IR_OFFSET_DIR)/stamps/$(1)_$(2): $(4) FORCE
+ir_offset_run = $(call ir_offset_run_in,$(1),$(2),$(3),$(4),$(ir_offset_dir_$(1)),$(ir_offset_grade_$(1))_$(2))
+define ir_offset_run_in
+$(5)/stamps/$(6): $(4) FORCE
 	@$$(PYTHON) scripts/stamp.py $$@ --words '$(3) $(4)' -- $(3) $(4) $$(ir_offset_limits_$(1)) \
 	  $$(ir_offset_layout_$(1))/final.def $$(ir_offset_slice_$(1))
 
-$(IR_OFFSET_DIR)/$(1)_$(2)/report.json: $(IR_OFFSET_DIR)/stamps/$(1)_$(2)
+$(5)/$(6)/report.json: $(5)/stamps/$(6)
 	@echo "signoff $(1) $(2): $(3)"
-	@mkdir -p $(IR_OFFSET_DIR)/logs
+	@mkdir -p $(5)/logs
 	@start=$$$$(date +%s); \
 	signoff run $(3) $(if $(4),-D sources=$(word 1,$(4)) -D slice_power=$(word 2,$(4))) --only power,ir \
-	  -j $(THREADS) --out $$(@D) > $(IR_OFFSET_DIR)/logs/$(1)_$(2).log 2>&1; \
-	echo $$$$(( $$$$(date +%s) - start )) > $(IR_OFFSET_DIR)/logs/$(1)_$(2).seconds; \
-	echo "signoff $(1) $(2): $$$$(tail -1 $(IR_OFFSET_DIR)/logs/$(1)_$(2).log)"
+	  -j $(THREADS) --out $$(@D) > $(5)/logs/$(6).log 2>&1; \
+	echo $$$$(( $$$$(date +%s) - start )) > $(5)/logs/$(6).seconds; \
+	echo "signoff $(1) $(2): $$$$(tail -1 $(5)/logs/$(6).log)"
 
-$(IR_OFFSET_DIR)/$(1)_$(2)/instances/ir_instances.csv: $(IR_OFFSET_DIR)/$(1)_$(2)/report.json
+$(5)/$(6)/instances/ir_instances.csv: $(5)/$(6)/report.json
 	@mkdir -p $$(@D)
-	@$$(PYTHON) scripts/ir_instances.py --ir $(IR_OFFSET_DIR)/$(1)_$(2)/ir --top-scale 1.25 \
+	@$$(PYTHON) scripts/ir_instances.py --ir $(5)/$(6)/ir --top-scale 1.25 \
 	  --def $$(ir_offset_layout_$(1))/final.def --slice-report $$(ir_offset_slice_$(1)) --out $$(@D) \
 	  > $$(@D)/ir_instances.log 2>&1; echo "instances $(1) $(2): $$$$(tail -1 $$(@D)/ir_instances.log)"
 
-IR_OFFSET_RUNS += $(IR_OFFSET_DIR)/$(1)_$(2)/instances/ir_instances.csv
+IR_OFFSET_RUNS_$(1) += $(5)/$(6)/instances/ir_instances.csv
 endef
 
-$(foreach grade,$(IR_OFFSET_GRADES),\
-  $(eval $(call ir_offset_run,$(grade),released,$(ir_offset_released_$(grade)),))\
+ir_offset_bump_dir = $(ir_offset_dir_$(1))/bumps/$(ir_offset_grade_$(1))_$(2)
+$(foreach top,$(IR_OFFSET_TOPS),\
+  $(eval $(call ir_offset_run,$(top),released,$(ir_offset_released_$(top)),))\
   $(foreach corner,$(IR_OFFSET_CORNERS),\
-    $(eval $(call ir_offset_bumps,$(grade),$(corner)))\
-    $(eval $(call ir_offset_run,$(grade),$(corner),$(ir_offset_config_$(grade)),\
-      $(IR_OFFSET_BUMPS)/$(grade)_$(corner)/power.toml $(IR_OFFSET_DIR)/slice_power_$(grade).toml))))
+    $(if $(ir_offset_make_$(top)),\
+      $(eval $(call ir_offset_bumps,$(top),$(corner))),\
+      $(eval $(call ir_offset_release_bumps,$(top),$(corner),$(call ir_offset_bump_dir,$(top),$(corner)))))\
+    $(eval $(call ir_offset_run,$(top),$(corner),$(ir_offset_config_$(top)),\
+      $(call ir_offset_bump_dir,$(top),$(corner))/power.toml $(call ir_offset_slice_power_file,$(top))))))
 
 IR_OFFSET_CHECK = $(PYTHON) scripts/ir_offset_summary.py --drop-limit 1.8 --instance-limit 3 --fewest-straps 2
 ir_offset_corner = --corner $(1)=$(firstword $(ir_offset_$(1))),$(lastword $(ir_offset_$(1)))
@@ -116,7 +190,7 @@ ir_offset_corner = --corner $(1)=$(firstword $(ir_offset_$(1))),$(lastword $(ir_
 # two at a time at THREADS cores each. Every run goes on when another fails, and the summary fails
 # on any corner over a limit and on any result that is missing or cannot be read.
 ir-offset-bumps-all: $(IR_OFFSET_BUMP_STAGES)
-ir-offset-runs: $(IR_OFFSET_RUNS)
+ir-offset-runs: $(foreach grade,$(IR_OFFSET_GRADES),$(IR_OFFSET_RUNS_$(grade)))
 
 check-ir-offset:
 	@status=0; \
@@ -126,6 +200,34 @@ check-ir-offset:
 	  --released $(grade)=$(ir_offset_layout_$(grade))/bumps --slice $(grade)=$(ir_offset_slice_$(grade))) \
 	  $(foreach corner,released $(IR_OFFSET_CORNERS),$(call ir_offset_corner,$(corner))) \
 	  --out $(IR_OFFSET_DIR)/summary.txt || status=1; \
+	exit $$status
+
+# Releases' targets
+# The same runs and summary for each release from 1.7 on, in the release's folder. A release's
+# bump stages read no layout stamps, so they go two at a time like its runs. The summary also
+# reads the drop of the top's whole sign-off run at each grade, and fails when the released
+# corner does not give it again.
+define ir_offset_release_targets
+.PHONY: ir-offset-bumps-$(1) ir-offset-runs-$(1) check-ir-offset-$(1) check-ir-offset-$(1)-fails
+ir-offset-bumps-$(1): $(foreach top,$(IR_OFFSET_TOPS_$(1)),$(IR_OFFSET_BUMP_STAGES_$(top)))
+ir-offset-runs-$(1): $(foreach top,$(IR_OFFSET_TOPS_$(1)),$(IR_OFFSET_RUNS_$(top)))
+check-ir-offset-$(1) check-ir-offset-$(1)-fails: IR_OFFSET_RELEASE := $(1)
+endef
+$(foreach release,$(IR_OFFSET_RELEASES),$(eval $(call ir_offset_release_targets,$(release))))
+
+ir_offset_release_grades = $(foreach top,$(IR_OFFSET_TOPS_$(1)),--grade $(ir_offset_grade_$(top)) \
+  --released $(ir_offset_grade_$(top))=$(ir_offset_layout_$(top))/bumps \
+  --slice $(ir_offset_grade_$(top))=$(ir_offset_slice_$(top)) \
+  --signed-off $(ir_offset_grade_$(top))=$(ir_offset_signed_off_$(top)))
+
+$(addprefix check-ir-offset-,$(IR_OFFSET_RELEASES)):
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 ir-offset-bumps-$(IR_OFFSET_RELEASE) || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 ir-offset-runs-$(IR_OFFSET_RELEASE) || status=1; \
+	$(IR_OFFSET_CHECK) --name $@ --dir $(ir_offset_folder_$(IR_OFFSET_RELEASE)) \
+	  $(call ir_offset_release_grades,$(IR_OFFSET_RELEASE)) \
+	  $(foreach corner,released $(IR_OFFSET_CORNERS),$(call ir_offset_corner,$(corner))) \
+	  --out $(ir_offset_folder_$(IR_OFFSET_RELEASE))/summary.txt || status=1; \
 	exit $$status
 
 # Failing cases of the summary, on a grade of three corners (released, zero and ne) made of release
@@ -198,4 +300,45 @@ check-ir-offset-fails: $(IR_OFFSET_BUMPS)/1125_zero/power.toml $(IR_OFFSET_BUMPS
 	@! $(call IR_OFFSET_CASE,no_slices)
 	@grep -qF "case released: the top's macro power of 34.90 mW leaves out the slices' own 206.16 mW" $(IR_OFFSET_BAD)/no_slices.out
 	@echo "ir_offset_summary fails on a pad over one strap, a map without the north row, a bump 0.1 um off its offset, a zero-offset map unlike the released one, a report without the VSS drop, a drop of 1.92%, an instance at 3.05% and a top without the slices' power, as it should"
+
+# Failing cases of the comparison with the whole sign-off run, made as above but of the release's
+# own bump maps at 1.125 GHz, in build/ir_offset/r17_bad for release 1.7. Each case adds a
+# signed-off report with the drops of its released corner, and the untouched case must pass.
+$(foreach release,$(IR_OFFSET_RELEASES),$(eval \
+  check-ir-offset-$(release)-fails: $(call ir_offset_bump_dir,$(firstword $(IR_OFFSET_TOPS_$(release))),zero)/power.toml \
+    $(call ir_offset_bump_dir,$(firstword $(IR_OFFSET_TOPS_$(release))),ne)/power.toml))
+$(foreach release,$(IR_OFFSET_RELEASES),$(eval \
+  check-ir-offset-$(release)-fails: IR_OFFSET_BUMPS = $(ir_offset_folder_$(release))/bumps))
+$(foreach release,$(IR_OFFSET_RELEASES),$(eval \
+  check-ir-offset-$(release)-fails: IR_OFFSET_BAD = $(ir_offset_folder_$(release))_bad))
+
+IR_OFFSET_SIGNED_OFF_CASE = $(IR_OFFSET_CHECK) --dir $(IR_OFFSET_BAD)/$(1) --grade case \
+  $(call ir_offset_corner,released) $(call ir_offset_corner,zero) $(call ir_offset_corner,ne) \
+  --released case=$(IR_OFFSET_BAD)/$(1)/released --slice case=$(IR_OFFSET_BAD)/$(1)/slice.json \
+  --signed-off case=$(IR_OFFSET_BAD)/$(1)/signed_off.json --out $(IR_OFFSET_BAD)/$(1)/summary.txt \
+  > $(IR_OFFSET_BAD)/$(1).out
+
+define ir_offset_signed_off_files
+$(call ir_offset_case_files,$(1)); \
+echo '{"checks": {"power": {"status": "pass"}, "ir": {"status": "pass", "items": [{"name": "drop/VDD", "status": "pass", "text": "1.38 % (at most 1.8)"}, {"name": "drop/VSS", "status": "pass", "text": "1.51 % (at most 1.8)"}]}}}' \
+  > $(IR_OFFSET_BAD)/$(1)/signed_off.json
+endef
+
+$(foreach release,$(IR_OFFSET_RELEASES),check-ir-offset-$(release)-fails):
+	@rm -rf $(IR_OFFSET_BAD) && mkdir -p $(IR_OFFSET_BAD)
+	@$(call ir_offset_signed_off_files,good)
+	@$(call IR_OFFSET_SIGNED_OFF_CASE,good) || { cat $(IR_OFFSET_BAD)/good.out; echo "FAIL: the untouched case failed"; exit 1; }
+
+	@$(call ir_offset_signed_off_files,moved)
+	@sed -i 's/"1.51 % (at most 1.8)"/"1.52 % (at most 1.8)"/' $(IR_OFFSET_BAD)/moved/signed_off.json
+	@! $(call IR_OFFSET_SIGNED_OFF_CASE,moved)
+	@grep -qF "case released: drop VSS 1.5100% differs from the signed-off 1.5200%" $(IR_OFFSET_BAD)/moved.out \
+	  || { cat $(IR_OFFSET_BAD)/moved.out; exit 1; }
+
+	@$(call ir_offset_signed_off_files,missing)
+	@rm $(IR_OFFSET_BAD)/missing/signed_off.json
+	@! $(call IR_OFFSET_SIGNED_OFF_CASE,missing)
+	@grep -qF "case signed_off: no sign-off report $(IR_OFFSET_BAD)/missing/signed_off.json" $(IR_OFFSET_BAD)/missing.out \
+	  || { cat $(IR_OFFSET_BAD)/missing.out; exit 1; }
+	@echo "$@: ir_offset_summary fails on a released drop 0.01% off the signed-off one and without the signed-off report, as it should"
 endif

@@ -146,6 +146,11 @@ def main():
                         help="GRADE=FOLDER of the released bump stage")
     parser.add_argument("--slice", action="append", default=[], type=lambda text: text.split("=", 1),
                         help="GRADE=report.json of the slice's sign-off run, whose power the top must count")
+    parser.add_argument("--signed-off", action="append", default=[], type=lambda text: text.split("=", 1),
+                        help="GRADE=report.json of the top's whole sign-off run, whose drop the released corner must "
+                             "give again")
+    parser.add_argument("--signed-off-tolerance", type=float, default=0.0005, help="in percent of the supply")
+    parser.add_argument("--name", default="check-ir-offset", help="target named on the verdict line")
     parser.add_argument("--drop-limit", type=float, default=1.8)
     parser.add_argument("--instance-limit", type=float, default=3.0)
     parser.add_argument("--fewest-straps", type=int, default=2)
@@ -154,11 +159,22 @@ def main():
     released = dict(args.released)
     slices = dict(args.slice)
     corners = dict(args.corner)
+    signed_off = dict(args.signed_off)
 
     header = ("grade", "corner", "dx_um", "dy_um", "VDD_%", "VSS_%", "instance_%", "instance", "rail", "straps",
               "run_s", "verdict")
+    if signed_off:
+        header = header[:6] + ("dVDD_%", "dVSS_%") + header[6:]
     rows, notes = [], []
     for grade in args.grade:
+        # The whole sign-off run's drop, which the offset corners are read against
+        reference = {}
+        if grade in signed_off:
+            reference, reasons = drops(pathlib.Path(signed_off[grade]), args.drop_limit)
+            rows.append((grade, "signed_off", "-", "-",
+                         *(f"{reference[rail]:.4f}" if rail in reference else "-" for rail in ("VDD", "VSS")),
+                         "-", "-", "-", "-", "-", "-", "-", "FAIL" if reasons else "PASS"))
+            notes += [f"{grade} signed_off: {reason}" for reason in reasons]
         # Every offset corner must keep the ideal array's bumps: a row whose pads no longer fit the die is
         # left out by the bump stage, not flagged.
         zero_map = args.dir / "bumps" / f"{grade}_zero" / "bump_map.csv"
@@ -180,22 +196,34 @@ def main():
             reasons += more
             if corner == "zero" and grade in released:
                 reasons += same_files(pathlib.Path(released[grade]), bumps)
+            if corner == "released" and grade in signed_off:
+                for rail in ("VDD", "VSS"):
+                    if rail in found and rail in reference and \
+                            abs(found[rail] - reference[rail]) > args.signed_off_tolerance:
+                        reasons.append(f"drop {rail} {found[rail]:.4f}% differs from the signed-off "
+                                       f"{reference[rail]:.4f}% of {signed_off[grade]}")
             seconds = args.dir / "logs" / f"{grade}_{corner}.seconds"
             verdict = "FAIL" if reasons else "PASS"
-            rows.append((grade, corner, f"{expected[0]:+.3f}", f"{expected[1]:+.3f}",
-                         f"{found['VDD']:.4f}" if "VDD" in found else "-",
-                         f"{found['VSS']:.4f}" if "VSS" in found else "-",
-                         f"{worst[0]:.2f}" if worst else "-", worst[1] if worst else "-", worst[2] if worst else "-",
-                         str(least) if least is not None else "-",
-                         seconds.read_text().strip() if seconds.exists() else "-", verdict))
+            row = (grade, corner, f"{expected[0]:+.3f}", f"{expected[1]:+.3f}",
+                   f"{found['VDD']:.4f}" if "VDD" in found else "-",
+                   f"{found['VSS']:.4f}" if "VSS" in found else "-",
+                   f"{worst[0]:.2f}" if worst else "-", worst[1] if worst else "-", worst[2] if worst else "-",
+                   str(least) if least is not None else "-",
+                   seconds.read_text().strip() if seconds.exists() else "-", verdict)
+            if signed_off:
+                row = row[:6] + tuple(f"{found[rail] - reference[rail]:+.4f}" if rail in found and rail in reference
+                                      else "-" for rail in ("VDD", "VSS")) + row[6:]
+            rows.append(row)
             notes += [f"{grade} {corner}: {reason}" for reason in reasons]
 
     widths = [max(len(str(row[column])) for row in (header, *rows)) for column in range(len(header))]
     lines = [f"Static drop of the top with the bumps offset; limits {args.drop_limit}% a rail (top), "
-             f"{args.instance_limit}% a rail at 1.25 x storm (instance), {args.fewest_straps} M9 straps a pad", ""]
+             f"{args.instance_limit}% a rail at 1.25 x storm (instance), {args.fewest_straps} M9 straps a pad"
+             + (f"; the released corner within {args.signed_off_tolerance}% of the whole sign-off run" if signed_off
+                else ""), ""]
     lines += ["  ".join(str(cell).rjust(width) for cell, width in zip(row, widths)) for row in (header, *rows)]
     failed = any(row[-1] != "PASS" for row in rows)
-    lines += [""] + notes + [f"check-ir-offset: {'FAIL' if failed else 'PASS'}"]
+    lines += [""] + notes + [f"{args.name}: {'FAIL' if failed else 'PASS'}"]
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

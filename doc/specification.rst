@@ -1164,7 +1164,8 @@ Timing budgets
    * - AHB-Lite ports
      - 1.0 ns each way on fab_clk
    * - slice boundary
-     - a register on both sides, 400 ps to the top on each side
+     - a register on both sides, 400 ps to the top on each side; from release 1.8 a minimum of
+       30 ps at the slice's inputs and 15 ps beyond its outputs
    * - scan ports
      - 30% of the period each way
    * - Vt
@@ -1177,6 +1178,84 @@ The slice's boundary budget of 400 ps covers the top's launch register (about 60
 trip from the spine with its repeaters (about 250 ps) and 90 ps of skew between the two trees.
 The slice keeps 489 ps for its own port wire and register. Flat timing across the hierarchy
 refines the split.
+
+Minimum budgets at the slice boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.7 the slice's constraints gave every port a minimum delay of 0 ps from the mean
+clock arrival at its registers. A port register clocked late against that mean then needs about
+30 to 40 ps of delay in front of it at FF (the 5% derates on the slice's tree, its skew and the
+flop's hold time), so the slice padded almost every input: 953 of the 1,477 hold buffers of the
+1.125 GHz slice stood on input ports, and the engine carries them four times.
+
+The top can give most of that delay for free. Each slice input is launched by a register of the
+top and crosses the channel through the crossbar's repeaters. We measured the arrivals in flat
+timing on release 1.7's routed layouts, one corner a session (make boundary-arrivals-1.7). Each
+figure below is the earliest data arrival at the first cell inside the slice, less the mean late
+clock arrival at that slice's registers, so the derates and the skew between the top's tree and the
+slice's tree are already taken off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.7, over four instances
+     - 1.125 GHz, FF
+     - 1.2 GHz, FF
+     - 1.125 GHz, SS
+     - 1.2 GHz, SS
+   * - inputs, earliest
+     - 5.0 ps (u_slice0 lrn_bind[31])
+     - -3.6 ps (u_slice0 lrn_key[43])
+     - 33.2 ps
+     - 12.3 ps
+   * - inputs, median of the groups lkp_key, lrn_key and lrn_bind
+     - 74 to 85 ps
+     - 61 to 79 ps
+     - 154 to 171 ps
+     - 132 to 157 ps
+   * - instance pins under 30 ps, of 1,340
+     - 95
+     - 206
+     - 0
+     - 34
+   * - top's launching registers against the slice's early mean
+     - -24 to +7 ps
+     - -33 to +2 ps
+     - -31 to +19 ps
+     - -42 to +2 ps
+   * - outputs, earliest margin beyond the boundary
+     - -13.8 ps (u_slice0 init_done)
+     - -3.7 ps (u_slice0 lrn_credit)
+     - -13.8 ps
+     - -6.0 ps
+
+The earliest arrival over all four instances and both grades is -3.6 ps, so a budget taken from it
+would recover nothing. The short paths are few and scattered (single bits of the learn and lookup
+buses into u_slice0, the slice next to the learn and lookup registers), while the median bit
+arrives 60 to 85 ps after the mean at FF. So the budget is set where the slice's own need ends and
+the top is made to hold the rest:
+
+* The slice takes 30 ps at every data input and 15 ps beyond every output, in functional mode and
+  in shift, where the top's registers shift on the same tree and wires
+  (constraints/rpm_slice_r18_func.sdc, rpm_slice_r18_1200_func.sdc and rpm_slice_r18_shift.sdc).
+  At 30 ps a trial of the 1.125 GHz slice kept 1,203 hold buffers and at 45 ps 759, against 1,477
+  at 0 ps.
+* The slice's timing models, written from those constraints one corner a session, carry the hold
+  need that is left as a hold arc at every data input (make check-lib-hold-1.8). The top's hold
+  repair and its own sign-off time every path into a slice against those arcs, so a short path is
+  padded in the top, next to its launching register, and counted there (hold cause "partition
+  pins").
+* The measured margin beyond the outputs is under 15 ps on 25 of 316 pins at FF, which the top's
+  timing holds the same way through the models' clock-to-output arcs (hold cause "partition
+  outputs").
+* Flat timing across both levels at SS and FF, with the 8 ps hold uncertainty, is the proof
+  (make flat-timing at each grade), and the arrivals are measured again on the release's own
+  layouts (make boundary-arrivals-1.8).
+
+From release 1.8 the hand-off also carries the slice's own constraints for each mode and corner
+(rpm_slice_func_SS.sdc and so on, written out by make slice-handoff-sdc-1.8), with these budgets and
+this derivation, so that a chip team can time the slice on its own. The top's hand-off SDC files are
+unchanged, because the budgets are the slice's.
 
 The hardest stage in the plan is R6, from the macro clock to the register behind the binding
 select. The budget below rests on the typical-only macro views, so it is an estimate:

@@ -193,8 +193,11 @@ check-spares: check-spares-slice check-spares-engine
 check-spares-slice:
 	$(PYTHON) scripts/check_spares.py $(SP_SLICE_OUT)/final.def --clusters 20 --logic-cells $(SP_SLICE_LOGIC)
 
+SP_ENGINE_CLUSTERS ?= 32
+SP_ENGINE_SPARES ?=
 check-spares-engine:
-	$(PYTHON) scripts/check_spares.py $(SP_ENGINE_OUT)/final.def --clusters 32 --logic-cells $(SP_ENGINE_LOGIC)
+	$(PYTHON) scripts/check_spares.py $(SP_ENGINE_OUT)/final.def --clusters $(SP_ENGINE_CLUSTERS) --logic-cells $(SP_ENGINE_LOGIC) \
+	  $(if $(SP_ENGINE_SPARES),--spares $(SP_ENGINE_SPARES))
 
 # Bad inputs: a copy of the slice whose first spare XOR2 has input B cut from its tie net must fail
 # the spare check, and one whose spare flop has its clock cut must fail the floorplan check, which

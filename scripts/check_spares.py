@@ -80,7 +80,7 @@ def read_def(path):
     return components, nets, pins
 
 
-def check(def_path, lefs, clusters, logic_cells):
+def check(def_path, lefs, clusters, logic_cells, spare_count=None):
     components, nets, pins = read_def(def_path)
     masters = directions(lefs)
     failures = []
@@ -138,6 +138,9 @@ def check(def_path, lefs, clusters, logic_cells):
     if unplaced:
         failures.append(f"{len(unplaced)} spare or tie cells not placed, such as {unplaced[0]}")
 
+    if spare_count is not None and len(spares) != spare_count:
+        failures.append(f"{len(spares)} spares, expected {spare_count}")
+
     total = collections.Counter(master for master, _ in spares.values())
     print(f"check_spares: {len(spares)} spares and {len(ties)} tie cells in {len(kinds)} clusters of {def_path}")
     for master, count in sorted(total.items()):
@@ -155,13 +158,14 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--clusters", type=int, required=True)
     parser.add_argument("--logic-cells", type=int, help="logic cells of the level, for the spares' share")
+    parser.add_argument("--spares", type=int, help="spare cells the level must hold in all")
     parser.add_argument("--lef", action="append", default=[])
     args = parser.parse_args()
     platform = os.path.join(os.environ.get("PLATFORM_DIR") or
                             os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"), "lef")
     lefs = args.lef or [os.path.join(platform, "asap7sc7p5t_28_L_1x_220121a.lef")]
     try:
-        failures = check(args.def_file, lefs, args.clusters, args.logic_cells)
+        failures = check(args.def_file, lefs, args.clusters, args.logic_cells, args.spares)
     except Unreadable as error:
         print(f"check_spares: ERROR {error}")
         return 2

@@ -1,8 +1,8 @@
-# Reference pins that the sign-off SDC picks on the released top at one corner
+# Reference pins that the sign-off SDC picks on the released level at one corner
 
 foreach lib $::env(RELEASED_LIBS) { read_liberty $lib }
 read_verilog $::env(RELEASED_NETLIST)
-link_design rpm_engine
+link_design $::env(RELEASED_DESIGN)
 read_spef $::env(RELEASED_SPEF)
 
 # The sign-off SDC picks its reference pins only once the tree is built.

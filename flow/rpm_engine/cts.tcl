@@ -434,10 +434,10 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 # The inputs land on skid registers with no logic between and need about 50 ps each (the 5%
 # derates on the whole latency against a reference at the mean), and the SRAM inputs their 50 ps
-# of hold, which takes more than the default share of new buffers. The margin stays at 4 ps over
+# of hold, which takes more than the default share of new buffers. The margin (cts_hold_margin) is 4 ps over
 # the 8 ps of uncertainty. At 10 ps every scan link needed a buffer, and the routed ECO mends
 # what extraction takes back.
-repair_timing -hold -hold_margin 4 -max_buffer_percent 40
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement

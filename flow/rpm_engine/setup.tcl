@@ -26,6 +26,8 @@ set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L D
 
 # Setup repair target
 set setup_margin 0
+# Hold margin of the repair after the tree
+set cts_hold_margin 4
 
 # M5 straps of the grid, shared with the floorplan
 set m5_width 0.12

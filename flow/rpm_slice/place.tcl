@@ -8,8 +8,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Inputs into logic
 # An input that meets a gate ahead of its port register gets a buffer, so that the port drives one
-# cell. Inputs into registers alone need none. Repair would take the buffers out again, so they are
-# kept by dont_touch.
+# cell. An input into one register alone gets one too where no hold buffer will stand between
+# (buffer_register_inputs), but for the scan inputs, which the restitch after the tree connects
+# anew. Repair would take the buffers out again, so they are kept by dont_touch.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] eq $scan_clock} continue
@@ -19,7 +20,8 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr gates }
   }
-  if {$gates > 0} {
+  set lone [expr {[llength [$net getITerms]] == 1 && ![string match $scan_in_port* [$bterm getName]]}]
+  if {$gates > 0 || ($buffer_register_inputs && $lone)} {
     set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer \
       -net_name port_net]
     set_dont_touch $buffer

@@ -93,6 +93,7 @@ set scan_clock core_clk
 set place_density 0.62
 set place_pad 1
 set port_buffer BUFx2_ASAP7_75t_L
+set buffer_register_inputs 0
 set setup_margin 0
 
 # Clock tree

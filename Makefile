@@ -60,26 +60,31 @@ ci-function-slice-1200:
 	signoff run signoff/rpm_slice_1200.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_OUT)/slice_1200_function
 
-# Sign-off from the committed files: release 1.7 at both grades (flow/release_1_7.mk) with the
-# release bars when it is a release, after the check that releases 1.3 and 1.4 and release 1.6's
-# abstracts rebuild as released. signoff-1.3 is release 1.3's: both levels' 1.1 databases to GDS,
-# views and routed timing, the ECO of release 1.2 on them, the spare stages of release 1.3, the whole
-# sign-off of the slice, then of its top, which reads the slice's run, then the project's own checks.
-# signoff-1.2 and signoff-base sign off the databases of releases 1.2 and 1.1 as they were released.
+# Sign-off from the committed files: release 1.8 at both grades (flow/release_1_8.mk) with the
+# release bars when it is a release, after the check that releases 1.3, 1.4 and 1.7 and release
+# 1.6's abstracts rebuild as released, and then the storm power by group. signoff-1.7 is release
+# 1.7's. signoff-1.3 is release 1.3's: both levels' 1.1 databases to GDS, views and routed timing,
+# the ECO of release 1.2 on them, the spare stages of release 1.3, the whole sign-off of the slice,
+# then of its top, which reads the slice's run, then the project's own checks. signoff-1.2 and
+# signoff-base sign off the databases of releases 1.2 and 1.1 as they were released.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan-final check-engine check-engine-fails check-sources engine-ir-instances flat-timing \
   scan-sim-slice scan-sim-engine reset-xcheck hold-causes check-handoff-sdc check-handoff-sdc-fails
 
-signoff: signoff-1.7
+signoff: signoff-1.8
 
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory check-release-1.3 check-release-1.3-fails check-release-1.4 check-release-1.4-fails \
-	  check-views-1.6 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.7 SIGNOFF_FLAGS=--release || status=1; \
+	  check-views-1.6 check-release-1.7 check-release-1.7-fails || status=1; \
+	$(MAKE) --no-print-directory signoff-1.8 SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory power-groups-1.8 || status=1; \
 	exit $$status
 
-handoff: handoff-1.7 handoff-1.7-1200
+handoff:
+	@$(MAKE) --no-print-directory handoff-1.8 handoff-1.8-1200
+	@$(MAKE) --no-print-directory check-handoff check-handoff-fails check-slice-handoff-sdc-1.8 \
+	  check-slice-handoff-sdc-1.8-fails
 
 .PHONY: signoff-1.3 release-1.3 signoff-1.2 release-1.2 signoff-base release-base signoff-1200 release-1200
 # Every part runs when one fails, and the target fails at the end.

@@ -258,11 +258,10 @@ hold-causes-1.8:
 # $(call boundary_arrivals,OUT,TOP RUN,SLICE RUN,ENGINE SDC)
 define boundary_arrivals
 	@mkdir -p $(1)
-	@for corner in SS FF; do \
-	  BOUNDARY_CORNER=$$corner FLAT_TOP=$(2) FLAT_SLICE=$(3) BOUNDARY_OUT=$(1)/$$corner.csv \
-	  BOUNDARY_LIBS="$(call flat_cells,$$corner)" ENGINE_SDC=$(4) $(PNR_RUN) scripts/boundary_arrivals.tcl \
-	    > $(1)/$$corner.log 2>&1 || { tail -5 $(1)/$$corner.log; exit 1; }; \
-	done
+	@BOUNDARY_CORNER=SS FLAT_TOP=$(2) FLAT_SLICE=$(3) BOUNDARY_OUT=$(1)/SS.csv BOUNDARY_LIBS="$(call flat_cells,SS)" \
+	  ENGINE_SDC=$(4) $(PNR_RUN) scripts/boundary_arrivals.tcl > $(1)/SS.log 2>&1 || { tail -5 $(1)/SS.log; exit 1; }
+	@BOUNDARY_CORNER=FF FLAT_TOP=$(2) FLAT_SLICE=$(3) BOUNDARY_OUT=$(1)/FF.csv BOUNDARY_LIBS="$(call flat_cells,FF)" \
+	  ENGINE_SDC=$(4) $(PNR_RUN) scripts/boundary_arrivals.tcl > $(1)/FF.log 2>&1 || { tail -5 $(1)/FF.log; exit 1; }
 	@$(PYTHON) scripts/boundary_budget.py $(1)/SS.csv $(1)/FF.csv --input-budget 30 --output-budget 15 | tee $(1)/summary.txt
 endef
 BOUNDARY_DIR := $(BUILD)/boundary
@@ -332,6 +331,7 @@ slice-handoff-sdc-1.8: r18 r18-1200
 SLICE_HANDOFF_SDC_1125 ?= $(R18_DIR)/rpm_slice/handoff_sdc
 SLICE_HANDOFF_SDC_1200 ?= $(R18_1200_DIR)/rpm_slice/handoff_sdc
 SLICE_HANDOFF_CHECK ?= $(BUILD)/check_slice_handoff_sdc_1.8
+# Timing sessions at once
 SLICE_HANDOFF_JOBS ?= 2
 
 # $(call slice_handoff_check,FOLDER,FUNC SDC,HAND-OFF FOLDER,WORK,MORE OPTIONS)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Port slacks of the released top under each hand-off SDC against the sign-off SDC of its mode."""
+"""Port slacks of a released level (rpm_engine or rpm_slice) under each hand-off SDC against the sign-off SDC
+of its mode."""
 
 import argparse
 import re
@@ -111,11 +112,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
-    parser.add_argument("--signoff", required=True, help="folder with rpm_engine_MODE.sdc")
+    parser.add_argument("--design", default="rpm_engine", help="the level: rpm_engine or rpm_slice")
+    parser.add_argument("--netlist", help="the level's routed netlist, if not DESIGN.v in the views folder")
+    parser.add_argument("--target", default="check-handoff-sdc", help="make target named in the verdict")
+    parser.add_argument("--signoff", help="folder with DESIGN_MODE.sdc")
     parser.add_argument("--signoff-sdc", action="append", default=[], metavar="MODE=FILE",
                         help="a mode's sign-off SDC, in place of the one in --signoff")
-    parser.add_argument("--handoff", required=True, help="folder with rpm_engine_MODE_CORNER.sdc")
-    parser.add_argument("--views", required=True, help="folder with rpm_engine.v and rpm_engine_CORNER.spef")
+    parser.add_argument("--handoff", required=True, help="folder with DESIGN_MODE_CORNER.sdc")
+    parser.add_argument("--views", required=True, help="folder with DESIGN.v and DESIGN_CORNER.spef")
     parser.add_argument("--libs", nargs=2, action="append", default=[], metavar=("CORNER", "FILES"))
     parser.add_argument("--script", required=True, help="session script that writes the port slacks")
     parser.add_argument("--run", required=True, help="command that runs a timing script")
@@ -123,21 +127,24 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the sessions' tables and logs")
     args = parser.parse_args()
     libs = dict(args.libs)
-    signoff_sdc = {mode: Path(args.signoff) / f"rpm_engine_{mode}.sdc" for mode in MODES}
+    signoff_sdc = {mode: Path(args.signoff) / f"{args.design}_{mode}.sdc" for mode in MODES} if args.signoff else {}
     for item in args.signoff_sdc:
         mode, _, path = item.partition("=")
         if mode not in MODES or not path:
-            sys.exit(f"check-handoff-sdc: FAIL, bad --signoff-sdc {item}")
+            sys.exit(f"{args.target}: FAIL, bad --signoff-sdc {item}")
         signoff_sdc[mode] = Path(path)
+    unsigned = [mode for mode in args.modes if mode not in signoff_sdc]
+    if unsigned:
+        sys.exit(f"{args.target}: FAIL, no sign-off SDC given for {' '.join(unsigned)}")
     pairs = [(mode, corner) for mode in args.modes for corner in args.corners]
 
     # Plain SDC
     failures = []
     for mode, corner in pairs:
-        failures += plain_sdc_problems(Path(args.handoff) / f"rpm_engine_{mode}_{corner}.sdc")
+        failures += plain_sdc_problems(Path(args.handoff) / f"{args.design}_{mode}_{corner}.sdc")
     missing = [corner for corner in args.corners if corner not in libs]
     if missing:
-        sys.exit(f"check-handoff-sdc: FAIL, no libraries given for {' '.join(missing)}")
+        sys.exit(f"{args.target}: FAIL, no libraries given for {' '.join(missing)}")
     Path(args.work).mkdir(parents=True, exist_ok=True)
     (Path(args.work) / "problems.txt").unlink(missing_ok=True)
 
@@ -145,10 +152,10 @@ def main():
     jobs = []
     for mode, corner in pairs:
         for side, sdc in (("signoff", signoff_sdc[mode]),
-                          ("handoff", Path(args.handoff) / f"rpm_engine_{mode}_{corner}.sdc")):
+                          ("handoff", Path(args.handoff) / f"{args.design}_{mode}_{corner}.sdc")):
             table = Path(args.work) / f"{mode}_{corner}_{side}.tsv"
             table.unlink(missing_ok=True)
-            variables = released_top(args.views, libs, corner)
+            variables = released_top(args.views, libs, corner, args.design, args.netlist)
             variables.update(SESSION_SDC=str(sdc), SESSION_OUT=str(table))
             jobs.append((args.script, str(table.with_suffix(".log")), variables))
     codes = run_sessions(jobs, args.run, args.jobs)
@@ -176,8 +183,8 @@ def main():
         print("\n".join(failures[:SHOWN]))
         if len(failures) > SHOWN:
             print(f"... {len(failures) - SHOWN} more in {listing}")
-        sys.exit(f"check-handoff-sdc: FAIL, {len(failures)} problem{'s' if len(failures) > 1 else ''}")
-    print(f"check-handoff-sdc: PASS, every port within {TOLERANCE} ps at {len(pairs)} modes and corners")
+        sys.exit(f"{args.target}: FAIL, {len(failures)} problem{'s' if len(failures) > 1 else ''}")
+    print(f"{args.target}: PASS, every port within {TOLERANCE} ps at {len(pairs)} modes and corners")
 
 
 if __name__ == "__main__":

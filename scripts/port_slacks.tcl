@@ -1,8 +1,8 @@
-# Worst setup and hold slack of every port of the released top at one corner, under one SDC
+# Worst setup and hold slack of every port of the released level at one corner, under one SDC
 
 foreach lib $::env(RELEASED_LIBS) { read_liberty $lib }
 read_verilog $::env(RELEASED_NETLIST)
-link_design rpm_engine
+link_design $::env(RELEASED_DESIGN)
 read_spef $::env(RELEASED_SPEF)
 
 # Clocks are left as the SDC sets them, so a hand-off file that forgets to propagate them shows.

@@ -861,3 +861,62 @@ review. H1 is serious, H2 to H4 minor. Release 1.7 answers all four. Of F2 (revi
        make spare-distances-bound-fails on release 1.4's top.
      - worst met (23.16 and 23.33 um at 1.125 and 1.2 GHz); mean missed (8.44 and 9.05 um against 8 um) after three attempts, open (runs/outline_1.rst, section Spares)
 
+
+
+Review at release 1.7
+---------------------
+
+Release 1.7 was read as a hand-off, with no flow run and none of its figures reproduced for the
+review. I1 is serious, I2 to I5 minor. Release 1.8 answers all five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 24 24 20
+
+   * - No.
+     - Finding
+     - Fix
+     - Test
+     - Status
+   * - I1
+     - The hand-off carried the slice's GDS, abstract, netlist and parasitics but not its timing
+       models, although the requirements' hand-off list names the partition's timing abstract.
+     - The slice's Liberty models at SS, TT and FF join the hand-off of releases 1.7 and 1.8 at both
+       grades, with the slice's own SDC files in release 1.8.
+     - make check-handoff (every view that the requirements name, listed and with the right
+       content) and make check-handoff-fails (the FF model left out, its row dropped, wrong content
+       and unreadable views); make check-lib-hold (a hold arc at every data input of the slice
+       models) and make check-lib-hold-fails.
+     - closed in release 1.8
+   * - I2
+     - The own checks' misses were in the README but not in signoff/pending.
+     - A row for each own check that misses, under its make target as the key, with figure and
+       cause.
+     - make check-pending (each own row's check still fails) and make check-pending-fails (a row
+       whose check passes, a key that is no target).
+     - closed in release 1.8
+   * - I3
+     - The drop with the bumps offset was not measured on the hand-off release.
+     - make check-ir-offset-1.7 and check-ir-offset-1.8 run the offset corners on the top of each
+       release at both grades.
+     - The released rerun must repeat the whole sign-off's drop (check-ir-offset-1.7-fails).
+     - closed in release 1.8 (runs/ir_offset_2.rst)
+   * - I4
+     - Hold was padded on both sides of the slice boundary: the slice's minimum input budget of
+       0 ps at the mean clock arrival padded 953 of the 1.125 GHz slice's 1,477 hold buffers onto
+       its input ports, four times over in the engine.
+     - Minimum budgets of 30 ps at the slice's inputs and 15 ps beyond its outputs, derived from
+       the flat arrivals on release 1.7 (specification, section Timing budgets), with a port
+       buffer on every data input; both levels laid out again at both grades.
+     - Flat timing at SS and FF at both grades, make boundary-arrivals-1.8, make
+       check-hold-buffers-1.8 and check-hold-buffers-fails.
+     - closed in release 1.8: flat hold at least +2.4 ps at SS and FF at both grades, hold buffers
+       of the slices 577 and 669, of the grade's top 2,284; the 1.125 GHz top's 2,800 stays above
+       2,687 after three attempts, open (runs/hold_budget_1.rst)
+   * - I5
+     - The spares' mean was tried only with 32 clusters.
+     - Forty clusters of eight with the same 320 spares, release 1.7's mix less the NAND2 and NOR2
+       (which an AOI22 gives in metal).
+     - make spare-distances-1.8 (mean at most 8 um, worst at most 25 um at both grades).
+     - closed in release 1.8: mean 7.36 and 7.44 um, worst 23.28 and 23.29 um (runs/spares_2.rst);
+       F2 of the review at release 1.4 is closed with it

@@ -159,7 +159,7 @@ them, because the block takes its supply from the bumps over it.
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.7 into ``build/handoff`` (1.125 GHz) and
+``make handoff`` writes every view of release 1.8 into ``build/handoff`` (1.125 GHz) and
 ``build/handoff_1200`` (the grade), each with a MANIFEST that names, for each
 file, its corner or mode and the make target that wrote it. It needs the sign-off runs of both
 levels on the same layout (``make signoff``), because the IR reports scale their results, and it
@@ -204,11 +204,18 @@ stops with the reason if they are missing or older than the layout.
    * - rpm_slice.gds, rpm_slice.lef
      - all
      - the slice's own layout, as merged into the top's, and its abstract
+   * - rpm_slice_SS.lib, _TT.lib, _FF.lib
+     - SS, TT, FF
+     - timing models of the slice, each written with only its own corner loaded, with a hold arc at
+       every data input
+   * - rpm_slice_func_SS.sdc and so on, likewise shift
+     - func and shift, each at SS, TT and FF
+     - the slice's own constraints, with its minimum port budgets
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same
 extraction. They are given per corner so that each corner's analysis reads its own file. The
 abstract and the three timing models of each grade are also committed under
-``views/release-1.7/``, written there by ``make release-views-1.7``. The sign-off compares them with every new build, so a change in the
+``views/release-1.8/``, written there by ``make release-views-1.8``. The sign-off compares them with every new build, so a change in the
 layout that moves them shows up as a failed rebuilt check until they are released again.
 
 
@@ -532,10 +539,26 @@ those of release 1.3. The top's hold at FF is +2.4 ps in the grade's sign-off (+
 1.3), which is the margin left on the block's own paths.
 
 
+Changes in release 1.8
+----------------------
+
+Release 1.8 is the hand-off at both grades. Its die, pins, pin order, outline and rows, bus
+openings and bump rule are release 1.7's, and its abstracts (``views/release-1.8/``) equal release
+1.7's. Inside, the slice's ports have minimum budgets of 30 ps at the inputs and 15 ps beyond the
+outputs (Bajada-RPM engine specification, section Timing budgets), so the slice no longer pads its
+ports for hold. The hold need that is left stands in the slice's timing models as a hold arc at every
+data input, and the top's timing meets it. A chip team that re-times the engine hierarchically must
+read those models, and one that uses the slice on its own must deliver its inputs no earlier than
+the budget, as the slice's hand-off SDC files state. The hand-off now carries the slice's timing
+models at SS, TT and FF and those files (section Hand-off views), and ``make check-handoff`` fails
+when a view that the requirements name is missing. The timing models of the top changed with its
+layout.
+
+
 Changes in release 1.7
 ----------------------
 
-Release 1.7 is the hand-off at both grades. Every shape of the block's GDS and of its abstract lies
+Release 1.7 was the hand-off at both grades before release 1.8. Every shape of the block's GDS and of its abstract lies
 inside the outline, so the request to keep the chip's shapes clear of the block's supply shapes
 past the north and south edges is withdrawn (section Placement on the bump array). The die, pins,
 pin order, bus openings, bump rule, placement grid and supply straps are release 1.3's, and the

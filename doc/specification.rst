@@ -1239,7 +1239,9 @@ the top is made to hold the rest:
   in shift, where the top's registers shift on the same tree and wires
   (constraints/rpm_slice_r18_func.sdc, rpm_slice_r18_1200_func.sdc and rpm_slice_r18_shift.sdc).
   At 30 ps a trial of the 1.125 GHz slice kept 1,203 hold buffers and at 45 ps 759, against 1,477
-  at 0 ps.
+  at 0 ps. Every data input that meets one register alone also gets a port buffer, which the hold
+  buffers used to stand in for, and the released slices keep 577 and 669 hold buffers at the two
+  grades.
 * The slice's timing models, written from those constraints one corner a session, carry the hold
   need that is left as a hold arc at every data input (make check-lib-hold-1.8). The top's hold
   repair and its own sign-off time every path into a slice against those arcs, so a short path is

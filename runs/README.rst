@@ -34,6 +34,10 @@ s9    46ca54b  route, ECO    +44.3     0        +9.7      n/a      0     2,399
 e12   46ca54b  route, ECO    +74.5     0        +3.1      n/a      0     4,143 (2)
 s10   46ca54b  833 ps, ECO   +34.7     0        +8.8      n/a      0     2,444
 e13   46ca54b  833 ps, ECO   +30.6     0        +4.7      n/a      0     4,106 (2)
+s11   4f321fe  route, ECO    +50.5     0        +8.5      n/a      0     2,373
+e14   4f321fe  route, ECO    +41.3     0        +6.0      n/a      0     4,022 (2)
+s12   4f321fe  833 ps, ECO   +22.2     0        +9.5      n/a      0     2,395
+e15   4f321fe  833 ps, ECO   +35.5     0        +3.0      n/a      0     3,993 (2)
 ===== ======== ============= ========= ======== ========= ======== ===== ==========
 
 Runs s1 and s2 are recorded in ``rpm_slice_s1.rst``.
@@ -122,13 +126,21 @@ their GDS lies inside the outline, recorded in ``outline_1.rst`` with the pictur
 ``rpm_slice_r17_layout.png``, ``rpm_engine_r17_layout.png`` and the grade's. Their WNS and hold come
 from their whole sign-off runs.
 
+Runs s11 and e14 (1.125 GHz) and s12 and e15 (1.2 GHz) are release 1.8: both levels laid out again
+with minimum budgets at the slice's ports, recorded in ``hold_budget_1.rst`` with the pictures
+``rpm_slice_r18_layout.png``, ``rpm_engine_r18_layout.png`` and the grade's. The top's spare
+clusters of release 1.8 are tried in ``spares_2.rst``, the storm power by group and unit is in
+``power_groups_1.rst``, and the drop with the bumps offset on releases 1.7 and 1.8 in
+``ir_offset_2.rst``.
+
 ``signoff.csv`` is written by the sign-off command's ``--record`` option: the slice's rows by the
 whole run of s5, the top's by the whole run of e8, and the rows of the two ECO configurations
 (rpm_slice_learn_wait, rpm_engine_learn_wait) by the whole runs of s6 and e9, and those of
 release 1.3 (rpm_slice_spares, rpm_engine_spares) by the whole runs of s7 and e10, and those of
 the grade (rpm_slice_1200, rpm_engine_1200) by the whole runs of s8 and e11, and those of release
 1.7 (rpm_slice_r17, rpm_engine_r17, rpm_slice_r17_1200, rpm_engine_r17_1200) by the whole runs of
-s9, e12, s10 and e13.
+s9, e12, s10 and e13, and those of release 1.8 (rpm_slice_r18, rpm_engine_r18, rpm_slice_r18_1200,
+rpm_engine_r18_1200) by the whole runs of s11, e14, s12 and e15.
 
 ``make signoff`` on a clean checkout is recorded in ``release_1.rst`` and ``release_2.rst``, and
 ``make release`` in ``release_3.rst`` (release 1.0), ``release_4.rst`` (release 1.1) and

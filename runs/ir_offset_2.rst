@@ -101,9 +101,26 @@ Failing cases and open points
 
 ``make check-ir-offset-1.7-fails`` passes, with the summary failing on a released drop 0.01% off
 the signed-off one and on a missing signed-off report. Release 1.3's ``make check-ir-offset-fails``
-still passes, run on copies of its bump maps. ``make check-ir-offset-1.8`` fails today, as it
-should, because release 1.8 has no sign-off runs or released configurations yet.
+still passes, run on copies of its bump maps. 
 
-Not checked: the offset configurations of release 1.8 with the configuration validator, which
-needs the slice's power from release 1.8's slice sign-off, and the pads' own resistance, which
-sign-off leaves out as before.
+Release 1.8
+-----------
+
+``make check-ir-offset-1.8`` ran on release 1.8's top at both grades (runs e14 and e15, after their
+whole sign-off runs) and passed. The released rerun repeats the whole sign-off's drop exactly, and
+no corner moves a rail by more than 0.0019%:
+
+=========== ======== ======== ======== ============ =============
+Grade       Corner   VDD %    VSS %    Instance %   Run time
+=========== ======== ======== ======== ============ =============
+1.125 GHz   released 1.3786   1.5036   2.03         361 s
+1.125 GHz   sw, se   1.3787   1.5017   2.03         348, 351 s
+1.125 GHz   nw, ne   1.3789   1.5034   2.03         348, 346 s
+1.2 GHz     released 1.4677   1.6031   2.14         354 s
+1.2 GHz     sw, se   1.4680   1.6013   2.14         348, 365 s
+1.2 GHz     nw, ne   1.4680   1.6031   2.14         345, 360 s
+=========== ======== ======== ======== ============ =============
+
+The worst instance at 1.25 times storm power is u_slice2 on VSS at every corner.
+
+Not checked: the pads' own resistance, which sign-off leaves out as before.

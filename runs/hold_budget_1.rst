@@ -127,6 +127,26 @@ partition outputs 0          1          0          10
 total             577        2,800      669        2,284
 ================= ========== ========== ========== ==========
 
+A chain is a run of hold buffers in series. ``make hold-causes`` counts both (chains, release 1.7
+against 1.8):
+
+================= ============ ============ ============ ============
+Cause             slice        top          slice        top
+                  1.125 GHz    1.125 GHz    1.2 GHz      1.2 GHz
+================= ============ ============ ============ ============
+scan links        144, 146     84, 77       157, 108     89, 74
+register paths    132, 164     1,421, 1,188 167, 112     1,178, 1,059
+input ports       334, 124     616, 797     335, 192     756, 537
+output ports      45, 0        0, 0         38, 0        0, 0
+SRAM pins         102, 54      344, 354     103, 65      359, 339
+partition outputs 0, 0         0, 1         0, 0         0, 10
+total             757, 488     2,465, 2,417 800, 477     2,382, 2,019
+================= ============ ============ ============ ============
+
+In release 1.7 the slice's 953 input-port buffers stood in 334 chains, about three a chain. The
+budget leaves 124 chains there. The measured arrivals leave 210 of the 334 chains unneeded at
+1.125 GHz and 143 of 335 at 1.2 GHz.
+
 The top padded no path into a slice and 1 and 10 paths out of one. The slice's remaining "input ports"
 buffers (170 and 298) pad inputs whose register needs more than the budget gives.
 

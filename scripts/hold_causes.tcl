@@ -104,15 +104,37 @@ proc cause {inst} {
   return "register paths"
 }
 
+# A chain starts at a hold buffer whose driver is no hold buffer.
+proc chain_start {inst} {
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [hold_buffer [$iterm getInst]]} { return 0 }
+  }
+  return 1
+}
+
 set counts [dict create]
+set chains [dict create]
 set total 0
+set chain_total 0
 foreach inst [$block getInsts] {
   if {![hold_buffer $inst]} continue
-  dict incr counts [cause $inst]
+  set reason [cause $inst]
+  dict incr counts $reason
   incr total
+  if {[chain_start $inst]} {
+    dict incr chains $reason
+    incr chain_total
+  }
 }
 foreach name {"scan links" "register paths" "input ports" "output ports" "SRAM pins" "partition pins" "partition outputs"} {
   set count [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
   puts [format "hold cause: %-15s %6d" $name $count]
 }
 puts [format "hold cause: %-15s %6d" total $total]
+foreach name {"scan links" "register paths" "input ports" "output ports" "SRAM pins" "partition pins" "partition outputs"} {
+  set count [expr {[dict exists $chains $name] ? [dict get $chains $name] : 0}]
+  puts [format "hold chains: %-15s %6d" $name $count]
+}
+puts [format "hold chains: %-15s %6d" total $chain_total]

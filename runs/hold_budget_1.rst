@@ -144,8 +144,8 @@ total             757, 488     2,465, 2,417 800, 477     2,382, 2,019
 ================= ============ ============ ============ ============
 
 In release 1.7 the slice's 953 input-port buffers stood in 334 chains, about three a chain. The
-budget leaves 124 chains there. The measured arrivals leave 210 of the 334 chains unneeded at
-1.125 GHz and 143 of 335 at 1.2 GHz.
+budget, with the port buffers, leaves 124 chains there: it removes 210 of the 334 chains at 1.125 GHz
+and 143 of 335 at 1.2 GHz, and no path into a slice needed padding at the top in their place.
 
 The top padded no path into a slice and 1 and 10 paths out of one. The slice's remaining "input ports"
 buffers (170 and 298) pad inputs whose register needs more than the budget gives.

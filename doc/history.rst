@@ -629,3 +629,37 @@ Release run). CI on b9b1129 passed in 10 min 12 s.
 Records: `outline_1.rst <../runs/outline_1.rst>`__, with the pictures of both levels at both
 grades. Still open after it: the spares' mean distance, hold buffers above release 1.3's count at
 both levels, F1, and the fixture's and the SRAM views' limits as before.
+
+
+Release 1.8
+-----------
+
+Release 1.8 is commit eaa78d2 (flow of 4f321fe, views and records of 2f5391e), at both grades. The
+slice's constraints had given its ports a minimum delay of 0 ps, so the slice padded almost every
+input for hold although the top's paths arrive later (I4 of the review at release 1.7). Release 1.8
+gives the slice minimum budgets of 30 ps at its inputs and 15 ps beyond its outputs, taken from the
+flat arrivals on release 1.7 (Bajada-RPM engine specification, section Timing budgets), with a port
+buffer on every data input that meets one register, and lays out both levels again at 1.125 GHz
+(runs s11 and e14) and at the 1.2 GHz grade (s12 and e15) on release 1.7's floorplan. The slices'
+hold buffers fall from 1,477 and 1,503 to 577 and 669 and the engine's from 8,684 and 8,819 to
+5,108 and 4,960, and the flat timing holds at SS and FF. The 1.125 GHz top's 2,800 hold buffers
+stay above release 1.3's 2,687 after three attempts. The top's spares are 40 clusters of eight,
+which meet the mean of 8 um (I5, and F2 of the review at release 1.4).
+
+The hand-off now carries the slice's timing models and constraints, and ``make check-handoff``
+fails when a view that the requirements name is missing (I1). ``signoff/pending`` lists the own
+checks that miss, and ``make check-pending`` holds each row to a failing check (I2). The drop with
+the bumps offset was run on releases 1.7 and 1.8 (I3). ``make signoff``, ``make release`` and
+``make handoff`` build release 1.8, and ``make release`` also checks that release 1.7 rebuilds byte
+for byte.
+
+A clean clone of eaa78d2 ran ``make release`` in 100 min 41 s: SIGNOFF PASS at both levels and both
+grades with the release bars, releases 1.3, 1.4 and 1.7 and release 1.6's abstracts rebuilt byte for
+byte with their failing cases, every own check, outline, abstract, boundary and hold-arc check
+passed with its failing cases, and the run ended with an error for the 1.125 GHz top's hold buffers
+alone (``runs/hold_budget_1.rst``, section Release run). CI on eaa78d2 passed in 10 min 26 s.
+
+Records: `hold_budget_1.rst <../runs/hold_budget_1.rst>`__ with the pictures of both levels at both
+grades, `spares_2.rst <../runs/spares_2.rst>`__, `power_groups_1.rst <../runs/power_groups_1.rst>`__
+and `ir_offset_2.rst <../runs/ir_offset_2.rst>`__. Still open after it: the 1.125 GHz top's hold
+buffers, F1, and the fixture's and the SRAM views' limits as before.

@@ -249,6 +249,31 @@ Sign-off lines
    SIGNOFF PASS rpm_engine_r18_1200: 32 passed; not applicable: antenna, record
    PASS  frozen       4 of 4 items passed
 
+Release run
+-----------
+
+A clean clone of eaa78d2, with an empty build folder, ran ``make release`` in 100 min 41 s (6,041 s).
+Releases 1.3, 1.4 and 1.7 and release 1.6's abstracts rebuilt byte for byte and their failing cases
+failed. Every layout of release 1.8 equalled the working build's (final DEF and GDS compared by
+sum). The four sign-off runs with the release bars gave::
+
+   SIGNOFF PASS rpm_slice_r18: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rpm_slice_r18_1200: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS rpm_engine_r18: 33 passed; not applicable: antenna
+   SIGNOFF PASS rpm_engine_r18_1200: 33 passed; not applicable: antenna
+
+Every own check, the outline, abstract, boundary, hold-arc and abstract-routing checks, the
+pending list's own row and the storm power by group passed with their failing cases. The run ended
+with exit status 2 for one check alone::
+
+   hold_bar: FAIL build/release_1.8/rpm_engine/hold_causes.log: 2800 hold buffers, above 2687
+
+On the working build, ``make handoff`` wrote 36 views a grade and ``make check-handoff``, its
+failing cases and ``make check-slice-handoff-sdc-1.8`` passed. Release 1.7's hand-off
+(``make handoff-1.7`` and ``handoff-1.7-1200``) wrote 30 views a grade with the slice's timing
+models, which equal the models that its sign-off runs read, and ``make check-handoff`` passed on it.
+CI (``.ci/run``) on a fresh clone of eaa78d2 passed in 10 min 26 s.
+
 Pictures of both levels at both grades: ``rpm_slice_r18_layout.png``, ``rpm_engine_r18_layout.png``
 and the grade's.
 

@@ -244,17 +244,18 @@ Descriptor handshake
 
 A descriptor moves at a rising edge of core_clk where valid and ready are both high. A source must
 hold valid and its data until the descriptor is taken. The engine does the same on fwd_out and
-rev_out. Ready does not depend on valid in the same cycle. At every edge that comes one
-core_clk period or more after core_rst_n falls, and until the reset ends, fwd_in_ready,
-rev_in_ready, fwd_out_valid and rev_out_valid are low. An edge closer to the fall is covered
-under Resets. The control fields
-beside the descriptors (fwd_out_strip, fwd_out_status, rev_out_push, rev_out_hit and
-rev_out_status) are 0 from the reset until the first descriptor leaves, never unknown. The data,
-vrf and nhctx outputs have no reset value and are valid only with their valid.
+rev_out. Ready does not depend on valid in the same cycle. At every edge that comes one core_clk
+period or more after core_rst_n falls, and until the reset ends, fwd_in_ready, rev_in_ready,
+fwd_out_valid and rev_out_valid are low. An edge closer to the fall is covered under Resets. The
+control fields beside the descriptors (fwd_out_strip, fwd_out_status, rev_out_push, rev_out_hit and
+rev_out_status) are 0 from the first core_clk edge after core_rst_n falls until the first descriptor
+leaves, never unknown. The data, vrf and nhctx outputs have no reset value and are valid only with
+their valid.
 
-fwd_in_ready is low from core reset until the tables are clear, and otherwise falls only when the
-forward pipeline is full. The pipeline holds when fwd_out_ready is low, when F4 has no credit for
-the slice of its learn, and for one cycle per register access to the chain map. With fwd_out_ready
+fwd_in_ready is low from core reset until the tables are clear, and otherwise falls only when its
+skid buffer is full, with F2 and F3 held behind it. The pipeline holds when fwd_out_ready is low,
+when F4 has no credit for the slice of its learn, and for one cycle per register access to the
+chain map (a MAP_LOW write, which loads only the held word, does not hold it). With fwd_out_ready
 high, credits available and no chain map access, fwd_in_ready stays high.
 
 rev_in_ready is low from core reset until the tables are clear. After that it falls only when all
@@ -487,14 +488,15 @@ the requirement allows 12. A lookup held back for lrn_wait adds one cycle.
 Ordering across the paths
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-If a forward descriptor leaves fwd_out at edge e, every reverse descriptor with the same key that
-is taken on rev_in at edge e + 1 or later sees its binding, or a newer one, or a miss if that
-newest was an invalidate. A reverse descriptor taken earlier can see either state. A key can also
-miss when its set has held more than four live keys (learned, and not invalidated or aged out)
-and it was replaced, or when it was not refreshed for 64 epochs and the ager cleared it. A new
-key learned while another way of its full set is still being emptied (claimed by a pending
-invalidate, or written by an invalidate or the ager during the learn's compare) can replace a
-live key too. A hit never carries an older binding than the newest learned.
+If a forward descriptor leaves fwd_out at edge e, every reverse descriptor with the same key that is
+taken on rev_in at edge e + 1 or later sees its binding, or a newer one, or a miss if that newest
+was an invalidate. A reverse descriptor taken earlier can see either state. A key can also miss when
+its set has held more than four live keys (learned, and not invalidated or aged out) and it was
+replaced, or when it was not refreshed for 64 epochs and the ager cleared it. A new key learned
+while another way of its full set is still being emptied (claimed by a pending invalidate, or
+written by an invalidate or the ager during the learn's compare) can replace a live key too. A key
+whose own way the ager clears during the compare counts as new. A hit never carries an older binding
+than the newest learned.
 
 
 Registers
@@ -840,6 +842,10 @@ Engine
        reads in the next cycle and gets the new 64-bit entry.
    * - chain map write while a forward descriptor waits at F3 or F4
      - The descriptor keeps the entry it read, held in the binding register.
+   * - MAP_HIGH[n] write and forward descriptors of chain n in flight
+     - A descriptor taken on fwd_in after the write has ended with OKAY gets the new entry, and
+       one taken from fwd_out before the write's address phase gets the old. For the others the
+       order is free.
    * - MAP_LOW[n] write followed by a MAP_LOW[n] read
      - The read returns the low word stored in entry n, not the held word. Entry n changes only
        at a MAP_HIGH write.

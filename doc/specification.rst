@@ -638,7 +638,8 @@ These rules are what the bench and the protocol models check.
   replaces no live key, so every lookup of a live key hits with its newest binding. The one
   exception is a learn of a new key that decides while a way of its full set is claimed by a
   pending invalidate, or was written by an invalidate or the ager during its compare. That way
-  does not count as free, and the learn replaces the key in the oldest usable way.
+  does not count as free, and the learn replaces the key in the oldest usable way. A key whose
+  own way the ager clears during the compare counts as new.
 * Credits are conserved. Per slice, the top's credits, the learns on their way to the slice, the
   valid entries, the returns registered for counting, the credits owed and the credit pulses on
   their way back always add up to PENDING_LEARNS. The credits returned equal the learns received.
@@ -824,8 +825,9 @@ Clock domains
 core_clk drives everything except the register slave, which runs on fab_clk. A register access
 crosses in a four-phase handshake. The fabric side raises a request with the address, write flag
 and write data held stable while the request is up, and the core side answers with an
-acknowledge, with its read data held in core flops from before the acknowledge rises. Core ready
-(out of reset and tables clear) crosses on its own. Nothing else crosses, and every synchronizer
+acknowledge, with its read data loaded into core flops at the edge that raises the acknowledge.
+The fabric side takes it only after the acknowledge has passed its synchronizer. Core ready (out
+of reset and tables clear) crosses on its own. Nothing else crosses, and every synchronizer
 sits behind a wrapper. The control registers, counters and the chain map belong to the core
 domain.
 
@@ -1293,18 +1295,18 @@ been run on either level yet.
 Throughput
 ----------
 
-The engine moves one forward and one reverse descriptor every cycle when keys hash evenly and at
-most one forward descriptor in four writes a binding. Every good forward descriptor sends a learn
+The engine moves one forward and one reverse descriptor every cycle when keys hash evenly (the
+slices taking each path's keys in turn; random keys, as in test=workload, are even on average) and
+at most one forward descriptor in four writes a binding. Every good forward descriptor sends a learn
 or an invalidate, so each slice sees 0.25 learn reads per cycle, and at most 0.0625 writes. The
 forward path stalls only for a chain map access by software (one cycle each), for a slice without
 credit, and for fwd_out_ready. The reverse path stalls only when its 64 rows are full and for a
 held-back lookup.
 
-The bench's storm run (test=workload) draws every key at random, as hashed traffic gives them, so
-the four slices are even only on average. Every fourth forward descriptor writes a binding, for
-a new flow or a changed chain, and the rest refresh known flows, while the reverse path runs at
-full rate behind. Over its window of 2,400 cycles the run counts exactly, so that one lost cycle
-shows:
+The bench's storm run (test=workload) draws every key at random, as hashed traffic gives them. Every
+fourth forward descriptor writes a binding, for a new flow or a changed chain, and the rest refresh
+known flows, while the reverse path runs at full rate behind. Over its window of 2,400 cycles the
+run counts exactly, so that one lost cycle shows:
 
 .. list-table::
    :header-rows: 1
@@ -1346,14 +1348,14 @@ A stall cycle is one in which the source offers a descriptor and the engine's re
 storm gave the same counts with eight other seeds of the reference model, and again in run s6.
 
 Outside the even-hash condition the rates fall. In test=hot_slice every return packet looks up
-slice 2, which then takes a lookup every cycle, and its learns get only the cycles that lrn_wait
-frees, about one in 12 with lrn_wait at 8. A quarter of the forward descriptors have learns for
-slice 2, so the forward path holds on that slice's credits and moves about 0.19 descriptors a
-cycle, while the reverse path loses one cycle per hold-back and moves 0.92. The forward path
-slows but never stops, and its longest gap is 24 cycles in run s6.
-With lrn_wait at 16 in run s5 the learns got about one cycle in 20, the paths moved about 0.10
-and 0.95, and the longest forward gap was 40 cycles. The threshold behind these rates is
-discussed under lrn_wait.
+slice 2, and about nine in ten of slice 2's learns write a binding. Slice 2 takes a lookup every
+cycle, and its learns get only the cycles that lrn_wait frees, about one in 12 with lrn_wait at 8.
+A quarter of the forward descriptors have learns for slice 2, so the forward path holds on that
+slice's credits and moves about 0.19 descriptors a cycle, while the reverse path loses one cycle
+per hold-back and moves 0.92. The forward path slows but never stops, and its longest gap is 24
+cycles in run s6. With lrn_wait at 16 in run s5 the learns got about one cycle in 20, the paths
+moved about 0.10 and 0.95, and the longest forward gap was 40 cycles. The threshold behind these
+rates is discussed under lrn_wait.
 
 
 Sizing

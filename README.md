@@ -78,6 +78,9 @@ s11 and e14 (1.125 GHz) and s12 and e15 (1.2 GHz), whose whole sign-off runs are
 | Storm power of the engine | 259.5 mW | 277.2 mW | 260.0 mW | 277.4 mW |
 | About 101,000 instances and 37 SRAMs | 100,602 and 37 | 100,909 and 37 | 103,451 and 37 | 104,065 and 37 |
 
+The hot-slice rates come from test=hot_slice, in which every return packet looks up slice 2, and
+about nine in ten of slice 2's learns write a binding.
+
 ## Building and testing
 
 The test command is

@@ -71,10 +71,9 @@ set_output_delay {*}$fab -max 267 [get_ports {scan_out[7]}]
 set_output_delay {*}$fab -min 0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
-# core_rst_n and fab_rst_n clear their reset synchronizers asynchronously, and fab_rst_n
-# also holds HREADYOUT high while it is asserted. Each is bounded to one period of its own
-# clock so that a reset settles within a cycle, and hold has no meaning for an asynchronous
-# input.
+# core_rst_n and fab_rst_n clear their two-stage reset synchronizers asynchronously and reach
+# no other flop. Each is bounded to one period of its own clock so that a reset settles within
+# a cycle, and hold has no meaning for an asynchronous input.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
 set_max_delay 889 -ignore_clock_latency -from [get_ports core_rst_n]
@@ -89,8 +88,10 @@ set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 set_max_delay 889 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
-# The acknowledge and the core-ready level cross into fab_clk through rpm_sync wrappers, and
-# the read data is held in core flops from before the acknowledge rises. The same one-period
-# bound keeps the read data ahead of the synchronized acknowledge.
+# The acknowledge and the core-ready level cross into fab_clk through rpm_sync wrappers. The
+# read data is loaded into core flops at the core_clk edge that raises the acknowledge and is
+# stable from then on, and the fabric side loads HRDATA from it only after the acknowledge has
+# passed its two fab_clk flops. The same one-period bound keeps the read data ahead of the
+# synchronized acknowledge.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

@@ -69,7 +69,7 @@ scheme = "qualified"
 from = ["u_reg_cdc.answer"]
 to = ["u_ahb_slave.hrdata"]
 modes = ["func"]
-reason = "read data held in core_clk flops from before the acknowledge rises, taken on fab_clk behind the synchronized acknowledge"
+reason = "read data loaded into core_clk flops at the edge that raises the acknowledge and stable from then on; the fabric side loads hrdata only after the acknowledge has passed its two fab_clk flops"
 
 # The slave decodes a 4 KB register window, and a single-beat slave has no use for the burst,
 # protection or sequential-transfer fields.

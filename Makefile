@@ -19,6 +19,7 @@ include tools/tools.mk
 -include flow/abstract_route.mk
 -include flow/release_1_7.mk
 -include flow/release_1_8.mk
+-include flow/release_1_9.mk
 -include flow/handoff_check.mk
 -include flow/power.mk
 -include flow/outline.mk
@@ -27,20 +28,22 @@ include tools/tools.mk
 -include murphi/model.mk
 
 # Landing check, run by .ci/run: function checks of both levels, as released in 1.1, in release
-# 1.3 (whose RTL and bench are release 1.2's) and in the 1.2 GHz grade (with its own cases), the
-# slice's flow through placement with its equivalence proof, the early sign-off of both levels,
+# 1.3 (whose RTL and bench are release 1.2's) and in the 1.2 GHz grade (with its own cases), of the
+# top of release 1.9 at both grades (with the slave's mend and its test), the slice's flow through
+# placement with its equivalence proof, the early sign-off of both levels,
 # and the IR feed points against the top's grid as built
 CI_OUT := $(BUILD)/ci
 
 ci: ci-function ci-flow engine-early-synth check-sources check-sources-fails
 
-# The function checks of the six configurations are independent: they run three at a time, each
+# The function checks of the eight configurations are independent: they run three at a time, each
 # with its own folder, once the patched sources that they read are written.
 CI_FUNCTION_PARTS := ci-function-engine ci-function-slice ci-function-engine-spares ci-function-slice-spares \
-  ci-function-engine-1200 ci-function-slice-1200
+  ci-function-engine-1200 ci-function-slice-1200 ci-function-engine-r19 ci-function-engine-r19-1200
 .PHONY: $(CI_FUNCTION_PARTS)
 ci-function: learn-wait-src
 	$(MAKE) grade-1200-src
+	$(MAKE) ahb-reset-src
 	$(MAKE) -j 3 $(CI_FUNCTION_PARTS)
 
 ci-function-engine:
@@ -59,32 +62,40 @@ ci-function-engine-1200:
 ci-function-slice-1200:
 	signoff run signoff/rpm_slice_1200.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	  --out $(CI_OUT)/slice_1200_function
+ci-function-engine-r19:
+	signoff run signoff/rpm_engine_r19.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(CI_OUT)/engine_r19_function
+ci-function-engine-r19-1200:
+	signoff run signoff/rpm_engine_r19_1200.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
+	  --out $(CI_OUT)/engine_r19_1200_function
 
-# Sign-off from the committed files: release 1.8 at both grades (flow/release_1_8.mk) with the
-# release bars when it is a release, after the check that releases 1.3, 1.4 and 1.7 and release
-# 1.6's abstracts rebuild as released, and then the storm power by group. signoff-1.7 is release
-# 1.7's. signoff-1.3 is release 1.3's: both levels' 1.1 databases to GDS, views and routed timing,
-# the ECO of release 1.2 on them, the spare stages of release 1.3, the whole sign-off of the slice,
-# then of its top, which reads the slice's run, then the project's own checks. signoff-1.2 and
-# signoff-base sign off the databases of releases 1.2 and 1.1 as they were released.
+# Sign-off from the committed files: release 1.9 at both grades (flow/release_1_9.mk) with the
+# release bars when it is a release, after the check that releases 1.3, 1.4, 1.7 and 1.8 and release
+# 1.6's abstracts rebuild as released, and then the storm power by group. signoff-1.8 and
+# signoff-1.7 are releases 1.8's and 1.7's. signoff-1.3 is release 1.3's: both levels' 1.1 databases
+# to GDS, views and routed timing, the ECO of release 1.2 on them, the spare stages of release 1.3,
+# the whole sign-off of the slice, then of its top, which reads the slice's run, then the project's
+# own checks. signoff-1.2 and signoff-base sign off the databases of releases 1.2 and 1.1 as they
+# were released.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan-final check-engine check-engine-fails check-sources engine-ir-instances flat-timing \
   scan-sim-slice scan-sim-engine reset-xcheck hold-causes check-handoff-sdc check-handoff-sdc-fails
 
-signoff: signoff-1.8
+signoff: signoff-1.9
 
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory check-release-1.3 check-release-1.3-fails check-release-1.4 check-release-1.4-fails \
-	  check-views-1.6 check-release-1.7 check-release-1.7-fails || status=1; \
-	$(MAKE) --no-print-directory signoff-1.8 SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory power-groups-1.8 || status=1; \
+	  check-views-1.6 check-release-1.7 check-release-1.7-fails check-release-1.8 check-release-1.8-fails || status=1; \
+	$(MAKE) --no-print-directory signoff-1.9 SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory power-groups-1.9 || status=1; \
 	exit $$status
 
 handoff:
-	@$(MAKE) --no-print-directory handoff-1.8 handoff-1.8-1200
+	@$(MAKE) --no-print-directory handoff-1.9 handoff-1.9-1200
 	@$(MAKE) --no-print-directory check-handoff check-handoff-fails check-slice-handoff-sdc-1.8 \
-	  check-slice-handoff-sdc-1.8-fails
+	  check-slice-handoff-sdc-1.8-fails SLICE_HANDOFF_SDC_1125=$(R19_DIR)/rpm_slice/handoff_sdc \
+	  SLICE_HANDOFF_SDC_1200=$(R19_1200_DIR)/rpm_slice/handoff_sdc
 
 .PHONY: signoff-1.3 release-1.3 signoff-1.2 release-1.2 signoff-base release-base signoff-1200 release-1200
 # Every part runs when one fails, and the target fails at the end.

@@ -420,9 +420,11 @@ states there. EPOCH_LENGTH is at least 32, and the engine stores 32 for any smal
 
 A core reset alone drops the descriptor ports at once and loses every descriptor and learn in
 flight. A fabric reset alone leaves both descriptor paths and the configuration untouched. The
-masters of the AHB-Lite bus must be reset together with fab_rst_n, because a transfer that a
-running master starts while the slave is in reset ends with OKAY and has no effect. After
-fab_rst_n rises, the first access completes at the ninth fab_clk edge at the earliest. What
+masters of the AHB-Lite bus may be reset with fab_rst_n or run through it. A transfer that a
+master starts while fab_rst_n is low ends with ERROR and has no effect, and one in its data phase
+when fab_rst_n falls ends with ERROR unless it has completed. An access in the first cycle after
+fab_rst_n rises is served, and HREADYOUT of the first access rises at the ninth fab_clk edge at the
+earliest. What
 happens to an access in each phase of either reset is given in the interface specification's
 section Resets, as is when a reset that falls within one period of a clock edge still lets that
 edge's transfers happen. In shift, test_mode holds both synchronized resets inactive.

@@ -597,18 +597,16 @@ clocks, on the access and on whether the previous access's handshake has returne
 single access takes about 5 for a write, 6 for a register read and 7 for a chain map read, and an
 access that directly follows another takes longer. The chain_map run of the bench saw 5 for every
 write and register read and 5 or 6 for chain map reads. The bench accepts up to 16. An ERROR
-takes its two cycles with no wait state before them.
+takes its two cycles with no wait state before them, but for a transfer that meets a fabric reset,
+which the section Resets covers.
 
 Each access that crosses is completed by the core before the next one starts. A chain map access
 takes one macro cycle, in which the forward path holds.
 
 ahb_hreadyout and ahb_hresp come from registers, and ahb_hreadyout is low only in the data phase
-of a transfer to this slave. In reset the register follows the bus: ahb_hreadyout is low for one
-cycle after an address phase sampled at a reset edge and high otherwise, and ahb_hresp is 0. The
-masters of this bus must be reset with fab_rst_n. Their first address phase then comes no earlier
-than the last edge of the synchronized reset, and the slave keeps it in flops without reset and
-serves it once the reset ends. A transfer sampled at an earlier edge of the reset would end with
-an OKAY after one wait state and no effect.
+of a transfer to this slave. The slave ends a transfer with OKAY only once it has performed it. The
+bus masters may keep running through a fabric reset, and the section Resets gives what the slave
+answers to a transfer that meets one.
 
 The synchronizers of the acknowledge and of core ready are not reset by the fabric reset. After a
 fabric reset the slave raises its first request only after three consecutive fab_clk cycles with
@@ -904,23 +902,27 @@ An AHB-Lite access that crosses goes through these phases:
      - Not affected.
    * - AHB read in P1 or P2
      - Ends with ERROR once core ready is seen low.
-     - Abandoned. The core may still perform the read, which has no effect.
+     - Ends with ERROR from the reset's first edge. The core may still perform the read, which
+       has no effect.
    * - AHB read in P3
      - Ends with OKAY and the data read before the reset if the acknowledge is seen first,
        otherwise with ERROR.
-     - Abandoned. The core sees the request low and lowers its acknowledge.
+     - Ends with ERROR from the reset's first edge, or with OKAY and its data if the acknowledge
+       is seen at that edge. The core sees the request low and lowers its acknowledge.
    * - AHB write in P1
      - Ends with ERROR once core ready is seen low. Nothing is written.
-     - Abandoned. Nothing reaches the core.
+     - Ends with ERROR from the reset's first edge. Nothing reaches the core.
    * - AHB write in P2
      - Ends with ERROR. Nothing is written.
-     - The request drops and the payload holds, so the core performs the whole write or none
-       of it.
+     - Ends with ERROR from the reset's first edge. The request drops and the payload holds, so
+       the core performs the whole write or none of it.
    * - AHB write in P3
      - The write was performed, but the reset returns the register to its reset value and
        clears the chain map. OKAY if the acknowledge is seen before core ready low, otherwise
        ERROR.
-     - The write has taken effect. The core sees the request low and lowers its acknowledge.
+     - The write has taken effect. It ends with ERROR from the reset's first edge, or with OKAY
+       if the acknowledge is seen at that edge. The core sees the request low and lowers its
+       acknowledge.
    * - AHB access in P4 or P5
      - Already complete. The handshake returns to idle when the core's acknowledge, reset to
        0, is seen low.
@@ -961,8 +963,8 @@ before. For a reset that falls less than that period before edge E, the outcome 
        the table above gives for the phase that the handshake has reached by then.
      - HREADYOUT, HRESP and HRDATA at E are those registered at the edge before, so a transfer
        that ends at E ends with that response, a read with its data and a write with its effect.
-       An address phase at E is taken, or dropped if the slave already acts on the reset, and in
-       either case is abandoned as the table above gives for P1.
+       An address phase at E is refused with ERROR, at once if the slave already acts on the
+       reset at E, and otherwise from the next edge as the table above gives for P1.
 
 In the RTL these paths have no delay, and the bench tests that limit. test=core_reset asserts
 core_rst_n 5 ps and 300 ps before a rising edge, with all four descriptor ports moving, and every
@@ -979,10 +981,21 @@ it. The first descriptor taken after that finds empty tables and a chain map of 
 a forward descriptor sends an invalidate and leaves with status 1 until software maps its chain.
 A descriptor offered in the first cycle after the reset ends waits until ready rises.
 
-After a fabric reset ends, an access in the first cycle is taken at once, even while the
-synchronized reset is still low. The slave keeps its address phase in flops without reset, holds
-the data phase with wait states until its own logic is out of reset and the access has crossed,
-and then completes it normally with OKAY. The descriptor paths see no change.
+After a fabric reset ends, an access in the first cycle is served. Its address phase is sampled at
+the first or second fab_clk edge after fab_rst_n rises, while the synchronized reset is still low.
+The slave keeps it in flops without reset, holds the data phase with wait states, takes it at the
+first edge after the synchronized reset ends and then handles it as any other access: it crosses
+and ends with OKAY and its effect, or with the two-cycle ERROR right after those wait states if
+core ready is low or the decode refuses it. The descriptor paths see no change.
+
+A transfer whose address phase is sampled while fab_rst_n is low is refused with the two-cycle
+ERROR and never performed. At the reset's first edge the ERROR follows at once. At a later edge of
+the reset it follows two wait states, because the slave learns whether fab_rst_n was still low at
+the sampling edge only from its synchronized reset, two edges later. A release of fab_rst_n within
+the setup window of an edge can make that edge count either way, and the transfer is then either
+refused or served. With no master driving the bus, ahb_hreadyout is high and ahb_hresp OKAY from
+the third fab_clk edge of a reset on. At power-up the slave's flops hold arbitrary values, which it
+may answer as a cut-off transfer, and its outputs settle by the fourth fab_clk edge of the reset.
 
 
 Verification
@@ -990,10 +1003,14 @@ Verification
 
 The testbench checks these rules at the engine's ports in each of its twelve runs, which the
 Bajada-RPM engine specification lists in its section Verification. The ready edge after a core
-reset, the readies and valids in reset, the bound of 67 held and ahb_hreadyout (high in fabric
-reset and with no transfer in its data phase) are checked in every run. test=fab_reset drives
-short fabric resets around the acknowledge, and test=core_reset and test=fab_reset drive the
-reset phases of the table above. That the control outputs are known in and after each reset is
+reset, the readies and valids in reset, the bound of 67 held and ahb_hreadyout (high with no
+transfer in its data phase, and high with ahb_hresp OKAY in a fabric reset while no master drives,
+from the fourth edge of the power-up reset and the third of any other) are checked in every run.
+test=fab_reset drives short fabric resets around the acknowledge, and test=core_reset and
+test=fab_reset drive the reset phases of the table above. test=fab_reset also starts reads and
+writes in the first cycle after fabric resets released mid-cycle and 5 ps before and after an
+edge, starts transfers inside a fabric reset and cuts one off in its data phase, and checks each
+response, its timing and its effect. That the control outputs are known in and after each reset is
 the four-state reset check's to show. It samples them from the fourth edge of the power-up reset
 to the end, through traffic, a core reset in mid-traffic and a fabric reset during an access,
 and passes on the top's RTL and the slice's RTL and netlist. The slice's ports are checked only

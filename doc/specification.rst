@@ -880,13 +880,20 @@ quiet cycles end at the fifth and the request rises at the sixth at the earliest
 acknowledge cannot be seen before the eighth, so HREADYOUT of that first access rises at the
 ninth edge at the earliest.
 
-The slave's address-phase flops have no reset either. HREADYOUT comes from a register and is low
-only in the data phase of a transfer to this slave. In reset that register follows the bus, low
-for one cycle after an address phase sampled at a reset edge and high otherwise. An address phase
-sampled at the last edge of the synchronized reset is kept in those flops and served normally
-once the reset ends. This relies on the bus masters being reset with fab_rst_n, so that none of
-them starts a transfer earlier. A transfer sampled at an earlier edge of the reset would get an
-OKAY after one wait state with no effect.
+The slave's address-phase flops have no reset either. An address phase sampled while the
+synchronized reset is low is kept in them, and its data phase is held with wait states. Two flags
+without reset follow it, set at the edge that samples it and at the next reset edge. The
+synchronized reset rises two edges after fab_rst_n, so a phase that is still held two edges after
+it was sampled, with the synchronized reset still low, was sampled while fab_rst_n was low, and
+the slave then refuses it with the two-cycle ERROR. A phase sampled at the first or second edge
+after fab_rst_n rises is taken at the first edge after the synchronized reset ends and served
+normally. A third flag records whether the previous edge was outside the reset, so that at the
+reset's first edge the slave refuses an address phase sampled there at once. At that edge it also
+ends a data phase that the reset cuts off before the core's acknowledge with ERROR. The slave
+therefore never ends a transfer with OKAY that it has not performed, and the bus masters may run
+through a fabric reset. At power-up the flags hold arbitrary values and can look like a cut-off
+transfer, so HREADYOUT and HRESP settle by the fourth fab_clk edge of the reset. After that, with
+no master driving, HREADYOUT is high and HRESP OKAY for the rest of the reset.
 
 Test
 ^^^^
@@ -1182,7 +1189,7 @@ The slice keeps 489 ps for its own port wire and register. Flat timing across th
 refines the split.
 
 Minimum budgets at the slice boundary
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Up to release 1.7 the slice's constraints gave every port a minimum delay of 0 ps from the mean
 clock arrival at its registers. A port register clocked late against that mean then needs about

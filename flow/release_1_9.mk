@@ -218,12 +218,13 @@ check-abstract-1.9-fails:
 	  || { cat $(R19_DIR)/abstract_bad/check.out; exit 1; }
 	@echo "check-abstract-1.9 fails on an abstract with one obstruction moved, as it should"
 
-# Pictures of the top at both grades in runs/, with the spares marked
+# Pictures of the top at both grades in runs/, with the spares marked. The slices' pictures equal
+# release 1.8's, so they stay in the build folder.
 .PHONY: release-pictures-1.9
 release-pictures-1.9: r19 r19-1200
-	$(R19_MAKE) release-pictures-base RELEASED_PICTURES="runs/rpm_slice_r19_layout.png runs/rpm_engine_r19_layout.png"
+	$(R19_MAKE) release-pictures-base RELEASED_PICTURES="$(R19_DIR)/rpm_slice_layout.png runs/rpm_engine_r19_layout.png"
 	$(R19_1200_MAKE) release-pictures-base \
-	  RELEASED_PICTURES="runs/rpm_slice_r19_1200_layout.png runs/rpm_engine_r19_1200_layout.png"
+	  RELEASED_PICTURES="$(R19_1200_DIR)/rpm_slice_layout.png runs/rpm_engine_r19_1200_layout.png"
 
 # Sign-off
 # Each grade's slice first, since its top reads the slice's run. The two grades run side by side,

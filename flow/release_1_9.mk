@@ -39,7 +39,7 @@ ahb-reset-src: grade-1200-src $(AR_SRC)/rtl/rpm_ahb_slave.sv $(AR_G12_SRC)/tb/rp
 
 R19_DIR := $(BUILD)/release_1.9
 R19_1200_DIR := $(BUILD)/release_1.9_1200
-# Logic cells of the top's routed layout before its spares, for the spares' share
+# Logic cells of the top for the spares' share: release 1.7's counts, which release 1.8 keeps too
 R19_ENGINE_LOGIC := 26094
 R19_1200_ENGINE_LOGIC := 25352
 

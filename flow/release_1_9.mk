@@ -108,10 +108,14 @@ check-slice-1.9-fails:
 	@echo "check-slice-1.9 fails on a slice DEF with one placement moved, and on it alone, as it should"
 
 # The spare stage alone on a routed slice, and the spare checks, for sign-off's fault
-.PHONY: r19-spares-slice-only check-spares-slice-r19 check-spares-slice-r19-1200 check-spares-engine-r19 \
+.PHONY: r19-spares-slice-only r19-1200-spares-slice-only check-spares-slice-r19 check-spares-slice-r19-1200 check-spares-engine-r19 \
   check-spares-engine-r19-1200
 r19-spares-slice-only:
 	$(R19_BUILD) -o $(R19_DIR)/flow/rpm_slice/final.def -o $(R19_DIR)/flow/rpm_slice/final.odb $(R19_DIR)/rpm_slice/final.def
+
+r19-1200-spares-slice-only:
+	$(R19_1200_BUILD) -o $(R19_1200_DIR)/flow/rpm_slice/final.def -o $(R19_1200_DIR)/flow/rpm_slice/final.odb \
+	  $(R19_1200_DIR)/rpm_slice/final.def
 
 check-spares-slice-r19:
 	$(R19_BUILD) check-spares-slice

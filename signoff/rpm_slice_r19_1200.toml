@@ -16,11 +16,11 @@ name = "fakeram_256x64"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rpm_slice_r19_1200_func.sdc"]
+sdc = ["constraints/rpm_slice_r18_1200_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rpm_slice_r19_shift.sdc"]
+sdc = ["constraints/rpm_slice_r18_shift.sdc"]
 
 # Slice port budgets: every slice port is registered on both sides, and the top takes 400 ps of
 # the period on each side. The minimum budgets are 30 ps at the inputs and 15 ps beyond the
@@ -100,18 +100,14 @@ min = 1.0
 figure = "bench_rev_latency_max"
 max = 10
 
-# Release 1.8's slice: release 1.9 changes only the top, so the slice must come out as released,
-# every cell, connection, place and wire.
-[frozen]
-start = "build/release_1.8_1200/rpm_slice/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.9 changes only the top's AHB-Lite slave; the slice is release 1.8's, built again from the same sources and scripts"
+# The slice is release 1.8's, built again from the same sources and scripts. Sign-off takes no
+# [frozen] start equal to the final layout, so make check-slice-1.9 compares the two byte for byte.
 
 # The spare stage leaving one input of a spare unconnected must fail the project's spare check.
 [[fault]]
 name = "spares_open_input"
 patch = "tests/faults/spares_open_input.patch"
-build = "make r18-1200-spares-slice-only"
+build = "make r19-1200-spares-slice-only"
 command = "make check-spares-slice-r19-1200"
 says = "FAIL 1 spare inputs not tied in their cluster, such as spare_c00_xor2/B"
 needs = ["build/release_1.9_1200/flow/rpm_slice/final.odb", "build/eco/spares/rpm_slice/final.def"]

@@ -195,6 +195,62 @@ rpm_engine_r18_1200,setup_slack_ns,0.035491
 rpm_engine_r18_1200,synth_cells,16916
 rpm_engine_r18_1200,timed_endpoints,31574
 rpm_engine_r18_1200,wire_length_um,456939
+rpm_engine_r19,bench_cycles,2400
+rpm_engine_r19,bench_fwd_descriptors,2400
+rpm_engine_r19,bench_fwd_per_cycle,1
+rpm_engine_r19,bench_fwd_stall_cycles,0
+rpm_engine_r19,bench_hot_cycles,1500
+rpm_engine_r19,bench_hot_fwd_descriptors,282
+rpm_engine_r19,bench_hot_fwd_per_cycle,0.188
+rpm_engine_r19,bench_hot_fwd_stall_cycles,1217
+rpm_engine_r19,bench_hot_rev_descriptors,1375
+rpm_engine_r19,bench_hot_rev_per_cycle,0.916667
+rpm_engine_r19,bench_hot_rev_stall_cycles,125
+rpm_engine_r19,bench_rev_descriptors,2400
+rpm_engine_r19,bench_rev_latency_max,10
+rpm_engine_r19,bench_rev_per_cycle,1
+rpm_engine_r19,bench_rev_stall_cycles,0
+rpm_engine_r19,cell_area_um2,4008.68
+rpm_engine_r19,core_area_um2,85561.8
+rpm_engine_r19,die_area_um2,85725.2
+rpm_engine_r19,excepted_endpoints,328
+rpm_engine_r19,exceptions,17
+rpm_engine_r19,hold_slack_ns,0.006139
+rpm_engine_r19,max_delays_ns,12.889
+rpm_engine_r19,period_ns,0.889
+rpm_engine_r19,power_mw,259.537
+rpm_engine_r19,setup_slack_ns,0.044509
+rpm_engine_r19,synth_cells,16936
+rpm_engine_r19,timed_endpoints,31579
+rpm_engine_r19,wire_length_um,456588
+rpm_engine_r19_1200,bench_cycles,2400
+rpm_engine_r19_1200,bench_fwd_descriptors,2400
+rpm_engine_r19_1200,bench_fwd_per_cycle,1
+rpm_engine_r19_1200,bench_fwd_stall_cycles,0
+rpm_engine_r19_1200,bench_hot_cycles,1500
+rpm_engine_r19_1200,bench_hot_fwd_descriptors,282
+rpm_engine_r19_1200,bench_hot_fwd_per_cycle,0.188
+rpm_engine_r19_1200,bench_hot_fwd_stall_cycles,1217
+rpm_engine_r19_1200,bench_hot_rev_descriptors,1375
+rpm_engine_r19_1200,bench_hot_rev_per_cycle,0.916667
+rpm_engine_r19_1200,bench_hot_rev_stall_cycles,125
+rpm_engine_r19_1200,bench_rev_descriptors,2400
+rpm_engine_r19_1200,bench_rev_latency_max,10
+rpm_engine_r19_1200,bench_rev_per_cycle,1
+rpm_engine_r19_1200,bench_rev_stall_cycles,0
+rpm_engine_r19_1200,cell_area_um2,4117.04
+rpm_engine_r19_1200,core_area_um2,85561.8
+rpm_engine_r19_1200,die_area_um2,85725.2
+rpm_engine_r19_1200,excepted_endpoints,328
+rpm_engine_r19_1200,exceptions,17
+rpm_engine_r19_1200,hold_slack_ns,0.003735
+rpm_engine_r19_1200,max_delays_ns,12.833
+rpm_engine_r19_1200,period_ns,0.833
+rpm_engine_r19_1200,power_mw,277.406
+rpm_engine_r19_1200,setup_slack_ns,0.043414
+rpm_engine_r19_1200,synth_cells,16914
+rpm_engine_r19_1200,timed_endpoints,31579
+rpm_engine_r19_1200,wire_length_um,457424
 rpm_engine_spares,bench_cycles,2400
 rpm_engine_spares,bench_fwd_descriptors,2400
 rpm_engine_spares,bench_fwd_per_cycle,1
@@ -412,6 +468,60 @@ rpm_slice_r18_1200,setup_slack_ns,0.022249
 rpm_slice_r18_1200,synth_cells,12386
 rpm_slice_r18_1200,timed_endpoints,13170
 rpm_slice_r18_1200,wire_length_um,201640
+rpm_slice_r19,bench_cycles,2400
+rpm_slice_r19,bench_fwd_descriptors,2400
+rpm_slice_r19,bench_fwd_per_cycle,1
+rpm_slice_r19,bench_fwd_stall_cycles,0
+rpm_slice_r19,bench_hot_cycles,1500
+rpm_slice_r19,bench_hot_fwd_descriptors,282
+rpm_slice_r19,bench_hot_fwd_per_cycle,0.188
+rpm_slice_r19,bench_hot_fwd_stall_cycles,1217
+rpm_slice_r19,bench_hot_rev_descriptors,1375
+rpm_slice_r19,bench_hot_rev_per_cycle,0.916667
+rpm_slice_r19,bench_hot_rev_stall_cycles,125
+rpm_slice_r19,bench_rev_descriptors,2400
+rpm_slice_r19,bench_rev_latency_max,10
+rpm_slice_r19,bench_rev_per_cycle,1
+rpm_slice_r19,bench_rev_stall_cycles,0
+rpm_slice_r19,cell_area_um2,2373.08
+rpm_slice_r19,core_area_um2,14184.7
+rpm_slice_r19,die_area_um2,14263.8
+rpm_slice_r19,excepted_endpoints,0
+rpm_slice_r19,exceptions,4
+rpm_slice_r19,hold_slack_ns,0.008493
+rpm_slice_r19,period_ns,0.889
+rpm_slice_r19,power_mw,51.7386
+rpm_slice_r19,setup_slack_ns,0.050549
+rpm_slice_r19,synth_cells,12304
+rpm_slice_r19,timed_endpoints,13170
+rpm_slice_r19,wire_length_um,194016
+rpm_slice_r19_1200,bench_cycles,2400
+rpm_slice_r19_1200,bench_fwd_descriptors,2400
+rpm_slice_r19_1200,bench_fwd_per_cycle,1
+rpm_slice_r19_1200,bench_fwd_stall_cycles,0
+rpm_slice_r19_1200,bench_hot_cycles,1500
+rpm_slice_r19_1200,bench_hot_fwd_descriptors,282
+rpm_slice_r19_1200,bench_hot_fwd_per_cycle,0.188
+rpm_slice_r19_1200,bench_hot_fwd_stall_cycles,1217
+rpm_slice_r19_1200,bench_hot_rev_descriptors,1375
+rpm_slice_r19_1200,bench_hot_rev_per_cycle,0.916667
+rpm_slice_r19_1200,bench_hot_rev_stall_cycles,125
+rpm_slice_r19_1200,bench_rev_descriptors,2400
+rpm_slice_r19_1200,bench_rev_latency_max,10
+rpm_slice_r19_1200,bench_rev_per_cycle,1
+rpm_slice_r19_1200,bench_rev_stall_cycles,0
+rpm_slice_r19_1200,cell_area_um2,2394.84
+rpm_slice_r19_1200,core_area_um2,14184.7
+rpm_slice_r19_1200,die_area_um2,14263.8
+rpm_slice_r19_1200,excepted_endpoints,0
+rpm_slice_r19_1200,exceptions,4
+rpm_slice_r19_1200,hold_slack_ns,0.009474
+rpm_slice_r19_1200,period_ns,0.833
+rpm_slice_r19_1200,power_mw,55.3266
+rpm_slice_r19_1200,setup_slack_ns,0.022249
+rpm_slice_r19_1200,synth_cells,12386
+rpm_slice_r19_1200,timed_endpoints,13170
+rpm_slice_r19_1200,wire_length_um,201640
 rpm_slice_spares,bench_cycles,2400
 rpm_slice_spares,bench_fwd_descriptors,2400
 rpm_slice_spares,bench_fwd_per_cycle,1

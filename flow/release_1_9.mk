@@ -289,6 +289,14 @@ hold-causes-1.9:
 	$(R19_MAKE) hold-causes
 	$(R19_1200_MAKE) hold-causes
 
+# Flat timing of each grade alone, from its sign-off runs (r19-checks runs it too)
+.PHONY: flat-timing-1.9 flat-timing-1.9-1200
+flat-timing-1.9:
+	$(R19_MAKE) flat-timing
+
+flat-timing-1.9-1200:
+	$(R19_1200_MAKE) flat-timing
+
 # The bench's test of the slave at the reset's edges fails without the mend
 # The patched sources without eco/ahb_reset/rtl.patch must fail the fab_reset run, on the new checks.
 AR_FAILS_DIR := $(AR_DIR)/unmended

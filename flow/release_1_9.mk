@@ -46,8 +46,13 @@ R19_1200_ENGINE_LOGIC := 25352
 # Release 1.8's variables with the mended top
 R19_VARS = $(call r18_vars,$(R19_DIR),flow/rpm_slice_r18,flow/rpm_engine_r18,$(R18_SLICE_SDC),$(R18_ENGINE_SDC),$(R18_SLICE_LOGIC),$(R19_ENGINE_LOGIC)) \
   ENGINE_RTL="$(AR_ENGINE_RTL)"
-R19_1200_VARS = $(call r18_vars,$(R19_1200_DIR),flow/rpm_slice_r18_1200,flow/rpm_engine_r18_1200,$(R18_1200_SLICE_SDC),$(G12_ENGINE_SDC),$(R18_1200_SLICE_LOGIC),$(R19_1200_ENGINE_LOGIC)) \
-  ENGINE_RTL="$(AR_ENGINE_RTL)"
+# At the 1.2 GHz grade the top's spare stage also puts delay cells in front of the pins that flat
+# timing finds short of hold (flow/rpm_engine_r19_1200/spares.tcl).
+R19_1200_VARS = $(call r18_vars,$(R19_1200_DIR),flow/rpm_slice_r18_1200,flow/rpm_engine_r19_1200,$(R18_1200_SLICE_SDC),$(G12_ENGINE_SDC),$(R18_1200_SLICE_LOGIC),$(R19_1200_ENGINE_LOGIC)) \
+  ENGINE_RTL="$(AR_ENGINE_RTL)" \
+  ENGINE_VARIANT_FILES="flow/rpm_engine/setup.tcl flow/rpm_engine_1200/setup.tcl flow/rpm_engine_r17/setup.tcl \
+    flow/rpm_engine_r17_1200/setup.tcl flow/rpm_engine_r18_1200/setup.tcl flow/rpm_engine_r19_1200/spares.tcl \
+    flow/spares_logic.tcl scripts/spare_targets.py flow/pins_from_def.tcl $(G12_RELEASE_ENGINE)/final.def $(G12_KEEPOUT)"
 R19_BUILD = $(MAKE) --no-print-directory $(R19_VARS)
 R19_1200_BUILD = $(MAKE) --no-print-directory $(R19_1200_VARS)
 

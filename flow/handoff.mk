@@ -114,7 +114,8 @@ HANDOFF_LIST := flow/handoff_views.txt
 define handoff_collect
 	@for file in $(2); do \
 	  test -s $$file || { echo "handoff: $$file is missing; the IR reports need the sign-off runs of both levels (make signoff)"; exit 1; }; \
-	  test $$file -nt $(1)/rpm_engine/final.def || { echo "handoff: $$file is older than $(1)/rpm_engine/final.def; run the sign-off again (make signoff)"; exit 1; }; \
+	  case $$file in *rpm_slice*) layout=$(1)/rpm_slice/final.def;; *) layout=$(1)/rpm_engine/final.def;; esac; \
+	  test $$file -nt $$layout || { echo "handoff: $$file is older than $$layout; run the sign-off again (make signoff)"; exit 1; }; \
 	done
 	$(3) engine-ir-instances handoff-sdc
 	@rm -rf $(HANDOFF_OUT) $(HANDOFF_OUT).partial && mkdir -p $(HANDOFF_OUT).partial

@@ -42,6 +42,7 @@ s13   3054de2  route, ECO    +50.5     0        +8.5      n/a      0     2,373
 e16   3054de2  route, ECO    +44.5     0        +6.1      n/a      0     4,009 (2)
 s14   3054de2  833 ps, ECO   +22.2     0        +9.5      n/a      0     2,395
 e17   3054de2  833 ps, ECO   +43.4     0        +3.7      n/a      0     4,117 (2)
+e18   6dc1ac5  833 ps, ECO   +43.4     0        +3.7      n/a      0     4,117 (2)
 ===== ======== ============= ========= ======== ========= ======== ===== ==========
 
 Runs s1 and s2 are recorded in ``rpm_slice_s1.rst``.
@@ -137,9 +138,10 @@ clusters of release 1.8 are tried in ``spares_2.rst``, the storm power by group 
 ``power_groups_1.rst``, and the drop with the bumps offset on releases 1.7 and 1.8 in
 ``ir_offset_2.rst``.
 
-Runs s13 and e16 (1.125 GHz) and s14 and e17 (1.2 GHz) are release 1.9: the top laid out again with
+Runs s13 and e16 (1.125 GHz) and s14 and e18 (1.2 GHz) are release 1.9: the top laid out again with
 the AHB-Lite slave mended at the edges of the fabric reset, on release 1.8's slices, which come out
-byte for byte as before, recorded in ``ahb_reset_1.rst`` with the pictures
+byte for byte as before. e17 is the 1.2 GHz top before the delay cells that flat timing asked for.
+They are recorded in ``ahb_reset_1.rst`` with the pictures
 ``rpm_engine_r19_layout.png`` and ``rpm_engine_r19_1200_layout.png``.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option: the slice's rows by the
@@ -151,7 +153,7 @@ the grade (rpm_slice_1200, rpm_engine_1200) by the whole runs of s8 and e11, and
 s9, e12, s10 and e13, and those of release 1.8 (rpm_slice_r18, rpm_engine_r18, rpm_slice_r18_1200,
 rpm_engine_r18_1200) by the whole runs of s11, e14, s12 and e15, and those of release 1.9
 (rpm_slice_r19, rpm_engine_r19, rpm_slice_r19_1200, rpm_engine_r19_1200) by the whole runs of s13,
-e16, s14 and e17.
+e16, s14 and e18.
 
 ``make signoff`` on a clean checkout is recorded in ``release_1.rst`` and ``release_2.rst``, and
 ``make release`` in ``release_3.rst`` (release 1.0), ``release_4.rst`` (release 1.1) and

@@ -238,7 +238,7 @@ rpm_engine_r19_1200,bench_rev_descriptors,2400
 rpm_engine_r19_1200,bench_rev_latency_max,10
 rpm_engine_r19_1200,bench_rev_per_cycle,1
 rpm_engine_r19_1200,bench_rev_stall_cycles,0
-rpm_engine_r19_1200,cell_area_um2,4117.04
+rpm_engine_r19_1200,cell_area_um2,4117.22
 rpm_engine_r19_1200,core_area_um2,85561.8
 rpm_engine_r19_1200,die_area_um2,85725.2
 rpm_engine_r19_1200,excepted_endpoints,328
@@ -250,7 +250,7 @@ rpm_engine_r19_1200,power_mw,277.406
 rpm_engine_r19_1200,setup_slack_ns,0.043414
 rpm_engine_r19_1200,synth_cells,16914
 rpm_engine_r19_1200,timed_endpoints,31579
-rpm_engine_r19_1200,wire_length_um,457424
+rpm_engine_r19_1200,wire_length_um,457430
 rpm_engine_spares,bench_cycles,2400
 rpm_engine_spares,bench_fwd_descriptors,2400
 rpm_engine_spares,bench_fwd_per_cycle,1

@@ -15,7 +15,8 @@ longer relies on the register file holding its read data (A1, commit d3f694a), a
 stores 32 for any smaller value (A11, commit d1297aa). From there an RTL change needs a reason
 from a report, a review or a failing test. The lrn_wait threshold of release 1.2 is such a change,
 made as an ECO patch in ``eco/learn_wait/`` with finding B4 as its reason, so ``rtl/`` still holds
-the frozen 16.
+the frozen 16. The AHB-Lite slave's mend of release 1.9 is another, a patch in ``eco/ahb_reset/``
+with the failing checks of test=fab_reset as its reason.
 
 
 Release 1.0
@@ -663,3 +664,36 @@ Records: `hold_budget_1.rst <../runs/hold_budget_1.rst>`__ with the pictures of 
 grades, `spares_2.rst <../runs/spares_2.rst>`__, `power_groups_1.rst <../runs/power_groups_1.rst>`__
 and `ir_offset_2.rst <../runs/ir_offset_2.rst>`__. Still open after it: the 1.125 GHz top's hold
 buffers, F1, and the fixture's and the SRAM views' limits as before.
+
+
+Release 1.9
+-----------
+
+Release 1.9 is commit b886474 (flow of 3054de2 and 6dc1ac5), at both grades.
+The AHB-Lite slave had ended every transfer sampled while its synchronized fabric reset was low with
+OKAY after one wait state and no effect, including an access in the first cycle after fab_rst_n
+rose. Release 1.9 keeps such a phase and decides from the synchronized reset two edges later whether
+fab_rst_n was still low at its edge: if so it ends with the two-cycle ERROR, otherwise it is served
+once the reset ends. A phase sampled at a reset's first edge is refused at once, and a data phase
+that the reset cuts off before the core's acknowledge ends with ERROR. The change is a patch of
+release 1.8's sources (``eco/ahb_reset``), its test is part of test=fab_reset, and the top is laid
+out again at 1.125 GHz (run e16) and at the 1.2 GHz grade on release 1.8's floorplan and slices,
+which come out byte for byte as before (s13, s14). At 1.2 GHz the first top (e17) signed off but
+missed flat timing by 4.5 ps of hold at FF on the answer register file's write address, which the
+top's own timing with the slices as models passes, so the grade's spare stage puts a delay cell in
+front of three of its pins (e18). The constraints' comments and the crossing reasons now say what
+the RTL does.
+
+The 1.125 GHz top's hold buffers fall to 2,613 and meet release 1.3's 2,687, while the 1.2 GHz
+top's rise to 2,722 and miss it. ``make signoff``, ``make release`` and ``make handoff`` build
+release 1.9, and ``make release`` also checks that release 1.8 rebuilds byte for byte.
+
+Every configuration signed off (SIGNOFF PASS) in the working build, and every own check passes but
+the 1.2 GHz top's hold buffers. A clean clone of 8110867, before the 1.2 GHz top's delay cells,
+rebuilt releases 1.3, 1.4, 1.7 and 1.8 byte for byte with their failing cases and release 1.9's
+layouts as the working build's, and was stopped during its sign-off, so a whole release run of
+b886474 is owed (``runs/ahb_reset_1.rst``, section Release run).
+
+Records: `ahb_reset_1.rst <../runs/ahb_reset_1.rst>`__ with the pictures of the top at both grades.
+Still open after it: the 1.2 GHz top's hold buffers, F1, and the fixture's and the SRAM views'
+limits as before.

@@ -1,0 +1,169 @@
+The AHB-Lite slave at the edges of the fabric reset
+===================================================
+
+Release 1.9 mends the register slave so that no transfer ends with OKAY unless it was performed,
+and lays out the top again at both grades. The change is ``eco/ahb_reset/rtl.patch`` on release
+1.8's sources, with its test in ``eco/ahb_reset/tb.patch``. The slices, the flow scripts, settings
+and constraints are release 1.8's. The runs are s13 and e16 (1.125 GHz) and s14, e17 and e18 (1.2 GHz),
+on the flow of commit 3054de2 (e18 on 6dc1ac5), and their whole sign-off runs were recorded with
+``--record``.
+
+
+Cause
+-----
+
+The synchronized fabric reset rises at the second fab_clk edge after fab_rst_n (E2, with fab_rst_n
+rising between E0 and E1). In reset the slave's response register set ``ready_q <= ~transfer`` and
+``hresp <= 0`` and never raised pending, so every address phase sampled at a reset edge got one
+wait state and then OKAY, with no effect. The flag that kept an address phase in flops without reset
+was rewritten at every edge, so a phase sampled at E1 was flagged at E1, cleared at E2 (no transfer
+there, since HREADY was low) and ended OKAY at E3. Only a phase sampled at E2 was served, which
+suited a master released by the synchronized reset but not one released by fab_rst_n itself, nor a
+master that keeps running through the reset.
+
+On release 1.8's RTL the new checks of test=fab_reset fail 28 times (``make check-ahb-reset-fails``
+keeps that run): a write at E1 ends at E2 with OKAY and is lost, a read at E1 returns stale data,
+every transfer sampled inside the reset ends OKAY after one wait state, and a read cut off in its
+data phase ends OKAY with stale data. For example::
+
+    fab cycle 4082: write of 00000004 with fab_rst_n released 5 ps after E0, address phase at E1: OKAY, HREADYOUT rose at E2
+    %Error: rpm_tb.sv:276: Assertion failed in rpm_tb.fail: fab cycle 4082: first write after fabric reset (00000004, fab_rst_n released 5 ps after E0): HREADYOUT high at E2, expected low through E3
+
+
+Fix
+---
+
+The slave cannot see fab_rst_n itself: sign-off's crossing check lets the raw reset reach only its
+synchronizer. It learns whether fab_rst_n was low at an edge from the synchronized reset two edges
+later. An address phase sampled while the synchronized reset is low is therefore kept and held with
+wait states, followed by two flags without reset (``sampled``, ``held``). If the synchronized reset
+is still low two edges after the sampling edge, fab_rst_n was low at it and the phase gets the
+two-cycle ERROR. Otherwise it is taken at the first edge out of reset and served. A third flag
+(``running``, the previous edge was outside the reset) refuses a phase sampled at a reset's first
+edge at once, and that edge ends a data phase cut off before the core's acknowledge with ERROR.
+
+A state left from power-up can look like a cut-off transfer or a held phase, so the outputs now
+settle by the fourth edge of the power-up reset instead of the second. The testbench's power-up
+window moves with it: with its old window, runs from random starts failed at the second edge
+(seeds 3, 6 and 7 of 12 in Verilator, "HREADYOUT 1 HRESP 1 in fabric reset").
+
+========================================= ============================ ============================
+Address phase                             release 1.8                  release 1.9
+========================================= ============================ ============================
+sampled at E1                             OKAY at E3, not performed    held, taken at E3, served
+sampled at E2                             served                       served
+sampled at a reset's first edge           OKAY after one wait state,   two-cycle ERROR, no wait
+                                          not performed                state
+sampled at a later edge of the reset      OKAY after one wait state,   two wait states, then the
+                                          not performed                two-cycle ERROR
+in its data phase at the reset's first    OKAY, maybe not performed    ERROR, or OKAY if the
+edge                                                                   acknowledge is seen there
+========================================= ============================ ============================
+
+
+Test
+----
+
+test=fab_reset (the bench has twelve runs, all taken) ends with 462 fab_clk cycles of new checks:
+twelve resets released 5 ps after E0, 0.3 ns after the falling edge and 5 ps before E1, each with a
+write of EPOCH_LENGTH or CTRL or a read of EPOCH_LENGTH or MAP_LOW[1] in the first cycle, whose
+result, timing (HREADYOUT low through E3, rising no earlier than E9) and effect are checked; six
+resets with writes and reads of EPOCH_LENGTH and CTRL driven inside them at the first edge and at
+later edges, with the exact response sequence and a read-back after the reset; and two reads cut
+off in their data phase. All twelve runs pass on the mended RTL at both grades, and the function
+checks of both configurations pass with mutants and coverage. Sign-off's fault check plants
+``tests/faults/ahb_reset_unmended.patch``, which drops the mend from release 1.9's sources, and
+requires test=fab_reset to fail.
+
+Not covered: the ERROR after the wait states of a phase held through the reset end while core
+ready is low, the OKAY of a data phase whose acknowledge is seen at the reset's first edge, and a
+write cut off in its data phase.
+
+
+Layouts
+-------
+
+Both grades' slices come out byte for byte as release 1.8's (``make check-slice-1.9``), and so do
+their pictures. The tops' abstracts equal release 1.8's but for their header comments
+(``make check-abstract-1.9``). The top is laid out again from synthesis:
+
+================================= ================ ================ ================ ================
+Figure                            1.8, 1.125 GHz   1.9, 1.125 GHz   1.8, 1.2 GHz     1.9, 1.2 GHz
+                                  (e14)            (e16)            (e15)            (e18)
+================================= ================ ================ ================ ================
+top setup at SS, hold at FF       +41.3, +6.0 ps   +44.5, +6.1 ps   +35.5, +3.0 ps   +43.4, +3.7 ps
+flat setup at SS, hold at SS, FF  +42.2, +17.1,    +42.2, +18.5,    +22.4, +13.4,    +22.4, +13.4,
+                                  +6.4 ps          +4.0 ps          +2.4 ps          +3.8 ps
+hold buffers of the top           2,800            2,613            2,284            2,722
+top's cell area                   4,022.1 um2      4,008.7 um2      3,993.3 um2      4,117.2 um2
+storm power of the engine         259.5 mW         259.5 mW         277.2 mW         277.4 mW
+top static drop (worse rail)      1.50%            1.50%            1.60%            1.61%
+instances as placed, SRAMs        100,602, 37      100,359, 37      100,909, 37      102,015, 37
+spares' mean and worst distance   7.36, 23.28 um   7.60, 23.25 um   7.44, 23.29 um   7.48, 23.37 um
+================================= ================ ================ ================ ================
+
+The 1.125 GHz top now meets release 1.3's bar of 2,687 hold buffers and the 1.2 GHz top misses it,
+the reverse of release 1.8. The slave's change adds two flops and a few gates, and the count moves
+by hundreds with placement, mostly at the top's input ports (546 to 889 at 1.2 GHz). The miss stays
+in ``signoff/pending`` under ``check-hold-buffers-1.9``.
+
+
+Flat timing at 1.2 GHz
+----------------------
+
+The first 1.2 GHz top (e17, SIGNOFF PASS with hold +3.7 ps at FF) failed flat timing, in which both
+levels' netlists and parasitics are timed together::
+
+    func SS wns_ps 22.4 tns_ps 0.0 hold_ps 13.4
+    func FF wns_ps 162.9 tns_ps 0.0 hold_ps -4.5
+
+    Startpoint: u_desc_buffer.stage_tag[3][5]$_DFF_P_
+    Endpoint: u_desc_buffer.u_answer.u_macro
+     225.8  225.8   clock network delay (propagated)
+      40.8  313.7 ^ hold8704/Y (HB3xp67_ASAP7_75t_L)
+     293.2  293.2   clock network delay (propagated)
+     -32.5  268.7   clock reconvergence pessimism
+      50.0  318.7   library hold time
+              -4.5   slack (VIOLATED)
+
+Two write-address pins of the answer register file missed (waddr_in[5] by 4.5 ps, waddr_in[4] by
+3.0 ps) and a third held 0.3 ps, against the file's 50 ps library hold and 67 ps of skew between
+the launching flop and the file's clock. The top's own timing, with the slices as their timing
+models, passed them by 3.7 ps or more, so neither the tree's hold repair nor the routed ECO padded
+them. The grade's spare stage (``flow/rpm_engine_r19_1200/spares.tcl``) now puts one HB1xp67 in
+front of each of the three pins, legalizes the new cells alone, destroys the old nets' wires and
+routes incrementally (0 violations). The 1.125 GHz engine met flat timing as it was (+4.0 ps at
+FF) and is unchanged. With the delay cells (e18, SIGNOFF PASS)
+flat timing at 1.2 GHz gives setup +22.4 ps at SS and hold +13.4 ps at SS and +3.8 ps at FF, and
+shift is met (``make flat-timing-1.9-1200``). The 1.2 GHz top's figures in the table above are e18's.
+
+
+Sign-off
+--------
+
+SIGNOFF PASS for every configuration of release 1.9 in the working build: rpm_slice_r19 and
+rpm_slice_r19_1200 (29 checks each, as release 1.8's slices), rpm_engine_r19 (e16, 32 checks) and
+rpm_engine_r19_1200 (e18, 32 checks), the tops each with release 1.8's frozen interface and outline,
+the crossing check on the slave's new flags and the slave without its mend as a fault. Of the own
+checks that ``make signoff-1.9`` runs, these pass: r19-checks at 1.125 GHz and r19-1200-checks on
+e18 (flat timing, IR per instance, scan shift, reset X check, hand-off SDC, floorplan and spare
+checks, each with its failing case where it has one), check-slice-1.9, the spare distances,
+check-ahb-reset-fails, the outline and abstract checks of release 1.9 and check-pending. The hold
+buffers of the 1.2 GHz top fail as listed. Four checks that read older releases' layouts did not
+run to an end in the working build, which had not built them: spare-distances-bound-fails (release
+1.4's slice), measure-outline (release 1.4's GDS), check-abstract-route (its folder) and
+check-pending-fails (release 1.7's layouts). ``make release`` builds those first, and release
+1.8's clean run passed all four.
+
+Release run
+-----------
+
+A clean clone of 8110867 (release 1.9 before the 1.2 GHz top's delay cells) started ``make
+release``. In 90 minutes it passed ``check-release-1.3``, ``check-release-1.4``, ``check-views-1.6``,
+``check-release-1.7`` and ``check-release-1.8``, each with its failing case, and rebuilt release
+1.9's slices and 1.125 GHz top byte for byte as the working build's. It was stopped during the
+slices' sign-off, since that commit's 1.2 GHz top had been superseded and the run could not end in
+the time left. A whole release run of b886474 is owed. CI (``.ci/run``) passed on a clean clone of
+8110867 in 20 min 54 s, with the machine also running the sign-off and the release run.
+
+Pictures: ``rpm_engine_r19_layout.png`` and ``rpm_engine_r19_1200_layout.png``.

@@ -36,15 +36,15 @@ CI_OUT := $(BUILD)/ci
 
 ci: ci-function ci-flow engine-early-synth check-sources check-sources-fails
 
-# The function checks of the eight configurations are independent: they run three at a time, each
-# with its own folder, once the patched sources that they read are written.
+# The function checks of the eight configurations are independent: they run four at a time at three
+# threads each, each with its own folder, once the patched sources that they read are written.
 CI_FUNCTION_PARTS := ci-function-engine ci-function-slice ci-function-engine-spares ci-function-slice-spares \
   ci-function-engine-1200 ci-function-slice-1200 ci-function-engine-r19 ci-function-engine-r19-1200
 .PHONY: $(CI_FUNCTION_PARTS)
 ci-function: learn-wait-src
 	$(MAKE) grade-1200-src
 	$(MAKE) ahb-reset-src
-	$(MAKE) -j 3 $(CI_FUNCTION_PARTS)
+	$(MAKE) -j 4 $(CI_FUNCTION_PARTS) THREADS=3
 
 ci-function-engine:
 	signoff run signoff/rpm_engine.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/engine_function

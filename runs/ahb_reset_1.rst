@@ -163,7 +163,8 @@ release``. In 90 minutes it passed ``check-release-1.3``, ``check-release-1.4``,
 ``check-release-1.7`` and ``check-release-1.8``, each with its failing case, and rebuilt release
 1.9's slices and 1.125 GHz top byte for byte as the working build's. It was stopped during the
 slices' sign-off, since that commit's 1.2 GHz top had been superseded and the run could not end in
-the time left. A whole release run of b886474 is owed. CI (``.ci/run``) passed on a clean clone of
-8110867 in 20 min 54 s, with the machine also running the sign-off and the release run.
+the time left. A whole release run of b886474 is owed. CI (``.ci/run``) passed on clean clones of
+8110867 in 20 min 54 s (the machine also running the sign-off and the release run), of b886474 in
+21 min 18 s, and of be471dc, which runs the eight function checks four at a time, in 17 min 58 s.
 
 Pictures: ``rpm_engine_r19_layout.png`` and ``rpm_engine_r19_1200_layout.png``.

@@ -13,26 +13,34 @@ bindings and a table of pending learns. The engine is 302.67 x 283.23 um and eac
 
 ## Hand-off
 
-The hand-off is release 1.8, commit eaa78d2, at both grades. It is release 1.7 laid out again
-with minimum budgets at the slice's ports, so that hold at the slice boundary is padded once: the
-slices' hold buffers fall from 1,477 and 1,503 to 577 and 669, and the engine's from 8,684 and 8,819
-to 5,108 and 4,960. Die, pins, pin order, outline, bus openings and bump rule are release 1.7's,
-and every shape of both levels lies inside its outline. The hand-off carries the slice's GDS,
-abstract, timing models and constraints. Its verdict is SIGNOFF PASS at both levels and both grades
-with the release bars, on one clean clone of eaa78d2 that ran `make release` in 100 min 41 s, and only SIGNOFF PASS counts as signed off
-([run record](runs/hold_budget_1.rst), section Release run). That run ended with an error for
-one own check, the 1.125 GHz top's hold buffers (below).
+The hand-off is release 1.9, commit b886474, at both grades. It is release 1.8 with the AHB-Lite
+slave mended at the edges of the fabric reset: an access in the first cycle after fab_rst_n rises
+is served, a transfer that a master starts while fab_rst_n is low ends with the two-cycle ERROR,
+and no transfer ends with OKAY unless it was performed (Bajada-RPM interface specification, section
+Resets). The mend is a patch of release 1.8's sources (`eco/ahb_reset`) with its test in
+test=fab_reset, and only the top is laid out again. The slices are release 1.8's byte for byte, and
+die, pins, pin order, outline, abstracts, bus openings and bump rule are release 1.8's. The
+hand-off carries the slice's GDS, abstract, timing models and constraints. Its verdict is SIGNOFF
+PASS at both levels and both grades (runs s13, e16, s14 and e18), and only SIGNOFF PASS counts as
+signed off ([run record](runs/ahb_reset_1.rst)). Every own check that ran passes but the 1.2 GHz
+top's hold buffers (below). These figures come from the working build. A clean clone of 8110867,
+before the 1.2 GHz top's delay cells, rebuilt releases 1.3, 1.4, 1.7 and 1.8 byte for byte with
+their failing cases and release 1.9's layouts as the working build's, and its sign-off was stopped
+unfinished, so a whole release run of b886474 is still owed.
 
-Release 1.7 (commit b9b1129) and the releases before it keep their own targets, and the
-[release history](doc/history.rst) gives every release from 1.0 to 1.8 with its commit, its
+Release 1.8 (commit eaa78d2) and the releases before it keep their own targets, and the
+[release history](doc/history.rst) gives every release from 1.0 to 1.9 with its commit, its
 release run and its run records.
 
 ## Open
 
-* The top's hold buffers at 1.125 GHz are 2,800 against release 1.3's 2,687, after three attempts
-  (the grade's top has 2,284). They pad the top's own pipeline registers, input ports and SRAM
-  pins, and `make check-hold-buffers-1.8` fails on it, so `make signoff` and `make release` end with
-  an error for it alone (`signoff/pending`).
+* The top's hold buffers at 1.2 GHz are 2,722 against release 1.3's 2,687 (the 1.125 GHz top has
+  2,613 and meets it, the reverse of release 1.8). They pad the top's own pipeline registers, input
+  ports and SRAM pins and move by hundreds with placement. `make check-hold-buffers-1.9` fails on
+  it, so `make signoff` and `make release` end with an error for it alone (`signoff/pending`).
+* A whole clean `make release` of b886474 is owed. The checks that read older releases' layouts
+  (spare-distances-bound-fails, measure-outline, check-abstract-route, check-pending-fails) ran to
+  an end only in release 1.8's clean run.
 * F1 of the review at release 1.4 ([Design review](doc/design_review.rst)): the grade's retimed
   cases catch their faults at one point of each scenario.
 * Why the router leaves one track of a full part stripe empty under a guide over the whole opening
@@ -41,27 +49,29 @@ release run and its run records.
   sign-off command draws.
 * In shift, OpenROAD's timer leaves 17 core_clk ports of the hand-off SDC files unconstrained
   ([Bajada-RPM integration notes](doc/integration.rst), section Known limits).
+* At power-up the slave's outputs settle by the fourth fab_clk edge of the fabric reset, not the
+  second, since a state left from power-up can look like a cut-off transfer.
 
-![Engine layout, release 1.8](runs/rpm_engine_r18_layout.png)
+![Engine layout, release 1.9](runs/rpm_engine_r19_layout.png)
 
-The picture shows the routed top of release 1.8 at 1.125 GHz (run e14) without its wires and
+The picture shows the routed top of release 1.9 at 1.125 GHz (run e16) without its wires and
 supply grid: the four slices with their port edges facing the spine, the top's units and SRAMs in
 the spine, and the 40 spare clusters marked S.
 
 ## Targets
 
 The specification's targets (Bajada-RPM engine specification, sections Floorplan, Power, Timing
-budgets, Throughput, Release 1.3 and Release 1.4) stand against release 1.8's figures from runs
-s11 and e14 (1.125 GHz) and s12 and e15 (1.2 GHz), whose whole sign-off runs are recorded in
-`runs/signoff.csv`, and the own checks on them, beside release 1.7's runs s9, e12, s10 and e13.
+budgets, Throughput, Release 1.3 and Release 1.4) stand against release 1.9's figures from runs
+s13 and e16 (1.125 GHz) and s14 and e18 (1.2 GHz), whose whole sign-off runs are recorded in
+`runs/signoff.csv`, and the own checks on them, beside release 1.8's runs s11, e14, s12 and e15.
 
-| Target | 1.8, 1.125 GHz | 1.8, 1.2 GHz | 1.7, 1.125 GHz | 1.7, 1.2 GHz |
+| Target | 1.9, 1.125 GHz | 1.9, 1.2 GHz | 1.8, 1.125 GHz | 1.8, 1.2 GHz |
 |---|---|---|---|---|
-| Slice setup slack at SS and hold at FF, core_clk at 889 ps (833 ps at the grade) | +50.5, +8.5 ps | +22.2, +9.5 ps | +44.3, +9.7 ps | +34.7, +8.8 ps |
-| Top setup slack at SS and hold at FF | +41.3, +6.0 ps | +35.5, +3.0 ps | +74.5, +3.1 ps | +30.6, +4.7 ps |
-| Flat timing, setup at SS and hold at SS and FF, shift met | +42.2, +17.1, +6.4 ps | +22.4, +13.4, +2.4 ps | +34.6, +12.6, +2.9 ps | +24.1, +22.8, +5.9 ps |
-| Uncertainty 27 and 8 ps, ports forward 355/400 ps, reverse 445/320 ps, AHB-Lite 1.0 ns, scan 30% of the period; slice minimum 30 ps in, 15 ps out | sdc and slack checks pass | the same at 833 ps | as release 1.3, slice minimum 0 ps | as release 1.4 |
-| SLVT at most 25% of instances (slice, top, engine) | 20.48%, 0%, 14.46% | 21.76%, 0%, 15.49% | 15.98%, 0%, 11.24% | 21.79%, 0%, 15.55% |
+| Slice setup slack at SS and hold at FF, core_clk at 889 ps (833 ps at the grade) | +50.5, +8.5 ps | +22.2, +9.5 ps | +50.5, +8.5 ps | +22.2, +9.5 ps |
+| Top setup slack at SS and hold at FF | +44.5, +6.1 ps | +43.4, +3.7 ps | +41.3, +6.0 ps | +35.5, +3.0 ps |
+| Flat timing, setup at SS and hold at SS and FF, shift met | +42.2, +18.5, +4.0 ps | +22.4, +13.4, +3.8 ps | +42.2, +17.1, +6.4 ps | +22.4, +13.4, +2.4 ps |
+| Uncertainty 27 and 8 ps, ports forward 355/400 ps, reverse 445/320 ps, AHB-Lite 1.0 ns, scan 30% of the period; slice minimum 30 ps in, 15 ps out | sdc and slack checks pass | the same at 833 ps | the same | the same at 833 ps |
+| SLVT at most 25% of instances (slice, top, engine) | 20.48%, 0%, 14.50% | 21.76%, 0%, 15.29% | 20.48%, 0%, 14.46% | 21.76%, 0%, 15.49% |
 | Slice outline about 2:3, plain channels at most 10 um | 146.34 x 97.47 um, 9.948 um | the same | the same | the same |
 | Die area at most the locked goals (slice 15,400 um2, engine 89,900 um2) | 14,264 and 85,725 um2 | 14,264 and 85,725 um2 | 14,264 and 85,725 um2 | 14,264 and 85,725 um2 |
 | At least 32 usable M6 tracks on each whole bus stripe | 34 | 34 | 34 | 34 |
@@ -69,17 +79,18 @@ s11 and e14 (1.125 GHz) and s12 and e15 (1.2 GHz), whose whole sign-off runs are
 | Reverse latency at most 12 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles |
 | One forward and one reverse descriptor a cycle (storm) | 1.0 and 1.0 a cycle | 1.0 and 1.0 a cycle | 1.0 and 1.0 | 1.0 and 1.0 |
 | Hot slice at least 0.18 forward and 0.85 reverse a cycle | 0.188, 0.917 | 0.188, 0.917 | 0.188, 0.917 | 0.188, 0.917 |
-| Static IR, slice share 0.6% at storm power (VDD, VSS) | 0.30%, 0.27% | 0.22%, 0.27% | 0.36%, 0.36% | 0.21%, 0.22% |
-| Static IR, top share 1.8% at storm power (VDD, VSS) | 1.38%, 1.50% | 1.47%, 1.60% | 1.38%, 1.51% | 1.47%, 1.61% |
-| Top share with the bumps off by up to 72 x 96 nm (VDD, VSS) | 1.3789%, 1.5036% at worst | 1.4680%, 1.6031% at worst | 1.3753%, 1.5143% at worst | 1.4717%, 1.6051% at worst |
-| At most 3% per rail at 1.25 x storm, each instance | 2.03% (u_slice2, VSS) | 2.14% (u_slice2, VSS) | 2.13% (u_slice2, VSS) | 2.07% (u_slice2, VSS) |
-| Spares: 200 in the slice, 320 in the top; mean at most 8 um and worst at most 25 um at the top | 40 clusters of 8, 7.36 and 23.28 um | 7.44 and 23.29 um | 32 of 10, 8.44 and 23.16 um (missed) | 9.05 and 23.33 um (missed) |
-| Hold buffers no more than release 1.3's (slice 1,258, top 2,687) | 577 and 2,800 (top missed) | 669 and 2,284 | 1,477 and 2,776 (missed) | 1,503 and 2,807 (missed) |
-| Storm power of the engine | 259.5 mW | 277.2 mW | 260.0 mW | 277.4 mW |
-| About 101,000 instances and 37 SRAMs | 100,602 and 37 | 100,909 and 37 | 103,451 and 37 | 104,065 and 37 |
+| Static IR, slice share 0.6% at storm power (VDD, VSS) | 0.30%, 0.27% | 0.22%, 0.27% | 0.30%, 0.27% | 0.22%, 0.27% |
+| Static IR, top share 1.8% at storm power (worse rail) | 1.50% | 1.61% | 1.50% | 1.60% |
+| At most 3% per rail at 1.25 x storm, each instance | 2.03% (u_slice2, VSS) | 2.14% (u_slice2, VSS) | 2.03% (u_slice2, VSS) | 2.14% (u_slice2, VSS) |
+| Spares: 200 in the slice, 320 in the top; mean at most 8 um and worst at most 25 um at the top | 40 clusters of 8, 7.60 and 23.25 um | 7.48 and 23.37 um | 7.36 and 23.28 um | 7.44 and 23.29 um |
+| Hold buffers no more than release 1.3's (slice 1,258, top 2,687) | 577 and 2,613 | 669 and 2,722 (top missed) | 577 and 2,800 (top missed) | 669 and 2,284 |
+| Storm power of the engine | 259.5 mW | 277.4 mW | 259.5 mW | 277.2 mW |
+| About 101,000 instances and 37 SRAMs | 100,359 and 37 | 102,015 and 37 | 100,602 and 37 | 100,909 and 37 |
 
 The hot-slice rates come from test=hot_slice, in which every return packet looks up slice 2, and
-about nine in ten of slice 2's learns write a binding.
+about nine in ten of slice 2's learns write a binding. The 1.2 GHz top carries three delay cells in
+front of the answer register file's write address, which flat timing needs (run record, section
+Flat timing at 1.2 GHz); they are not counted as hold buffers.
 
 ## Building and testing
 
@@ -88,25 +99,26 @@ The test command is
     make ci
 
 which `.ci/run` calls from an empty HOME. It runs the function checks (lock, design, testbench,
-coverage, mutants) of six configurations three at a time, the slice's flow through placement with
+coverage, mutants) of eight configurations four at a time, the slice's flow through placement with
 its equivalence proof and floorplan check, the stamp script's check, the early sign-off of both
 levels, and the check of the IR feed points against the top's grid. It must finish within 20
-minutes, and took 10 min 26 s on release 1.8's commit eaa78d2 (10 min 12 s on release 1.7). `make bench` runs the
-testbench on `rtl/` in Verilator and in the four-state simulator, and `make model` runs the
-protocol models.
+minutes, and took 17 min 58 s on be471dc (21 min 18 s on release 1.9's commit b886474, with the
+checks three at a time). `make bench` runs the testbench on `rtl/` in Verilator and in the
+four-state simulator, and `make model` runs the protocol models.
 
-`make signoff` builds release 1.8 at both grades from the committed files to GDS and views, signs
+`make signoff` builds release 1.9 at both grades from the committed files to GDS and views, signs
 off each grade's slice and then its top (the grades side by side), and runs the project's own
-checks, the hold-buffer bar, the boundary arrivals, the slice models' hold arcs, the outline checks,
-the spare distances, the abstract routing and the pending list's own rows on the same layouts.
-`make release` first checks that releases 1.3, 1.4 and 1.7 and release 1.6's abstracts rebuild as
+checks, the check that the slices equal release 1.8's, the hold-buffer bar, the test of the slave
+without its mend, the outline checks, the spare distances, the abstract routing and the pending
+list's own rows on the same layouts.
+`make release` first checks that releases 1.3, 1.4, 1.7 and 1.8 and release 1.6's abstracts rebuild as
 released, then runs the same with the sign-off's release bars, and the storm power by group. `make
 handoff` collects the views of both grades for the chip in `build/handoff` and `build/handoff_1200`,
 each with a MANIFEST, and checks that every view the requirements name is there. Earlier releases
-keep their own targets (`make signoff-1.7`, `handoff-1.7`, `signoff-1.3`, `release-1.3`,
+keep their own targets (`make signoff-1.8`, `handoff-1.8`, `signoff-1.7`, `handoff-1.7`, `signoff-1.3`, `release-1.3`,
 `handoff-1.3`, `signoff-1200`, `release-1200`, `release-1.6`), and the history gives them. `make
-release-views-1.8` copies the engine's abstracts and timing models of both grades into
-`views/release-1.8/`, where the sign-off's rebuilt check holds them.
+release-views-1.9` copies the engine's abstracts and timing models of both grades into
+`views/release-1.9/`, where the sign-off's rebuilt check holds them.
 
 Each layout stage is redone only when its stamp changes, a digest of what it reads (scripts,
 constraints, the database before it, libraries, slice views and make settings), so a fresh

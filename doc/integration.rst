@@ -423,9 +423,9 @@ flight. A fabric reset alone leaves both descriptor paths and the configuration 
 masters of the AHB-Lite bus may be reset with fab_rst_n or run through it. A transfer that a
 master starts while fab_rst_n is low ends with ERROR and has no effect, and one in its data phase
 when fab_rst_n falls ends with ERROR unless it has completed. An access in the first cycle after
-fab_rst_n rises is served, and HREADYOUT of the first access rises at the ninth fab_clk edge at the
-earliest. What
-happens to an access in each phase of either reset is given in the interface specification's
+fab_rst_n rises is served, unless fab_rst_n fell less than one fab_clk period before the edge that
+samples it, and HREADYOUT of the first access rises at the ninth fab_clk edge at the earliest.
+What happens to an access in each phase of either reset is given in the interface specification's
 section Resets, as is when a reset that falls within one period of a clock edge still lets that
 edge's transfers happen. In shift, test_mode holds both synchronized resets inactive.
 

@@ -981,12 +981,13 @@ it. The first descriptor taken after that finds empty tables and a chain map of 
 a forward descriptor sends an invalidate and leaves with status 1 until software maps its chain.
 A descriptor offered in the first cycle after the reset ends waits until ready rises.
 
-After a fabric reset ends, an access in the first cycle is served. Its address phase is sampled at
-the first or second fab_clk edge after fab_rst_n rises, while the synchronized reset is still low.
-The slave keeps it in flops without reset, holds the data phase with wait states, takes it at the
-first edge after the synchronized reset ends and then handles it as any other access: it crosses
-and ends with OKAY and its effect, or with the two-cycle ERROR right after those wait states if
-core ready is low or the decode refuses it. The descriptor paths see no change.
+After a fabric reset ends, an access in the first cycle is served, unless fab_rst_n fell less than
+one fab_clk period before the edge that samples it, which the table above covers. Its address phase
+is sampled at the first or second fab_clk edge after fab_rst_n rises, while the synchronized reset
+is still low. The slave keeps it in flops without reset, holds the data phase with wait states,
+takes it at the first edge after the synchronized reset ends and then handles it as any other
+access: it crosses and ends with OKAY and its effect, or with the two-cycle ERROR right after those
+wait states if core ready is low or the decode refuses it. The descriptor paths see no change.
 
 A transfer whose address phase is sampled while fab_rst_n is low is refused with the two-cycle
 ERROR and never performed. At the reset's first edge the ERROR follows at once. At a later edge of

@@ -884,16 +884,17 @@ The slave's address-phase flops have no reset either. An address phase sampled w
 synchronized reset is low is kept in them, and its data phase is held with wait states. Two flags
 without reset follow it, set at the edge that samples it and at the next reset edge. The
 synchronized reset rises two edges after fab_rst_n, so a phase that is still held two edges after
-it was sampled, with the synchronized reset still low, was sampled while fab_rst_n was low, and
-the slave then refuses it with the two-cycle ERROR. A phase sampled at the first or second edge
-after fab_rst_n rises is taken at the first edge after the synchronized reset ends and served
-normally. A third flag records whether the previous edge was outside the reset, so that at the
-reset's first edge the slave refuses an address phase sampled there at once. At that edge it also
-ends a data phase that the reset cuts off before the core's acknowledge with ERROR. The slave
-therefore never ends a transfer with OKAY that it has not performed, and the bus masters may run
-through a fabric reset. At power-up the flags hold arbitrary values and can look like a cut-off
-transfer, so HREADYOUT and HRESP settle by the fourth fab_clk edge of the reset. After that, with
-no master driving, HREADYOUT is high and HRESP OKAY for the rest of the reset.
+it was sampled, with the synchronized reset still low, was sampled while fab_rst_n was low, and the
+slave then refuses it with the two-cycle ERROR. A phase sampled at the first or second edge after
+fab_rst_n rises, unless that edge is the reset's first, is taken at the first edge after the
+synchronized reset ends and served normally. A third flag records whether the previous edge was
+outside the reset, so that at the reset's first edge the slave refuses an address phase sampled
+there at once. At that edge it also ends a data phase that the reset cuts off before the core's
+acknowledge with ERROR. The slave therefore never ends a transfer with OKAY that it has not
+performed, and the bus masters may run through a fabric reset. At power-up the flags hold arbitrary
+values and can look like a cut-off transfer, so HREADYOUT and HRESP settle by the fourth fab_clk
+edge of the reset. After that, with no master driving, HREADYOUT is high and HRESP OKAY for the
+rest of the reset.
 
 Test
 ^^^^
@@ -1509,8 +1510,9 @@ no delay on that path). The bench takes every transfer as the ports stand at the
 itself, so a reset between the falling and the rising edge counts as it does in the engine.
 rev_in_ready may fall for at
 most four cycles while fewer than 64 descriptors are held, and no more than 67 may be held.
-ahb_hreadyout must be high in fabric reset and whenever no transfer is in its data phase, and an
-access may take at most 16 wait states.
+ahb_hreadyout must be high whenever no transfer is in its data phase, and in a fabric reset as the
+Bajada-RPM interface specification gives it in its section Verification. An access may take at
+most 16 wait states.
 
 All twelve runs pass on the RTL as committed, in both simulators. test=workload gives 2,400
 forward and 2,400 reverse descriptors in 2,400 cycles with no stall cycle, and test=latency a

@@ -15,18 +15,19 @@ bindings and a table of pending learns. The engine is 302.67 x 283.23 um and eac
 
 The hand-off is release 1.9, commit b886474, at both grades. It is release 1.8 with the AHB-Lite
 slave mended at the edges of the fabric reset: an access in the first cycle after fab_rst_n rises
-is served, a transfer that a master starts while fab_rst_n is low ends with the two-cycle ERROR,
-and no transfer ends with OKAY unless it was performed (Bajada-RPM interface specification, section
-Resets). The mend is a patch of release 1.8's sources (`eco/ahb_reset`) with its test in
-test=fab_reset, and only the top is laid out again. The slices are release 1.8's byte for byte, and
-die, pins, pin order, outline, abstracts, bus openings and bump rule are release 1.8's. The
-hand-off carries the slice's GDS, abstract, timing models and constraints. Its verdict is SIGNOFF
-PASS at both levels and both grades (runs s13, e16, s14 and e18), and only SIGNOFF PASS counts as
-signed off ([run record](runs/ahb_reset_1.rst)). Every own check that ran passes but the 1.2 GHz
-top's hold buffers (below). These figures come from the working build. A clean clone of 8110867,
-before the 1.2 GHz top's delay cells, rebuilt releases 1.3, 1.4, 1.7 and 1.8 byte for byte with
-their failing cases and release 1.9's layouts as the working build's, and its sign-off was stopped
-unfinished, so a whole release run of b886474 is still owed.
+is served unless fab_rst_n fell less than one fab_clk period before the edge that samples it, a
+transfer that a master starts while fab_rst_n is low ends with the two-cycle ERROR, and no transfer
+ends with OKAY unless it was performed (Bajada-RPM interface specification, section Resets). The
+mend is a patch of release 1.8's sources (`eco/ahb_reset`) with its test in test=fab_reset, and
+only the top is laid out again. The slices are release 1.8's byte for byte, and die, pins, pin
+order, outline, abstracts, bus openings and bump rule are release 1.8's. The hand-off carries the
+slice's GDS, abstract, timing models and constraints. Its verdict is SIGNOFF PASS at both levels
+and both grades (runs s13, e16, s14 and e18), and only SIGNOFF PASS counts as signed off ([run
+record](runs/ahb_reset_1.rst)). Every own check that ran passes but the 1.2 GHz top's hold buffers
+(below). These figures come from the working build. A clean clone of 8110867, before the 1.2 GHz
+top's delay cells, rebuilt releases 1.3, 1.4, 1.7 and 1.8 byte for byte with their failing cases
+and release 1.9's layouts as the working build's, and its sign-off was stopped unfinished, so a
+whole release run of b886474 is still owed.
 
 Release 1.8 (commit eaa78d2) and the releases before it keep their own targets, and the
 [release history](doc/history.rst) gives every release from 1.0 to 1.9 with its commit, its

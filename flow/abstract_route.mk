@@ -5,7 +5,7 @@
 # checks the routed result and writes the figures of the record. Release 1.6 places the engines on
 # the placement grid and routes the abstracts of release 1.6, whose obstructions stop at the outline.
 #
-# Runs (each under $(AR_DIR)/NAME, redone when the content of its inputs changes):
+# Runs (each under $(ABSTRACT_ROUTE_DIR)/NAME, redone when the content of its inputs changes):
 #   r13_32, r14_32  release 1.6's abstracts of release 1.3's layout and the grade's, at the planning
 #                   count: must pass
 #   r13_34, r14_34  the same at the abstracts' own count of 34 a whole stripe: recorded
@@ -18,7 +18,7 @@
 #   r13_rel, r14_rel  the abstracts of releases 1.3 and 1.4 as released: must fail at the north and
 #                   south pins, which their obstructions shut in
 # and seven faults planted into copies of r13_32's results, each of which the check must fail on.
-AR_DIR := $(BUILD)/abstract_route
+ABSTRACT_ROUTE_DIR := $(BUILD)/abstract_route
 AR_TECH := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 AR_SCRIPT := flow/abstract_route/fixture.tcl
 AR_CHECK := scripts/abstract_route.py
@@ -55,7 +55,7 @@ ar_abstract_r17_1200_32 := $(AR_LEF_17_1200)
 ar_abstract_r17_34 := $(AR_LEF_17)
 ar_abstract_r17_1200_34 := $(AR_LEF_17_1200)
 ar_abstract_r12_34 := views/release-1.2/rpm_engine.lef
-ar_abstract_closed := $(AR_DIR)/closed.lef
+ar_abstract_closed := $(ABSTRACT_ROUTE_DIR)/closed.lef
 ar_abstract_bump := $(AR_LEF_13)
 ar_abstract_r13_rel := views/rpm_engine.lef
 ar_abstract_r14_rel := views/release-1.4/rpm_engine.lef
@@ -85,32 +85,32 @@ ar_reason_r14_rel := ports stage: [0-9]* routing violations
 .PHONY: check-abstract-route abstract-route-runs abstract-route-plants abstract-route-picture
 
 # The closed stripe's abstract: r13_32's with the south row's middle opening (index 8) closed
-$(AR_DIR)/closed.lef: $(AR_LEF_13) $(AR_CHECK)
-	@mkdir -p $(AR_DIR)
+$(ABSTRACT_ROUTE_DIR)/closed.lef: $(AR_LEF_13) $(AR_CHECK)
+	@mkdir -p $(ABSTRACT_ROUTE_DIR)
 	$(PYTHON) $(AR_CHECK) close-stripe $(AR_LEF_13) $@ --stripe 8
 
-$(AR_DIR)/stamps/%: $(AR_SCRIPT) $(AR_CHECK) FORCE | $(AR_DIR)/closed.lef
+$(ABSTRACT_ROUTE_DIR)/stamps/%: $(AR_SCRIPT) $(AR_CHECK) FORCE | $(ABSTRACT_ROUTE_DIR)/closed.lef
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/stamp.py $@ --words "$(ar_env_$*)" "$(ar_plan_$*)" "$(TOOL_THREADS)" -- $(AR_SCRIPT) $(AR_CHECK) \
 	  $(ar_abstract_$*) $(AR_TECH)
 
 # A run routes both stages whatever their result, then checks; check.status holds the check's exit
-$(AR_DIR)/%/check.status: $(AR_DIR)/stamps/%
-	@rm -rf $(AR_DIR)/$* && mkdir -p $(AR_DIR)/$*
+$(ABSTRACT_ROUTE_DIR)/%/check.status: $(ABSTRACT_ROUTE_DIR)/stamps/%
+	@rm -rf $(ABSTRACT_ROUTE_DIR)/$* && mkdir -p $(ABSTRACT_ROUTE_DIR)/$*
 	@for stage in bus ports; do \
-	  env PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_ABSTRACT=$(ar_abstract_$*) ROUTE_OUT=$(AR_DIR)/$* ROUTE_STAGE=$$stage \
-	    $(ar_env_$*) $(PNR_RUN) $(AR_SCRIPT) > $(AR_DIR)/$*/log_$$stage.txt 2>&1 \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) ROUTE_ABSTRACT=$(ar_abstract_$*) ROUTE_OUT=$(ABSTRACT_ROUTE_DIR)/$* ROUTE_STAGE=$$stage \
+	    $(ar_env_$*) $(PNR_RUN) $(AR_SCRIPT) > $(ABSTRACT_ROUTE_DIR)/$*/log_$$stage.txt 2>&1 \
 	    || echo "abstract-route $*: the $$stage stage ended with an error (log_$$stage.txt)"; \
 	done
-	@$(PYTHON) $(AR_CHECK) check $(AR_DIR)/$* --lef $(ar_abstract_$*) --tech $(AR_TECH) $(ar_plan_$*) \
-	  > $(AR_DIR)/$*/check.out 2>&1; echo $$? > $@
-	@echo "abstract-route $*: check exit $$(cat $@), $$(grep '^result' $(AR_DIR)/$*/check.out || echo 'no result')"
+	@$(PYTHON) $(AR_CHECK) check $(ABSTRACT_ROUTE_DIR)/$* --lef $(ar_abstract_$*) --tech $(AR_TECH) $(ar_plan_$*) \
+	  > $(ABSTRACT_ROUTE_DIR)/$*/check.out 2>&1; echo $$? > $@
+	@echo "abstract-route $*: check exit $$(cat $@), $$(grep '^result' $(ABSTRACT_ROUTE_DIR)/$*/check.out || echo 'no result')"
 
-abstract-route-runs: $(foreach run,$(AR_RUNS),$(AR_DIR)/$(run)/check.status)
-.SECONDARY: $(foreach run,$(AR_RUNS),$(AR_DIR)/stamps/$(run))
+abstract-route-runs: $(foreach run,$(AR_RUNS),$(ABSTRACT_ROUTE_DIR)/$(run)/check.status)
+.SECONDARY: $(foreach run,$(AR_RUNS),$(ABSTRACT_ROUTE_DIR)/stamps/$(run))
 
 # Planted faults on copies of r13_32's results, each with the reason that the check must give
-abstract-route-plants: $(AR_DIR)/r13_32/check.status
+abstract-route-plants: $(ABSTRACT_ROUTE_DIR)/r13_32/check.status
 	@status=0; \
 	for plant in $(AR_PLANTS); do \
 	  case $$plant in \
@@ -119,11 +119,11 @@ abstract-route-plants: $(AR_DIR)/r13_32/check.status
 	    no-net) reason="engine pins in no net";; \
 	    missing-report) reason="drt_ports.rpt: missing";; unparsed-report) reason="drt_bus.rpt: unparsed line";; \
 	  esac; \
-	  $(PYTHON) $(AR_CHECK) plant $(AR_DIR)/r13_32 $(AR_DIR)/plant_$$plant $$plant > /dev/null || status=1; \
-	  if $(PYTHON) $(AR_CHECK) check $(AR_DIR)/plant_$$plant --lef $(AR_LEF_13) --tech $(AR_TECH) \
-	      > $(AR_DIR)/plant_$$plant.out 2>&1; then \
+	  $(PYTHON) $(AR_CHECK) plant $(ABSTRACT_ROUTE_DIR)/r13_32 $(ABSTRACT_ROUTE_DIR)/plant_$$plant $$plant > /dev/null || status=1; \
+	  if $(PYTHON) $(AR_CHECK) check $(ABSTRACT_ROUTE_DIR)/plant_$$plant --lef $(AR_LEF_13) --tech $(AR_TECH) \
+	      > $(ABSTRACT_ROUTE_DIR)/plant_$$plant.out 2>&1; then \
 	    echo "abstract-route: the check passed a planted $$plant"; status=1; \
-	  elif grep -q "$$reason" $(AR_DIR)/plant_$$plant.out; then \
+	  elif grep -q "$$reason" $(ABSTRACT_ROUTE_DIR)/plant_$$plant.out; then \
 	    echo "abstract-route: the check fails on a planted $$plant ($$reason), as it should"; \
 	  else \
 	    echo "abstract-route: the check failed on a planted $$plant without naming it ($$reason)"; status=1; \
@@ -132,26 +132,26 @@ abstract-route-plants: $(AR_DIR)/r13_32/check.status
 
 # The check: the abstracts of release 1.6 at the planning count and those of release 1.7 at both
 # counts pass, the other own-count runs give a result, the
-# failing cases fail, and every planted fault is caught. $(AR_DIR)/summary.txt collects the lines.
-check-abstract-route: $(AR_DIR)/closed.lef
+# failing cases fail, and every planted fault is caught. $(ABSTRACT_ROUTE_DIR)/summary.txt collects the lines.
+check-abstract-route: $(ABSTRACT_ROUTE_DIR)/closed.lef
 	@$(MAKE) --no-print-directory -j 4 abstract-route-runs
 	@status=0; \
 	$(MAKE) --no-print-directory check-placement-grid || status=1; \
 	for run in $(AR_PASS); do \
-	  test "$$(cat $(AR_DIR)/$$run/check.status)" = 0 \
-	    || { echo "check-abstract-route: FAIL $$run"; grep "FAIL" $(AR_DIR)/$$run/check.out | head -5; status=1; }; \
+	  test "$$(cat $(ABSTRACT_ROUTE_DIR)/$$run/check.status)" = 0 \
+	    || { echo "check-abstract-route: FAIL $$run"; grep "FAIL" $(ABSTRACT_ROUTE_DIR)/$$run/check.out | head -5; status=1; }; \
 	done; \
 	for run in r13_34 r14_34 $(ar_fails); do \
-	  grep -q "^result" $(AR_DIR)/$$run/check.out \
-	    || { echo "check-abstract-route: $$run gave no result"; tail -3 $(AR_DIR)/$$run/check.out; status=1; }; \
+	  grep -q "^result" $(ABSTRACT_ROUTE_DIR)/$$run/check.out \
+	    || { echo "check-abstract-route: $$run gave no result"; tail -3 $(ABSTRACT_ROUTE_DIR)/$$run/check.out; status=1; }; \
 	done; \
 	$(foreach run,$(ar_fails),\
-	if grep -q "^result FAIL" $(AR_DIR)/$(run)/check.out && grep -q "FAIL $(ar_reason_$(run))" $(AR_DIR)/$(run)/check.out; then \
+	if grep -q "^result FAIL" $(ABSTRACT_ROUTE_DIR)/$(run)/check.out && grep -q "FAIL $(ar_reason_$(run))" $(ABSTRACT_ROUTE_DIR)/$(run)/check.out; then \
 	  echo "check-abstract-route: $(run) fails ($(ar_reason_$(run))), as it should"; \
 	else echo "check-abstract-route: $(run) did not fail with $(ar_reason_$(run))"; status=1; fi; ) \
 	$(MAKE) --no-print-directory abstract-route-plants || status=1; \
-	{ for run in $(AR_RUNS); do echo "== $$run"; grep -v "^stripe" $(AR_DIR)/$$run/check.out; done; } > $(AR_DIR)/summary.txt; \
-	test $$status = 0 && echo "check-abstract-route: PASS (figures in $(AR_DIR)/summary.txt)" \
+	{ for run in $(AR_RUNS); do echo "== $$run"; grep -v "^stripe" $(ABSTRACT_ROUTE_DIR)/$$run/check.out; done; } > $(ABSTRACT_ROUTE_DIR)/summary.txt; \
+	test $$status = 0 && echo "check-abstract-route: PASS (figures in $(ABSTRACT_ROUTE_DIR)/summary.txt)" \
 	  || { echo "check-abstract-route: FAIL"; exit 1; }
 
 # The placement grid from each abstract and the platform's track table; a copy with one north pin
@@ -179,10 +179,10 @@ check-placement-grid:
 
 # Pictures of the routed fixture at the planning count on r13_32's abstract
 AR_PICTURES := runs/abstract_route_layout.png runs/abstract_route_gap.png runs/placement_grid_north.png
-abstract-route-picture: $(AR_DIR)/r13_32/check.status
-	PICTURE_DEF=$(AR_DIR)/r13_32/routed.def PICTURE_LEF=$(AR_LEF_13) PICTURE_OUT="$(AR_PICTURES)" \
+abstract-route-picture: $(ABSTRACT_ROUTE_DIR)/r13_32/check.status
+	PICTURE_DEF=$(ABSTRACT_ROUTE_DIR)/r13_32/routed.def PICTURE_LEF=$(AR_LEF_13) PICTURE_OUT="$(AR_PICTURES)" \
 	  $(PICTURE_RUN) flow/abstract_route/picture.tcl \
-	  > $(AR_DIR)/picture.log 2>&1 || { tail -5 $(AR_DIR)/picture.log; exit 1; }
+	  > $(ABSTRACT_ROUTE_DIR)/picture.log 2>&1 || { tail -5 $(ABSTRACT_ROUTE_DIR)/picture.log; exit 1; }
 	@ls -la $(AR_PICTURES)
 
 # Release 1.6's abstracts: those of releases 1.3 and 1.4 with their obstructions stopped at the

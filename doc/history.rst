@@ -689,10 +689,11 @@ top's rise to 2,722 and miss it. ``make signoff``, ``make release`` and ``make h
 release 1.9, and ``make release`` also checks that release 1.8 rebuilds byte for byte.
 
 Every configuration signed off (SIGNOFF PASS) in the working build, and every own check passes but
-the 1.2 GHz top's hold buffers. A clean clone of 8110867, before the 1.2 GHz top's delay cells,
-rebuilt releases 1.3, 1.4, 1.7 and 1.8 byte for byte with their failing cases and release 1.9's
-layouts as the working build's, and was stopped during its sign-off, so a whole release run of
-b886474 is owed (``runs/ahb_reset_1.rst``, section Release run).
+the 1.2 GHz top's hold buffers. The release run is a clean ``make release`` of 4262154 (release 1.9
+with documents changed since), which rebuilt releases 1.3, 1.4, 1.7 and 1.8 and release 1.9's
+layouts byte for byte and signed off all four configurations with ``--release``; its abstract
+routing check stopped on a make variable clash, which 64eaf72 fixes, and then passed on the same
+build (``runs/ahb_reset_1.rst``, section Release run).
 
 Records: `ahb_reset_1.rst <../runs/ahb_reset_1.rst>`__ with the pictures of the top at both grades.
 Still open after it: the 1.2 GHz top's hold buffers, F1, and the fixture's and the SRAM views'

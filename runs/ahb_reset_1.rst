@@ -151,20 +151,37 @@ checks, each with its failing case where it has one), check-slice-1.9, the spare
 check-ahb-reset-fails, the outline and abstract checks of release 1.9 and check-pending. The hold
 buffers of the 1.2 GHz top fail as listed. Four checks that read older releases' layouts did not
 run to an end in the working build, which had not built them: spare-distances-bound-fails (release
-1.4's slice), measure-outline (release 1.4's GDS), check-abstract-route (its folder) and
-check-pending-fails (release 1.7's layouts). ``make release`` builds those first, and release
-1.8's clean run passed all four.
+1.4's slice), measure-outline (release 1.4's GDS), check-abstract-route and check-pending-fails
+(release 1.7's layouts). ``make release`` builds those first, and the release run below passed
+three of them. check-abstract-route stopped at its first step in every build since 3054de2,
+because ``flow/release_1_9.mk`` set the make variable ``AR_DIR``, which the abstract routing rules
+also used for their folder, so they wrote into a folder that was never made. Commit 64eaf72 renames
+the abstract routing's variable, and the check then passed on the release run's build.
 
 Release run
 -----------
 
-A clean clone of 8110867 (release 1.9 before the 1.2 GHz top's delay cells) started ``make
-release``. In 90 minutes it passed ``check-release-1.3``, ``check-release-1.4``, ``check-views-1.6``,
+A clean clone of 4262154 (release 1.9's layouts and flow, with documents changed since b886474) ran
+``make release`` on an empty build folder in 180 min 32 s, the machine also running CI for 22
+minutes of it. It passed ``check-release-1.3``, ``check-release-1.4``, ``check-views-1.6``,
 ``check-release-1.7`` and ``check-release-1.8``, each with its failing case, and rebuilt release
-1.9's slices and 1.125 GHz top byte for byte as the working build's. It was stopped during the
-slices' sign-off, since that commit's 1.2 GHz top had been superseded and the run could not end in
-the time left. A whole release run of b886474 is owed. CI (``.ci/run``) passed on clean clones of
-8110867 in 20 min 54 s (the machine also running the sign-off and the release run), of b886474 in
-21 min 18 s, and of be471dc, which runs the eight function checks four at a time, in 17 min 58 s.
+1.9's final DEFs and GDS at both levels and grades byte for byte as the working build's. The
+sign-off with ``--release`` gave SIGNOFF PASS for rpm_slice_r19 and rpm_slice_r19_1200 (30 checks
+each, record among them) and for rpm_engine_r19 and rpm_engine_r19_1200 (33 checks each), with the
+working build's figures: slices +50.5/+8.5 and +22.2/+9.5 ps, tops +44.5/+6.1 and +43.4/+3.7 ps,
+storm power 51.739, 55.327, 259.537 and 277.406 mW, flat timing +42.2/+18.5/+4.0 and
++22.4/+13.4/+3.8 ps (func SS setup and hold, FF hold). The own checks passed, each with its failing
+case, but two: the 1.2 GHz top's hold buffers (2,722 against 2,687, the pending row) and
+check-abstract-route, which stopped at its first step on the variable clash above. With 64eaf72
+pulled into the same clone, ``make check-abstract-route`` passed in 5 min 35 s: the eight abstract
+runs that must pass pass, the five that must fail fail for their reasons, and the seven planted
+faults are caught. The storm power by group matched the sign-off's within 0.0001% for all four.
+``make release`` ended with an error for the pending row and that check. No whole release run of
+64eaf72 or later was made: they change only the abstract routing's make file and documents.
+
+CI (``.ci/run``) passed on clean clones of 8110867 in 20 min 54 s (the machine also running the
+sign-off and the release run), of b886474 in 21 min 18 s, of be471dc, which runs the eight
+function checks four at a time, in 17 min 58 s, and of 4262154 in 22 min 17 s beside the release
+run.
 
 Pictures: ``rpm_engine_r19_layout.png`` and ``rpm_engine_r19_1200_layout.png``.

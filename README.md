@@ -24,10 +24,12 @@ order, outline, abstracts, bus openings and bump rule are release 1.8's. The han
 slice's GDS, abstract, timing models and constraints. Its verdict is SIGNOFF PASS at both levels
 and both grades (runs s13, e16, s14 and e18), and only SIGNOFF PASS counts as signed off ([run
 record](runs/ahb_reset_1.rst)). Every own check that ran passes but the 1.2 GHz top's hold buffers
-(below). These figures come from the working build. A clean clone of 8110867, before the 1.2 GHz
-top's delay cells, rebuilt releases 1.3, 1.4, 1.7 and 1.8 byte for byte with their failing cases
-and release 1.9's layouts as the working build's, and its sign-off was stopped unfinished, so a
-whole release run of b886474 is still owed.
+(below). These figures come from the working build, and a clean `make release` of 4262154 (release
+1.9 with documents changed since) gave the same: it rebuilt releases 1.3, 1.4, 1.7 and 1.8 byte for
+byte with their failing cases and release 1.9's layouts byte for byte as the working build's, and
+signed off all four configurations with `--release`. Its abstract routing check stopped on a make
+variable that release 1.9's flow had taken over; 64eaf72 fixes that, and the check then passed on
+the same build.
 
 Release 1.8 (commit eaa78d2) and the releases before it keep their own targets, and the
 [release history](doc/history.rst) gives every release from 1.0 to 1.9 with its commit, its
@@ -39,9 +41,8 @@ release run and its run records.
   2,613 and meets it, the reverse of release 1.8). They pad the top's own pipeline registers, input
   ports and SRAM pins and move by hundreds with placement. `make check-hold-buffers-1.9` fails on
   it, so `make signoff` and `make release` end with an error for it alone (`signoff/pending`).
-* A whole clean `make release` of b886474 is owed. The checks that read older releases' layouts
-  (spare-distances-bound-fails, measure-outline, check-abstract-route, check-pending-fails) ran to
-  an end only in release 1.8's clean run.
+* No whole release run of 64eaf72 or later: the clean release run is of 4262154, and what came
+  after changes only the abstract routing's make file and documents.
 * F1 of the review at release 1.4 ([Design review](doc/design_review.rst)): the grade's retimed
   cases catch their faults at one point of each scenario.
 * Why the router leaves one track of a full part stripe empty under a guide over the whole opening

@@ -34,7 +34,7 @@ include tools/tools.mk
 # and the IR feed points against the top's grid as built
 CI_OUT := $(BUILD)/ci
 
-ci: ci-function ci-flow engine-early-synth check-sources check-sources-fails
+ci: ci-function ci-flow engine-early-synth check-sources check-sources-fails check-pending-fails
 
 # The function checks of the eight configurations are independent: they run four at a time at three
 # threads each, each with its own folder, once the patched sources that they read are written.

@@ -160,24 +160,46 @@ check-lib-hold-fails:
 
 # Own rows of the pending list
 # A row whose key has no colon is an own open item, and its key is the make target of the check
-# that misses. The row stands while that target fails.
+# that misses. The row stands while that target fails with a verdict (a FAIL line with its figure),
+# and each standing row is printed as a listed miss with that line.
 PENDING_CHECK_OUT := $(BUILD)/pending_check
 check-pending:
 	@$(PYTHON) scripts/check_pending.py signoff/pending --logs $(PENDING_CHECK_OUT)/pending
 
-# The die check passes on release 1.7, so its row must fail. A key that is no target fails too, and
-# the sign-off's row with a colon is left alone.
+# A list run against a make file of its own, so that the test needs no layout: a row whose check
+# passes, a key that is no target, a check that fails with no FAIL line, the hold bar on a log that
+# does not exist and a row whose check misses with both a FAIL and an ERROR line must each fail the
+# list, and only the row that misses with its figure stands. The sign-off's row with a colon is
+# left alone.
+PENDING_FIXTURE := $(PENDING_CHECK_OUT)/fixture.mk
 check-pending-fails:
-	@mkdir -p $(PENDING_CHECK_OUT)
-	@printf '%s\n' "check-die-1.7           the die of release 1.7 against release 1.3's" \
+	@rm -rf $(PENDING_CHECK_OUT)/pending_bad_logs && mkdir -p $(PENDING_CHECK_OUT)
+	@printf '%s\n' "check-passes:" "	@echo 'fixture: 3 hold buffers, at most 4'" \
+	  "check-no-verdict:" "	@exit 1" \
+	  "check-no-log:" "	@$(PYTHON) scripts/hold_bar.py $(PENDING_CHECK_OUT)/no_such.log:4" \
+	  "check-half-run:" "	@echo 'fixture: FAIL a.log: 5 hold buffers, above 4'; echo 'fixture: ERROR b.log: no total'; exit 1" \
+	  "check-misses:" "	@echo 'fixture: FAIL c.log: 5 hold buffers, above 4'; exit 1" > $(PENDING_FIXTURE)
+	@printf '%s\n' "check-passes            a check that passes" \
 	  "check-no-such-target    a check that was never written" \
+	  "check-no-verdict        a check that fails without a verdict" \
+	  "check-no-log            a check whose log is missing" \
+	  "check-half-run          a check that misses on one log and cannot read the other" \
+	  "check-misses            a check that misses" \
 	  "rpm_engine:drc          belongs to the sign-off command" > $(PENDING_CHECK_OUT)/pending_bad
 	@$(PYTHON) scripts/check_pending.py $(PENDING_CHECK_OUT)/pending_bad --logs $(PENDING_CHECK_OUT)/pending_bad_logs \
-	  > $(PENDING_CHECK_OUT)/pending_bad.out 2>&1; \
+	  --make "$(MAKE) --no-print-directory -f $(PENDING_FIXTURE)" > $(PENDING_CHECK_OUT)/pending_bad.out 2>&1; \
 	  test $$? = 1 || { cat $(PENDING_CHECK_OUT)/pending_bad.out; echo "check-pending-fails: the list did not fail"; exit 1; }
-	@grep -qF "FAIL row check-die-1.7: its check passes, the row must leave" $(PENDING_CHECK_OUT)/pending_bad.out \
-	  || { cat $(PENDING_CHECK_OUT)/pending_bad.out; exit 1; }
-	@grep -qF "FAIL row check-no-such-target: no make target of that name" $(PENDING_CHECK_OUT)/pending_bad.out \
-	  || { cat $(PENDING_CHECK_OUT)/pending_bad.out; exit 1; }
+	@for line in "FAIL row check-passes: its check passes, the row must leave" \
+	  "FAIL row check-no-such-target: no make target of that name" \
+	  "FAIL row check-no-verdict: its check failed without a verdict" \
+	  "FAIL row check-no-log: its check could not run" \
+	  "FAIL row check-half-run: its check could not run" \
+	  "MISS row check-misses: make check-misses fails with its verdict" \
+	  "  fixture: FAIL c.log: 5 hold buffers, above 4" \
+	  "check_pending: FAIL $(PENDING_CHECK_OUT)/pending_bad: 5 of 6 own rows"; do \
+	  grep -qF "$$line" $(PENDING_CHECK_OUT)/pending_bad.out \
+	    || { cat $(PENDING_CHECK_OUT)/pending_bad.out; echo "check-pending-fails: no line '$$line'"; exit 1; }; \
+	done
 	@! grep -q "rpm_engine:drc" $(PENDING_CHECK_OUT)/pending_bad.out || { cat $(PENDING_CHECK_OUT)/pending_bad.out; exit 1; }
-	@echo "check_pending fails on a row whose check passes and on a key that is no target, as it should"
+	@echo "check_pending fails on a row whose check passes, a key that is no target, a check without a verdict" \
+	  "and checks that could not run, and lists the miss with its figure, as it should"

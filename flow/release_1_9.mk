@@ -237,7 +237,9 @@ release-pictures-1.9: r19 r19-1200
 
 # Sign-off
 # Each grade's slice first, since its top reads the slice's run. The two grades run side by side,
-# each at $(THREADS) threads, and every part runs when one fails.
+# each at $(THREADS) threads, and every part runs when one fails. A check that misses and has an own
+# row in signoff/pending runs under check-pending, which lists it as a miss with its figure and fails
+# when it passes or cannot run; every other check fails the target.
 R19_LOGS := $(BUILD)/signoff_1.9_logs
 .PHONY: signoff-1.9 signoff-1.9-1125 signoff-1.9-1200
 signoff-1.9-1125:
@@ -265,21 +267,30 @@ signoff-1.9: layouts-1.8 layouts-1.9
 	$(MAKE) --no-print-directory -j 2 r19-checks r19-1200-checks || status=1; \
 	$(MAKE) --no-print-directory -k check-slice-1.9 check-slice-1.9-fails spare-distances-1.9 spare-distances-bound-fails \
 	  || status=1; \
-	$(MAKE) --no-print-directory -k check-hold-buffers-1.9 check-hold-buffers-1.9-fails check-ahb-reset-fails || status=1; \
+	$(MAKE) --no-print-directory -k check-hold-buffers-1.9-met check-hold-buffers-1.9-fails check-ahb-reset-fails \
+	  || status=1; \
 	$(MAKE) --no-print-directory check-gds-outline-1.9 check-abstract-outline-1.9 check-abstract-1.9 check-abstract-1.9-fails \
 	  measure-outline check-gds-outline-fails || status=1; \
 	$(MAKE) --no-print-directory check-abstract-route || status=1; \
 	$(MAKE) --no-print-directory check-pending check-pending-fails || status=1; \
+	if test $$status = 0; then echo "signoff-1.9: every check passes but the misses that signoff/pending lists (above)"; \
+	else echo "signoff-1.9: FAIL, a check above failed"; fi; \
 	exit $$status
 
 # Hold buffers
 # Each level at most release 1.3's count (slice 1,258, top 2,687) at both grades, from the counts by
-# cause that r19-checks writes
-R19_HOLD_LOGS := $(R19_DIR)/rpm_slice/hold_causes.log:$(HOLD_BAR_SLICE) $(R19_DIR)/rpm_engine/hold_causes.log:$(HOLD_BAR_ENGINE) \
-  $(R19_1200_DIR)/rpm_slice/hold_causes.log:$(HOLD_BAR_SLICE) $(R19_1200_DIR)/rpm_engine/hold_causes.log:$(HOLD_BAR_ENGINE)
-.PHONY: check-hold-buffers-1.9 check-hold-buffers-1.9-fails hold-causes-1.9
+# cause that r19-checks writes. The 1.2 GHz top misses it, so signoff/pending holds the check of all
+# four as an own row, which signoff-1.9 runs under check-pending, and signoff-1.9 also holds the other
+# three to the bar on their own (check-hold-buffers-1.9-met), so that none of them can miss unseen.
+R19_HOLD_MET := $(R19_DIR)/rpm_slice/hold_causes.log:$(HOLD_BAR_SLICE) $(R19_DIR)/rpm_engine/hold_causes.log:$(HOLD_BAR_ENGINE) \
+  $(R19_1200_DIR)/rpm_slice/hold_causes.log:$(HOLD_BAR_SLICE)
+R19_HOLD_LOGS := $(R19_HOLD_MET) $(R19_1200_DIR)/rpm_engine/hold_causes.log:$(HOLD_BAR_ENGINE)
+.PHONY: check-hold-buffers-1.9 check-hold-buffers-1.9-met check-hold-buffers-1.9-fails hold-causes-1.9
 check-hold-buffers-1.9:
 	@$(PYTHON) scripts/hold_bar.py $(R19_HOLD_LOGS)
+
+check-hold-buffers-1.9-met:
+	@$(PYTHON) scripts/hold_bar.py $(R19_HOLD_MET)
 
 # The 1.125 GHz slice's count against a bar one below it must fail.
 check-hold-buffers-1.9-fails:

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Hold buffers of a level against their bar, from the counts by cause (make hold-causes)."""
+"""Hold buffers of a level against their bar, from the counts by cause (make hold-causes).
+
+A count above its bar prints FAIL with the count and the bar; a log that cannot be read or holds no
+single total prints ERROR, since the check could not run. Either fails the check.
+"""
 
 import re
 import sys
@@ -13,18 +17,18 @@ def main():
     for argument in sys.argv[1:]:
         path, _, bar = argument.rpartition(":")
         if not path or not bar.isdigit():
-            print(f"hold_bar: FAIL cannot read '{argument}' as LOG:BAR")
+            print(f"hold_bar: ERROR cannot read '{argument}' as LOG:BAR")
             failures += 1
             continue
         try:
             text = open(path).read()
         except OSError as error:
-            print(f"hold_bar: FAIL {path}: {error}")
+            print(f"hold_bar: ERROR {path}: {error}")
             failures += 1
             continue
         totals = re.findall(r"^hold cause: total\s+(\d+)\s*$", text, re.M)
         if len(totals) != 1:
-            print(f"hold_bar: FAIL {path} holds {len(totals)} total lines, not one")
+            print(f"hold_bar: ERROR {path} holds {len(totals)} total lines, not one")
             failures += 1
             continue
         count = int(totals[0])

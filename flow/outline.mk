@@ -24,6 +24,11 @@ outline_args_abstract_1.4 = --abstract views/release-1.4/rpm_engine.lef --macro 
 outline_args_abstract_1.6 = --abstract views/release-1.6/rpm_engine.lef --macro rpm_engine
 outline_args_abstract_1.6_1200 = --abstract views/release-1.6/rpm_engine_1200.lef --macro rpm_engine
 
+# The release runs build the layouts that they read first: release 1.3's (spares) and release 1.4's
+# (grade-1200).
+$(OUTLINE_DIR)/slice_1.3.status $(OUTLINE_DIR)/engine_1.3.status: spares
+$(OUTLINE_DIR)/slice_1.4.status $(OUTLINE_DIR)/engine_1.4.status: grade-1200
+
 $(OUTLINE_DIR)/%.status: FORCE
 	@mkdir -p $(@D)
 	@$(PYTHON) $(OUTLINE_CHECK) $(outline_args_$*) --csv $(OUTLINE_DIR)/$*.csv --label $* \

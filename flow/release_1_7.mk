@@ -130,7 +130,8 @@ checks-1.7: r17-checks r17-1200-checks spare-distances-1.7 check-gds-outline-1.7
   check-die-1.7 check-die-1.7-fails
 
 # Spare distances with the bound: mean at most 8 um and worst at most 25 um from a logic cell of the
-# top to its nearest cluster, at both grades. Release 1.4's top, whose worst is 50.35 um, must fail.
+# top to its nearest cluster, at both grades. Release 1.4's top, whose worst is 50.35 um, must fail,
+# so the failing case builds release 1.4's layouts first (grade-1200).
 SPARE_MEAN_BOUND := 8
 SPARE_WORST_BOUND := 25
 SPARE_BOUNDS := --mean-bound $(SPARE_MEAN_BOUND) --worst-bound $(SPARE_WORST_BOUND)
@@ -145,7 +146,7 @@ spare-distances-1.7:
 	  --csv $(R17_SPARE_DISTANCES)/release_1.7_1200.csv $(SPARE_BOUNDS) || status=1; \
 	exit $$status
 
-spare-distances-bound-fails:
+spare-distances-bound-fails: grade-1200
 	@mkdir -p $(R17_SPARE_DISTANCES)
 	@$(PYTHON) scripts/spare_distances.py $(G12_DIR)/rpm_engine/final.def --lef $(G12_DIR)/rpm_slice/views/rpm_slice.lef \
 	  --csv $(R17_SPARE_DISTANCES)/grade_1200.csv $(SPARE_BOUNDS) > $(R17_SPARE_DISTANCES)/grade_1200.out 2>&1; \

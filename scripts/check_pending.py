@@ -71,7 +71,7 @@ def main():
         if result.returncode == 0:
             print(f"FAIL row {key}: its check passes, the row must leave (make {key} in {seconds:.0f} s, {log})")
             problems += 1
-        elif re.search(rf"No rule to make target '{re.escape(key)}'\.\s+Stop\.", text):
+        elif re.search(rf"No rule to make target '{re.escape(key)}'\.", text):
             print(f"FAIL row {key}: no make target of that name ({log})")
             problems += 1
         elif not_run:
@@ -92,7 +92,8 @@ def main():
     if problems:
         print(f"check_pending: FAIL {args.pending}: {problems} of {own} own rows")
         return 1
-    standing = f"{own} own rows, each a listed miss ({', '.join(misses)})" if own else "no own rows"
+    rows = f"{own} own row" if own == 1 else f"{own} own rows"
+    standing = f"{rows}, each a listed miss ({', '.join(misses)})" if own else "no own rows"
     print(f"PASS {args.pending}: {standing}; {signoff_rows} rows with a colon left to the sign-off command")
     return 0
 

@@ -892,8 +892,10 @@ review. I1 is serious, I2 to I5 minor. Release 1.8 answers all five.
      - The own checks' misses were in the README but not in signoff/pending.
      - A row for each own check that misses, under its make target as the key, with figure and
        cause.
-     - make check-pending (each own row's check still fails) and make check-pending-fails (a row
-       whose check passes, a key that is no target).
+     - make check-pending (each own row's check still fails with a FAIL line, and is listed as a
+       miss with it) and make check-pending-fails (on a make file of its own: a row whose check
+       passes, a key that is no target, a check that fails without a FAIL line and two that cannot
+       run).
      - closed in release 1.8
    * - I3
      - The drop with the bumps offset was not measured on the hand-off release.

@@ -695,6 +695,15 @@ layouts byte for byte and signed off all four configurations with ``--release``;
 routing check stopped on a make variable clash, which 64eaf72 fixes, and then passed on the same
 build (``runs/ahb_reset_1.rst``, section Release run).
 
+From 89d5048, with release 1.9's layouts unchanged, ``make signoff`` and ``make release`` end
+without error while the only misses are the own rows of ``signoff/pending``, which ``make
+check-pending`` prints with their figures; it fails a row whose check passes, cannot run or fails
+without a FAIL line. The hold bar of the three levels that meet it is a check of its own
+(``check-hold-buffers-1.9-met``), and the failing cases that read release 1.4's layouts build
+them. A clean ``make signoff`` of 89d5048 ended without error in 96 min 32 s, SIGNOFF PASS for all
+four configurations with the same figures and layouts as before (``runs/ahb_reset_1.rst``, section
+Sign-off from a clean checkout).
+
 Records: `ahb_reset_1.rst <../runs/ahb_reset_1.rst>`__ with the pictures of the top at both grades.
 Still open after it: the 1.2 GHz top's hold buffers, F1, and the fixture's and the SRAM views'
 limits as before.

@@ -184,4 +184,54 @@ sign-off and the release run), of b886474 in 21 min 18 s, of be471dc, which runs
 function checks four at a time, in 17 min 58 s, and of 4262154 in 22 min 17 s beside the release
 run.
 
+Sign-off from a clean checkout
+------------------------------
+
+A clean clone of 14fa0b4 ran ``make signoff`` on an empty build folder in 98 min 54 s (a second
+clone's run beside it) and ended with an error. The four configurations signed off (SIGNOFF PASS),
+and four own checks failed:
+
+- check-hold-buffers-1.9, on the 1.2 GHz top's 2,722 hold buffers against 2,687, the pending list's
+  own row, which the target also ran as a check of its own;
+- spare-distances-bound-fails (``release 1.4 did not fail``) and measure-outline (``FAIL slice_1.4``,
+  ``FAIL engine_1.4``), on release 1.4's layouts, which only ``make release`` built;
+- check-pending-fails (``1 of 2 own rows``), whose row with a passing check read release 1.7's
+  layouts, which only ``make release`` built as well.
+
+From 89d5048 (commits c35b399, e03170c and 89d5048), the pending list's check runs each own row's
+check and lets the row stand only while the check fails with a FAIL line and shows no sign that it
+could not run, and prints it as a miss with those lines. ``make signoff`` leaves the hold bar of
+all four levels to it, holds the three levels that meet the bar on their own
+(check-hold-buffers-1.9-met), and fails on any other failing check. check-pending-fails runs on a
+make file of its own and needs no layout, and CI runs it. The two checks that read release 1.4's
+layouts build them (``grade-1200``). No bar or expected figure changed.
+
+A clean clone of 89d5048 ran ``make signoff`` on an empty build folder in 96 min 32 s (the machine
+also running ``make signoff`` on the first clone's build) and ended without error. SIGNOFF PASS for
+rpm_slice_r19 and rpm_slice_r19_1200 (30 checks each) and rpm_engine_r19 and rpm_engine_r19_1200
+(33 checks each, record among them), with slices +50.5/+8.5 and +22.2/+9.5 ps, tops +44.5/+6.1 and
++43.4/+3.7 ps, storm power 51.739, 55.327, 259.54 and 277.41 mW, and flat timing +42.2/+18.5/+4.0
+and +22.4/+13.4/+3.8 ps (func SS setup and hold, FF hold). Release 1.9's final DEFs and GDS at both
+levels and grades are byte-identical to those of the clean run of 14fa0b4. Every own check passed
+with its failing cases, and the end of the output reads::
+
+  hold_bar: build/release_1.9/rpm_slice/hold_causes.log: 577 hold buffers, at most 1258
+  hold_bar: build/release_1.9/rpm_engine/hold_causes.log: 2613 hold buffers, at most 2687
+  hold_bar: build/release_1.9_1200/rpm_slice/hold_causes.log: 669 hold buffers, at most 1258
+  ...
+  measure-outline: slice_1.4 exit 1, north: 2915 shapes outside, up to 23 nm south: 12093 shapes outside, ...
+  measure-outline: engine_1.4 exit 1, north: 6421 shapes outside, up to 23 nm south: 6415 shapes outside, ...
+  ...
+  check-gds-outline-fails: PASS
+  ...
+  check-abstract-route: PASS (figures in build/abstract_route/summary.txt)
+  MISS row check-hold-buffers-1.9: make check-hold-buffers-1.9 fails with its verdict (0 s, build/pending_check/pending/check-hold-buffers-1.9.log), so the row stands:
+    hold_bar: FAIL build/release_1.9_1200/rpm_engine/hold_causes.log: 2722 hold buffers, above 2687
+  PASS signoff/pending: 1 own row, each a listed miss (check-hold-buffers-1.9); 0 rows with a colon left to the sign-off command
+  check_pending fails on a row whose check passes, a key that is no target, a check without a verdict and checks that could not run, and lists the miss with its figure, as it should
+  signoff-1.9: every check passes but the misses that signoff/pending lists (above)
+
+On the first clone's build, with release 1.4's layouts added and 89d5048 pulled, ``make signoff``
+ended the same way in 64 min 41 s, redoing no layout stage.
+
 Pictures: ``rpm_engine_r19_layout.png`` and ``rpm_engine_r19_1200_layout.png``.

@@ -27,9 +27,11 @@ record](runs/ahb_reset_1.rst)). Every own check that ran passes but the 1.2 GHz 
 (below). These figures come from the working build, and a clean `make release` of 4262154 (release
 1.9 with documents changed since) gave the same: it rebuilt releases 1.3, 1.4, 1.7 and 1.8 byte for
 byte with their failing cases and release 1.9's layouts byte for byte as the working build's, and
-signed off all four configurations with `--release`. Its abstract routing check stopped on a make
-variable that release 1.9's flow had taken over; 64eaf72 fixes that, and the check then passed on
-the same build.
+signed off all four configurations with `--release`. The abstract routing check, which that run
+could not start, passed on the same build at 64eaf72. A clean `make signoff` of 89d5048 signed off
+all four again with the same figures and layouts and ended without error in 96 min 32 s, the 1.2
+GHz top's hold buffers printed as the one listed miss (run record, section Sign-off from a clean
+checkout).
 
 Release 1.8 (commit eaa78d2) and the releases before it keep their own targets, and the
 [release history](doc/history.rst) gives every release from 1.0 to 1.9 with its commit, its
@@ -40,9 +42,11 @@ release run and its run records.
 * The top's hold buffers at 1.2 GHz are 2,722 against release 1.3's 2,687 (the 1.125 GHz top has
   2,613 and meets it, the reverse of release 1.8). They pad the top's own pipeline registers, input
   ports and SRAM pins and move by hundreds with placement. `make check-hold-buffers-1.9` fails on
-  it, so `make signoff` and `make release` end with an error for it alone (`signoff/pending`).
-* No whole release run of 64eaf72 or later: the clean release run is of 4262154, and what came
-  after changes only the abstract routing's make file and documents.
+  it, and its row in `signoff/pending` lists it as a miss: `make signoff` and `make release` print
+  the miss with its figure and end without error while it is the only one (below).
+* No clean release run of 64eaf72 or later: the clean release run is of 4262154. What came after
+  changes the abstract routing's and the checks' make files, the pending list's check, the hold
+  bar's messages and documents, and a clean `make signoff` of 89d5048 ran the part that they touch.
 * F1 of the review at release 1.4 ([Design review](doc/design_review.rst)): the grade's retimed
   cases catch their faults at one point of each scenario.
 * Why the router leaves one track of a full part stripe empty under a guide over the whole opening
@@ -102,7 +106,8 @@ The test command is
 
 which `.ci/run` calls from an empty HOME. It runs the function checks (lock, design, testbench,
 coverage, mutants) of eight configurations four at a time, the slice's flow through placement with
-its equivalence proof and floorplan check, the stamp script's check, the early sign-off of both
+its equivalence proof and floorplan check, the stamp script's check, the pending list check's
+failing cases (`make check-pending-fails`, which needs no layout), the early sign-off of both
 levels, and the check of the IR feed points against the top's grid. It must finish within 20
 minutes, and took 17 min 58 s on be471dc (21 min 18 s on release 1.9's commit b886474, with the
 checks three at a time). `make bench` runs the testbench on `rtl/` in Verilator and in the
@@ -112,7 +117,13 @@ four-state simulator, and `make model` runs the protocol models.
 off each grade's slice and then its top (the grades side by side), and runs the project's own
 checks, the check that the slices equal release 1.8's, the hold-buffer bar, the test of the slave
 without its mend, the outline checks, the spare distances, the abstract routing and the pending
-list's own rows on the same layouts.
+list's own rows on the same layouts. It builds the layouts of releases 1.3 and 1.4 too, which the
+failing cases of the outline and spare-distance checks read. It fails when any check fails, except a check that
+`signoff/pending` lists as an own row: `make check-pending` runs each such check, prints it as a
+miss with its FAIL lines (for the hold bar, `2722 hold buffers, above 2687`) and fails when the
+check passes, cannot run or fails without a figure. The hold bar of the three levels that meet it
+runs on its own as well (`make check-hold-buffers-1.9-met`), and the last line of the output says
+whether every check passed but the listed misses.
 `make release` first checks that releases 1.3, 1.4, 1.7 and 1.8 and release 1.6's abstracts rebuild as
 released, then runs the same with the sign-off's release bars, and the storm power by group. `make
 handoff` collects the views of both grades for the chip in `build/handoff` and `build/handoff_1200`,

@@ -232,6 +232,13 @@ with its failing cases, and the end of the output reads::
   signoff-1.9: every check passes but the misses that signoff/pending lists (above)
 
 On the first clone's build, with release 1.4's layouts added and 89d5048 pulled, ``make signoff``
-ended the same way in 64 min 41 s, redoing no layout stage.
+ended the same way in 64 min 41 s, redoing no layout stage. ``make release`` then ran on that build
+in 82 min 9 s (CI running beside it for 14 minutes) and ended without error: check-release-1.3,
+-1.4, -1.7 and -1.8 and check-views-1.6 passed with their failing cases (release 1.7 rebuilt in this
+run), SIGNOFF PASS with ``--release`` for all four configurations, every own check passed but the
+listed miss, printed as above, and the storm power by group matched the sign-off's within 0.0001%
+for all four (51.739, 259.537, 55.327 and 277.406 mW). It is not a release run from an empty build.
+
+CI (``.ci/run``) passed on a clean clone of bad5c5e in 13 min 39 s, beside that ``make release``.
 
 Pictures: ``rpm_engine_r19_layout.png`` and ``rpm_engine_r19_1200_layout.png``.

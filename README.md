@@ -46,7 +46,10 @@ release run and its run records.
   the miss with its figure and end without error while it is the only one (below).
 * No clean release run of 64eaf72 or later: the clean release run is of 4262154. What came after
   changes the abstract routing's and the checks' make files, the pending list's check, the hold
-  bar's messages and documents, and a clean `make signoff` of 89d5048 ran the part that they touch.
+  bar's messages and documents. A clean `make signoff` of 89d5048 ran the part that they touch, and
+  `make release` of 89d5048 ended without error in 82 min 9 s on a build kept from a clean
+  `make signoff` of 14fa0b4, with release 1.7 rebuilt in it (run record, section Sign-off from a
+  clean checkout).
 * F1 of the review at release 1.4 ([Design review](doc/design_review.rst)): the grade's retimed
   cases catch their faults at one point of each scenario.
 * Why the router leaves one track of a full part stripe empty under a guide over the whole opening
@@ -109,8 +112,8 @@ coverage, mutants) of eight configurations four at a time, the slice's flow thro
 its equivalence proof and floorplan check, the stamp script's check, the pending list check's
 failing cases (`make check-pending-fails`, which needs no layout), the early sign-off of both
 levels, and the check of the IR feed points against the top's grid. It must finish within 20
-minutes, and took 17 min 58 s on be471dc (21 min 18 s on release 1.9's commit b886474, with the
-checks three at a time). `make bench` runs the testbench on `rtl/` in Verilator and in the
+minutes, and took 13 min 39 s on bad5c5e beside a `make release` (17 min 58 s on be471dc and 21
+min 18 s on release 1.9's commit b886474, with the checks three at a time). `make bench` runs the testbench on `rtl/` in Verilator and in the
 four-state simulator, and `make model` runs the protocol models.
 
 `make signoff` builds release 1.9 at both grades from the committed files to GDS and views, signs
